@@ -1,0 +1,283 @@
+.. ============================================================================
+.. plan.rst        specification: units, clocks, floorplan and budgets
+.. ============================================================================
+
+==========================================
+sddmm_engine: Design Specification
+==========================================
+
+1 Design
+========
+
+The sddmm_engine is the sampled dense-dense edge score engine of a
+graph-inference accelerator, built as one ASAP7 hard macro. The accelerator
+places 32 copies. The macro is one flat level with six SRAM macros and about
+50,000 placed standard cells, and it runs at 1.06 GHz (943 ps) at the SS
+corner (0.63 V, 100 C) with 5% on-chip variation. Hold is also met at FF.
+
+Edges arrive sorted by source. For each edge the engine multiplies the
+source's BF16 feature row with the destination's row and sums the 64 exact
+products in FP32 as a balanced pairwise tree. Source rows stay in one of two
+1,024-bit row registers for the whole run of their source. Destination rows
+come from a two-way, 128-line cache whose misses are fetched over AXI4. Eight
+BF16 multiplier lanes feed an FP32 adder tree, so an edge takes 8 cycles on
+hits. What is seen at the ports is specified in the interface specification
+(``doc/interface.rst``).
+
+The lane count ``LANES`` sets the size. It is 8, giving 64/8 = 8 cycles per
+edge.
+
+2 Units
+=======
+
+The units are listed below in data-flow order. Each is one module in its own
+file under ``rtl/``.
+
+================ ==============================================================
+Unit             Function
+================ ==============================================================
+edge_input       edge skid buffer, source-run tracking, row register of each edge
+src_buffer       two row registers, row load from the source stream, word select
+tag_lookup       tag macro, valid and LRU bits, tag compare, tag-write forwarding
+miss_ctrl        eight miss entries, destination match, allocation, AR issue
+fill_path        R skid buffer, beat-to-bank writes, fill completion and errors
+replay_queue     64-entry queue of parked edges, replay issue
+lane_issue       replay or hit selection, score slot reservation, word stepping
+bank_array       four data banks, fill-over-read arbitration, bank read select
+lane_array       lane input registers, multipliers and the adder tree
+bf16_mul         exact BF16 product in FP32
+fp32_add         pipelined FP32 adder, round to nearest even, subnormals flushed
+add_tree         per-cycle tree of 7 adders and 3 joining adders
+score_output     score FIFO of 8 slots, credits, score stream
+reg_bridge       register port in reg_clk, four-phase handshake into clk
+csr              configuration, status and counters in clk
+clock_root       root clock gates and their enable flops
+rtl/mem/         SRAM, clock gate and synchronizer wrappers
+================ ==============================================================
+
+2.1 Edge flow
+-------------
+
+An edge passes these steps.
+
+1. Input. The edge enters the skid buffer. An edge of a new source closes the
+   current run and moves to the next row register, which must hold a
+   complete row. Each edge counts against its row register until its last
+   word has been read.
+2. Lookup, first cycle. The tag macro is read at set ``dest[5:0]``.
+3. Lookup, second cycle. The tag word is taken from the macro, or from the
+   forwarding path, into a register that holds it while the edge stalls. The
+   two 14-bit tags (``dest[19:6]``) are compared with the valid bits and the
+   destination is matched against the live miss entries that have not
+   failed. A hit goes to the four-entry hit FIFO. A match parks the edge in
+   the replay queue against that entry. Otherwise a miss entry, a victim way
+   and a queue slot are allocated, the way's valid bit is cleared, the tag
+   write and the AR request are queued and the edge is parked. All of this
+   takes one cycle, so the next edge to the same destination merges.
+4. Fill. R beats return by ID. Beat b is written as words 2b and 2b+1 of the
+   line. After the last beat the line becomes valid, unless a beat failed.
+5. Issue. ``lane_issue`` takes the queue head when its entry is complete,
+   otherwise the hit FIFO head, and only with a free score slot. It steps
+   through words 0 to 7 of the line and of the source row.
+6. Lanes. Each lane multiplies one element pair. The per-cycle tree adds the
+   eight products, and the joining adders add the eight partial sums of an
+   edge in word order.
+7. Output. The score enters the slot reserved at issue.
+
+2.2 Stalls
+----------
+
+The lookup stalls, and ``edge_ready`` falls, when a hit finds the hit FIFO
+full, or a miss finds no free miss entry, no way that is free of waiting
+edges, or no queue slot. A line is busy from the lookup that refers to it
+until every edge on it has read its last word. A miss entry is freed when its
+fill is complete and its last parked edge has read its last word. A row
+register is released when its run has closed and its count is zero.
+
+3 Memories
+==========
+
+The six macros are listed below. Their views are typical only, so timing
+through them is taken with a 10% derate and the SRAM power figures are
+estimates. Paths through them are designed for a clock-to-output of 316 ps,
+the typical 218 ps scaled by 1.45 as an SS view would be.
+
+=============== ================== ============== ================================
+Instance        Macro              Size (um)      Use
+=============== ================== ============== ================================
+u_bank0..3      fakeram_256x128    16.72 x 84.0   data banks, bank = set[1:0]
+u_tag           fakeram7_64x28     14.63 x 6.0    tag word {tag_way1, tag_way0}
+u_replay        fakeregfile_64x64  8.36 x 28.0    parked edges
+=============== ================== ============== ================================
+
+A bank address is ``{set[5:2], way, word}``. The tag macro has no write mask,
+so a tag write rewrites both ways of the set with the held word. The kit
+ships no usable simulation model for ``fakeram7_64x28`` and
+``fakeregfile_64x64``, so the project has its own models with the LEF's pins
+in ``rtl/models/``.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The clocks are listed below.
+
+========= ========= ======================================================
+Clock     Period    Use
+========= ========= ======================================================
+clk       943 ps    compute domain, every unit except half of reg_bridge
+reg_clk   10 ns     register port half of reg_bridge, asynchronous to clk
+========= ========= ======================================================
+
+The only data crossing is ``reg_bridge``. A request level with held address
+and data crosses into ``clk`` through a two-flop synchronizer, and an
+acknowledge level with held read data returns the same way. Every
+configuration register and counter lives in ``clk``. The crossing is bounded
+in the constraints by a maximum delay of one ``clk`` period.
+
+4.2 Resets
+----------
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-flop synchronizer. Every other flop has a synchronous reset, because
+ASAP7's scan flops have none. Every clock gate is open while its domain is in
+reset: root enable flops reset to 1 and leaf enables are forced on. The
+bridge's hold registers have no reset. ``rst_n`` also crosses into
+``reg_clk`` through a synchronizer of its own that samples both edges and is
+reset only by ``reg_rst_n``, so that ``reg_ack`` is closed by a ``reg_clk``
+flop and never changes asynchronously to ``reg_clk``. The minimum lengths are
+derived in the interface specification, section 8.3.
+
+4.3 Modes
+---------
+
+The timing modes are ``func`` (``scan_en`` = 0, clk at 943 ps, reg_clk at
+10 ns) and ``shift`` (``scan_en`` = 1, both clocks at 10 ns). Scan uses nine
+chains, eight on ``clk`` and one on ``reg_clk``, balanced in length. Flops are
+swapped for SDFH cells after the floorplan and stitched by location after the
+first global placement. No chain ends on a synchronizer's first stage. Each
+clock gate's test enable is tied to ``scan_en``.
+
+5 Clock gating and power
+========================
+
+The clock tree's trunk must stop when the engine idles, so the large gates
+sit near the root. A root gate's clock arrives 330 to 370 ps before the
+leaves' clock, so its enable comes from a flop beside it on the root clock,
+computed one cycle ahead by shallow logic. The gates are listed below.
+
+=================== ============================================= ==================================
+Gate                Registers behind it                           Enabled when
+=================== ============================================= ==================================
+lanes (root)        lane registers, multipliers, adder tree       an edge is in the lanes or tree
+bank 0 to 3 (root)  each bank's clock pin                         that bank is read or written next
+miss (root)         miss entries, fill path, AR issue             an edge in lookup, an entry
+                                                                  allocated, or AR or R pending
+row 0, 1 (leaf)     each row register, per 256-bit beat           that beat loads
+skid, FIFO (leaf)   port skid buffers, hit FIFO, score FIFO       that entry is written
+stage (leaf)        each lane pipeline stage                      its incoming valid bit
+always on           handshake state, pointers, valid, LRU, bridge
+=================== ============================================= ==================================
+
+The miss gate's enable includes an edge in the second lookup cycle, because
+an edge that stalls there with no live miss entry allocates later, when the
+gate would otherwise be closed. Operand isolation follows from the gated lane
+input registers, which hold their values while no edge is in the lanes.
+
+The power targets are ratios of standard-cell power, measured on the routed
+netlist with extracted parasitics and the testbench's own activity.
+
+================================================== ==========
+Condition                                          Limit
+================================================== ==========
+Idle: enabled, no edges, 2,000 cycles              12% of full load
+Partial load: one edge every 32 cycles             40% of full load
+================================================== ==========
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The core is a landscape rectangle of about 1.4:1, sized so that the
+standard-cell and macro area at the first floorplan fill 54% of it. The
+macros take 4 x 1,404.5 + 87.8 + 234.1 = 5,940 um2. With the synthesized cell
+area the core comes to about 23,000 um2, about 180 x 128 um. The exact figures
+are recorded in the run records.
+
+6.2 Placement by data flow
+--------------------------
+
+The layout follows the data flow.
+
+- The four banks stand flush with the north edge from x = 0 to about 106 um,
+  as two pairs whose pin edges face a channel of at least 14 um plus halos,
+  so that the channel rows get taps. The fill path and bank registers sit in
+  those channels, under the AXI pins.
+- The row registers and the word select sit in the north-east, under the
+  source row pins and next to the lanes.
+- The edge input, the tag macro, the miss entries and the replay queue sit in
+  the south-west, next to the edge pins.
+- The lanes sit south of the row registers and east of the banks, where the
+  bank read bus (80 to 130 um) and the row select meet. The adder tree runs
+  east to the score FIFO at the east edge.
+- The bridge, the configuration registers, the scan ports and the clock root
+  sit at the south edge, with the root clock gates and their enable flops
+  next to the clock root.
+
+Macros keep a 2 um halo. A row segment beside a macro is either at least
+14 um long or blocked, so that every row gets taps. Channel mouths get soft
+blockages.
+
+6.3 Pins and layers
+-------------------
+
+The pins are placed by interface as listed below.
+
+================================ ======== ======
+Interface                        Side     Layer
+================================ ======== ======
+AXI read                         north    M5
+Source rows                      north    M5
+Edge stream                      west     M4
+Score stream                     east     M4
+Register port, clock, resets     south    M5
+Scan                             south    M5
+================================ ======== ======
+
+Signals route on M1 to M7. The power grid has cell rails on M1 and M2, a
+mesh on M8 and M9 with its straps exported as block pins on M9, and M5 straps
+over the SRAMs to reach their M4 supply pins. Static drop must stay within 3%
+per rail with the block fed at its M9 pins.
+
+7 Budgets
+=========
+
+The paths that set the clock are budgeted below against 943 ps, less 28 ps
+of uncertainty and 5% OCV (about 870 ps).
+
+=========================================== =================================
+Path                                        Budget
+=========================================== =================================
+Miss path: tag macro 316, forward mux 55,   about 780 ps, with SLVT cells
+compare 160, decision 60, allocation 170,
+setup 20
+Row select: clock to output, 16-to-1 of     about 330 ps
+128 bits, fanout to 2,048 inputs, wire
+Bank read to lane register: macro 316,      about 550 ps
+4-to-1 select, 80 to 130 um of wire
+Gate enable logic into its root flop        about 300 ps of 570
+Enable flop to its root gate                about 180 ps
+AXI R input: 55% outside                    390 ps, first flop within 50 um
+=========================================== =================================
+
+Where synthesis leaves a path short, the RTL is rewritten at fixed latency and
+proved equal by sequential equivalence, the method of "Dr. RTL: Autonomous
+Agentic RTL Optimization through Tool-Grounded Self-Improvement", sections 2
+and 4.
+
+The macro is one level, so flat timing across a hierarchy does not arise and
+no partition budgets are split.
