@@ -1,0 +1,45 @@
+# ==============================================================================
+# pdn.tcl        rails, M5 straps and the M8/M9 mesh
+# ==============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+# The mesh straps become the block's supply pins on M9.
+define_pdn_grid -name core -voltage_domains CORE -pins $pin_layers_top
+
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+
+lassign $m5_strap width spacing pitch offset
+add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+
+lassign $m8_strap width spacing pitch offset
+add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset
+
+lassign $m9_strap width spacing pitch offset
+add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
+
+# Via arrays above M6 break the cut spacing rules at pdngen's own pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m5_m8_cut
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut
+
+# ------------------------------------------------------------------------------
+# SRAM grid
+# ------------------------------------------------------------------------------
+
+# The SRAMs' supply pins run across them on M4. The core's M5 straps pass
+# over them at a pitch under the narrowest SRAM's width, so each pin meets
+# straps of both nets and joins the mesh through them.
+define_pdn_grid -name sram -macro -cells $sram_cells -halo [list $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
