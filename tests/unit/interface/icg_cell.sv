@@ -1,0 +1,23 @@
+// ==============================================================================
+// icg_cell.sv    bench model of the kit clock gate cell
+// ==============================================================================
+
+// The latch is open while CLK is low, as the cell's Liberty describes it.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
