@@ -19,7 +19,7 @@ configuration and the event counters.
 
 Everything in this document is seen at the ports. Latency through the engine
 is not specified, and neither is the order of the scores. The sustained rate
-on cache hits is one edge every 8 cycles of ``clk``.
+on cache hits is one edge every 8 cycles of ``clk`` (section 7.1).
 
 2 Ports
 =======
@@ -214,10 +214,12 @@ engine lowers ``reg_ack``. The host may raise ``reg_req`` again only after it
 has seen ``reg_ack`` low. The request fields must stay stable while
 ``reg_req`` is 1. ``reg_addr`` is a word index.
 
-A write takes effect in the ``clk`` domain before ``reg_ack`` rises. An access
-takes about six ``reg_clk`` cycles from ``reg_req`` to ``reg_ack`` (two
-synchronizer stages each way and a few ``clk`` cycles), and the return to
-idle takes about as long again.
+A write takes effect in the ``clk`` domain before ``reg_ack`` rises. With a host
+that answers within the cycle, an access takes 7 ``reg_clk`` cycles from one
+request to the next: ``reg_ack`` rises on the third ``reg_clk`` edge after the
+edge that samples ``reg_req``, falls on the edge that samples ``reg_req`` low,
+and the next request is taken three edges later. The bridge works for
+``clk`` periods up to 40 ns.
 
 6.2 Register map
 ----------------
@@ -256,7 +258,9 @@ The fields behave as follows.
 - Counters (RO/C). 32 bits, counting each event once and wrapping at 2^32. A
   write of any value clears the counter. If an event falls in the cycle of
   the write, the counter reads 0 afterwards. HITS + MERGES + MISSES counts
-  every lookup. A lookup that stalls is counted once.
+  every lookup. A lookup that stalls is counted once, when it is decided.
+- MISS_HELD stays 1 from the allocation until the fill is complete and the
+  last edge parked on it has read its row, and for one cycle after.
 
 7 Operation
 ===========
@@ -273,16 +277,23 @@ burst. Scores leave as soon as they are ready, in any order.
 
 An edge of a new source closes the current run, and the next run uses the
 next row in the source row stream. The engine holds two rows, so the row of
-run n+2 is taken only after every edge of run n has been scored.
+run n+2 is taken only after every edge of run n has read the whole row.
+
+With every edge a hit and no back-pressure on the score stream, the engine
+scores one edge every 8 cycles, provided that each run holds at least two
+edges. A run of one edge costs 9 cycles, because the next run must wait one
+cycle for its row register. The shortest time from taking an edge to
+offering its score is 39 cycles.
 
 7.2 Flush
 ---------
 
 Software flushes between graph layers, and after changing FEATURE_BASE or the
 contents of the feature table. A flush stops taking edges (``edge_ready`` is
-0 from the cycle after the write reaches the ``clk`` domain), waits until no
-edge is left in the engine, invalidates every cache line and closes the
-current run. CTRL.FLUSH then reads 0 and edges are taken again if ENABLE is 1.
+0 from the cycle after the write reaches the ``clk`` domain), waits until
+every edge taken has left as a score and no miss entry is held, invalidates
+every cache line and closes the current run. A flush therefore waits for the
+score stream to drain. CTRL.FLUSH then reads 0 and edges are taken again if ENABLE is 1.
 The first edge after a flush starts a new run and takes the next source row,
 even if its source equals the last one before the flush. Rows already taken
 stay. A flush with no traffic finishes within a few ``clk`` cycles.
@@ -345,13 +356,15 @@ ready and valid outputs fall with the reset, before the next clock edge.
 8.2 One reset alone
 -------------------
 
-A compute reset alone leaves the register port working. A request that is
-held across the compute reset is performed once the ``clk`` domain has left
-reset, and is then acknowledged, so that a write lands in the freshly reset
-registers. If ``reg_ack`` was already 1 when the compute reset arrived, it
-falls, and rises again once the repeated access has been performed. A host
-that sampled ``reg_ack`` high before it fell may take the first acknowledge as
-the answer.
+A compute reset alone leaves the register port working. An access that is
+still open when the bridge sees the compute reset (its request level is still
+high on the ``clk`` side) is performed again once the ``clk`` domain has left
+reset, so that a write lands in the freshly reset registers. ``reg_ack`` is
+withdrawn within three ``reg_clk`` cycles of ``rst_n`` falling. It rises again
+after the repeated access if ``reg_req`` is still 1. If the host has already
+lowered ``reg_req``, the repeated access is still performed before the bridge
+takes the next request. An access whose handshake had closed before the
+compute reset is not repeated, and a write of it is cleared by the reset.
 
 A register reset alone leaves the ``clk`` domain running. An access in flight
 may or may not be performed. After the release the bridge waits until the

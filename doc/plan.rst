@@ -94,6 +94,40 @@ until every edge on it has read its last word. A miss entry is freed when its
 fill is complete and its last parked edge has read its last word. A row
 register is released when its run has closed and its count is zero.
 
+2.3 Protocol rules
+------------------
+
+The rules below were settled with the two protocol models
+(``doc/protocol_model.rst``), which check them at the smallest size at which
+requests collide.
+
+- Only a miss entry whose fill is outstanding matches a destination. A failed
+  entry never matches, so the next edge to its destination allocates a new
+  entry and fetches the row again. A completed entry's line is valid, so such
+  an edge hits.
+- Marking an entry complete or failed and setting the valid bit happen on the
+  same clock edge. An edge that merges in that cycle takes that fill's
+  result, FILL_ERROR included.
+- Edges parked on a failed fill step through all eight words like any other
+  edge and are scored as 0x7FC00000 with FILL_ERROR and REPLAYED. The failed
+  entry, and the busy state of its way, last until its last parked edge has
+  read word 7.
+- The stall tests use the registered occupancy of the hit FIFO and the queue
+  and the registered entry states. A slot or entry freed in a cycle can be
+  used from the next cycle.
+- A tag write lands only in the first second-cycle lookup of the edge behind
+  the allocating edge, so forwarding is needed in that cycle alone. Two
+  allocations in successive cycles cost two bubbles.
+- The victim is the least recently used way when it is not busy, otherwise
+  the other way when it is not busy, otherwise the lookup stalls. A hit or an
+  allocation makes the other way least recently used, and a failed fill makes
+  its own way least recently used.
+- The source check, the closing of the previous run and the count against the
+  row register happen at one point, when the edge leaves the skid buffer. The
+  count falls at word 7, replays included.
+- A flush closes the open run, and with no open run it changes nothing. The
+  next edge after a flush starts a new run even with the same source.
+
 3 Memories
 ==========
 

@@ -231,21 +231,23 @@ completes. Progress assumes that the read slave accepts every AR and returns
 every burst.
 
 The target also runs four variants, each with one rejected rule restored,
-and fails unless each finds its fault. Their traces are kept as
-``build/murphi/*.trace``.
+and fails unless each finds its fault. A variant runs on one thread, which
+searches breadth first in a fixed order, so its trace is the same shortest
+trace on every run. The traces are kept as ``build/murphi/*.trace``.
 
 5.2 Results
 -----------
 
-The results of the run of ``make model`` are listed below. The whole target,
-with generation and compilation, took 3 min 45 s. Times vary by about 30%
-with the load on the machine.
+The results of the last run of ``make model`` are listed below. It ran on 15
+cores that other jobs kept busy (load average 15), and times varied by up to
+half between runs. The whole target, with six generations and compilations
+and the single-threaded variants, took 5 min 11 s.
 
 =============== ============ ============= ======== ========
 Model           States       Rules fired   Time     Result
 =============== ============ ============= ======== ========
-messages        16,492,252   60,251,421    54 s     no error
-lookup          11,583,361   109,343,778   129 s    no error
+messages        16,492,252   60,251,421    63 s     no error
+lookup          11,583,361   69,040,994    117 s    no error
 =============== ============ ============= ======== ========
 
 The variants are listed below.
@@ -253,16 +255,13 @@ The variants are listed below.
 ======================= ============================== ========================================= ========== ==========
 Variant                 Restored rule                  Fault found                               States     Trace
 ======================= ============================== ========================================= ========== ==========
-lookup_plan_gate        no L2 term in the miss gate    AR handshake with the miss gate closed    53         4 cycles
-lookup_plan_gate_stall  same, arready low while gated  parked edge on an entry never allocated   1,067,555  13 cycles
-messages_match_failed   failed entries match           FILL_ERROR from a burst older than the    4,159      20 rules
+lookup_plan_gate        no L2 term in the miss gate    AR handshake with the miss gate closed    333        4 cycles
+lookup_plan_gate_stall  same, arready low while gated  parked edge on an entry never allocated   1,038,719  13 cycles
+messages_match_failed   failed entries match           FILL_ERROR from a burst older than the    50,418     17 rules
                                                        edge
-lookup_match_failed     failed entries match           same                                      5,455      14 cycles
+lookup_match_failed     failed entries match           same                                      265,595    10 cycles
 ======================= ============================== ========================================= ========== ==========
 
-The verifier runs several threads, so a trace may differ from run to run in
-destination names and in choices that do not matter. The tests below keep
-only the stimulus that the fault needs.
 
 6 Directed tests from counterexamples
 =====================================
@@ -277,26 +276,27 @@ complete.
 6.1 Isolated miss with arready high
 -----------------------------------
 
-Found by ``lookup_plan_gate``. The engine is idle with no miss entry held,
-and the read slave holds ``arready`` at 1.
+Found by ``lookup_plan_gate``. The engine is idle with no miss entry held.
 
 ====== ================================= ======================================
 Cycle  Stimulus                          Engine
 ====== ================================= ======================================
-1      edge E to X, then no more edges   E enters L1
-2                                        E reads the tag macro
-3                                        E misses, entry 0 and an AR request
-                                         are allocated. Nothing was in L1 and
-                                         no entry was allocated in this cycle,
-                                         so the first planned enable closes
-                                         the miss gate for cycle 4
+1      edge E to X                       E enters L1
+2      no edge                           E reads the tag macro
+3      edge F to X                       E misses, entry 0 and an AR request
+                                         are allocated. L1 is empty and no
+                                         entry was allocated before this
+                                         cycle, so the first planned enable
+                                         closes the miss gate for cycle 4
 4      ``arready`` = 1                   AR handshake with the gate closed. The
                                          AR register does not update, so the
                                          AR is sent twice or lost
 ====== ================================= ======================================
 
-Expected: exactly one AR for X with ID 0, one burst, E scored with REPLAYED,
-MISSES = 1. The test is run once after reset and once after 100 idle cycles.
+Expected: exactly one AR for X with ID 0 and one burst. F merges. E and F are
+scored with REPLAYED, MISSES = 1, MERGES = 1. The fault needs only the gap in
+cycle 2 and ``arready`` high in the cycle after the allocation, so the test is
+also run with E alone, once after reset and once after 100 idle cycles.
 
 6.2 Miss stalled behind two busy ways
 -------------------------------------
@@ -340,23 +340,36 @@ and Y are cached with no miss held, followed by no edge for 40 cycles.
 6.3 Late edge to a failed destination
 -------------------------------------
 
-Found by ``messages_match_failed``.
+Found by ``lookup_match_failed`` and, with the same order of events, by
+``messages_match_failed``.
 
-1. Edge A to X misses and allocates entry 0. The AR is accepted.
-2. Both beats of the burst return SLVERR. Entry 0 fails and A replays.
-3. While A is still reading its words, so that entry 0 is live, edge B to X
-   reaches the lookup.
+====== ================================= ======================================
+Cycle  Stimulus                          Engine
+====== ================================= ======================================
+1      edge A to X                       A enters L1
+2      no edge
+3      edge B to X                       A misses and allocates entry 0
+4      ``arready`` = 1, edge C to X      AR for X. B waits in L1 for A's tag
+                                         write
+5      R beat for X, SLVERR, last        entry 0 fails at the end of the cycle
+6                                        A is taken for replay with
+                                         FILL_ERROR. B in L2 finds entry 0
+                                         failed but still live. It must not
+                                         match, so B allocates a new entry
+7                                        C merges with B's entry
+====== ================================= ======================================
 
-Expected: B allocates a new entry and a second AR for X is sent. A is scored
-0x7FC00000 with FILL_ERROR and REPLAYED. B is scored from the second burst,
-which returns OKAY, with REPLAYED and without FILL_ERROR. MISSES = 2,
-MERGES = 0, FILL_ERRORS = 1. With eight lanes B must follow A's replay within
-eight cycles, or more edges to X are parked behind A to keep entry 0 live.
+Expected: a second AR for X. A is scored 0x7FC00000 with FILL_ERROR and
+REPLAYED. B and C are scored from the second burst, which returns OKAY, with
+REPLAYED and without FILL_ERROR. MISSES = 2, MERGES = 1, FILL_ERRORS = 1. In
+the design the burst has four beats, so B is sent after the last beat of the
+failed burst and before A's replay has read word 7.
 
 6.4 Merge stalled while its fill fails
 --------------------------------------
 
-Found by ``lookup_match_failed``.
+Found by ``lookup_match_failed`` in an earlier run on several threads, which
+gave a longer trace than the shortest one.
 
 ====== ================================= ======================================
 Cycle  Stimulus                          Engine

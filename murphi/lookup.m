@@ -44,7 +44,7 @@ type
   Count       : 0..MAX_INFLIGHT;
   HitIndex    : 0..HIT_DEPTH-1;
   QueueIndex  : 0..QUEUE_DEPTH-1;
-  Response    : 0..2*ENTRIES;    -- 2*ENTRIES: no R beat, else entry and OKAY
+  Response    : 0..2*ENTRIES;    -- 2*ENTRIES: no R beat, else 2*entry + SLVERR
 
   EntryState  : enum { FREE, PENDING, DONE, FAILED };
 
@@ -100,7 +100,7 @@ var
   l2_first      : boolean;
   l2_held       : TagWord;
 
-  -- flops beside the macro
+  -- valid and LRU flops, bank contents
   valid         : array [Set] of array [Way] of boolean;
   lru           : array [Set] of Way;
   line          : array [Set] of array [Way] of Line;
@@ -192,6 +192,31 @@ begin
   end;
   if lane_valid & lane_parked & lane_entry = e then n := n + 1; end;
   return n;
+end;
+
+-- Whether the edge in L2 leaves this cycle, for the edge port's guard only.
+-- The rule body decides on its own and checks that the two agree.
+function l2_leaves_now(): boolean;
+var s: Set; word: TagWord; free: boolean;
+begin
+  if !l2_valid then return false; end;
+  s := set_of(l2_dest);
+  if write_valid & write_set = s then
+    word := write_word;
+  elsif l2_first then
+    word := macro_out;
+  else
+    word := l2_held;
+  end;
+  if exists x: Way do valid[s][x] & word[x] = l2_dest end then
+    return hit_count < HIT_DEPTH;
+  elsif exists x: EntryId do matchable(x) & entry[x].dest = l2_dest end then
+    return queue_count < QUEUE_DEPTH;
+  else
+    free := exists x: EntryId do !live(x) end;
+    return free & queue_count < QUEUE_DEPTH
+           & (!busy(s, lru[s]) | !busy(s, other(lru[s])));
+  end;
 end;
 
 function engine_empty(): boolean;
@@ -288,7 +313,9 @@ end;
 -- applied together at the end, as the flops would take them.
 ruleset offer: Offer; arready: boolean; response: Response; flush: boolean do
   rule "clock"
-    (offer = DESTS | (!flushing & inflight < MAX_INFLIGHT))
+    (offer = DESTS
+     | (!flushing & inflight < MAX_INFLIGHT
+        & (!l1_valid | (!write_valid & (!l2_valid | l2_leaves_now())))))
     & (!arready | (ar_count > 0 & (miss_gate | !ARREADY_GATED)))
     & (response = 2*ENTRIES | outstanding[response / 2])
     & (!flush | !flushing)
@@ -508,6 +535,7 @@ ruleset offer: Offer; arready: boolean; response: Response; flush: boolean do
     -- A write landing this cycle takes the macro port, so L1 cannot read.
     l1_moves := l1_valid & !write_valid & (!l2_valid | l2_leaves);
     l1_takes := offer != DESTS & (!l1_valid | l1_moves);
+    assert l1_takes = (offer != DESTS) "edge offered to a full L1";
 
     -- ==========================================================================
     -- Lane issue
