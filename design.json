@@ -66,7 +66,7 @@
     "data": [
       "tests/cases/bench"
     ],
-    "seconds": 30,
+    "seconds": 7,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=directed",

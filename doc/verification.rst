@@ -1,0 +1,405 @@
+.. ============================================================================
+.. verification.rst        top-level testbench, its runs and checks
+.. ============================================================================
+
+==========================================
+sddmm_engine: Verification
+==========================================
+
+1 Testbench
+===========
+
+The top-level testbench ``tb_sddmm_engine`` is written from the interface
+specification, not from the RTL. It instantiates the engine once as ``dut``
+and drives every port. The engine's scores are checked bit for bit against
+the Python reference model (``model/sddmm_model.py``). Each run loads one data
+set that the model has computed, adds random timing from its seed, and ends
+with ``BENCH PASS`` or with one ``BENCH FAIL`` line that gives the reason.
+
+The bench is made of the parts listed below.
+
+=========================== ===================================================
+File                        Contents
+=========================== ===================================================
+tb/tb_sddmm_engine.sv       clocks, resets, stream drivers, register host,
+                            scoreboard and run control
+tb/tb_tests.svh             the test sequence of each run
+tb/tb_axi_memory.sv         AXI4 read slave holding the feature table
+tb/tb_port_checks.sv        stream, AXI, register handshake and reset rules
+tb/tb_pkg.sv                data set loader, register map, random numbers
+tb/gen_cases.py             writes the data sets with the reference model
+tests/cases/bench/\*.hex    the data sets, one file for each kind of run
+tb/tb.mk                    ``make cases`` and ``make bench``
+=========================== ===================================================
+
+``clk`` runs at the period that sign-off passes in ``+period_ns`` (943 ps),
+and ``reg_clk`` at 10 ns with a phase drawn from the seed. The bench changes
+every ``clk``-side input on the falling edge of ``clk`` and samples on the
+rising edge, so a port output that follows an input within a cycle shows as
+a change away from the clock edge. The register host works on the rising
+edge of ``reg_clk``. The bench writes no file, calls no foreign code and does
+not look inside ``dut``.
+
+1.1 Data sets
+-------------
+
+``tb/gen_cases.py`` builds each data set from the model's ``edge_score``,
+``pack_edge``, ``pack_row`` and ``layer_scores``. A data set is a sequence of
+graph layers. Each layer holds its ``FEATURE_BASE``, its edges in stream order
+with the expected score of each, one source row for each run, and the
+destination rows of its feature table by byte address. The file is read by
+``$readmemh``, one record a line, with the record type in bits [7:0].
+
+====== ================= =======================================================
+Type   Record            Fields
+====== ================= =======================================================
+1      layer             base [47:8], edges [63:48], rows [79:64], lines [95:80]
+2      edge              ``edge_data`` [71:8], expected FP32 score [103:72]
+3      source row        64 BF16 elements [1031:8], element 0 lowest
+4      destination row   byte address [47:8], 64 BF16 elements [1071:48]
+====== ================= =======================================================
+
+Edge IDs in a file stay below 4,096. The bench writes a pass number into ID
+bits [23:12] each time it replays a layer, so that every ID of a run is
+scored at most once and a score that survives a reset is caught. The first
+line of each file names the command that wrote it. ``make cases`` writes
+them again, and the output only changes when the generator or the model
+does.
+
+1.2 Timing
+----------
+
+The stream drivers and the AXI memory draw their timing from the seed. The
+edge and source row drivers leave random gaps between transfers and hold
+``valid`` and the data until the transfer. The score sink drops
+``score_ready`` at random. The AXI memory accepts addresses at random, returns
+each burst after a random latency, interleaves the beats of different IDs,
+leaves gaps between beats and can hold the address or the data channel for
+a while. Random runs change these settings every 100 to 600 cycles and now
+and then pause the edge stream, hold the fills or block the score stream.
+
+A failed burst carries a non-OKAY response (EXOKAY, SLVERR or DECERR) on one
+random beat and wrong data on every beat, so that a row kept from it shows
+in the score.
+
+2 Runs
+======
+
+The bench has twelve runs, named by their plusargs. They are listed below
+with the review cases that each covers (DR for the first review, SR for the
+second, as in the design review table), their length in ``clk`` cycles and
+their time as sign-off runs them on the RTL. All twelve take about 7 s.
+
+=================================================== ===================== ======== ========
+Run                                                 Review cases          Cycles   Time (s)
+=================================================== ===================== ======== ========
+``+test=directed``                                  SR-1, SR-4, DR-02,    13,695   0.43
+                                                    DR-03, DR-05, DR-06
+``+test=errors``                                    SR-3, DR-07           8,976    0.41
+``+test=random +seed=1 +fill=fast``                 DR-03, DR-04          16,791   0.61
+``+test=random +seed=2 +fill=slow``                 DR-04, DR-07          22,467   0.60
+``+test=layers``                                    DR-08                 8,393    0.32
+``+test=registers``                                 SR-4, DR-08           15,986   0.63
+``+test=compute_reset +seed=3``                     SR-2, DR-02, DR-09,   31,604   0.72
+                                                    DR-10
+``+test=register_reset +seed=4``                                          19,719   0.61
+``+test=both_resets +seed=5 +verilator+rand+``      DR-01, DR-10          16,482   0.39
+``reset+2 +verilator+seed+5``
+``+test=workload``                                  DR-06                 22,677   1.04
+``+test=partial``                                   DR-11 (activity)      12,497   0.35
+``+test=idle``                                      DR-02, DR-12          5,021    0.33
+                                                    (activity)
+=================================================== ===================== ======== ========
+
+2.1 Directed cases
+------------------
+
+The directed run takes eight layers with a flush between each. The first has
+back-to-back and repeated edges to one row, which must cost one burst, and
+rows with infinities, a NaN, zeros, subnormals and products beyond the FP32
+range. Each lane meets an infinity alone, in a destination row and in a
+source row, and an infinity times a zero. The second sends two edges to the two cached rows of one set and a third that
+misses in that set, then nothing. No miss entry is live and both ways are
+busy, so the miss waits in the second lookup cycle with no edge behind it
+(SR-1). It is repeated behind six hits, and with the score stream blocked.
+
+The third layer stalls lookups while a tag write is pending (DR-05). Seven
+misses and an eighth in set 0 fill the miss entries while the fills are held,
+and a miss in set 1 follows. Then, with the score stream blocked, 11 to 13
+hits fill the score and hit FIFOs, a miss in set 0 allocates and a hit in set
+1 stalls behind it. Then a miss evicts the line that the next edge wants,
+which must then miss again, and a miss that evicts a valid line is followed
+by edges to the same destination, which must merge and cost one burst.
+
+The fourth layer sends a single miss after 600 idle cycles (DR-02). The fifth
+writes ``FEATURE_BASE_LO`` as 0x10000040 and 0x1000007F, which must read
+0x10000000, and fetches rows up to a 4 KB boundary (SR-4). The sixth shows
+all its rows 300 cycles ahead of the first edge, pauses 300 cycles inside
+the first run, and holds the fill of a run's last edge for 400 cycles while
+later runs follow (DR-03). Exactly two rows may be taken before the first
+run closes. The seventh sends 96 hits against a score stream blocked for 400
+cycles (DR-06). The eighth streams hits back to back with a miss every fourth
+edge and fills of 1 to 3 cycles, so that fill writes meet bank reads.
+
+2.2 Errors
+----------
+
+Ten edges park on a burst that is made to fail, with a slow score stream so
+that their replays take long. Twelve cycles after the failed burst ends, an
+edge to the same row arrives while they still replay (SR-3). It must start a
+second burst and score clean, while the ten are scored with FILL_ERROR. The
+refetched row is then kept and hit (DR-07). A row whose neighbour in the set
+failed must also stay, since the next new row takes the empty way. A random
+layer follows with 12% of the bursts failing.
+
+2.3 Random traffic
+------------------
+
+Each random run has two layers of 500 to 700 edges with a flush between. The
+fast run crowds 40 destinations into eight sets that differ from set 0 in one
+bit each and fills in 1 to 3 cycles, so that lines are chosen as victims while
+replays still read them (DR-04). About a third of the time the streams run
+without gaps or back-pressure, so that lookups, fills and bank reads meet in
+every cycle.
+The slow run spreads 256 destinations over all sets with fills of 5 to 200
+cycles, interleaved beats and random errors.
+
+2.4 Layers and registers
+------------------------
+
+The layers run writes both halves of ``FEATURE_BASE`` while a miss is held,
+which must be dropped, and reads ``STATUS`` as 0x5. It ends the first layer
+with a miss whose fill is held, flushes, and shows the second layer's edges
+during the flush. ``CTRL`` must read 0x3 and ``STATUS`` 0x7, and no edge may
+be taken until the old edges are scored. The second layer starts with the
+first layer's last source, which must take a new row, and its feature table
+has new contents at the same addresses (DR-08). A flush with no traffic must
+be over by the next read, and the third layer runs at a new base.
+
+The registers run reads all 64 addresses after reset and checks the
+writable and reserved bits of each register. With ``ENABLE`` at 0 two rows
+are taken and no edge. Twenty edges sent one at a time give exactly 14 hits
+and 6 misses, and eight edges on one held fill give one miss and 7 merges.
+``FEATURE_BASE`` writes are dropped and ``FLUSH`` waits while that fill is
+held. Every counter is cleared, and ``EDGES`` is cleared again in
+mid-traffic, where it must count between the edges after the request and
+those after the acknowledge.
+
+2.5 Resets
+----------
+
+The compute reset run applies ``rst_n`` alone for 40 ns in mid-traffic, in
+each of the first 16 ``reg_clk`` cycles of a ``FEATURE_BASE_LO`` read or
+write, once 5 ps before a ``reg_clk`` edge and once at a random point in the
+cycle (DR-09). Three more resets fall 5 ps and 1 ps before and 2 ps after a
+``reg_clk`` edge with ``reg_ack`` high (SR-2), and two fall 300 ps and 5 ps
+before a ``clk`` edge at which an edge is handed over (DR-10). During each
+reset the streams restart with the next pass of the layer, so that an edge
+and a row are offered in the first cycle the engine allows, and the first
+edge after the reset misses (DR-02).
+
+The register reset run applies ``reg_rst_n`` alone in each of 16 cycles of
+a handshake, twice, with traffic running. The next request is raised in the
+first ``reg_clk`` cycle after the release. The both-resets run asserts both
+for 40 ns, first from the random initial state that the Verilator plusargs
+give, then twelve times from random traffic, held fills, a blocked score
+stream and a handshake in flight (DR-01).
+
+2.6 Load runs
+-------------
+
+The workload sends 2,688 edges over 128 rows that fill the cache exactly, in
+runs of 64. After the first pass of misses every edge hits, and the score
+stream is always ready. The partial run warms the cache with 128 edges and
+then sends one edge every 32 cycles, and the idle run drains the engine and
+leaves it enabled with no edges for 2,000 cycles before sending hits again.
+In all three, two rows a set fit the cache, so every destination must be
+fetched exactly once.
+
+3 Checks
+========
+
+3.1 Scores
+----------
+
+Every score that leaves the engine is checked when it is transferred, by the
+rules below. At the end of every run, and at each flush, every edge taken
+since the last compute reset must have been scored.
+
+=============================== ===================================================================
+Check                           Rule
+=============================== ===================================================================
+value                           Bit for bit equal to the model's score, unless FILL_ERROR is 1
+edge ID                         Taken earlier, not yet scored, and not taken before a compute reset
+reserved bits                   ``score_data[63:58]`` is 0
+FILL_ERROR                      Score 0x7FC00000 and REPLAYED 1, and a burst of the edge's
+                                destination failed between 8 cycles before the edge was taken and
+                                the score
+clean score                     A good burst of the destination, from the edge's layer, ended after
+                                the last reset or flush and after the last failed burst of that
+                                destination before the edge was taken
+REPLAYED                        1 on the first edge to a destination after a reset or a flush,
+                                free on other clean scores
+run order                       Source row n+2 is not taken while run n is still open
+``ENABLE``                      No edge is taken after ``ENABLE`` = 0 has been acknowledged
+flush                           No edge is taken while an edge taken before the flush is unscored
+=============================== ===================================================================
+
+The window of 8 cycles lets an edge that arrives in the cycles where the
+failure is still being recorded join the failed burst. Directed runs add
+exact checks of the burst count for a destination where the specification
+fixes it (one burst for back-to-back edges, a refetch after a failure, a
+miss on a line just chosen as victim).
+
+3.2 Ports
+---------
+
+The port rules below are checked in every cycle after the first reset.
+
+=============================== ===================================================================
+Check                           Rule
+=============================== ===================================================================
+stream hold                     On the edge, source row, score, AR and R channels, ``valid`` stays
+                                1 and the data stays stable until the transfer, except in reset
+registered outputs              ``clk``-side outputs change only at a rising ``clk`` edge or while
+                                ``rst_n`` is 0. ``reg_ack`` changes only at a rising ``reg_clk``
+                                edge or while ``reg_rst_n`` is 0, never at once on ``rst_n``
+reset                           ``edge_ready``, ``src_ready``, ``score_valid``, ``axi_arvalid`` and
+                                ``axi_rready`` are 0 one picosecond after ``rst_n`` falls, at
+                                every ``clk`` edge while it is 0, and at the first two ``clk``
+                                edges after it rises
+AXI ID                          ``axi_arid`` is not that of a burst still outstanding
+AXI address                     ``axi_araddr`` is 128-byte aligned, equals ``FEATURE_BASE`` plus a
+                                destination times 128 for a destination that an edge in the engine
+                                still needs, is in the layer's feature table, and the burst does
+                                not cross a 4 KB boundary
+register handshake              ``reg_ack`` rises only with ``reg_req`` at 1 and falls only with
+                                ``reg_req`` at 0, or within 8 ``reg_clk`` cycles of a reset.
+                                ``reg_rdata`` is stable while ``reg_ack`` is 1 for a read, and the
+                                request fields while ``reg_req`` is 1
+``reg_ack`` in reset            0 from the second ``reg_clk`` edge of ``reg_rst_n``, and from the
+                                fourth ``reg_clk`` edge of ``rst_n`` until its release
+=============================== ===================================================================
+
+3.3 Registers and resets
+------------------------
+
+The register checks are listed below.
+
+=============================== ===================================================================
+Check                           Rule
+=============================== ===================================================================
+values                          Reset values, reserved bits reading 0, unlisted addresses reading 0
+counters                        ``EDGES``, ``SCORES``, ``MISSES`` and ``FILL_ERRORS`` equal the
+                                transfers seen since the last reset or clear, and ``HITS`` +
+                                ``MERGES`` + ``MISSES`` equals ``EDGES``, at the end of every run
+                                and after each phase of the registers run
+status                          0 when idle, 0x5 with edges parked on a held fill, 0x7 during a
+                                flush that waits for one
+compute reset in a handshake    A read acknowledged before the release returns the value from
+                                before the reset, one acknowledged after it the reset value. A
+                                write acknowledged after the release lands in the reset registers;
+                                one acknowledged before it may or may not be repeated
+register reset in a handshake   The ``clk``-side registers keep their values, and the first request
+                                after the release is served
+=============================== ===================================================================
+
+3.4 Watchdogs
+-------------
+
+A run fails when no stream or AXI transfer takes place for 3,000 cycles while
+an edge is in the engine. The report names the oldest edge still in the
+engine, the number of bursts outstanding and the state of every handshake. A
+register access fails after 100 ``reg_clk`` cycles without an acknowledge or
+its release, and every run has a limit of 400 us of simulated time.
+
+4 Power windows and figures
+===========================
+
+The runs print the figures below. Sign-off takes ``cycles_per_edge`` from
+the workload run and holds it to 8.0. The window figures bound the activity
+that the power script reads from each run.
+
+================================== ============ =======================================================
+Figure                             Run          Meaning
+================================== ============ =======================================================
+cycles_per_edge                    workload     cycles between the 384th score and the 33rd from last,
+                                                divided by the scores between them (all hits)
+full_start_ns, full_end_ns         workload     the same interval, in ns
+partial_cycles_per_edge            partial      cycles per edge taken over the window (32 expected)
+partial_start_ns, partial_end_ns   partial      from the 160th edge taken to the 416th
+idle_start_ns, idle_end_ns         idle         2,000 cycles with the engine enabled, drained and idle
+cycles                             every run    ``clk`` cycles in the run
+================================== ============ =======================================================
+
+5 Running
+=========
+
+``make cases`` writes the data sets. ``make bench`` builds the bench with the
+RTL of ``design.json`` in the simulator and runs every run, with logs in
+``build/tb``. ``signoff run signoff/sddmm_engine.toml --only design,bench``
+runs the same plusargs as sign-off does. A run that fails on the design as it
+stands is listed in ``tb/pending`` under ``sddmm_engine:bench:RUN`` with its
+reason.
+
+6 Results
+=========
+
+All twelve runs pass on the RTL, in sign-off's ``design`` and ``bench``
+checks and in ``make bench``. The random and reset runs also pass with seeds
+3 to 12 (80 more runs). Before the RTL existed, the bench was run against a
+behavioural stand-in of the engine (not kept in the repository) with one
+fault put in at a time. Each of the 14 faults below was caught by at least
+one run.
+
+=========================================================== ==================================
+Fault                                                       Caught by
+=========================================================== ==================================
+failed row kept as a valid line                             errors, random, registers
+failed entry still matched by later edges                   errors
+flush leaves lines valid                                    directed, random, layers, registers
+flush leaves the run open                                   directed, layers
+row register released while its edges still need it         every run
+``FEATURE_BASE`` written with a miss held                   layers, registers
+burst address 64 bytes off                                  every run
+REPLAYED missing on merged edges                            errors, random, registers
+``reg_ack`` forced low at once by ``rst_n``                 compute_reset
+``axi_rready`` not forced low by ``rst_n``                  every run
+flush that does not wait for the engine to drain            layers, registers
+merges counted as hits                                      registers
+edges taken with ``ENABLE`` at 0                            registers, compute_reset, both_resets
+FILL_ERROR missing on a failed row                          errors, random, registers
+=========================================================== ==================================
+
+Sign-off's mutant check catches 21 of the 30 mutants drawn over all modules
+(26 are needed) and passes the draw in control logic. Three survivors of its
+first draw that changed results at the ports (a fill's valid bit set in the
+wrong set, a victim's valid bit not cleared, an infinity on one lane taken as
+finite) are caught since the load runs count bursts and the directed run has
+special values on every lane. Of the nine left, three only hold clock gates
+open, one makes the hold register load on odd words as well, one releases
+the compute reset a cycle early, and two cost throughput only (a spare score
+slot, a spurious bank request). The last two change how a counter is written
+and which way the least recently used bit names after a failed fill, and no
+run has shown either at the ports.
+
+7 Not covered
+=============
+
+The following are not checked by this testbench.
+
+- Metastability. The simulation has no delays, so a reset edge close to a
+  clock edge shows only the order of events. The synchronizer structure is
+  left to the crossing check of sign-off.
+- Counter wrap at 2^32, and an event in the exact cycle of a counter clear
+  (only bounds are checked).
+- The latency and order of scores, which are free, and REPLAYED on edges
+  other than the first after a reset or flush and those with FILL_ERROR.
+- Resets shorter than 40 ns, and resets during scan. Scan shift runs in a
+  script of its own; ``scan_en`` is 0 in every run.
+- Beats of one ID out of address order, ``axi_rlast`` in the wrong place and
+  other AXI faults of the far side, which the specification excludes.
+- Unknown values. The simulator has two states; the four-state reset
+  simulation covers outputs after reset.
+- The power figures themselves, timing, and the layout findings DR-11 to
+  DR-15, which the power script and sign-off judge.
