@@ -256,9 +256,10 @@ The fields behave as follows.
 - FEATURE_BASE. Base byte address of the destination rows, 128-byte aligned.
   A write to either half while MISS_HELD is 1 is acknowledged and dropped.
 - Counters (RO/C). 32 bits, counting each event once and wrapping at 2^32. A
-  write of any value clears the counter. If an event falls in the cycle of
-  the write, the counter reads 0 afterwards. HITS + MERGES + MISSES counts
-  every lookup. A lookup that stalls is counted once, when it is decided.
+  write of any value clears that counter and leaves the others unchanged. If
+  an event falls in the cycle of the write, the counter reads 0 afterwards.
+  HITS + MERGES + MISSES counts every lookup. A lookup that stalls is counted
+  once, when it is decided.
 - MISS_HELD stays 1 from the allocation until the fill is complete and the
   last edge parked on it has read its row, and for one cycle after.
 
@@ -284,6 +285,12 @@ scores one edge every 8 cycles, provided that each run holds at least two
 edges. A run of one edge costs 9 cycles, because the next run must wait one
 cycle for its row register. The shortest time from taking an edge to
 offering its score is 39 cycles.
+
+The engine holds up to 17 edges that hit ahead of the score stream: eight in
+score slots, one in the score register and the rest in the hit queue and the
+lookup. If ``score_ready`` stays 0 while edges of one run that all hit are
+offered, exactly 17 are taken, and ``edge_ready`` then stays 0 until a score
+is taken.
 
 7.2 Flush
 ---------
@@ -314,6 +321,9 @@ Different destinations, same set  Both ways may be used. A third destination in
                                   that no waiting edge still needs. If both lines
                                   are needed, the lookup waits. Scores are correct
                                   in every case.
+Use of a line                     A hit uses its line, and so does a miss that
+                                  takes the line's way. A failed fill leaves its
+                                  way empty and least recently used.
 Fill against read at one bank     The fill write goes first and the read is
                                   delayed. No effect on results.
 Edge to a destination whose       The edge starts a new burst. Edges parked on
@@ -353,6 +363,12 @@ reg_rst_n  reg_clk    Resets the ``reg_clk`` half of the register bridge.
 While ``rst_n`` is asserted no stream port takes or offers a transfer: the
 ready and valid outputs fall with the reset, before the next clock edge.
 
+The release is counted in rising edges of ``clk``, edge 1 being the first
+after ``rst_n`` rises. Every ready and valid output is still 0 as sampled at
+edges 1 to 3. ``src_ready`` and ``axi_rready`` rise at edge 3, so that the
+first transfer on either can take place at edge 4. ``edge_ready`` stays 0
+until ENABLE has been written.
+
 8.2 One reset alone
 -------------------
 
@@ -371,6 +387,12 @@ may or may not be performed. After the release the bridge waits until the
 ``clk`` side has returned to idle, then takes the next request. A request
 raised in the first ``reg_clk`` cycle after the release is held by the host
 and served.
+
+Counting the first rising edge of ``reg_clk`` after ``reg_rst_n`` rises as
+edge 1, the bridge first samples ``reg_req`` at edge 7. ``reg_ack`` therefore
+rises at edge 10 at the earliest, and at edge 10 for a request raised in the
+first cycle after the release. This holds with ``clk`` at its own period, and
+also when both resets are released together.
 
 8.3 Minimum lengths
 -------------------

@@ -88,38 +88,38 @@ in the score.
 The bench has twelve runs, named by their plusargs. They are listed below
 with the review cases that each covers (DR for the first review, SR for the
 second, as in the design review table), their length in ``clk`` cycles and
-their time as sign-off runs them on the RTL. All twelve take about 7 s.
+their time as sign-off runs them on the RTL. All twelve take about 5 s.
 
 =================================================== ===================== ======== ========
 Run                                                 Review cases          Cycles   Time (s)
 =================================================== ===================== ======== ========
-``+test=directed``                                  SR-1, SR-4, DR-02,    13,695   0.43
+``+test=directed``                                  SR-1, SR-4, DR-02,    37,110   0.75
                                                     DR-03, DR-05, DR-06
-``+test=errors``                                    SR-3, DR-07           8,976    0.41
-``+test=random +seed=1 +fill=fast``                 DR-03, DR-04          16,791   0.61
-``+test=random +seed=2 +fill=slow``                 DR-04, DR-07          22,467   0.60
-``+test=layers``                                    DR-08                 8,393    0.32
-``+test=registers``                                 SR-4, DR-08           15,986   0.63
-``+test=compute_reset +seed=3``                     SR-2, DR-02, DR-09,   31,604   0.72
+``+test=errors``                                    SR-3, DR-07           8,976    0.25
+``+test=random +seed=1 +fill=fast``                 DR-03, DR-04          16,791   0.55
+``+test=random +seed=2 +fill=slow``                 DR-04, DR-07          22,467   0.65
+``+test=layers``                                    DR-08                 8,393    0.25
+``+test=registers``                                 SR-4, DR-08           20,217   0.41
+``+test=compute_reset +seed=3``                     SR-2, DR-02, DR-09,   31,604   0.71
                                                     DR-10
-``+test=register_reset +seed=4``                                          19,719   0.61
-``+test=both_resets +seed=5 +verilator+rand+``      DR-01, DR-10          16,482   0.39
+``+test=register_reset +seed=4``                                          19,719   0.37
+``+test=both_resets +seed=5 +verilator+rand+``      DR-01, DR-10          16,482   0.33
 ``reset+2 +verilator+seed+5``
-``+test=workload``                                  DR-06                 22,677   1.04
-``+test=partial``                                   DR-11 (activity)      12,497   0.35
-``+test=idle``                                      DR-02, DR-12          5,021    0.33
+``+test=workload``                                  DR-06                 22,677   0.53
+``+test=partial``                                   DR-11 (activity)      12,497   0.19
+``+test=idle``                                      DR-02, DR-12          5,021    0.15
                                                     (activity)
 =================================================== ===================== ======== ========
 
 2.1 Directed cases
 ------------------
 
-The directed run takes eight layers with a flush between each. The first has
+The directed run takes ten layers with a flush between each. The first has
 back-to-back and repeated edges to one row, which must cost one burst, and
 rows with infinities, a NaN, zeros, subnormals and products beyond the FP32
 range. Each lane meets an infinity alone, in a destination row and in a
-source row, and an infinity times a zero. The second sends two edges to the two cached rows of one set and a third that
-misses in that set, then nothing. No miss entry is live and both ways are
+source row, and an infinity times a zero. The second sends two edges to the
+two cached rows of one set and a third that misses in that set, then nothing. No miss entry is live and both ways are
 busy, so the miss waits in the second lookup cycle with no edge behind it
 (SR-1). It is repeated behind six hits, and with the score stream blocked.
 
@@ -138,8 +138,16 @@ all its rows 300 cycles ahead of the first edge, pauses 300 cycles inside
 the first run, and holds the fill of a run's last edge for 400 cycles while
 later runs follow (DR-03). Exactly two rows may be taken before the first
 run closes. The seventh sends 96 hits against a score stream blocked for 400
-cycles (DR-06). The eighth streams hits back to back with a miss every fourth
-edge and fills of 1 to 3 cycles, so that fill writes meet bank reads.
+cycles (DR-06), and exactly 17 of them must be taken while it is blocked. The
+eighth streams hits back to back with a miss every fourth edge and fills of
+1 to 3 cycles, so that fill writes meet bank reads.
+
+The ninth layer sends three rows to every set, one edge at a time, in the
+order A, B, B, A, C, A, B. C must replace B, the row hit least recently, so
+B costs two bursts and A one. Every set is tried, because a fault may sit in
+the bits of one set alone. The tenth pairs source and destination rows so that
+products cancel exactly, in the first adder of the tree and in the last, and
+the score must be +0.
 
 2.2 Errors
 ----------
@@ -183,7 +191,10 @@ and 6 misses, and eight edges on one held fill give one miss and 7 merges.
 ``FEATURE_BASE`` writes are dropped and ``FLUSH`` waits while that fill is
 held. Every counter is cleared, and ``EDGES`` is cleared again in
 mid-traffic, where it must count between the edges after the request and
-those after the acknowledge.
+those after the acknowledge. That traffic has at least one failed burst, so
+that all six counters are nonzero at its end. Each counter is then written
+alone with the engine idle, and after each write all six are read. The one
+written must read 0 and the others must keep their values.
 
 2.5 Resets
 ----------
@@ -200,7 +211,8 @@ edge after the reset misses (DR-02).
 
 The register reset run applies ``reg_rst_n`` alone in each of 16 cycles of
 a handshake, twice, with traffic running. The next request is raised in the
-first ``reg_clk`` cycle after the release. The both-resets run asserts both
+first ``reg_clk`` cycle after the release, so ``reg_ack`` must rise at the
+tenth ``reg_clk`` edge. The both-resets run asserts both
 for 40 ns, first from the random initial state that the Verilator plusargs
 give, then twelve times from random traffic, held fills, a blocked score
 stream and a handshake in flight (DR-01).
@@ -249,7 +261,7 @@ The window of 8 cycles lets an edge that arrives in the cycles where the
 failure is still being recorded join the failed burst. Directed runs add
 exact checks of the burst count for a destination where the specification
 fixes it (one burst for back-to-back edges, a refetch after a failure, a
-miss on a line just chosen as victim).
+miss on a line just chosen as victim, the row that a third row replaces).
 
 3.2 Ports
 ---------
@@ -266,8 +278,9 @@ registered outputs              ``clk``-side outputs change only at a rising ``c
                                 edge or while ``reg_rst_n`` is 0, never at once on ``rst_n``
 reset                           ``edge_ready``, ``src_ready``, ``score_valid``, ``axi_arvalid`` and
                                 ``axi_rready`` are 0 one picosecond after ``rst_n`` falls, at
-                                every ``clk`` edge while it is 0, and at the first two ``clk``
-                                edges after it rises
+                                every ``clk`` edge while it is 0, and at the first three ``clk``
+                                edges after it rises. ``src_ready`` and ``axi_rready`` are 1 at
+                                the fourth
 AXI ID                          ``axi_arid`` is not that of a burst still outstanding
 AXI address                     ``axi_araddr`` is 128-byte aligned, equals ``FEATURE_BASE`` plus a
                                 destination times 128 for a destination that an edge in the engine
@@ -279,6 +292,8 @@ register handshake              ``reg_ack`` rises only with ``reg_req`` at 1 and
                                 request fields while ``reg_req`` is 1
 ``reg_ack`` in reset            0 from the second ``reg_clk`` edge of ``reg_rst_n``, and from the
                                 fourth ``reg_clk`` edge of ``rst_n`` until its release
+``reg_ack`` after the release   Rises no earlier than the tenth ``reg_clk`` edge after ``reg_rst_n``
+                                rises, and at that edge when ``reg_req`` has been 1 from the first
 =============================== ===================================================================
 
 3.3 Registers and resets
@@ -293,7 +308,8 @@ values                          Reset values, reserved bits reading 0, unlisted 
 counters                        ``EDGES``, ``SCORES``, ``MISSES`` and ``FILL_ERRORS`` equal the
                                 transfers seen since the last reset or clear, and ``HITS`` +
                                 ``MERGES`` + ``MISSES`` equals ``EDGES``, at the end of every run
-                                and after each phase of the registers run
+                                and after each phase of the registers run. A write clears only
+                                the counter written
 status                          0 when idle, 0x5 with edges parked on a held fill, 0x7 during a
                                 flush that waits for one
 compute reset in a handshake    A read acknowledged before the release returns the value from
@@ -346,8 +362,8 @@ reason.
 =========
 
 All twelve runs pass on the RTL, in sign-off's ``design`` and ``bench``
-checks and in ``make bench``. The random and reset runs also pass with seeds
-3 to 12 (80 more runs). Before the RTL existed, the bench was run against a
+checks and in ``make bench``. The directed, error, random, register and
+reset runs also pass with seeds 2 to 12 (88 more runs). Before the RTL existed, the bench was run against a
 behavioural stand-in of the engine (not kept in the repository) with one
 fault put in at a time. Each of the 14 faults below was caught by at least
 one run.
@@ -371,17 +387,40 @@ edges taken with ``ENABLE`` at 0                            registers, compute_r
 FILL_ERROR missing on a failed row                          errors, random, registers
 =========================================================== ==================================
 
-Sign-off's mutant check catches 21 of the 30 mutants drawn over all modules
-(26 are needed) and passes the draw in control logic. Three survivors of its
-first draw that changed results at the ports (a fill's valid bit set in the
-wrong set, a victim's valid bit not cleared, an infinity on one lane taken as
-finite) are caught since the load runs count bursts and the directed run has
-special values on every lane. Of the nine left, three only hold clock gates
-open, one makes the hold register load on odd words as well, one releases
-the compute reset a cycle early, and two cost throughput only (a spare score
-slot, a spurious bank request). The last two change how a counter is written
-and which way the least recently used bit names after a failed fill, and no
-run has shown either at the ports.
+Sign-off's coverage check reaches all 804 lines and all 401 branches of the
+RTL. Before the tenth directed layer was added it missed one branch, the
+exact zero sum of two nonzero operands in the FP32 adder.
+
+Sign-off's mutant check catches 25 of the 30 mutants drawn over all modules
+(26 are needed) and 18 of the 20 drawn in control logic (14 are needed). The
+survivors of the earlier bench that the checks added for them now catch are
+listed below.
+
+======= ================================================= ========================================
+Mutant  Change                                            Caught by
+======= ================================================= ========================================
+15      score slot 4 never offered, so 7 slots are used   directed, 16 edges taken while blocked
+23      first stage of the compute reset synchronizer     every run, ``src_ready`` and
+        not reset, so ``clk`` leaves reset an edge early  ``axi_rready`` sampled 1 at edge 3
+25      a write to ``FILL_ERRORS`` clears ``SCORES``      registers, counters written alone
+26      the LRU bit of set 43 follows the last fill       directed, replacement order in set 43
+107     register reset synchronizer released an edge      every run, ``reg_ack`` at edge 9
+        early (control draw)
+======= ================================================= ========================================
+
+The five left in the full draw change nothing at the ports. Three hold a
+clock gate open (the replay queue's write register, bank 0 and the lane root),
+one opens the bank 1 gate for fills to other banks, and one loads the first
+joining adder's hold register on odd words as well. The extra clock edges
+only load registers whose values are replaced before they are next read, or
+clock a bank with its chip enable low after its data has been taken. The
+transfer traces of the directed, fast random and compute reset runs are
+identical cycle for cycle with and without each of the five. The two left in
+the control draw are of the same kind. One leaves an adder's output stage
+unloaded in reset, where the registers have no reset and are loaded before
+use, and the other reloads the fill path's line register in the second half
+of a beat with the value it already holds. The mutant bar can therefore not
+be met by tests alone with this draw.
 
 7 Not covered
 =============

@@ -238,6 +238,27 @@ def directed():
         for position in range(48):
             edges.append(next(fresh) if position % 4 == 3 else data.random.choice(warm))
         layer.run(source, edges)
+
+    # 8: in every set, the third row replaces the one hit least recently
+    layer = data.layer(0x00_00E0_0000)
+    for set_index in range(64):
+        a, b, c = (destination(set_index, tag) for tag in range(3))
+        layer.run(0x900, [a, b, b, a, c, a, b])
+
+    # 9: sums that cancel exactly, in the first and in the last adder
+    layer = data.layer(0x00_0100_0000)
+    source_row = data.rows.row(0)
+    pairs = data.rows.row(0)
+    halves = data.rows.row(0)
+    for index in range(0, 64, 2):
+        source_row[index + 1] = source_row[index]
+        pairs[index + 1] = pairs[index] ^ 0x8000
+    for index in range(32):
+        source_row[index + 32] = source_row[index]
+        halves[index + 32] = halves[index] ^ 0x8000
+    layer.place(1, pairs)
+    layer.place(2, halves)
+    layer.run(0xA00, [1, 2, 1, 2], source_row)
     return data
 
 

@@ -128,16 +128,19 @@ module tb_port_checks
     end
   end
 
-  // The two-flop synchronizer holds the engine in reset for two clk edges
-  // after rst_n rises, so the ports stay shut at both.
+  // Edge 1 is the first clk edge after rst_n rises. src_ready and axi_rready
+  // rise at edge 3, so they are sampled 0 up to edge 3 and 1 at edge 4.
   int edges_since_release = 0;
 
   always @(posedge clk) begin
-    edges_since_release = !rst_n ? 0 : edges_since_release < 3 ? edges_since_release + 1 : 3;
+    edges_since_release = !rst_n ? 0 : edges_since_release < 5 ? edges_since_release + 1 : 5;
     if (enable && !rst_n)
       check_quiet("at a clock edge");
-    if (enable && rst_n && edges_since_release <= 2)
+    if (enable && rst_n && edges_since_release <= 3)
       check_quiet($sformatf("at clk edge %0d after the release", edges_since_release));
+    if (enable && rst_n && edges_since_release == 4 && (src_ready !== 1'b1 || axi_rready !== 1'b1))
+      fail($sformatf("src_ready %b and axi_rready %b did not rise at the third clk edge after the compute reset",
+                     src_ready, axi_rready));
   end
 
   // outputs may follow the compute reset at once, and only a clk edge otherwise
@@ -179,9 +182,32 @@ module tb_port_checks
       fail("reg_ack changed away from a reg_clk edge");
   end
 
+  // Edge 1 is the first reg_clk edge after reg_rst_n rises. reg_ack rises
+  // at edge 10 at the earliest, and exactly then for a request raised in the
+  // first cycle after the release.
+  int register_release_edges = 100;
+  bit request_from_release = 0;
+
   always @(posedge reg_clk) begin
     compute_reset_edges = rst_n ? 0 : compute_reset_edges + 1;
     register_reset_edges = reg_rst_n ? 0 : register_reset_edges + 1;
+    if (!reg_rst_n) begin
+      register_release_edges = 0;
+      request_from_release = 1;
+    end
+    else if (register_release_edges < 100) begin
+      register_release_edges++;
+    end
+    if ((register_release_edges >= 2 && !reg_req) || !rst_n)
+      request_from_release = 0;
+
+    if (enable && reg_rst_n && register_release_edges <= 11) begin
+      if (reg_ack && !ack_last && register_release_edges <= 10)
+        fail($sformatf("reg_ack rose at reg_clk edge %0d after the register reset, before edge 10",
+                       register_release_edges - 1));
+      if (!reg_ack && register_release_edges == 11 && request_from_release)
+        fail("reg_ack did not rise at reg_clk edge 10 after the register reset for a request raised at edge 1");
+    end
 
     // a compute reset withdraws reg_ack and may end a handshake early
     if (!rst_n || !reg_rst_n)

@@ -83,14 +83,17 @@ task automatic stop_shaking();
 endtask
 
 // ------------------------------------------------------------------------------
-// directed: cache cases, first miss after idle, alignment, rows, full hit FIFO
+// directed: cache cases, first miss after idle, alignment, rows, full hit FIFO,
+// replacement order, exact cancellation
 // ------------------------------------------------------------------------------
 
 task automatic test_directed();
-  int first;
-  int dest;
-  int bursts_before;
-  int rows_before;
+  int     first;
+  int     dest;
+  int     bursts_before;
+  int     rows_before;
+  longint edges_before;
+  int     bursts_seen[int];
 
   power_on_reset(60.0);
   stream_defaults();
@@ -221,8 +224,11 @@ task automatic test_directed();
   send_edges(8);
   drain();
   score_block = 1;
+  edges_before = count_edges;
   send_rest(6);
   wait_cycles(400);
+  if (count_edges - edges_before != 17)
+    fail($sformatf("%0d hits taken with the score stream stopped, expected 17", count_edges - edges_before));
   score_block = 0;
   score_ready_pct = 40;
   drain();
@@ -239,6 +245,29 @@ task automatic test_directed();
   send_rest(7);
   drain();
   stream_defaults();
+
+  // layer 8: in every set, the third row replaces the one hit least recently
+  flush("after the fills against bank reads");
+  set_base(layer_base[8]);
+  start_layer(8);
+  first = layer_edge_first[8];
+  for (int index = 0; index < layer_edge_count[8]; index++)
+    bursts_seen[edge_dest(first + index)] = bursts_of(edge_dest(first + index));
+  for (int index = 0; index < layer_edge_count[8]; index++) begin
+    send_edges(1);
+    drain();
+  end
+  for (int index = first; index < first + layer_edge_count[8]; index += 7) begin
+    dest = edge_dest(index);
+    expect_bursts(dest, bursts_seen[dest] + 1, "row hit last, kept beside a third row");
+    dest = edge_dest(index + 1);
+    expect_bursts(dest, bursts_seen[dest] + 2, "row hit least recently, replaced by a third row");
+  end
+
+  // layer 9: products that cancel exactly, so a sum is +0
+  flush("after the replacement order");
+  set_base(layer_base[9]);
+  run_layer(9);
 
   check_counters("end of directed run");
   check_idle("end of directed run");
@@ -424,6 +453,7 @@ endtask
 
 task automatic test_registers();
   int          counters[6];
+  logic [31:0] counter_values[6];
   int          unlisted[10];
   logic [31:0] value;
   longint      before_request;
@@ -531,9 +561,10 @@ task automatic test_registers();
   count_misses = 0;
   count_fill_errors = 0;
 
-  // EDGES cleared in mid-traffic
+  // EDGES cleared in mid-traffic, with at least one failed burst
   stream_random(0);
   error_pct = 5;
+  u_memory.fail_next(dest_address(1, edge_dest(layer_edge_first[1])), 1);
   start_layer(1);
   send_rest(1);
   wait (count_edges >= 40);
@@ -549,6 +580,21 @@ task automatic test_registers();
   reg_expect(SCORES, 32'(count_scores), "SCORES after EDGES was cleared");
   reg_expect(MISSES, 32'(count_misses), "MISSES after EDGES was cleared");
   reg_expect(FILL_ERRORS, 32'(count_fill_errors), "FILL_ERRORS after EDGES was cleared");
+
+  // each counter cleared alone, the others nonzero
+  foreach (counters[index]) begin
+    reg_read(counters[index], value);
+    counter_values[index] = value;
+    if (value == 0)
+      fail($sformatf("bench error: counter 0x%02h is 0 before the single clears", counters[index]));
+  end
+  foreach (counters[cleared]) begin
+    reg_write(counters[cleared], random32());
+    counter_values[cleared] = 0;
+    foreach (counters[index])
+      reg_expect(counters[index], counter_values[index],
+                 $sformatf("counter after a write to counter 0x%02h alone", counters[cleared]));
+  end
   check_idle("end of register run");
 endtask
 
