@@ -54,3 +54,42 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_reg_bridge.ack_level", "u_reg_bridge.request_level"]
+gated_by = ["u_compute_ready.q"]
+reason   = "register bridge request and acknowledge levels; the acknowledge synchronizer is cleared while clk is in reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_register_reset.first_stage", "u_register_reset.rst_n_out"]
+reason = "register port reset, asserted asynchronously, released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_compute_reset.first_stage", "u_compute_reset.rst_n_out", "u_port_reset.first_stage", "u_port_reset.rst_n_out"]
+reason = "compute reset, asserted asynchronously, released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_compute_ready.first_stage"]
+reason = "compute reset sampled in reg_clk on both edges, so that reg_ack closes on a reg_clk edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.hold_addr", "u_reg_bridge.hold_write", "u_reg_bridge.hold_wdata"]
+reason = "request fields held in reg_clk while the request level crosses; clk uses them only after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.rdata_hold"]
+to     = ["u_reg_bridge.reg_rdata"]
+reason = "read data held in clk while the acknowledge level crosses; reg_clk loads it only after the acknowledge synchronizer"
