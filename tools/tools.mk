@@ -33,14 +33,27 @@ run_synthesis = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl > $(1)/
 #   STA-1140  the SRAMs' one typical view, read for both corners
 #   STA-1122  arcs that the kit's fast RVT views group otherwise than the slow
 #   STA-1556  check_run's own timing checks, which name no corner
-LAYOUT_ALLOW  := STA-1140,STA-1122,STA-1556
+#   ANT-9700  the kit's technology LEF, which holds no antenna rule
+#   DRT-9890  its density rules, which the router does not enforce
+LAYOUT_ALLOW  := STA-1140,STA-1122,STA-1556,ANT-9700,DRT-9890
 floorplan_run := power_grid clocked
 place_run     := placement power_grid clocked timed
+cts_run       := placement power_grid clocked timed
+groute_run    := placement power_grid clocked timed
+route_run     := placement power_grid clocked timed routed route_violations
+eco_run       := placement power_grid clocked timed routed route_violations
+final_run     := placement power_grid clocked timed routed route_violations
+views_run     := clocked
 
-# $(1) step, $(2) flow folder: runs flow/$(1).tcl into $(2)/$(1)/$(1).log.
-run_layout = printf 'check_run {%s}\nsource flow/%s.tcl\n' '$($(1)_run)' $(1) > $(2)/$(1)/$(1).run.tcl && \
-             laypnr --no-guess --allow $(LAYOUT_ALLOW) --run-record $(2)/$(1)/$(1).run.json \
-             -exit $(2)/$(1)/$(1).run.tcl > $(2)/$(1)/$(1).log 2>&1
+# The timing views leave out the crossing bounds between the two clocks,
+# which name -to (LPN-0006), so their arcs between the clocks are tighter.
+views_allow   := LPN-0006
+
+# $(1) step, $(2) flow folder, $(3) an optional suffix of the log's name:
+# runs flow/$(1).tcl into $(2)/$(1)/$(1)$(3).log.
+run_layout = printf 'check_run {%s}\nsource flow/%s.tcl\n' '$($(1)_run)' $(1) > $(2)/$(1)/$(1)$(3).run.tcl && \
+             laypnr --no-guess --allow $(LAYOUT_ALLOW)$(addprefix $(comma),$($(1)_allow)) --run-record $(2)/$(1)/$(1)$(3).run.json \
+             -exit $(2)/$(1)/$(1)$(3).run.tcl > $(2)/$(1)/$(1)$(3).log 2>&1
 
 # ------------------------------------------------------------------------------
 # Equivalence
