@@ -78,7 +78,7 @@ set slvt_max_share   0.25
 # ------------------------------------------------------------------------------
 
 set utilization      0.54
-set aspect           1.4
+set aspect           1.38
 set core_margin      1.08
 set macro_halo       2.0
 set row_min_width    14.0
@@ -94,7 +94,7 @@ set bank_orient      {MY R0 MY R0}
 set tag_cell         fakeram7_64x28
 set tag_place        {16.5 20.0 R0}
 set replay_cell      fakeregfile_64x64
-set replay_place     {50.0 4.0 R0}
+set replay_place     {50.0 0.0 R0}
 
 set mouth_depth      4.0
 
@@ -117,9 +117,13 @@ set pin_layer_ew     M4
 # Straps as width, spacing, pitch and offset in um
 set rail_width       0.018
 set m5_strap         {0.12 0.072 5.4 1.0}
-set m8_strap         {1.6 1.0 24.0 6.0}
+# M8 carries no signal. Its straps stand 8 um apart because the tag macro's
+# supply, carried on the M5 straps alone to M8 straps 24 um apart, dropped
+# over 3%.
+set m8_strap         {1.6 1.0 8.0 6.0}
 set m9_strap         {1.6 1.0 24.0 6.0}
 set m5_m8_cut        0.078
+set m5_m8_rows       7
 set m8_m9_cut        0.114
 
 # ------------------------------------------------------------------------------
@@ -143,6 +147,25 @@ set place_density    0.66
 set macro_derate     1.45
 set placed_util_max  0.70
 
+# The root gates and the flops of their enables stand in a region of this
+# width and height (um) on the south edge, centred on the clock port.
+set clock_port       clk
+set root_gates       u_clock_root.*
+set root_region      {12.0 4.32}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_layer      M5
+set clock_buffers    {BUFx12f_ASAP7_75t_L}
+set clock_root_buf   BUFx16f_ASAP7_75t_L
+set clock_max_skew   40
+
+# Repair margins in ps, beyond the SDC's uncertainty
+set setup_margin     0
+set hold_margin      5
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
@@ -150,3 +173,16 @@ set placed_util_max  0.70
 set signal_layers    {M1 M7}
 set supply_layers    {M1 M2 M5 M8 M9}
 set pin_layers_top   M9
+set route_layers     {M2 M7}
+set trunk_layers     {M4 M7}
+set route_adjustment 0.25
+set route_iterations 64
+set rc_rules         $platform_dir/rcx_patterns.rules
+
+# ------------------------------------------------------------------------------
+# Fill and layout
+# ------------------------------------------------------------------------------
+
+set fill_cells       {FILLER FILLERxp5}
+set gds_dir          $platform_dir/gds
+set layer_tech       $platform_dir/KLayout/asap7.lyt

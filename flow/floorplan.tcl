@@ -20,7 +20,11 @@ set dbu [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 
 # Standard cells and macros of the netlist fill the starting share of a core
-# of the planned aspect, rounded to whole rows and sites.
+# of the planned aspect, rounded to whole rows and sites. A trial run may
+# lower the share from make's command line.
+if {[info exists ::env(FLOW_UTILIZATION)] && $::env(FLOW_UTILIZATION) ne ""} {
+    set utilization $::env(FLOW_UTILIZATION)
+}
 set cell_area 0
 set macro_area 0
 foreach inst [$block getInsts] {

@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk        synthesis, floorplan and placement targets
+# flow.mk        synthesis and layout targets, from the RTL to GDS
 # ==============================================================================
 
 DESIGN_JSON ?= design.json
@@ -17,12 +17,26 @@ FLOORPLAN_DEF  := $(FLOW)/floorplan/$(DESIGN).def
 PLACE_ODB      := $(FLOW)/place/$(DESIGN).odb
 PLACE_DEF      := $(FLOW)/place/$(DESIGN).def
 PLACE_NETLIST  := $(FLOW)/place/$(DESIGN).v
+CTS_ODB        := $(FLOW)/cts/$(DESIGN).odb
+GROUTE_ODB     := $(FLOW)/groute/$(DESIGN).odb
+ROUTE_ODB      := $(FLOW)/route/$(DESIGN).odb
+ECO_ODB        := $(FLOW)/eco/$(DESIGN).odb
+FINAL_ODB      := $(FLOW)/final/$(DESIGN).odb
+FINAL_DEF      := $(FLOW)/final/$(DESIGN).def
+FINAL_GDS      := $(FLOW)/final/$(DESIGN).gds
+VIEWS          := $(addprefix $(FLOW)/views/$(DESIGN),.lef _ss.lib _ff.lib .v .spef .sdc)
 
 .PHONY: floorplan equiv check-floorplan check-floorplan-faults flow-force
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACE_ODB)
+cts: $(CTS_ODB)
+groute: $(GROUTE_ODB)
+route: $(ROUTE_ODB)
+eco: $(ECO_ODB)
+final: $(FINAL_GDS)
+views: $(VIEWS)
 
 # ------------------------------------------------------------------------------
 # Stamps
@@ -36,16 +50,34 @@ synth_inputs     = $(DESIGN_JSON) $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_I
 floorplan_inputs = $(SYNTH_NETLIST) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/floorplan.tcl \
                    flow/pdn.tcl flow/scan_swap.tcl
 place_inputs     = $(FLOORPLAN_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/place.tcl \
-                   flow/scan_stitch.tcl
+                   flow/clock_root.tcl flow/scan_stitch.tcl
+cts_inputs       = $(PLACE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/cts.tcl
+groute_inputs    = $(CTS_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/groute.tcl
+route_inputs     = $(GROUTE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/route.tcl
+eco_inputs       = $(ROUTE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/eco.tcl
+final_inputs     = $(ECO_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/final.tcl
+gds_inputs       = $(FINAL_DEF) flow/config.tcl flow/stream_gds.py
+views_inputs     = $(FINAL_ODB) $(SDC_FILES) flow/config.tcl flow/views.tcl
+
+# A trial outline takes its starting utilization from make's command line
+# (UTILIZATION=0.40), never from a default. It joins the floorplan's stamp.
+UTILIZATION ?=
 
 $(FLOW)/%/inputs.sha256: flow-force
 	@mkdir -p $(@D)
-	@{ echo '$(SYNTHESIS_VERSION) $(LAYOUT_VERSION)'; sha256sum $($*_inputs) tools/tools.mk; } > $@.new
+	@{ echo '$(SYNTHESIS_VERSION) $(LAYOUT_VERSION) $(if $(filter floorplan,$*),$(UTILIZATION))'; sha256sum $($*_inputs) tools/tools.mk; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW)/synth/inputs.sha256: | $(DESIGN_JSON)
 $(FLOW)/floorplan/inputs.sha256: $(SYNTH_NETLIST)
 $(FLOW)/place/inputs.sha256: $(FLOORPLAN_ODB)
+$(FLOW)/cts/inputs.sha256: $(PLACE_ODB)
+$(FLOW)/groute/inputs.sha256: $(CTS_ODB)
+$(FLOW)/route/inputs.sha256: $(GROUTE_ODB)
+$(FLOW)/eco/inputs.sha256: $(ROUTE_ODB)
+$(FLOW)/final/inputs.sha256: $(ECO_ODB)
+$(FLOW)/gds/inputs.sha256: $(FINAL_DEF)
+$(FLOW)/views/inputs.sha256: $(FINAL_ODB)
 
 flow-force:
 
@@ -64,6 +96,7 @@ $(SYNTH_NETLIST): $(FLOW)/synth/inputs.sha256
 	@grep -h '^cells' $(FLOW)/synth/synth.log
 
 $(FLOORPLAN_ODB) $(FLOORPLAN_DEF) &: export FLOW_BUILD = $(FLOW)
+$(FLOORPLAN_ODB) $(FLOORPLAN_DEF) &: export FLOW_UTILIZATION = $(UTILIZATION)
 $(FLOORPLAN_ODB) $(FLOORPLAN_DEF) &: $(FLOW)/floorplan/inputs.sha256
 	@echo "floorplan: log in $(FLOW)/floorplan/floorplan.log"
 	@$(call run_layout,floorplan,$(FLOW)) || { rm -f $(FLOORPLAN_ODB); tail -20 $(FLOW)/floorplan/floorplan.log; exit 1; }
@@ -74,6 +107,55 @@ $(PLACE_ODB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(FLOW)/place/inputs.sha256
 	@echo "placement: log in $(FLOW)/place/place.log"
 	@$(call run_layout,place,$(FLOW)) || { rm -f $(PLACE_ODB); tail -20 $(FLOW)/place/place.log; exit 1; }
 	@grep -h '^scan\|^flavours\|^placed' $(FLOW)/place/place.log
+
+# From the clock tree on, each step reads the database of the one before it
+# and saves its own database and DEF. $(1) step, $(2) what it is called in
+# messages, $(3) the lines of its log to show.
+define layout_step
+$$(FLOW)/$(1)/$$(DESIGN).odb $$(FLOW)/$(1)/$$(DESIGN).def &: export FLOW_BUILD = $$(FLOW)
+$$(FLOW)/$(1)/$$(DESIGN).odb $$(FLOW)/$(1)/$$(DESIGN).def &: $$(FLOW)/$(1)/inputs.sha256
+	@echo "$(2): log in $$(FLOW)/$(1)/$(1).log"
+	@$$(call run_layout,$(1),$$(FLOW)) || { rm -f $$(FLOW)/$(1)/$$(DESIGN).odb; tail -20 $$(FLOW)/$(1)/$(1).log; exit 1; }
+	@grep -h '$(3)' $$(FLOW)/$(1)/$(1).log
+endef
+
+$(eval $(call layout_step,cts,clock tree,^SRAM\|^[a-z_.]*: [0-9] clock pins\| timing: setup\|^Design area))
+$(eval $(call layout_step,groute,global route,^overflow\| timing: setup))
+$(eval $(call layout_step,route,detailed route,^route violations\| timing: setup))
+$(eval $(call layout_step,eco,ECO,^eco\| timing: setup))
+$(eval $(call layout_step,final,final,^Design area\| timing: setup))
+
+# ------------------------------------------------------------------------------
+# GDS and hand-off views
+# ------------------------------------------------------------------------------
+
+kit_files = $(shell echo 'source flow/config.tcl; puts [$(1)]' | FLOW_HOME=$(FLOW_HOME) tclsh)
+
+# The SRAMs have no layout in the kit, so they stay empty cells that stand
+# for their LEF.
+$(FINAL_GDS): $(FLOW)/gds/inputs.sha256
+	@echo "GDS: log in $(FLOW)/gds/gds.log"
+	@$(PYTHON) flow/stream_gds.py --def $(FINAL_DEF) --out $@ \
+	    --tech $(call kit_files,set layer_tech) \
+	    $(addprefix --lef ,$(call kit_files,kit_lefs)) \
+	    $(addprefix --gds ,$(wildcard $(call kit_files,set gds_dir)/asap7sc7p5t_28_*.gds)) \
+	    --empty '$(subst $(eval) ,|,$(call kit_files,set sram_cells))' > $(FLOW)/gds/gds.log 2>&1 \
+	    || { rm -f $@; tail -5 $(FLOW)/gds/gds.log; exit 1; }
+	@cat $(FLOW)/gds/gds.log
+
+# Each corner's timing view comes from a session of its own, and reads a copy
+# of the constraints without driving cells.
+$(VIEWS) &: export FLOW_BUILD = $(FLOW)
+$(VIEWS) &: $(FLOW)/views/inputs.sha256
+	@echo "views: logs in $(FLOW)/views"
+	@mkdir -p $(FLOW)/views/constraints
+	@cp constraints/func.sdc $(FLOW)/views/constraints/
+	@grep -v '^set_driving_cell' constraints/common.sdc > $(FLOW)/views/constraints/common.sdc
+	@for corner in ss ff; do \
+	    export FLOW_CORNER=$$corner; $(call run_layout,views,$(FLOW),_$$corner) || { tail -20 $(FLOW)/views/views_$$corner.log; exit 1; }; \
+	done
+	@cp $(addprefix $(FLOW)/final/$(DESIGN),.v .spef .sdc) $(FLOW)/views/
+	@ls $(VIEWS)
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -113,3 +195,31 @@ check-floorplan-faults: $(PLACE_DEF)
 	    echo "missing DEF: the check passed"; exit 1; \
 	fi
 	@echo "missing DEF: detected"
+
+# A picture of the final layout, without the supply mesh, drawn by OpenROAD
+# from the DEF (PICTURE_WIDTH in pixels).
+PICTURE_WIDTH ?= 480
+
+$(FLOW)/final/layout.png: $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    openroad -no_init -exit flow/picture.tcl > $(FLOW)/final/picture.log 2>&1
+
+picture: $(FLOW)/final/layout.png
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The project's own checks hang on the target own-checks, which the checks'
+# make include defines.
+SIGNOFF_OUT   ?= $(BUILD)/signoff_full
+SIGNOFF_CORES ?= 8
+
+.PHONY: cts groute route eco final views picture signoff
+
+# The whole sign-off and the own checks both run, and either failing fails it.
+signoff: $(FINAL_GDS) $(VIEWS)
+	@status=0; \
+	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -26,10 +26,13 @@ add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitc
 lassign $m9_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
 
-# Via arrays above M6 break the cut spacing rules at pdngen's own pitch.
+# Via arrays above M6 break the cut spacing rules at pdngen's own pitch. The
+# stack from M5 to M8 leaves M6 and M7 pads as tall as the M8 strap, over the
+# 640 nm that M6 allows, and V6 and V7 arrays of unequal length, whose end cuts
+# lose their M7 enclosure. A few rows of cuts keep both within the rules.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m5_m8_cut
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m5_m8_cut -max_rows $m5_m8_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut
 
 # ------------------------------------------------------------------------------

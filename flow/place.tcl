@@ -12,6 +12,7 @@ read_constraints
 # Global placement
 # ------------------------------------------------------------------------------
 
+source flow/clock_root.tcl
 global_placement -timing_driven -density $place_density
 
 # ------------------------------------------------------------------------------

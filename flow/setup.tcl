@@ -47,6 +47,14 @@ proc read_constraints {} {
     set_timing_derate -late $::macro_derate -cell_delay $srams
 }
 
+# The kit has one set of extraction rules, so one SPEF is read for each
+# corner, as sign-off reads it.
+proc read_parasitics {file} {
+    foreach corner $::corners {
+        read_spef -corner $corner $file
+    }
+}
+
 proc save_stage {stage} {
     write_db [stage_file $stage odb]
     write_def [stage_file $stage def]
@@ -109,13 +117,14 @@ proc check_constraints {stage} {
     puts "constraints complete"
 }
 
-# Share of each threshold flavour among the standard cells, taps aside
+# Share of each threshold flavour among the standard cells, without taps
+# and fillers
 proc report_flavors {} {
     array set count {L 0 R 0 SL 0}
     set total 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [string match {TAPCELL*} [$master getName]]} {
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
             continue
         }
         if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor]} {
@@ -136,4 +145,68 @@ proc check_supplies {floorplanning} {
             check_power_grid -net $net
         }
     }
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# Setup at the slow corner and hold at the fast one, with one summary line
+# that the make step and the run table pick up. A suffix keeps the reports
+# of an earlier point of the stage apart.
+proc report_stage_timing {stage {suffix ""}} {
+    set folder $::flow_dir/$stage
+    report_checks -path_delay max -corner ss -group_path_count 5 -sort_by_slack -fields {slew cap fanout} \
+        > $folder/setup_ss$suffix.txt
+    report_checks -path_delay min -corner ff -group_path_count 5 -sort_by_slack -fields {slew cap fanout} \
+        > $folder/hold_ff$suffix.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/limits$suffix.txt
+    report_design_area
+    report_flavors
+    puts [format "%s%s timing: setup ss wns %.1f tns %.1f, hold ff wns %.1f tns %.1f" $stage $suffix \
+        [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] \
+        [sta::worst_slack -min -corner ff] [sta::total_negative_slack -min -corner ff]]
+}
+
+# Gcell edges over the derated capacity, as the congestion report lists them
+proc report_overflow {report} {
+    set count 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^\s*bbox} $line]} {
+                incr count
+            }
+        }
+        close $channel
+    }
+    puts "overflow: $count gcell edges over the derated capacity"
+    return $count
+}
+
+# Latency and skew of each clock at both corners
+proc report_clock_tree {stage} {
+    set report $::flow_dir/$stage/clock_tree.txt
+    report_cts -out_file $::flow_dir/$stage/cts.txt
+    foreach corner $::corners {
+        report_clock_latency -corner $corner >> $report
+        report_clock_skew -setup -corner $corner >> $report
+        report_clock_skew -hold -corner $corner >> $report
+    }
+}
+
+# Violations left by the detailed router, from its report
+proc report_route_violations {stage report} {
+    set count 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        foreach line [split [read $channel] \n] {
+            if {[string match "violation type:*" $line]} {
+                incr count
+            }
+        }
+        close $channel
+    }
+    puts "$stage violations: $count"
+    return $count
 }

@@ -3,3 +3,15 @@ first_synthesis,synth,-99.0,-24294.6,,,,18779,2645,ideal clocks before repair; p
 first_synthesis,synth,-101.5,-21895.4,,,,18858,2565,SRAMs kept; ideal clocks before repair
 first_synthesis,floorplan,,,,,,18858,2697,refused: the tag and replay macros do not fit below the banks
 first_synthesis,place,34.4,0.0,5.7,,,20542,3231,trial outline at 40% start; estimated wires; ideal clocks
+first_layout,floorplan,,,,,,27344,4188,refused at aspect 1.4: replay macro does not fit below the banks
+first_layout,floorplan,,,,,,27344,4188,aspect 1.38 and replay macro on the south edge; 54.0% start
+first_layout,final,36.6,0.0,7.5,31,0,33854,5337,first pass; grid vias of 20 rows and M8 pitch 24 um
+first_layout,signoff,43.5,,7.6,,,33854,5337,first pass; drc fails M6.W.2 (78) and V7.M7.EN.1 (21); IR drop 5.18% VDD and 4.57% VSS
+first_layout,final,17.4,0.0,7.6,7,0,33928,5340,grid vias of 7 rows; M8 pitch 24 um; sign-off drc slack and electrical pass
+first_layout,place,11.5,0.0,-4.6,,,29446,4879,grid vias of 7 rows and M8 pitch 8 um; estimated wires; ideal clocks
+first_layout,cts,10.8,0.0,6.7,,,32091,5202,estimated wires; tree on M5 of BUFx12f
+first_layout,groute,31.5,0.0,7.5,21,,32795,5265,overflow is edges over the derated capacity; none over real tracks
+first_layout,route,37.2,0.0,7.7,,0,32795,5265,extracted
+first_layout,eco,37.2,0.0,7.7,,0,33421,5311,extracted; 626 hold buffers; 1287 nets rerouted
+first_layout,final,37.2,0.0,7.7,,0,33421,5311,extracted; filled; GDS and views written
+first_layout,signoff,44.8,,7.8,,0,33421,5311,placement macros grid routing lvs slack electrical drc power and ir pass; IR drop 2.18% VDD and 2.09% VSS
