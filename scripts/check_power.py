@@ -1,0 +1,351 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_power.py        idle and partial-load power against full load
+# ==============================================================================
+
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import read_config  # noqa: E402
+from gate_netlist import NetlistError, kit_models, read_netlist, write_simulation_copy  # noqa: E402
+
+# Testbench run and the FIGURE prefix of its power window
+WINDOWS = [("full", "workload", "full"), ("partial", "partial", "partial"), ("idle", "idle", "idle")]
+STANDARD_GROUPS = ["Sequential", "Combinational", "Clock", "Pad"]
+DUT_SCOPE = ["activity_dump", "bench", "dut"]
+MIN_ANNOTATED = 0.95
+
+
+class CheckError(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# Testbench runs on the netlist
+# ------------------------------------------------------------------------------
+
+def build_bench(args, work):
+    config = read_config(args.config)
+    kit_files, modules = kit_models(config["platform_dir"])
+    copy = os.path.join(work, "netlist.v")
+    write_simulation_copy(args.netlist, copy, modules)
+    with open(args.design) as handle:
+        design = json.load(handle)
+    bench = design["bench"]
+    files = kit_files + [copy] + args.models + bench["files"] + [args.wrapper]
+    file_list = os.path.join(work, "files.f")
+    with open(file_list, "w") as handle:
+        handle.write("\n".join(os.path.abspath(path) for path in files) + "\n")
+
+    # Nets named with a leading underscore are left out of the dump unless
+    # asked for, and synthesis names most nets so. The dump stops at the
+    # netlist's own nets, three levels down, since the cell models' inner
+    # signals would make it five times as large.
+    command = shlex.split(args.sim) + ["--binary", "--timing", "--trace", "--trace-underscore",
+                                       "--trace-depth", str(len(DUT_SCOPE)), "-Wno-fatal",
+                                       "--top-module", "activity_dump", "-f", file_list,
+                                       "-Mdir", os.path.join(work, "build"), "-o", "bench", "-j", "8"]
+    command += [f"-I{path}" for path in bench.get("inc") or []]
+    log = os.path.join(work, "build.log")
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
+    if result.returncode:
+        raise CheckError(f"the bench did not build on the netlist, log in {log}")
+    return os.path.join(work, "build", "bench"), design["clocks"][0]["period_ns"]
+
+
+def run_bench(binary, period, test, log, timeout, dump=None):
+    command = [binary, f"+test={test}", f"+period_ns={period}"]
+    if dump:
+        command += [f"+dump_file={dump[0]}", f"+dump_from_ns={dump[1]}", f"+dump_to_ns={dump[2]}"]
+    with open(log, "w") as handle:
+        try:
+            subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
+                           timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"the {test} run ran past {timeout} s")
+    with open(log) as handle:
+        lines = [line.rstrip("\n") for line in handle]
+    last = [line for line in lines if not line.startswith("- ")]
+    if not last or last[-1] != "BENCH PASS":
+        failure = next((line for line in lines if "BENCH FAIL" in line), last[-1] if last else "no output")
+        raise CheckError(f"the {test} run fails on the netlist: {failure} (log {log})")
+    figures = {}
+    for line in lines:
+        match = re.match(r"^FIGURE (\w+) (\S+)$", line)
+        if match:
+            figures[match.group(1)] = float(match.group(2))
+    return figures
+
+
+def window_of(figures, prefix, test):
+    start, end = figures.get(f"{prefix}_start_ns"), figures.get(f"{prefix}_end_ns")
+    if start is None or end is None or end <= start:
+        raise CheckError(f"the {test} run prints no window {prefix}_start_ns to {prefix}_end_ns")
+    return start, end
+
+
+def pins_by_net(netlist):
+    """Instance pins on each scalar net, bus pins by bit."""
+    pins = {}
+    for instance in netlist.instances.values():
+        for pin, nets in instance.pins.items():
+            for index, net in enumerate(nets):
+                name = pin if len(nets) == 1 else f"{pin}[{len(nets) - 1 - index}]"
+                pins.setdefault(netlist.net(net), []).append((instance.name, name))
+    return pins
+
+
+# Only the netlist's values are kept, since the bench's own may be of kinds,
+# such as reals, that the power reader refuses.
+def value_code(line):
+    return line.split()[1] if line[:1] in b"bBrR" else line[1:].rstrip()
+
+
+def canonical_window(raw, output, start_ns, end_ns, pins):
+    """The dump of the nets, with a variable for every pin on each net, its
+    first values as a $dumpvars block, which the power reader needs, and cut
+    at the window's end, which becomes its last time. The cut is made here
+    because a dump may go on past $dumpoff."""
+    scale = None
+    first = None
+    scope = []
+    nets = {}
+    codes = set()
+    definitions = []
+    with open(raw, "rb") as source, open(output, "wb") as target:
+        for line in source:
+            text = line.decode()
+            match = re.match(r"^\$timescale\s+(1|10|100)\s*(ps|ns|fs)\s+\$end", text)
+            if match:
+                scale = int(match.group(1)) * {"fs": 1e-6, "ps": 1e-3, "ns": 1.0}[match.group(2)]
+            words = text.split()
+            if words[:1] == ["$scope"]:
+                scope.append(words[2])
+            elif words[:1] == ["$upscope"]:
+                scope.pop()
+            elif words[:1] == ["$var"] and scope == DUT_SCOPE:
+                definitions.append(text)
+                codes.add(words[3].encode())
+                if len(words) == 6 and words[2] == "1":
+                    nets[words[4]] = words[3]
+            elif words[:1] == ["$enddefinitions"]:
+                break
+        if scale is None or not nets:
+            raise CheckError(f"{raw}: no timescale or no nets")
+
+        target.write(f"$timescale {round(scale * 1000)}ps $end\n".encode())
+        for name in DUT_SCOPE:
+            target.write(f"$scope module {name} $end\n".encode())
+        for text in definitions:
+            target.write(text.encode())
+        by_instance = {}
+        for net, net_pins in pins.items():
+            if net in nets:
+                for instance, pin in net_pins:
+                    by_instance.setdefault(instance, []).append((pin, nets[net]))
+        for instance, instance_pins in by_instance.items():
+            target.write(f"$scope module {instance} $end\n".encode())
+            for pin, code in instance_pins:
+                target.write(f"$var wire 1 {code} {pin} $end\n".encode())
+            target.write(b"$upscope $end\n")
+        for _ in DUT_SCOPE:
+            target.write(b"$upscope $end\n")
+        target.write(b"$enddefinitions $end\n")
+
+        for line in source:
+            if line.startswith(b"#"):
+                first = int(line[1:])
+                target.write(line + b"$dumpvars\n")
+                break
+        if first is None:
+            raise CheckError(f"{raw}: no values")
+        if abs(first * scale - start_ns) > 0.002:
+            raise CheckError(f"{raw}: the dump opens at {first * scale:.3f} ns, not at {start_ns:.3f} ns")
+        end = round(end_ns / scale)
+        last = first
+        for line in source:
+            if line.startswith(b"#"):
+                last = int(line[1:])
+                if last >= end:
+                    break
+                target.write(line)
+            elif line.strip() and not line.startswith(b"$") and value_code(line) in codes:
+                target.write(line)
+        if last < end - round(2 / scale):
+            raise CheckError(f"{raw}: the dump ends at {last * scale:.3f} ns, before {end_ns:.3f} ns")
+        target.write(b"#%d\n" % end)
+    os.remove(raw)
+
+
+def simulate(args, work):
+    binary, period = build_bench(args, work)
+    pins = pins_by_net(read_netlist(args.netlist))
+    windows = {}
+    for name, test, prefix in WINDOWS:
+        figures = run_bench(binary, period, test, os.path.join(work, f"{test}.log"), args.timeout)
+        start, end = window_of(figures, prefix, test)
+        raw = os.path.join(work, f"{name}.raw.vcd")
+        again = run_bench(binary, period, test, os.path.join(work, f"{test}.dump.log"), args.timeout,
+                          (raw, start, end))
+        if again != figures:
+            raise CheckError(f"the {test} run changed once its dump was written")
+        vcd = os.path.join(work, f"{name}.vcd")
+        canonical_window(raw, vcd, start, end, pins)
+        windows[name] = {"test": test, "start_ns": start, "end_ns": end, "vcd": vcd}
+    with open(os.path.join(work, "windows.json"), "w") as handle:
+        json.dump(windows, handle, indent=2)
+    return windows
+
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+def report_power(args, windows, work):
+    """One timing session for each window, side by side. A clock whose
+    toggles in a dump disagree with the constraints is noted, since the
+    power tool takes the clock rates from the constraints."""
+    sessions = []
+    periods = {}
+    for name, _, _ in WINDOWS:
+        for suffix in ("power.json", "annotation.txt"):
+            path = os.path.join(work, f"{name}.{suffix}")
+            if os.path.exists(path):
+                os.remove(path)
+        env = dict(os.environ, CHECK_OUT=work, CHECK_CORNER=args.corner,
+                   CHECK_NETLIST=os.path.abspath(args.netlist),
+                   CHECK_SPEF=os.path.abspath(args.spef) if args.spef else "",
+                   CHECK_WINDOWS=f"{name} {windows[name]['vcd']}")
+        log = os.path.join(work, f"{name}.power.log")
+        handle = open(log, "w")
+        try:
+            process = subprocess.Popen([args.openroad, "-no_init", "-exit", args.tcl], env=env, stdout=handle,
+                                       stderr=subprocess.STDOUT)
+        except OSError as error:
+            raise CheckError(f"the timing tool did not start: {error}")
+        sessions.append((name, process, handle, log))
+    for name, process, handle, log in sessions:
+        try:
+            result = process.wait(timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            for _, other, _, _ in sessions:
+                other.kill()
+            raise CheckError(f"the power analysis of {name} ran past {args.timeout} s")
+        handle.close()
+        with open(log) as text:
+            lines = text.readlines()
+        errors = [line.strip() for line in lines if re.match(r"^\[ERROR|^Error", line)]
+        if result or errors:
+            raise CheckError(f"the power analysis of {name} failed: {errors[0] if errors else result} (log {log})")
+        periods[name] = [match.groups() for match in
+                         (re.search(r"STA-1452\] clock (\S+) vcd period ([0-9.]+) differs from SDC clock period ([0-9.]+)",
+                                    line) for line in lines) if match]
+
+    figures = {}
+    for name, _, _ in WINDOWS:
+        with open(os.path.join(work, f"{name}.annotation.txt")) as handle:
+            counts = {}
+            for line in handle:
+                match = re.match(r"^(\w+)\s+(\d+)\s*$", line)
+                if match:
+                    counts[match.group(1)] = int(match.group(2))
+        if "unannotated" not in counts or "vcd" not in counts:
+            raise CheckError(f"{name}: no annotation counts")
+        share = counts["vcd"] / max(1, counts["vcd"] + counts["unannotated"])
+        with open(os.path.join(work, f"{name}.power.json")) as handle:
+            groups = json.load(handle)
+        standard = sum(groups[group]["total"] for group in STANDARD_GROUPS)
+        total = groups["Total"]["total"]
+        macro = groups["Macro"]["total"]
+        if not standard > 0 or abs(standard + macro - total) > 1e-3 * total:
+            raise CheckError(f"{name}: power groups do not add up")
+        figures[name] = {"standard_mw": 1e3 * standard, "sram_mw": 1e3 * macro, "annotated": share,
+                         "periods": periods[name],
+                         "clock_mw": 1e3 * groups["Clock"]["total"],
+                         "leakage_mw": 1e3 * sum(groups[group]["leakage"] for group in STANDARD_GROUPS)}
+    return figures
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Idle and partial-load power ratios on a netlist.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", help="extracted parasitics of the netlist")
+    parser.add_argument("--label", default="netlist")
+    parser.add_argument("--design", required=True, help="design.json")
+    parser.add_argument("--config", required=True, help="flow settings (flow/config.tcl)")
+    parser.add_argument("--models", nargs="*", default=[], help="SRAM models")
+    parser.add_argument("--wrapper", required=True, help="bench wrapper that writes the dump")
+    parser.add_argument("--sim", default="", help="two-state simulator command")
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--tcl", required=True, help="power report script")
+    parser.add_argument("--corner", default="TT")
+    parser.add_argument("--idle-max", type=float, required=True)
+    parser.add_argument("--partial-max", type=float, required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--windows", help="windows.json of an earlier run, whose dumps are judged again")
+    args = parser.parse_args()
+
+    try:
+        os.makedirs(args.out, exist_ok=True)
+        if args.windows:
+            with open(args.windows) as handle:
+                windows = json.load(handle)
+        else:
+            if not args.sim:
+                raise CheckError("no simulator given")
+            windows = simulate(args, args.out)
+        figures = report_power(args, windows, args.out)
+    except (OSError, KeyError, ValueError, NetlistError, CheckError, subprocess.SubprocessError) as error:
+        print(f"POWER FAIL: cannot run: {error}")
+        return 2
+
+    full = figures["full"]["standard_mw"]
+    print(f"{'window':8s} {'run':9s} {'from ns':>10s} {'to ns':>10s} {'cells mW':>9s} {'clock mW':>9s} "
+          f"{'leak mW':>8s} {'SRAM mW':>8s} {'annotated':>9s}")
+    for name, _, _ in WINDOWS:
+        window = windows[name]
+        figure = figures[name]
+        print(f"{name:8s} {window['test']:9s} {window['start_ns']:10.1f} {window['end_ns']:10.1f} "
+              f"{figure['standard_mw']:9.3f} {figure['clock_mw']:9.3f} {figure['leakage_mw']:8.3f} "
+              f"{figure['sram_mw']:7.3f}* {100 * figure['annotated']:8.1f}%")
+    print("* SRAM power is an estimate from typical-only macro views and is not in the ratios")
+
+    faults = []
+    for name, figure in figures.items():
+        for clock, dumped, constrained in figure["periods"]:
+            faults.append(f"{clock} toggles in the {name} dump at a period of {float(dumped):.1f} ps, "
+                          f"not the {float(constrained):.0f} ps of the constraints")
+    low = [name for name, figure in figures.items() if figure["annotated"] < MIN_ANNOTATED]
+    if low:
+        faults.append(f"activity on under {100 * MIN_ANNOTATED:.0f}% of pins in {', '.join(low)}")
+    ratios = {"idle": (figures["idle"]["standard_mw"] / full, args.idle_max),
+              "partial": (figures["partial"]["standard_mw"] / full, args.partial_max)}
+    where = f"{args.label}, {args.corner}, " + ("extracted parasitics" if args.spef else "no parasitics")
+    for name, (ratio, limit) in ratios.items():
+        state = "pass" if ratio <= limit else "FAIL"
+        print(f"{state}  {name} {100 * ratio:.1f}% of full load (at most {100 * limit:.0f}%)")
+        if ratio > limit:
+            faults.append(f"{name} {100 * ratio:.1f}% of full load, over {100 * limit:.0f}%")
+    summary = (f"idle {100 * ratios['idle'][0]:.1f}%, partial {100 * ratios['partial'][0]:.1f}% "
+               f"of {full:.3f} mW full-load cell power ({where})")
+    if faults:
+        print(f"POWER FAIL: {'; '.join(faults)}; {summary}")
+        return 1
+    print(f"POWER PASS: {summary}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

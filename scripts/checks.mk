@@ -1,0 +1,159 @@
+# ==============================================================================
+# checks.mk        project checks beyond the sign-off command
+# ==============================================================================
+
+CHECKS        := $(BUILD)/checks
+CHECK_FLOW    := $(BUILD)/flow
+CHECK_CONFIG  := flow/config.tcl
+SRAM_MODELS   := $(wildcard rtl/models/*.sv)
+
+.PHONY: own-checks check-scan check-xprop check-power check-utilization check-clocks check-vt check-faults
+
+# ------------------------------------------------------------------------------
+# Layout under check
+# ------------------------------------------------------------------------------
+
+# The final stage is read once its DEF exists. Before that the placed stage
+# stands in, without parasitics, and every check names the one it read.
+CHECK_FINAL   = $(CHECK_FLOW)/final/$(DESIGN)
+CHECK_PLACED  = $(CHECK_FLOW)/place/$(DESIGN)
+CHECK_FIRST   = $(CHECK_FLOW)/floorplan/$(DESIGN).def
+CHECK_SYNTH   = $(CHECK_FLOW)/synth/$(DESIGN).v
+
+routed        = $(wildcard $(CHECK_FINAL).def)
+CHECK_DEF     = $(if $(routed),$(CHECK_FINAL),$(CHECK_PLACED)).def
+CHECK_NETLIST = $(if $(routed),$(CHECK_FINAL),$(CHECK_PLACED)).v
+CHECK_SPEF    = $(if $(routed),$(CHECK_FINAL).spef)
+CHECK_LABEL   = $(if $(routed),routed,placed) netlist
+CHECK_LAYOUT  = $(if $(routed),final,placed) layout
+
+# ------------------------------------------------------------------------------
+# Limits
+# ------------------------------------------------------------------------------
+
+# Shortest reset of either domain
+RESET_MIN_NS      := 40
+
+# Standard-cell power of the idle and partial-load runs as shares of full load
+IDLE_POWER_MAX    := 0.12
+PARTIAL_POWER_MAX := 0.40
+POWER_CORNER      := TT
+
+# The gate enable budget leaves 570 ps after 300 ps of skew, and a root
+# gate's clock leads its leaves by 330 to 370 ps.
+CLOCK_CORNER       := SS
+CLOCK_SKEW_MAX     := clk=300
+GATE_INSERTION_MAX := clk=370
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# $(1) name, $(2) command: the output is kept in $(CHECKS)/NAME.txt and shown.
+define run_check
+@mkdir -p $(CHECKS)
+@$(2) > $(CHECKS)/$(1).txt 2>&1; status=$$?; cat $(CHECKS)/$(1).txt; exit $$status
+endef
+
+CHECK_SCAN  = $(PYTHON) scripts/check_scan.py --config $(CHECK_CONFIG) --bench tests/scan/scan_shift_tb.sv \
+              --models $(SRAM_MODELS) --sim "$(FOUR_STATE_SIM)"
+CHECK_XPROP = $(PYTHON) scripts/check_xprop.py --design design.json --config $(CHECK_CONFIG) \
+              --models $(SRAM_MODELS) --bench tests/xprop/xprop_tb.sv --sim "$(FOUR_STATE_SIM)" \
+              --reset-ns $(RESET_MIN_NS)
+CHECK_POWER = $(PYTHON) scripts/check_power.py --design design.json --config $(CHECK_CONFIG) \
+              --models $(SRAM_MODELS) --wrapper tests/power/activity_dump.sv --sim "$(SIM)" \
+              --tcl scripts/power_report.tcl --corner $(POWER_CORNER) \
+              --idle-max $(IDLE_POWER_MAX) --partial-max $(PARTIAL_POWER_MAX)
+CHECK_CLOCKS = $(PYTHON) scripts/check_clocks.py --tcl scripts/clock_report.tcl --corner $(CLOCK_CORNER) \
+              --skew-max $(CLOCK_SKEW_MAX) --gate-insertion-max $(GATE_INSERTION_MAX)
+CHECK_UTIL  = $(PYTHON) scripts/check_utilization.py --config $(CHECK_CONFIG) --netlist $(CHECK_SYNTH)
+CHECK_VT    = $(PYTHON) scripts/check_vt.py --config $(CHECK_CONFIG)
+
+check-scan:
+	$(call run_check,scan,$(CHECK_SCAN) --netlist $(CHECK_NETLIST) --label "$(CHECK_LABEL)" --out $(CHECKS)/scan)
+
+check-xprop:
+	$(call run_check,xprop,$(CHECK_XPROP) --netlist $(CHECK_NETLIST) --label "$(CHECK_LABEL)" --out $(CHECKS)/xprop)
+
+check-power:
+	$(call run_check,power,$(CHECK_POWER) --netlist $(CHECK_NETLIST) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	    --label "$(CHECK_LABEL)" --out $(CHECKS)/power)
+
+check-utilization:
+	$(call run_check,utilization,$(CHECK_UTIL) --floorplan $(CHECK_FIRST) --final $(CHECK_DEF) \
+	    --final-label "$(CHECK_LAYOUT)")
+
+check-clocks:
+	$(call run_check,clocks,$(CHECK_CLOCKS) --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	    --label "$(CHECK_LAYOUT)" --out $(CHECKS)/clocks)
+
+check-vt:
+	$(call run_check,vt,$(CHECK_VT) --def $(CHECK_DEF) --label "$(CHECK_LAYOUT)")
+
+# Every check runs, whatever the others give, and the verdicts are listed.
+OWN_CHECKS := scan xprop power utilization clocks vt
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory check-$$check BUILD=$(BUILD) || failed="$$failed $$check"; \
+	done; \
+	echo; \
+	for check in $(OWN_CHECKS); do grep -h -m1 '^[A-Z]\+ \(PASS\|FAIL\):' $(CHECKS)/$$check.txt 2>/dev/null \
+	    || echo "$$check: no verdict"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# Each case damages one input of a check, made from this build's own, and
+# the check must fail with the message on the case's first line. The X,
+# power and clock cases damage what check-xprop, check-power and
+# check-clocks wrote, so those run first. Each check must also fail, not
+# pass, when its input is missing.
+FAULTS := $(CHECKS)/faults
+
+# $(1) fault name, $(2) message, $(3) command that must fail with it
+define expect_fault
+	@out=$(FAULTS)/$(1).txt; \
+	if $(3) > $$out 2>&1; then echo "$(1): passed a damaged input"; exit 1; fi; \
+	grep -qF -- "$(2)" $$out || { echo "$(1): no '$(2)'"; tail -3 $$out; exit 1; }; \
+	echo "$(1): detected ($(2))"
+endef
+
+expect_of = $(shell sed -n '1s/^# expect: //p' tests/cases/$(1))
+case_fault = $(call expect_fault,$(basename $(1)),$(call expect_of,$(1)),$(2))
+missing = $(FAULTS)/missing
+
+check-faults:
+	@mkdir -p $(FAULTS)/clocks
+	@sed -f tests/cases/scan_chain_cut.sed $(CHECK_NETLIST) > $(FAULTS)/scan_chain_cut.v
+	$(call case_fault,scan_chain_cut.sed,$(CHECK_SCAN) --netlist $(FAULTS)/scan_chain_cut.v --out $(FAULTS)/scan_cut)
+	@sed -f tests/cases/scan_enable_tied.sed $(CHECK_NETLIST) > $(FAULTS)/scan_enable_tied.v
+	$(call case_fault,scan_enable_tied.sed,$(CHECK_SCAN) --netlist $(FAULTS)/scan_enable_tied.v \
+	    --out $(FAULTS)/scan_tied)
+	@sed -f tests/cases/xprop_unknown_ack.sed $(CHECKS)/xprop/rtl_together.log > $(FAULTS)/rtl_together.log
+	$(call case_fault,xprop_unknown_ack.sed,$(CHECK_XPROP) --logs $(FAULTS)/rtl_together.log --out $(FAULTS)/xprop)
+	@awk -f tests/cases/power_idle_doubled.awk $(CHECKS)/power/idle.vcd > $(FAULTS)/idle.vcd
+	@sed 's|"[^"]*/idle.vcd"|"$(abspath $(FAULTS))/idle.vcd"|' $(CHECKS)/power/windows.json > $(FAULTS)/doubled.json
+	$(call case_fault,power_idle_doubled.awk,$(CHECK_POWER) --netlist $(CHECK_NETLIST) \
+	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --windows $(FAULTS)/doubled.json --out $(FAULTS)/power_doubled)
+	@sed -f tests/cases/power_idle_busy.sed $(CHECKS)/power/windows.json > $(FAULTS)/busy.json
+	$(call case_fault,power_idle_busy.sed,$(CHECK_POWER) --netlist $(CHECK_NETLIST) \
+	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --windows $(FAULTS)/busy.json --out $(FAULTS)/power_busy)
+	@awk -f tests/cases/utilization_core_narrow.awk $(CHECK_FIRST) > $(FAULTS)/floorplan.def
+	$(call case_fault,utilization_core_narrow.awk,$(CHECK_UTIL) --floorplan $(FAULTS)/floorplan.def \
+	    --final $(CHECK_DEF))
+	@awk -f tests/cases/clocks_late_leaves.awk $(CHECKS)/clocks/clocks.txt > $(FAULTS)/clocks/clocks.txt
+	@cp $(CHECKS)/clocks/skew.txt $(FAULTS)/clocks/skew.txt
+	$(call case_fault,clocks_late_leaves.awk,$(CHECK_CLOCKS) --reports $(FAULTS)/clocks --out $(FAULTS)/clocks)
+	@sed -f tests/cases/vt_all_slvt.sed $(CHECK_DEF) > $(FAULTS)/vt.def
+	$(call case_fault,vt_all_slvt.sed,$(CHECK_VT) --def $(FAULTS)/vt.def)
+	$(call expect_fault,scan_missing,SCAN FAIL: cannot run,$(CHECK_SCAN) --netlist $(missing).v --out $(missing))
+	$(call expect_fault,xprop_missing,XPROP FAIL: cannot run,$(CHECK_XPROP) --netlist $(missing).v --out $(missing))
+	$(call expect_fault,power_missing,POWER FAIL: cannot run,$(CHECK_POWER) --netlist $(missing).v --out $(missing))
+	$(call expect_fault,utilization_missing,UTILIZATION FAIL: cannot run,$(CHECK_UTIL) \
+	    --floorplan $(missing).def --final $(CHECK_DEF))
+	$(call expect_fault,clocks_missing,CLOCKS FAIL: cannot run,$(CHECK_CLOCKS) --def $(missing).def --out $(missing))
+	$(call expect_fault,vt_missing,VT FAIL: cannot run,$(CHECK_VT) --def $(missing).def)
