@@ -217,9 +217,9 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: cts groute route eco final views picture signoff
 
-# The whole sign-off and the own checks both run, and either failing fails it.
+# The whole sign-off and the own checks both run, and either failing fails
+# it. The command's exit code waits in a file, so that make -n only lists it.
 signoff: $(FINAL_GDS) $(VIEWS)
-	@status=0; \
-	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	-signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES); echo $$? > $(SIGNOFF_OUT).exit
+	$(MAKE) --no-print-directory own-checks
+	@test "$$(cat $(SIGNOFF_OUT).exit)" = 0

@@ -71,7 +71,11 @@ def main():
     if len(layout.top_cells()) != 1:
         sys.exit(f"{len(layout.top_cells())} top cells in the GDS, one expected")
 
-    layout.write(args.out)
+    # No time stamps, so that the same DEF always gives the same file.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     empty = sorted(placed - drawn)
     print(f"gds: {args.out}, {len(placed)} cells, without layout: {' '.join(empty) or 'none'}")
 
