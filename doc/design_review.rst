@@ -26,7 +26,7 @@ The findings of the first review are listed below.
 ID      Severity   Failing case                                     Fix                                            Covered by
 ======= ========== ================================================ ============================================== ==============================================
 DR-01   serious    Enable flops reset to 0, so root gates stay      Enable flops reset to 1, leaf enables forced   ``both_resets`` (random start), four-state
-                   closed in reset and miss entries come out        on in reset, reset length counts it            reset simulation (``make xcheck``)
+                   closed in reset and miss entries come out        on in reset, reset length counts it            reset simulation (``make check-xprop``)
                    random; the engine deadlocks
 DR-02   serious    After hits the miss gate is off, so the first    Miss gate enable also holds for an edge in     ``directed`` (first miss after idle and after
                    miss's entry and AR are never written            lookup and while any entry is allocated        reset), gate-level simulation in sign-off
