@@ -412,7 +412,10 @@ reg_rst_n  40 ns       Four ``reg_clk`` periods: two synchronizer stages, one cy
 ========== =========== ==================================================================
 
 Both resets may be asserted together, from any state, for the same minimum
-length. An access in the first cycle after either reset ends is accepted: a
+length. At power-up both resets must be asserted, and ``rst_n`` must not be
+released before ``reg_rst_n`` has been asserted for its minimum length.
+Before its first reset the ``reg_clk`` half of the bridge holds an unknown
+request, which the ``clk`` side would otherwise take as an access. An access in the first cycle after either reset ends is accepted: a
 stream transfer in the first ``clk`` cycle in which ready is 1, and a
 register request at any time after ``reg_rst_n`` is released.
 

@@ -5,6 +5,7 @@
 module csr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // access from the bridge
   input  logic        access_valid,
@@ -80,7 +81,16 @@ module csr (
   end
 
   // feature base, bits 6:0 are always zero
-  always_ff @(posedge clk) begin
+  logic base_clk;
+
+  clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (write_base_lo | write_base_hi | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
     if (!rst_n) begin
       cfg_feature_base[31:7] <= '0;
     end else if (write_base_lo) begin
@@ -88,7 +98,7 @@ module csr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge base_clk) begin
     if (!rst_n) begin
       cfg_feature_base[39:32] <= '0;
     end else if (write_base_hi) begin
@@ -106,10 +116,21 @@ module csr (
 
   assign counter_event = {event_fill_error, event_miss, event_merge, event_hit, event_score, event_edge};
 
+  // Each counter is clocked only for its own event or clear, so that an idle
+  // engine does not clock 192 counter flops.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic counter_clk;
+
     assign counter_clear[index] = access_valid & access_write & (access_addr == ADDR_EDGES + 6'(index));
 
-    always_ff @(posedge clk) begin
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (counter_clear[index] | counter_event[index] | !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
         counter[index] <= '0;
       end else if (counter_clear[index]) begin

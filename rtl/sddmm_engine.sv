@@ -272,6 +272,7 @@ module sddmm_engine
   csr u_csr (
     .clk              (clk),
     .rst_n            (compute_rst_n),
+    .test_enable      (scan_en),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_addr      (access_addr),

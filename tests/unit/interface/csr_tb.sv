@@ -38,6 +38,7 @@ module csr_tb;
   csr u_csr (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (1'b0),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_addr      (access_addr),
