@@ -112,7 +112,7 @@ module csr (
 
   logic [COUNTERS-1:0] counter_event;
   logic [COUNTERS-1:0] counter_clear;
-  logic [31:0]         counter [COUNTERS];
+  logic [COUNTERS-1:0][31:0] counter;
 
   assign counter_event = {event_fill_error, event_miss, event_merge, event_hit, event_score, event_edge};
 
