@@ -31,7 +31,7 @@ unit: unit-datapath unit-interface unit-control
 
 # Function: lock, design, bench and mutants as sign-off runs them.
 ci-signoff:
-	signoff run $(SIGNOFF) -j 8 --out $(BUILD)/signoff/function --only lock,design,bench,mutants
+	signoff run $(SIGNOFF) -j 8 --out $(BUILD)/signoff/function --only lock,design,bench,mutants,coverage
 
 # Constraints and taps of the placed design.
 ci-early: $(PLACE_DEF)

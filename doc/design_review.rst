@@ -13,9 +13,9 @@ The plan was reviewed before design work by reviewers who saw only the
 statement of work and the plan. A second review of the plan later worked four
 more cases through it. Each finding below gives the failing case, its
 severity, the fix and the test or run that covers it. Run names are the
-testbench's plusargs (``doc/verification.rst``). A finding whose cover has not
-run yet, or fails, is marked open in the last column and listed in
-``tb/pending`` or ``signoff/pending``.
+testbench's plusargs (``doc/verification.rst``). Every cover named here has
+run and passes, except where ``tb/pending`` or ``signoff/pending`` lists a
+miss.
 
 2 First review
 ==============
@@ -79,3 +79,20 @@ SR-3    moderate   An edge to a destination whose burst failed      Failed entri
 SR-4    moderate   A 64-byte aligned FEATURE_BASE makes a burst     FEATURE_BASE is 128-byte aligned, bits [6:0]   ``registers`` (low bits read 0), AXI checker
                    cross a 4 KB boundary                            read 0 in hardware                             (no 4 KB crossing)
 ======= ========== ================================================ ============================================== ==============================================
+
+The results on the design as it stands are listed below.
+
+======= ==========================================================================
+Case    Result
+======= ==========================================================================
+SR-1    Fixed. The lookup model fails with the plan's enable (traces of 4 and 13
+        cycles) and passes with the fix; the directed run passes.
+SR-2    Fixed. The reset test asserts ``rst_n`` in each cycle of a handshake and
+        checks that ``reg_ack`` changes only on ``reg_clk`` edges; it passes, and
+        the crossing check accepts the synchronizer.
+SR-3    Fixed. Both models fail when failed entries match and pass without;
+        the ``errors`` run checks the refetch and the clean score of a late edge.
+SR-4    Fixed. FEATURE_BASE bits [6:0] read 0; the ``registers`` and ``directed``
+        runs and the AXI checker pass.
+======= ==========================================================================
+

@@ -15,3 +15,9 @@ first_layout,route,37.2,0.0,7.7,,0,32795,5265,extracted
 first_layout,eco,37.2,0.0,7.7,,0,33421,5311,extracted; 626 hold buffers; 1287 nets rerouted
 first_layout,final,37.2,0.0,7.7,,0,33421,5311,extracted; filled; GDS and views written
 first_layout,signoff,44.8,,7.8,,0,33421,5311,placement macros grid routing lvs slack electrical drc power and ir pass; IR drop 2.18% VDD and 2.09% VSS
+counter_gating,place,24.9,0.0,-5.7,,,29238,,estimated wires; ideal clocks
+counter_gating,cts,22.1,0.0,5.1,,,,,estimated wires
+counter_gating,groute,6.4,0.0,5.3,17,,32281,,overflow is edges over the derated capacity; none over real tracks
+counter_gating,route,11.5,0.0,4.7,,0,,,extracted
+counter_gating,eco,11.5,0.0,8.2,,0,,,extracted
+counter_gating,final,11.5,0.0,8.2,,0,33937,,extracted; filled; GDS and views written
