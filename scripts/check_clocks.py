@@ -137,7 +137,8 @@ def main():
 
     faults = []
     summary = []
-    print(f"{'clock':8s} {'sinks':>6s} {'insertion ps':>17s} {'spread ps':>9s} {'skew ps':>8s} {'gate to leaf ps':>15s}")
+    print(f"{'clock':8s} {'sinks':>6s} {'insertion ps':>17s} {'spread ps':>9s} {'skew ps':>8s} "
+          f"{'gate to leaf ps':>15s}")
     for name, clock in clocks.items():
         sinks = clock["sinks"]
         if not sinks:

@@ -20,6 +20,7 @@ WINDOWS = [("full", "workload", "full"), ("partial", "partial", "partial"), ("id
 STANDARD_GROUPS = ["Sequential", "Combinational", "Clock", "Pad"]
 DUT_SCOPE = ["activity_dump", "bench", "dut"]
 MIN_ANNOTATED = 0.95
+PERIOD_WARNING = re.compile(r"STA-1452\] clock (\S+) vcd period ([0-9.]+) differs from SDC clock period ([0-9.]+)")
 
 
 class CheckError(Exception):
@@ -244,9 +245,7 @@ def report_power(args, windows, work):
         errors = [line.strip() for line in lines if re.match(r"^\[ERROR|^Error", line)]
         if result or errors:
             raise CheckError(f"the power analysis of {name} failed: {errors[0] if errors else result} (log {log})")
-        periods[name] = [match.groups() for match in
-                         (re.search(r"STA-1452\] clock (\S+) vcd period ([0-9.]+) differs from SDC clock period ([0-9.]+)",
-                                    line) for line in lines) if match]
+        periods[name] = [match.groups() for match in (PERIOD_WARNING.search(line) for line in lines) if match]
 
     figures = {}
     for name, _, _ in WINDOWS:

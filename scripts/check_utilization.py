@@ -9,7 +9,8 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import AREA_SLACK, InputError, number, read_config, read_def, read_lef, read_netlist_area  # noqa: E402
+from check_floorplan import (AREA_SLACK, InputError, number, read_config, read_def, read_lef,  # noqa: E402
+                             read_netlist_area)
 
 # Fill and decap cells hold no logic, so they are left out as sign-off does.
 PHYSICAL = re.compile(r"^(FILLER|DECAP)")
