@@ -14,7 +14,7 @@ statement of work and the plan. A second review of the plan later worked four
 more cases through it. Each finding below gives the failing case, its
 severity, the fix and the test or run that covers it. Run names are the
 testbench's plusargs (``doc/verification.rst``). Every cover named here has
-run and passes, except where ``tb/pending`` or ``signoff/pending`` lists a
+run and passes, except where ``signoff/pending`` lists a
 miss.
 
 2 First review

@@ -355,8 +355,8 @@ cycles                             every run    ``clk`` cycles in the run
 RTL of ``design.json`` in the simulator and runs every run, with logs in
 ``build/tb``. ``signoff run signoff/sddmm_engine.toml --only design,bench``
 runs the same plusargs as sign-off does. A run that fails on the design as it
-stands is listed in ``tb/pending`` under ``sddmm_engine:bench:RUN`` with its
-reason.
+stands is listed in ``signoff/pending`` under ``sddmm_engine:bench:run/RUN``
+with its reason. None is listed now.
 
 6 Results
 =========

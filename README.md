@@ -47,7 +47,7 @@ Closed:
   power ratios, clocks and the SLVT share pass (`runs/own_checks_report.txt`).
 
 Open:
-- Mutants: 25 of 30 caught (`tb/pending`). The five survivors only keep a
+- Mutants: 25 of 30 caught (`signoff/pending`). The five survivors only keep a
   clock gate open or reload a register whose value is never read, so no test
   at the ports can see them, and sign-off's proof did not finish on them.
 - Starting utilization: the own check reads 57.3% at the floorplan against
