@@ -387,9 +387,13 @@ edges taken with ``ENABLE`` at 0                            registers, compute_r
 FILL_ERROR missing on a failed row                          errors, random, registers
 =========================================================== ==================================
 
-Sign-off's coverage check reaches all 804 lines and all 401 branches of the
-RTL. Before the tenth directed layer was added it missed one branch, the
-exact zero sum of two nonzero operands in the FP32 adder.
+Sign-off's coverage check, in the full run on commit 4fc7fe1, reaches 100%
+of the RTL's lines and 99.75% of its branches. Before the tenth directed
+layer was added the bench missed the exact zero sum of two nonzero operands
+in the FP32 adder. The one branch left is the hold arm of an event counter
+in ``csr``. Each counter's clock is gated by its own event or clear, so in
+functional mode the counter is never clocked without one of them, and the
+arm can only be reached with ``scan_en`` at 1.
 
 Sign-off's mutant check catches 25 of the 30 mutants drawn over all modules
 (26 are needed) and 18 of the 20 drawn in control logic (14 are needed). The
