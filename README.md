@@ -40,7 +40,7 @@ the mutant check is open at 25 of 30 mutants caught against 26 needed. Its
 excerpt is in `runs/signoff_report.txt`, its figures in `runs/signoff.csv`.
 
 Closed:
-- RTL, testbench (12 runs, 100% line and branch coverage), protocol models.
+- RTL, testbench (12 runs, 100% of lines and 99.75% of branches covered), protocol models.
 - Layout to GDS and hand-off views, with setup and hold met in `func` and
   `shift` at every corner, no router or DRC violation, and LVS clean.
 - The project's own checks for scan shift, unknown outputs after reset,
