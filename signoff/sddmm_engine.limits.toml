@@ -5,8 +5,9 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size is about 50,000 placed cells; this is a ceiling of twice that.
-cells = 100000
+# Planned size, corrected at eight lanes after the first synthesis, is about
+# 34,000 placed cells; this is a ceiling of twice that.
+cells = 68000
 
 [limits]
 ir_drop_pct = 3.0
@@ -103,3 +104,11 @@ output_pct = [0, 40]
 [[goal]]
 figure = "bench_cycles_per_edge"
 max    = 8.0
+
+# Outline fixed at RTL freeze: standard cells at the floorplan (scan flops and
+# taps included) and the six SRAMs fill 54% of a core of about 1.4:1, which
+# with its margin gives a die of about 20,500 um2.
+[[goal]]
+figure = "die_area_um2"
+min    = 20000
+max    = 21000
