@@ -12,7 +12,7 @@ sddmm_engine: Design Specification
 The sddmm_engine is the sampled dense-dense edge score engine of a
 graph-inference accelerator, built as one ASAP7 hard macro. The accelerator
 places 32 copies. The macro is one flat level with six SRAM macros and about
-50,000 placed standard cells, and it runs at 1.06 GHz (943 ps) at the SS
+34,000 placed standard cells, and it runs at 1.06 GHz (943 ps) at the SS
 corner (0.63 V, 100 C) with 5% on-chip variation. Hold is also met at FF.
 
 Edges arrive sorted by source. For each edge the engine multiplies the
@@ -25,7 +25,11 @@ hits. What is seen at the ports is specified in the interface specification
 (``doc/interface.rst``).
 
 The lane count ``LANES`` sets the size. It is 8, giving 64/8 = 8 cycles per
-edge.
+edge. Eight is the most lanes that the statement of work allows. The planned
+size of about 50,000 placed cells was an estimate. The first full synthesis at
+eight lanes gave 27,048 synthesized and 33,937 placed cells, so the planned
+size is corrected to about 34,000 placed cells. Nothing is padded and no
+function is cut to reach either figure (run record ``runs/lane_count.rst``).
 
 2 Units
 =======
@@ -236,11 +240,27 @@ Partial load: one edge every 32 cycles             40% of full load
 6.1 Outline
 -----------
 
-The core is a landscape rectangle of about 1.4:1, sized so that the
-standard-cell and macro area at the first floorplan fill 54% of it. The
-macros take 4 x 1,404.5 + 87.8 + 234.1 = 5,940 um2. With the synthesized cell
-area the core comes to about 23,000 um2, about 180 x 128 um. The exact figures
-are recorded in the run records.
+The core is a landscape rectangle of 1.4:1, sized so that the standard cells
+that stand in the floorplan and the macros fill 54% of it. The floorplan
+counts the scan flops, which replace the plain flops before the core is
+sized, and the taps, whose share the floorplan measures in a trial pass
+because the rows are cut around the macros. The outline is fixed at RTL
+freeze, and its figures are listed below.
+
+=================================== ================
+Figure                              Value
+=================================== ================
+Standard cells with scan flops      4,696 um2
+Taps (0.45% of the core)            90 um2
+Macros (4 x 1,404.5 + 87.8 + 234.1) 5,940 um2
+Core at 54%                         166.8 x 119.1 um
+Margin from core to die             1.08 um
+Die                                 20,484 um2
+=================================== ================
+
+The replay macro stands on the south edge below the banks, which leave
+119.1 - 84.0 = 35.1 um, and the macro needs 28.0 um plus two halos of 2 um.
+The specification's goal holds the die between 20,000 and 21,000 um2.
 
 6.2 Placement by data flow
 --------------------------

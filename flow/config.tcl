@@ -78,7 +78,7 @@ set slvt_max_share   0.25
 # ------------------------------------------------------------------------------
 
 set utilization      0.54
-set aspect           1.38
+set aspect           1.4
 set core_margin      1.08
 set macro_halo       2.0
 set row_min_width    14.0

@@ -16,12 +16,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
+# Scan cells
+# ------------------------------------------------------------------------------
+
+# Flops become scan flops before the outline is sized, so that the core is
+# sized from the cells that stand in the floorplan.
+source flow/scan_swap.tcl
+
+# ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
 
-# Standard cells and macros of the netlist fill the starting share of a core
-# of the planned aspect, rounded to whole rows and sites. A trial run may
-# lower the share from make's command line.
+# Standard cells, scan flops and taps included, and macros fill the starting
+# share of a core of the planned aspect, rounded to whole rows and sites. A
+# trial run may lower the share from make's command line.
 if {[info exists ::env(FLOW_UTILIZATION)] && $::env(FLOW_UTILIZATION) ne ""} {
     set utilization $::env(FLOW_UTILIZATION)
 }
@@ -36,7 +44,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
 foreach lib [[ord::get_db] getLibs] {
     set row_site [$lib findSite $site]
@@ -46,31 +53,6 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$row_site getHeight]) / $dbu}]
 set site_width [expr {double([$row_site getWidth]) / $dbu}]
-set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-
-# The core sits a margin inside the die, so that no rail or strap reaches the
-# die's edge, where the grid generator would make supply pins of its ends.
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-source $platform_dir/openRoad/make_tracks.tcl
-
-set core [$block getCoreArea]
-set core_left [expr {double([$core xMin]) / $dbu}]
-set core_bottom [expr {double([$core yMin]) / $dbu}]
-set core_top [expr {double([$core yMax]) / $dbu}]
-
-puts [format "core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, start %.1f%%" \
-    $core_width $core_height $cell_area $macro_area \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-
-# ------------------------------------------------------------------------------
-# Data banks
-# ------------------------------------------------------------------------------
 
 proc macros_of {cell} {
     set found {}
@@ -82,62 +64,114 @@ proc macros_of {cell} {
     return [lsort -dictionary $found]
 }
 
-# Two facing pairs flush with the north edge. Each pair's pin edges face a
-# channel wide enough for tapped rows between the halos, and the pairs stand
-# back to back with their halos touching.
-set banks [macros_of $bank_cell]
-if {[llength $banks] != [llength $bank_orient]} {
-    error "[llength $banks] instances of $bank_cell, [llength $bank_orient] planned"
-}
 set bank_master [[ord::get_db] findMaster $bank_cell]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
-
-# place_macro moves a macro up onto the tracks of its pin layer, which could
-# lift a bank over the core's edge. The banks then step down one track.
-set pin_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $macro_pin_layer]]
-set track_step [expr {double([lindex [$pin_grid getGridY] 1] - [lindex [$pin_grid getGridY] 0]) / $dbu}]
-set bank_y [expr {$core_top - $bank_height}]
 set channel_span [expr {$channel_width + 2 * $macro_halo}]
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_size [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / ($dbu * $dbu)}]
 
-set x $core_left
-set channels {}
-foreach bank $banks orient $bank_orient {
-    set inst [$block findInst $bank]
-    place_macro -macro_name $bank -location [list $x $bank_y] -orientation $orient
-    while {[[$inst getBBox] yMax] > [$core yMax]} {
-        set bank_y [expr {$bank_y - $track_step}]
+# The taps' share of the core is only known once the rows are cut around the
+# macros. A trial pass lays out a core without taps in its share, counts
+# them, and the final pass sizes the core again with that share.
+set tap_share 0.0
+foreach pass {trial final} {
+    set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
+    set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+    set core_height [expr {$rows * $row_height}]
+    set sites [expr {round($core_area / $core_height / $site_width)}]
+    set core_width [expr {$sites * $site_width}]
+
+    # The core sits a margin inside the die, so that no rail or strap
+    # reaches the die's edge, where the grid generator would make supply
+    # pins of its ends.
+    set die_width [expr {$core_width + 2 * $core_margin}]
+    set die_height [expr {$core_height + 2 * $core_margin}]
+    initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+    source $platform_dir/openRoad/make_tracks.tcl
+
+    set core [$block getCoreArea]
+    set core_left [expr {double([$core xMin]) / $dbu}]
+    set core_bottom [expr {double([$core yMin]) / $dbu}]
+    set core_top [expr {double([$core yMax]) / $dbu}]
+
+    # Data banks: two facing pairs flush with the north edge. Each pair's pin
+    # edges face a channel wide enough for tapped rows between the halos, and
+    # the pairs stand back to back with their halos touching.
+    set banks [macros_of $bank_cell]
+    if {[llength $banks] != [llength $bank_orient]} {
+        error "[llength $banks] instances of $bank_cell, [llength $bank_orient] planned"
+    }
+
+    # place_macro moves a macro up onto the tracks of its pin layer, which
+    # could lift a bank over the core's edge. The banks then step down one
+    # track.
+    set pin_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $macro_pin_layer]]
+    set track_step [expr {double([lindex [$pin_grid getGridY] 1] - [lindex [$pin_grid getGridY] 0]) / $dbu}]
+    set bank_y [expr {$core_top - $bank_height}]
+
+    set x $core_left
+    set channels {}
+    foreach bank $banks orient $bank_orient {
+        set inst [$block findInst $bank]
         $inst setPlacementStatus PLACED
         place_macro -macro_name $bank -location [list $x $bank_y] -orientation $orient
+        while {[[$inst getBBox] yMax] > [$core yMax]} {
+            set bank_y [expr {$bank_y - $track_step}]
+            $inst setPlacementStatus PLACED
+            place_macro -macro_name $bank -location [list $x $bank_y] -orientation $orient
+        }
+        set bank_east [expr {double([[$inst getBBox] xMax]) / $dbu}]
+        if {$orient eq "MY"} {
+            set x [expr {$bank_east + $channel_span}]
+            lappend channels [list $bank_east $x]
+        } else {
+            set x [expr {$bank_east + 2 * $macro_halo}]
+        }
     }
-    set bank_east [expr {double([[$inst getBBox] xMax]) / $dbu}]
-    if {$orient eq "MY"} {
-        set x [expr {$bank_east + $channel_span}]
-        lappend channels [list $bank_east $x]
-    } else {
-        set x [expr {$bank_east + 2 * $macro_halo}]
+    set bank_y [expr {double([[$inst getBBox] yMin]) / $dbu}]
+
+    # Tag and replay macros, placed from the core's lower left corner below
+    # the banks
+    foreach cell [list $tag_cell $replay_cell] place [list $tag_place $replay_place] {
+        lassign $place macro_x macro_y orient
+        if {[llength [macros_of $cell]] != 1} {
+            error "[llength [macros_of $cell]] instances of $cell, one planned"
+        }
+        set height [expr {double([[[ord::get_db] findMaster $cell] getHeight]) / $dbu}]
+        if {$core_bottom + $macro_y + $height + 2 * $macro_halo > $bank_y} {
+            error "$cell does not fit below the banks, whose lower edge is at [format %.2f $bank_y] um"
+        }
+        foreach name [macros_of $cell] {
+            [$block findInst $name] setPlacementStatus PLACED
+            place_macro -macro_name $name -location [list [expr {$core_left + $macro_x}] [expr {$core_bottom + $macro_y}]] \
+                -orientation $orient
+        }
+    }
+
+    # Rows are cut back by the halo, and row pieces too short for a tap are
+    # dropped, which blocks them.
+    tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+        -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width \
+        -tap_prefix TAP_ -endcap_prefix PHY_EDGE_
+    set taps 0
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] eq $tap_master} {
+            incr taps
+        }
+    }
+    set core_area [expr {$core_width * $core_height}]
+    set tap_share [expr {$taps * $tap_size / $core_area}]
+    puts [format "%s core %.3f x %.3f um, %d taps (%.2f%%)" $pass $core_width $core_height $taps [expr {100 * $tap_share}]]
+    if {$pass eq "trial"} {
+        tapcell_ripup -tap_prefix TAP_ -endcap_prefix PHY_EDGE_
     }
 }
-set bank_y [expr {double([[$inst getBBox] yMin]) / $dbu}]
 
-# ------------------------------------------------------------------------------
-# Tag and replay macros
-# ------------------------------------------------------------------------------
-
-# Placed from the core's lower left corner, below the banks
-foreach cell [list $tag_cell $replay_cell] place [list $tag_place $replay_place] {
-    lassign $place macro_x macro_y orient
-    if {[llength [macros_of $cell]] != 1} {
-        error "[llength [macros_of $cell]] instances of $cell, one planned"
-    }
-    set height [expr {double([[[ord::get_db] findMaster $cell] getHeight]) / $dbu}]
-    if {$core_bottom + $macro_y + $height + 2 * $macro_halo > $bank_y} {
-        error "$cell does not fit below the banks, whose lower edge is at [format %.2f $bank_y] um"
-    }
-    foreach inst [macros_of $cell] {
-        place_macro -macro_name $inst -location [list [expr {$core_left + $macro_x}] [expr {$core_bottom + $macro_y}]] \
-            -orientation $orient
-    }
-}
+puts [format "core %.3f x %.3f um, aspect %.3f, die %.1f um2, cells %.1f um2 with scan flops, taps %.1f um2, macros %.1f um2, start %.1f%%" \
+    $core_width $core_height [expr {$core_width / $core_height}] [expr {$die_width * $die_height}] \
+    $cell_area [expr {$taps * $tap_size}] $macro_area \
+    [expr {100.0 * ($cell_area + $taps * $tap_size + $macro_area) / $core_area}]]
 
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [$block getInsts] {
@@ -147,13 +181,8 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Rows and taps
+# Channel mouths
 # ------------------------------------------------------------------------------
-
-# Rows are cut back by the halo, and row pieces too short for a tap are
-# dropped, which blocks them.
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # The placer fills the bank channels and crowds their mouths, so the mouths
 # get soft blockages.
@@ -198,11 +227,10 @@ set_io_pin_constraint -pin_names $clock_pins -region bottom:$clock_from-$clock_t
 place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns
 
 # ------------------------------------------------------------------------------
-# Power grid and scan cells
+# Power grid
 # ------------------------------------------------------------------------------
 
 source flow/pdn.tcl
-source flow/scan_swap.tcl
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -170,7 +170,8 @@ equiv: $(PLACE_NETLIST)
 # Floorplan check
 # ------------------------------------------------------------------------------
 
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.tcl --netlist $(SYNTH_NETLIST)
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.tcl --floorplan $(FLOORPLAN_DEF) \
+                  --limits signoff/sddmm_engine.limits.toml
 
 check-floorplan: $(PLACE_DEF)
 	$(CHECK_FLOORPLAN) --def $(PLACE_DEF)

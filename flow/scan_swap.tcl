@@ -88,5 +88,3 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock gates on scan_en: $gates"
-
-global_connect

@@ -8,6 +8,7 @@ import fnmatch
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 LENGTH_SLACK = 0.05
@@ -222,6 +223,24 @@ def read_netlist_area(path, cells):
     return area
 
 
+# Fill and decap cells hold no logic and are left out of the utilization.
+PHYSICAL = re.compile(r"^(FILLER|DECAP)")
+
+
+def standard_cell_area(layout, cells):
+    return sum(cells[c["master"]].width * cells[c["master"]].height for c in layout.components.values()
+               if c["master"] in cells and not cells[c["master"]].is_block and not PHYSICAL.match(c["master"]))
+
+
+def read_die_goal(path):
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2":
+            return goal["min"], goal["max"]
+    raise InputError(f"{path}: no goal on die_area_um2")
+
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -262,7 +281,7 @@ def pin_side(cell, orient):
 DEF_ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 
 
-def check_outline(report, layout, config, netlist_area, cells, macros):
+def check_outline(report, layout, config, first_area, die_goal, cells, macros):
     margin = number(config, "core_margin")
     die = layout.die
     core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
@@ -270,12 +289,15 @@ def check_outline(report, layout, config, netlist_area, cells, macros):
     aspect = number(config, "aspect")
     report.check("outline", abs(width / height - aspect) <= ASPECT_SLACK * aspect,
                  f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (target {aspect})")
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    report.check("outline", die_goal[0] <= die_area <= die_goal[1],
+                 f"die {die_area:.0f} um2 (goal {die_goal[0]:.0f} to {die_goal[1]:.0f})")
 
     macro_area = sum(cells[m["master"]].width * cells[m["master"]].height for m in macros.values())
-    start = (netlist_area + macro_area) / (width * height)
+    start = (first_area + macro_area) / (width * height)
     target = number(config, "utilization")
     report.check("utilization", abs(start - target) <= AREA_SLACK,
-                 f"starting {100 * start:.1f}% of the core (target {100 * target:.0f}%)")
+                 f"starting {100 * start:.1f}% of the core with scan flops and taps (target {100 * target:.0f}%)")
 
     placed_area = sum(cells[c["master"]].width * cells[c["master"]].height
                       for c in layout.components.values() if c["master"] in cells)
@@ -604,7 +626,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan settings.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--config", required=True, help="flow settings (flow/config.tcl)")
-    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--floorplan", required=True, help="floorplan DEF, for the starting utilization")
+    parser.add_argument("--limits", required=True, help="specification limits, for the die area goal")
     args = parser.parse_args()
 
     try:
@@ -616,19 +639,21 @@ def main():
         cells = {}
         read_lef(lefs, cells)
         layout = read_def(args.def_file)
-        netlist_area = read_netlist_area(args.netlist, cells)
+        first = read_def(args.floorplan)
+        first_area = standard_cell_area(first, cells)
+        die_goal = read_die_goal(args.limits)
         unknown = {c["master"] for c in layout.components.values()} - set(cells)
         if unknown:
             raise InputError(f"cells without a LEF view: {', '.join(sorted(unknown)[:5])}")
-        if netlist_area <= 0:
-            raise InputError(f"{args.netlist}: no standard cells found")
-    except (OSError, KeyError, ValueError, IndexError, InputError) as error:
+        if first_area <= 0:
+            raise InputError(f"{args.floorplan}: no standard cells found")
+    except (OSError, KeyError, ValueError, IndexError, InputError, tomllib.TOMLDecodeError) as error:
         print(f"check_floorplan: cannot read the inputs: {error}", file=sys.stderr)
         return 2
 
     report = Report()
     macros = {name: c for name, c in layout.components.items() if cells[c["master"]].is_block}
-    core = check_outline(report, layout, config, netlist_area, cells, macros)
+    core = check_outline(report, layout, config, first_area, die_goal, cells, macros)
     banks, channels = check_macros(report, config, cells, core, macros)
     check_rows(report, layout, config, cells, macros, channels)
     check_pins(report, layout, config, cells, macros, banks)
