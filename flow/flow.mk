@@ -197,13 +197,15 @@ check-floorplan-faults: $(PLACE_DEF)
 	fi
 	@echo "missing DEF: detected"
 
-# A picture of the final layout, without the supply mesh, drawn by OpenROAD
-# from the DEF (PICTURE_WIDTH in pixels).
-PICTURE_WIDTH ?= 480
+# A picture of the final layout with the placed cells shaded by unit, drawn
+# by KLayout from the DEF (PICTURE_WIDTH in pixels).
+PICTURE_WIDTH ?= 640
 
-$(FLOW)/final/layout.png: $(FINAL_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	    openroad -no_init -exit flow/picture.tcl > $(FLOW)/final/picture.log 2>&1
+$(FLOW)/final/layout.png: $(FINAL_DEF) flow/config.tcl flow/picture.py
+	@$(PYTHON) flow/picture.py --def $(FINAL_DEF) --width $(PICTURE_WIDTH) --out $@ \
+	    $(addprefix --lef ,$(call kit_files,kit_lefs)) > $(FLOW)/final/picture.log 2>&1 \
+	    || { rm -f $@; tail -5 $(FLOW)/final/picture.log; exit 1; }
+	@cat $(FLOW)/final/picture.log
 
 picture: $(FLOW)/final/layout.png
 
