@@ -13,7 +13,7 @@ TB_SOURCES := tb/tb_pkg.sv tb/tb_axi_memory.sv tb/tb_port_checks.sv tb/tb_sddmm_
 
 # The kit's clock gate model needs its timing-check nets driven, so the
 # simulator gets the behavioural one of the unit tests.
-TB_CELLS   ?= tests/unit/control/icg_cell.sv
+TB_CELLS   ?= tests/unit/icg_cell.sv
 
 TB_DESIGN   = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 TB_PERIOD   = $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")

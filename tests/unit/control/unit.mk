@@ -8,7 +8,7 @@ UNIT_CONTROL_DIR   := tests/unit/control
 UNIT_CONTROL_BUILD := $(BUILD)/unit/control
 UNIT_CONTROL_RTL    = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 UNIT_CONTROL_FILES  = $(UNIT_CONTROL_RTL) $(wildcard rtl/models/*.sv) \
-                      $(UNIT_CONTROL_DIR)/icg_cell.sv $(UNIT_CONTROL_DIR)/engine_smoke_tb.sv
+                      tests/unit/icg_cell.sv $(UNIT_CONTROL_DIR)/engine_smoke_tb.sv
 
 # seed, shortest fill, longest fill (cycles from AR to the first beat)
 UNIT_CONTROL_RUNS  := 1:1:3 2:1:30 3:20:80
@@ -34,5 +34,5 @@ $(UNIT_CONTROL_BUILD)/verilator/smoke: $(UNIT_CONTROL_FILES) design.json
 	mkdir -p $(UNIT_CONTROL_BUILD)
 	printf '%s\n' $(UNIT_CONTROL_FILES) > $(UNIT_CONTROL_BUILD)/files.f
 	verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module engine_smoke_tb -Mdir $(UNIT_CONTROL_BUILD)/verilator -o smoke -j 8 \
+	  --top-module engine_smoke_tb -Mdir $(UNIT_CONTROL_BUILD)/verilator -o smoke -j 4 \
 	  -f $(UNIT_CONTROL_BUILD)/files.f > $(UNIT_CONTROL_BUILD)/verilator_build.log 2>&1

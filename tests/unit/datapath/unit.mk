@@ -14,6 +14,7 @@ UNIT_DATAPATH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_
 UNIT_DATAPATH_RTL   := rtl/sddmm_pkg.sv rtl/mem/clock_gate.sv \
                        rtl/bf16_mul.sv rtl/fp32_add.sv rtl/add_tree.sv rtl/lane_array.sv
 UNIT_DATAPATH_CASES := tests/cases/arith/mul.hex tests/cases/arith/add.hex tests/cases/arith/edge.hex
+UNIT_DATAPATH_BENCH := $(UNIT_DATAPATH_DIR)/arith_bench.sv
 
 # Each run is a bench, a seed and plusargs. The first lane run is back to back
 # and checks the rate.
@@ -58,10 +59,10 @@ unit-datapath: $(foreach bench,$(UNIT_DATAPATH_BENCHES),$(UNIT_DATAPATH_BUILD)/$
 	test $$failed -eq 0
 
 # the kit's cell models stand in for the clock gate cell
-$(UNIT_DATAPATH_BUILD)/%/sim: $(UNIT_DATAPATH_DIR)/%.sv $(UNIT_DATAPATH_RTL)
+$(UNIT_DATAPATH_BUILD)/%/sim: $(UNIT_DATAPATH_DIR)/%.sv $(UNIT_DATAPATH_RTL) $(UNIT_DATAPATH_BENCH)
 	mkdir -p $(@D)
-	printf '%s\n' "-v $(UNIT_DATAPATH_CELLS)" $(UNIT_DATAPATH_RTL) $< > $(@D)/files.f
+	printf '%s\n' "-v $(UNIT_DATAPATH_CELLS)" $(UNIT_DATAPATH_RTL) $(UNIT_DATAPATH_BENCH) $< > $(@D)/files.f
 	$(SIM) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-assign unique --x-initial unique \
-	  --top-module $* -Mdir $(@D)/obj -o ../sim -j 8 \
+	  --top-module $* -Mdir $(@D)/obj -o ../sim -j 4 \
 	  -f $(@D)/files.f > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }

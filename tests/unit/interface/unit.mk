@@ -26,7 +26,7 @@ UNIT_INTERFACE_RTL     := rtl/sddmm_pkg.sv \
                           rtl/models/fakeram_256x128.sv rtl/models/fakeram7_64x28.sv \
                           rtl/models/fakeregfile_64x64.sv \
                           rtl/reg_bridge.sv rtl/csr.sv rtl/src_buffer.sv rtl/score_output.sv \
-                          $(UNIT_INTERFACE_DIR)/icg_cell.sv
+                          tests/unit/icg_cell.sv
 
 .PHONY: unit-interface
 
@@ -62,5 +62,5 @@ $(UNIT_INTERFACE_BUILD)/%/sim: $(UNIT_INTERFACE_DIR)/%.sv $(UNIT_INTERFACE_RTL)
 	printf '%s\n' $(UNIT_INTERFACE_RTL) $< > $(@D)/files.f
 	$(SIM) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-assign unique --x-initial unique \
-	  --top-module $* -Mdir $(@D)/obj -o ../sim -j 8 \
+	  --top-module $* -Mdir $(@D)/obj -o ../sim -j 4 \
 	  -f $(@D)/files.f > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }

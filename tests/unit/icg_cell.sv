@@ -3,7 +3,7 @@
 // ==============================================================================
 
 // The kit's own model needs its timing-check nets driven, which a simulator
-// without timing checks leaves floating, so unit tests use this one instead.
+// without timing checks leaves floating, so the benches use this one instead.
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
@@ -13,6 +13,7 @@ module ICGx1_ASAP7_75t_R (
 
   logic enable_latch;
 
+  // open while CLK is low
   always_latch begin
     if (!CLK) begin
       enable_latch = ENA | SE;
