@@ -6,81 +6,351 @@
 sddmm_engine: Integration Notes
 =======================================
 
-1 Views
-=======
+1 Block
+========
 
-The macro is delivered as the views below. ``make final views`` builds them
-from a clean checkout into ``build/flow/final/`` and ``build/flow/views/``.
+The sddmm_engine is one flat ASAP7 hard macro with four 256x128 data banks,
+a 64x28 tag macro and a 64x64 replay queue inside. The accelerator places 32
+copies of it. Each copy has a compute clock pin, a register port and an
+AXI4 read master, and no signal passes from one copy to another. The block
+is timed alone at 943 ps at SS (0.63 V, 100 C) with 5% OCV, with hold also
+at FF, in the functional and scan shift modes.
 
-==================================== =====================================================
-File                                 Contents
-==================================== =====================================================
-final/sddmm_engine.gds               layout, standard cells merged; the six SRAMs are
-                                     referenced by name and come from the kit
-views/sddmm_engine.lef               abstract: outline 163.026 x 118.53 um, pins,
-                                     obstructions
-views/sddmm_engine_ss.lib            timing model at SS, 0.63 V, 100 C
-views/sddmm_engine_ff.lib            timing model at FF
-views/sddmm_engine.v                 routed netlist
-views/sddmm_engine.spef              extracted parasitics
-views/sddmm_engine.sdc               constraints of the functional mode
-==================================== =====================================================
+What is seen at the ports and registers is specified in the interface
+specification, which these notes cite rather than repeat. Figures that
+follow the layout stand in one table per topic. Unless a table says
+otherwise, they come from the final layout of commit 4fc7fe1 and its full
+sign-off run, and they are refreshed with each final layout. The other
+figures are fixed by the specification and the constraints.
 
-Each timing model is written in a session of its own with only its corner
-loaded, from a copy of the constraints without the port driving cells, so
-that the driver is not counted twice at the top. The SRAM arcs inside rest on
-the kit's typical views and are estimates. The models leave out the bounded
-crossing between ``clk`` and ``reg_clk``, so arcs between the two clocks are
-tighter in the model than in the layout.
+2 Outline and pins
+==================
 
-2 Pins and power
-================
+2.1 Outline
+-----------
 
-Pins sit on the sides listed in the design specification, section 6.3: AXI
-and source rows on the north edge (M5), edges on the west (M4), scores on the
-east (M4), and the register port, clocks, resets and scan on the south (M5).
-Signals use M1 to M7. The supply mesh is on M8 and M9, and its M9 straps are
-the ``VDD`` and ``VSS`` block pins. The top must connect to every M9 strap.
-The static drop inside the macro was measured with the block fed at these
-pins, so the top's own drop adds to it.
+The macro is a rectangle with its origin at the lower left corner. Its
+standard cells stand in a core 1.08 um inside the outline on each side.
+Every edge carries pins, so copies cannot abut and each copy needs a routing
+channel on all four sides. A copy may be mirrored (MX, MY or R180), and its
+pins and supply straps then move with it. The strap pattern is not
+symmetric about the centre. A copy must not be turned by 90 degrees, which
+would turn its gates across those of the top.
 
-3 Clocks and resets
-===================
+The outline of the last layout is listed below.
 
-``clk`` must be within the macro's 943 ps and ``reg_clk`` 10 ns, the two
-asynchronous to each other. Both resets are asserted asynchronously and
-released inside the macro, each through two flops of its own clock. At
-power-up both resets must be asserted, with ``rst_n`` released no earlier
-than ``reg_rst_n`` has been low for 40 ns. ``rst_n`` is also the AXI port's
-ARESETn, so the interconnect's read slave must be reset with it. The reset
-lengths and release timing are given in the interface specification,
-section 8.
+================================ ==========================
+Figure                           Value
+================================ ==========================
+Outline                          163.026 x 118.53 um
+Area                             19,323 um2
+Core                             160.866 x 116.37 um
+================================ ==========================
 
-4 Programming
+2.2 Signal pins
+---------------
+
+Pins stand on the edges given in the design specification, section 6.3,
+on M5 on the north and south edges and on M4 on the east and west edges.
+Each pin is a shape of 0.024 x 0.084 um that touches the outline. The pins
+are centred on the kit's M4 and M5 tracks (0.048 um pitch, 0.012 um offset)
+and stand at least two tracks (0.096 um) apart. A copy placed with its
+origin on a multiple of 0.048 um in both axes keeps its pins on the top's
+tracks, provided the top uses the same track offsets.
+
+The pins of the last layout stand as listed below, as distances along the
+edge from the lower left corner.
+
+============================== ===== ====== ===== ========================
+Pins                           Count Edge   Layer Position (um)
+============================== ===== ====== ===== ========================
+AXI read                       309   north  M5    x = 17.87 to 55.02
+Source rows                    258   north  M5    x = 112.24 to 149.29
+Edge stream                    66    west   M4    y = 12.59 to 31.12
+Score stream                   66    east   M4    y = 2.60 to 15.95
+Register port (reg_*)          75    south  M5    x = 17.20 to 40.72
+clk and rst_n                  2     south  M5    x = 65.29 to 65.39
+scan_in[0] to scan_in[5]       6     south  M5    x = 0.78 to 1.26
+scan_in[6] to scan_in[8]       3     south  M5    x = 161.87 to 162.06
+scan_out and scan_en           10    south  M5    x = 82.96 to 88.72
+============================== ===== ====== ===== ========================
+
+Signals inside the block use M1 to M7, and its supply mesh uses M8 and M9.
+The abstract blocks each of these layers over the whole outline
+(section 8), so the top routes nothing across a copy and reaches each pin
+from outside the outline.
+
+2.3 AXI port
+------------
+
+The burst length, size and type are constant and are tied at the top
+(interface specification, section 4). Each copy issues at most eight bursts
+at a time with IDs 0 to 7, so the interconnect must tell the copies apart by
+port, not by ID. ``rst_n`` is the port's ARESETn.
+
+3 Power
+========
+
+3.1 Supply pins
+---------------
+
+``VDD`` and ``VSS`` are block pins on M9, made of the straps of the block's
+mesh. The straps run north to south and end 1.07 um inside the outline, so
+the top cannot meet them at the edge. The top must connect to each strap
+with M9 straps laid over the block's straps across the copy.
+
+The straps of the last layout are listed below, with k from 0 to 6.
+
+========= ======== ========== ============================ ==================
+Net       Straps   Width      x (um)                       y (um)
+========= ======== ========== ============================ ==================
+VSS       7        1.6 um     6.28 + 24 k to 7.88 + 24 k   1.071 to 117.459
+VDD       7        1.6 um     8.88 + 24 k to 10.48 + 24 k  1.071 to 117.459
+========= ======== ========== ============================ ==================
+
+3.2 Static IR drop
+------------------
+
+The specification limits the static drop to 3% per rail. In a hierarchy the
+drops of the levels add, so the limit holds for the whole path from the
+top's supply to each cell, and the top's share is what the block leaves. The
+block's drop was analysed by sign-off with each rail fed at its seven M9
+straps, at TT and 0.70 V, with the power of the full-load workload. The SRAMs
+drew the power of their typical views (3.9 mW for each bank, 3.8 mW for the
+tag macro and 1.7 mW for the replay queue), which is above the
+specification's figures, so the drop is an estimate on the high side.
+
+The power and drop of the last layout are listed below. The share left to
+the top is the drop that the top's grid may add between its supply and the
+block's M9 straps of each copy.
+
+================================== =====================================
+Figure                             Value
+================================== =====================================
+Power of one copy at full load     33.4 mW, 1.73 W per mm2 of outline
+Power of 32 copies at full load    1.07 W
+VDD drop in the block              2.17% (15.2 mV), at the tag macro
+VSS drop in the block              2.08% (14.6 mV), at the tag macro
+VDD drop left to the top           0.83% (5.8 mV)
+VSS drop left to the top           0.92% (6.4 mV)
+================================== =====================================
+
+4 Clocks and port timing
+========================
+
+4.1 Clocks
+----------
+
+``clk`` runs at 943 ps and ``reg_clk`` at 10 ns, asynchronous to each other.
+In scan shift both run at 10 ns. The block generates and forwards no clock.
+The top should balance each copy's ``clk`` pin as a sink with the block's
+insertion delay (section 4.3), so that the top's registers that face a copy
+are clocked at the block's mean arrival.
+
+4.2 Port budgets
+----------------
+
+Each port path has a share of its clock period outside the block, counted
+from the mean clock arrival at the block's registers. The path in the top,
+from its launching register to an input pin or from an output pin to its
+capturing register, must fit in that share, together with the top's skew
+to the block's mean arrival. The shares are listed below.
+
+============================ ========= =========================================
+Ports                        Clock     Share outside the block
+============================ ========= =========================================
+Edge stream                  clk       40% (377 ps)
+Source rows                  clk       45% (424 ps)
+AXI read                     clk       55% (519 ps)
+Score stream                 clk       45% (424 ps)
+Register port                reg_clk   5 ns
+Scan chains 0 to 7           clk       40% (377 ps, and 4 ns in shift)
+Scan chain 8                 reg_clk   4 ns
+============================ ========= =========================================
+
+``rst_n`` and ``reg_rst_n`` have no share. Each is bounded inside the block
+to one ``clk`` period from its pin to its synchronizer.
+
+4.3 Insertion delay and skew
+----------------------------
+
+The clock figures of the last layout are listed below. Mean arrival is the
+mean clock latency from the clock pin to the registers, as sign-off reports
+it. The arrival range comes from the project's clock check on the same
+layout. Port register spread is the largest distance of a register on a port
+path from the mean, which the design specification, section 5.1, bounds at
+5% of the period (47 ps for ``clk``). The clock tree path is what the Liberty models hold,
+without derates, for a clock pin with no input slew.
+
+======================================= ===================== ==================
+Figure                                  clk                   reg_clk
+======================================= ===================== ==================
+Mean arrival at SS                      249.1 ps              58.6 ps
+Mean arrival at TT                      182.5 ps              43.0 ps
+Mean arrival at FF                      145.5 ps              34.5 ps
+Arrival range at SS                     214.5 to 290.2 ps     51.7 to 65.9 ps
+Port register spread at SS              11.0 ps               1.2 ps
+Port register spread at FF              10.0 ps               1.3 ps
+Clock tree path in the SS model         210.3 to 257.8 ps     42.2 to 47.2 ps
+Clock tree path in the FF model         124.3 to 151.6 ps     25.9 to 29.4 ps
+Minimum period in the SS model          931.5 ps              508.4 ps
+======================================= ===================== ==================
+
+5 Resets
+========
+
+Both resets are asserted asynchronously and released inside the block, each
+through two flops of its own clock. Their effects, minimum lengths and
+release timing are specified in the interface specification, section 8. The
+top must meet the rules below.
+
+- At power-up both resets are asserted, and ``rst_n`` is released no earlier
+  than 40 ns after ``reg_rst_n`` was asserted.
+- Each reset is held for at least 40 ns, alone or together with the other.
+- Both clocks run while either reset is asserted, because the flops behind
+  the synchronizers are reset synchronously and the minimum lengths count
+  clock edges.
+- The interconnect's side of each copy's AXI port is reset with that copy's
+  ``rst_n``.
+
+Each copy releases its reset through a synchronizer of its own, so copies
+that share one reset may leave it one ``clk`` cycle apart. The top must not
+rely on copies starting in the same cycle.
+
+6 Programming
 =============
 
-After reset, software writes FEATURE_BASE (128-byte aligned), then sets
-CTRL.ENABLE and starts the edge and row streams. Between graph layers, and
-after any change to FEATURE_BASE or the feature table, it writes CTRL.FLUSH
-and waits until CTRL.FLUSH reads 0. The score stream must keep draining for
-a flush to finish.
+The registers are specified in the interface specification, section 6, and
+normal operation and the flush in section 7. After reset, software sets a
+copy up as follows.
 
-5 Scan
+1. Write FEATURE_BASE_HI and FEATURE_BASE_LO. The feature table must start
+   on a 128-byte boundary, because FEATURE_BASE holds no bits below bit 7.
+2. Write CTRL with ENABLE at 1.
+3. Start the source row and edge streams, and keep the score stream
+   draining.
+
+Between graph layers software runs the sequence below. A flush waits until
+every score has left, so the score stream must keep draining.
+
+1. Once the layer's last edge has been taken (for example when EDGES,
+   cleared at the start of the layer, reaches the layer's edge count), write
+   CTRL with FLUSH at 1 and ENABLE at 0, and read CTRL until FLUSH reads 0.
+2. If the next layer reads another feature table, write FEATURE_BASE and
+   read it back. No miss is held after the flush, so the write is taken. A
+   write while MISS_HELD is 1 is acknowledged and dropped. The flush has
+   emptied the cache and no edge is taken while ENABLE is 0, so no second
+   flush is needed.
+3. Write CTRL with ENABLE at 1. The next layer's first edge takes the next
+   source row, even if its source equals the last one.
+
+Source rows of the next layer may be sent at any time, since the engine
+keeps the rows it has taken.
+
+7 Scan
 ======
 
-The nine chains are listed below, as stitched in the last layout.
+Shift runs with ``scan_en`` at 1 and both clocks at 10 ns (interface
+specification, section 9). The clock gates are open while ``scan_en`` is 1.
+The ASAP7 scan flops have only an inverted output, so a chain may invert data
+between flops. The reset synchronizer flops are on no chain.
 
-========= ========= ========== =====================================
-Chain     Clock     Flops      Note
-========= ========= ========== =====================================
-0 to 6    clk       893 each
-7         clk       894
-8         reg_clk   76         register port half of the bridge
-========= ========= ========== =====================================
+The nine chains of the last layout are listed below, as the project's scan
+check traced them in the routed netlist and shifted a pattern through each.
 
-Shift runs with ``scan_en`` at 1 and both clocks at 10 ns. Every clock gate is
-open while ``scan_en`` is 1. The ASAP7 scan flops have only an inverted
-output, so a chain may invert data between flops. The chain order and the
-inversions follow from the routed netlist, and ``make check-scan`` traces
-them and shifts a pattern through every chain. The reset synchronizer flops
-are not on any chain.
+========= ========= ========== ===================================
+Chain     Clock     Flops      Data from scan_in to scan_out
+========= ========= ========== ===================================
+0 to 6    clk       893 each   inverted
+7         clk       894        not inverted
+8         reg_clk   76         not inverted
+========= ========= ========== ===================================
+
+8 Views
+========
+
+8.1 Files
+---------
+
+``make views`` builds the views from the final database into
+``build/flow/views/`` and lists the files. Each step is redone only when the
+content of its inputs changes. The views are listed below.
+
+============================= ==================================================
+File                          Contents
+============================= ==================================================
+sddmm_engine.gds              layout with the kit's standard cells merged, pin
+                              labels on the pins, no metal fill
+sddmm_engine.lef              abstract with the outline, the pins and one
+                              obstruction over the whole outline on each layer
+                              in use (M1 to M9 and the threshold implants)
+sddmm_engine_ss.lib           timing model at SS, 0.63 V, 100 C
+sddmm_engine_ff.lib           timing model at FF
+sddmm_engine.v                routed netlist without taps and fillers
+sddmm_engine_physical.v       routed netlist with all cells and the supply
+                              connections, for LVS at the top
+sddmm_engine_ss.spef          extracted parasitics for SS
+sddmm_engine_ff.spef          extracted parasitics for FF
+sddmm_engine_func.sdc         constraints of the functional mode
+sddmm_engine_shift.sdc        constraints of the scan shift mode
+============================= ==================================================
+
+The kit has no layout for the three SRAM macros, so the GDS holds them as
+empty cells named ``fakeram_256x128``, ``fakeram7_64x28`` and
+``fakeregfile_64x64`` that stand for their LEF. The top's GDS merge must
+supply them or treat them as black boxes, as the block's DRC and LVS did.
+The layout holds no decap cells. The SRAM instances in both netlists are the
+kit's macros, whose simulation models are in ``rtl/models/``.
+
+Each timing model describes the functional mode with ``scan_en`` at 0 and is
+written in a session that holds only its corner, so that the FF model
+has the fast clock to output. It is written from a copy of the functional
+constraints without the port driving cells, which would otherwise be counted
+into each arc. The arcs include the block's clock tree and carry no OCV
+derate, so the top's 5% derate applies to them. The models leave out the
+bounded crossing between ``clk`` and ``reg_clk``, so arcs between the two
+clocks are tighter in the model than in the layout. No port path passes
+through an SRAM, so the SRAMs enter the models only through the minimum
+period, which rests on their typical views with sign-off's 10% derate and is
+an estimate. Scan shift has no model. It is timed flat, from the netlist,
+the parasitics and the shift constraints.
+
+The kit has one set of extraction rules, so both SPEF files hold the same
+extraction. Each SDC file holds a mode's constraints as sign-off reads them,
+in ps, with the block's port drivers and loads. The port delays name the
+register whose clock arrives at the SS mean as their reference pin, so the
+files serve flat timing of the block and not the top's ports.
+
+8.2 Checks
+----------
+
+The views were checked after ``make views`` on the final database of commit
+4fc7fe1, with OpenROAD reading the LEF, Liberty and SDC files and KLayout
+reading the GDS. The results are listed below. Clock to output is that of
+``axi_arvalid`` into 5 fF with the clock propagated, from the model at each
+corner and from flat timing of the routed block at the same corner with the
+5% derate.
+
+================================ ===============================================
+Check                            Result
+================================ ===============================================
+Abstract                         163.026 x 118.53 um, 797 pins, read back
+Routing to the abstract's pins   four nets of a test top on M3 and M4, routed
+                                 with no violation
+Clock to output at SS            model 423.0 to 482.9 ps, flat 402.1 to 506.5 ps
+Clock to output at FF            model 239.3 to 278.3 ps, flat 227.4 to 292.0 ps
+Model with 0.95 and 1.05 derates within 1 ps of flat for four outputs at both
+                                 corners
+Netlist without physical cells   no TAPCELL, FILLER or DECAP instance
+Physical netlist                 2,865 taps, 201,730 fillers, no decaps
+GDS                              one top cell, sddmm_engine, 6 SRAM instances
+                                 of 3 empty cells, 797 pin labels
+Functional constraints           read on the netlist, check_setup clean
+Shift constraints                read on the netlist, 12,350 endpoints behind
+                                 clock gates unclocked
+================================ ===============================================
+
+OpenSTA passes no clock edge through a clock gate whose enable is held at 1,
+so in shift it leaves the registers behind the gates unclocked. Sign-off
+timed shift with all 7,239 clock pins on the tree. The merged GDS of a top
+and LVS of the physical netlist at a top were not tried.

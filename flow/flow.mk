@@ -24,7 +24,8 @@ ECO_ODB        := $(FLOW)/eco/$(DESIGN).odb
 FINAL_ODB      := $(FLOW)/final/$(DESIGN).odb
 FINAL_DEF      := $(FLOW)/final/$(DESIGN).def
 FINAL_GDS      := $(FLOW)/final/$(DESIGN).gds
-VIEWS          := $(addprefix $(FLOW)/views/$(DESIGN),.lef _ss.lib _ff.lib .v .spef .sdc)
+VIEWS          := $(addprefix $(FLOW)/views/$(DESIGN),.gds .lef _ss.lib _ff.lib .v _physical.v _ss.spef _ff.spef \
+                  _func.sdc _shift.sdc)
 
 .PHONY: floorplan equiv check-floorplan check-floorplan-faults flow-force
 
@@ -57,7 +58,8 @@ route_inputs     = $(GROUTE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flo
 eco_inputs       = $(ROUTE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/eco.tcl
 final_inputs     = $(ECO_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/final.tcl
 gds_inputs       = $(FINAL_DEF) flow/config.tcl flow/stream_gds.py
-views_inputs     = $(FINAL_ODB) $(SDC_FILES) flow/config.tcl flow/views.tcl
+views_inputs     = $(FINAL_ODB) $(FLOW)/final/$(DESIGN).spef $(SDC_FILES) constraints/shift.sdc flow/config.tcl \
+                   flow/views.tcl
 
 # A trial outline takes its starting utilization from make's command line
 # (UTILIZATION=0.40), never from a default. It joins the floorplan's stamp.
@@ -131,31 +133,47 @@ $(eval $(call layout_step,final,final,^Design area\| timing: setup))
 
 kit_files = $(shell echo 'source flow/config.tcl; puts [$(1)]' | FLOW_HOME=$(FLOW_HOME) tclsh)
 
-# The SRAMs have no layout in the kit, so they stay empty cells that stand
-# for their LEF.
+# Every layout in the kit is offered. The SRAMs have none, so they stay empty
+# cells that stand for their LEF, and the log names them.
 $(FINAL_GDS): $(FLOW)/gds/inputs.sha256
 	@echo "GDS: log in $(FLOW)/gds/gds.log"
 	@$(PYTHON) flow/stream_gds.py --def $(FINAL_DEF) --out $@ \
 	    --tech $(call kit_files,set layer_tech) \
 	    $(addprefix --lef ,$(call kit_files,kit_lefs)) \
-	    $(addprefix --gds ,$(wildcard $(call kit_files,set gds_dir)/asap7sc7p5t_28_*.gds)) \
+	    $(addprefix --gds ,$(wildcard $(call kit_files,set gds_dir)/*.gds)) \
 	    --empty '$(subst $(eval) ,|,$(call kit_files,set sram_cells))' > $(FLOW)/gds/gds.log 2>&1 \
 	    || { rm -f $@; tail -5 $(FLOW)/gds/gds.log; exit 1; }
 	@cat $(FLOW)/gds/gds.log
 
-# Each corner's timing view comes from a session of its own, and reads a copy
-# of the constraints without driving cells.
-$(VIEWS) &: export FLOW_BUILD = $(FLOW)
-$(VIEWS) &: $(FLOW)/views/inputs.sha256
+$(FLOW)/views/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# Each corner's timing model comes from a session that holds only that
+# corner, and reads a copy of the functional constraints without driving
+# cells. Each mode's constraints are written at the slow corner as sign-off
+# reads them. The kit has one set of extraction rules, so both corners get
+# the final extraction.
+$(filter-out %.gds,$(VIEWS)) &: export FLOW_BUILD = $(FLOW)
+$(filter-out %.gds,$(VIEWS)) &: $(FLOW)/views/inputs.sha256
 	@echo "views: logs in $(FLOW)/views"
 	@mkdir -p $(FLOW)/views/constraints
 	@cp constraints/func.sdc $(FLOW)/views/constraints/
 	@grep -v '^set_driving_cell' constraints/common.sdc > $(FLOW)/views/constraints/common.sdc
 	@for corner in ss ff; do \
-	    export FLOW_CORNER=$$corner; $(call run_layout,views,$(FLOW),_$$corner) || { tail -20 $(FLOW)/views/views_$$corner.log; exit 1; }; \
+	    export FLOW_CORNER=$$corner FLOW_SDC=$(FLOW)/views/constraints/func.sdc; \
+	    $(call run_layout,views,$(FLOW),_$$corner) || { tail -20 $(FLOW)/views/views_$$corner.log; exit 1; }; \
 	done
-	@cp $(addprefix $(FLOW)/final/$(DESIGN),.v .spef .sdc) $(FLOW)/views/
-	@ls $(VIEWS)
+	@for mode in func shift; do \
+	    export FLOW_CORNER=ss FLOW_MODE=$$mode FLOW_SDC=constraints/$$mode.sdc; \
+	    $(call run_layout,views,$(FLOW),_$$mode) || { tail -20 $(FLOW)/views/views_$$mode.log; exit 1; }; \
+	done
+	@for corner in ss ff; do cp $(FLOW)/final/$(DESIGN).spef $(FLOW)/views/$(DESIGN)_$$corner.spef; done
+	@grep -h '^views:' $(addprefix $(FLOW)/views/views_,ss.log ff.log func.log shift.log)
+
+views:
+	@echo "hand-off views of $(DESIGN), bytes:"
+	@stat -c '%12s  %n' $(VIEWS)
 
 # ------------------------------------------------------------------------------
 # Equivalence

@@ -77,7 +77,8 @@ def main():
     save.gds2_write_timestamps = False
     layout.write(args.out, save)
     empty = sorted(placed - drawn)
-    print(f"gds: {args.out}, {len(placed)} cells, without layout: {' '.join(empty) or 'none'}")
+    print(f"gds: {args.out}, top cell {top.name}, {len(placed)} cells")
+    print(f"gds: empty cells that stand for their LEF: {' '.join(empty) or 'none'}")
 
 
 if __name__ == "__main__":
