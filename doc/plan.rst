@@ -202,9 +202,10 @@ clock gate's test enable is tied to ``scan_en``.
 ========================
 
 The clock tree's trunk must stop when the engine idles, so the large gates
-sit near the root. A root gate's clock arrives 330 to 370 ps before the
-leaves' clock, so its enable comes from a flop beside it on the root clock,
-computed one cycle ahead by shallow logic. The gates are listed below.
+sit near the root. A root gate's clock pin sees each edge well ahead of the
+leaves behind it (its lead, bounded in section 5.1), so its enable comes from
+a flop placed beside it, computed one cycle ahead by shallow logic. The gates
+are listed below.
 
 =================== ============================================= ==================================
 Gate                Registers behind it                           Enabled when
@@ -233,6 +234,49 @@ Condition                                          Limit
 Idle: enabled, no edges, 2,000 cycles              12% of full load
 Partial load: one edge every 32 cycles             40% of full load
 ================================================== ==========
+
+5.1 Clock tree targets
+----------------------
+
+The clock tree must meet the targets below at SS and FF on the routed layout
+with extracted parasitics. They are derived from the 870 ps that a ``clk``
+path keeps of its 943 ps period after 28 ps of setup uncertainty and 5% OCV
+(section 7).
+
+Register skew is the worst setup skew between two registers or SRAMs that a
+data path joins, with the derates and the reconvergence credit applied and
+without the uncertainty. Clock gate enables are not counted, because a gate's
+clock pin leads its registers by design. The miss path is budgeted at about
+780 ps, so a launching register may be clocked at most 90 ps after its
+capturing register.
+
+A root gate's lead is the time by which its clock pin sees an edge ahead of
+the last leaf behind it. The lead falls on the enable path, either on the
+enable logic into the flop (about 300 ps) or on the path from the flop to the
+gate (about 180 ps), depending on where the tree taps the flop's clock. The
+path into the flop can then absorb 570 ps of lead (870 ps less 300 ps) and
+the path into the gate 690 ps, so the whole lead must stay within 570 ps.
+The tree builder balances the enable flops with the leaves, so in the layout
+the lead falls on the path from the flop to the gate. No lower bound is set,
+because a shorter lead eases both paths.
+
+Port registers are the first register after each input and the last before
+each output. The port budgets count from the mean clock arrival at the
+registers, so a port register clocked away from that mean moves its port path
+by the same amount. Each port register must stay within 5% of its clock's
+period of the mean, which is also sign-off's bar on this kit. ``reg_clk`` has
+no register skew target, because its paths have 10 ns and its crossings are
+bounded without clock latency.
+
+The targets are listed below.
+
+================ ======== ========= ==========================================
+Figure           clk      reg_clk   Derivation
+================ ======== ========= ==========================================
+Register skew    90 ps    none      870 ps less the miss path's 780 ps
+Root gate lead   570 ps   no gates  870 ps less the enable logic's 300 ps
+Port register    47 ps    500 ps    5% of the period
+================ ======== ========= ==========================================
 
 6 Floorplan
 ===========

@@ -10,6 +10,7 @@ import re
 import shlex
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import read_config  # noqa: E402
@@ -20,6 +21,9 @@ WINDOWS = [("full", "workload", "full"), ("partial", "partial", "partial"), ("id
 STANDARD_GROUPS = ["Sequential", "Combinational", "Clock", "Pad"]
 DUT_SCOPE = ["activity_dump", "bench", "dut"]
 MIN_ANNOTATED = 0.95
+BUILD_JOBS = 4
+# SRAM enable pins and the clock pin that samples each
+SRAM_ENABLES = {"ce_in": "clk", "wen_in": "wclk", "ren_in": "rclk"}
 PERIOD_WARNING = re.compile(r"STA-1452\] clock (\S+) vcd period ([0-9.]+) differs from SDC clock period ([0-9.]+)")
 
 
@@ -51,7 +55,7 @@ def build_bench(args, work):
     command = shlex.split(args.sim) + ["--binary", "--timing", "--trace", "--trace-underscore",
                                        "--trace-depth", str(len(DUT_SCOPE)), "-Wno-fatal",
                                        "--top-module", "activity_dump", "-f", file_list,
-                                       "-Mdir", os.path.join(work, "build"), "-o", "bench", "-j", "8"]
+                                       "-Mdir", os.path.join(work, "build"), "-o", "bench", "-j", str(BUILD_JOBS)]
     command += [f"-I{path}" for path in bench.get("inc") or []]
     log = os.path.join(work, "build.log")
     with open(log, "w") as handle:
@@ -186,10 +190,12 @@ def canonical_window(raw, output, start_ns, end_ns, pins):
 
 
 def simulate(args, work):
+    """The three runs go side by side, each run once for its window and once
+    more to dump that window."""
     binary, period = build_bench(args, work)
     pins = pins_by_net(read_netlist(args.netlist))
-    windows = {}
-    for name, test, prefix in WINDOWS:
+
+    def one_window(name, test, prefix):
         figures = run_bench(binary, period, test, os.path.join(work, f"{test}.log"), args.timeout)
         start, end = window_of(figures, prefix, test)
         raw = os.path.join(work, f"{name}.raw.vcd")
@@ -199,28 +205,113 @@ def simulate(args, work):
             raise CheckError(f"the {test} run changed once its dump was written")
         vcd = os.path.join(work, f"{name}.vcd")
         canonical_window(raw, vcd, start, end, pins)
-        windows[name] = {"test": test, "start_ns": start, "end_ns": end, "vcd": vcd}
+        return {"test": test, "start_ns": start, "end_ns": end, "vcd": vcd}
+
+    with ThreadPoolExecutor(max_workers=len(WINDOWS)) as pool:
+        jobs = {name: pool.submit(one_window, name, test, prefix) for name, test, prefix in WINDOWS}
+        windows = {name: job.result() for name, job in jobs.items()}
     with open(os.path.join(work, "windows.json"), "w") as handle:
         json.dump(windows, handle, indent=2)
     return windows
 
 
 # ------------------------------------------------------------------------------
+# SRAM accesses
+# ------------------------------------------------------------------------------
+
+def sram_instances(netlist_path, config_path):
+    cells = set(read_config(config_path)["sram_cells"])
+    netlist = read_netlist(netlist_path)
+    macros = {name: instance.master for name, instance in netlist.instances.items() if instance.master in cells}
+    if not macros:
+        raise CheckError(f"{netlist_path}: no SRAM macro of {', '.join(sorted(cells))}")
+    return macros
+
+
+def count_accesses(vcd, macros, clock):
+    """Rising edges of the clock port and, for each SRAM port, the rising
+    edges of its clock pin with its enable high just before the edge. An edge
+    at the window's first time is not seen, since the dump holds no value
+    before it."""
+    scope = []
+    codes = {}
+    with open(vcd, "rb") as source:
+        for line in source:
+            words = line.decode().split()
+            if words[:1] == ["$scope"]:
+                scope.append(words[2])
+            elif words[:1] == ["$upscope"]:
+                scope.pop()
+            elif words[:1] == ["$var"] and len(words) == 6 and words[2] == "1":
+                if scope == DUT_SCOPE and words[4] == clock:
+                    codes[("", clock)] = words[3]
+                elif scope[:-1] == DUT_SCOPE and scope[-1] in macros:
+                    codes[(scope[-1], words[4])] = words[3]
+            elif words[:1] == ["$enddefinitions"]:
+                break
+        if ("", clock) not in codes:
+            raise CheckError(f"{vcd}: no net {clock}")
+        ports = []
+        for instance in sorted(macros):
+            found = [(enable, pin) for enable, pin in SRAM_ENABLES.items() if (instance, enable) in codes]
+            if not found:
+                raise CheckError(f"{vcd}: no enable pin of {instance}")
+            for enable, pin in found:
+                if (instance, pin) not in codes:
+                    raise CheckError(f"{vcd}: no {pin} pin of {instance}")
+                ports.append((instance, enable, codes[(instance, enable)].encode(), codes[(instance, pin)].encode()))
+
+        clock_code = codes[("", clock)].encode()
+        watched = {clock_code} | {port[2] for port in ports} | {port[3] for port in ports}
+        value = dict.fromkeys(watched, b"x")
+        edges = 0
+        accesses = {(instance, enable): 0 for instance, enable, _, _ in ports}
+        changes = {}
+
+        def close_step():
+            nonlocal edges
+            rising = {code for code, new in changes.items() if value[code] == b"0" and new == b"1"}
+            if clock_code in rising:
+                edges += 1
+            for instance, enable, enable_code, clock_pin in ports:
+                if clock_pin in rising and value[enable_code] == b"1":
+                    accesses[(instance, enable)] += 1
+            value.update(changes)
+            changes.clear()
+
+        for line in source:
+            head = line[:1]
+            if head == b"#":
+                close_step()
+            elif head and head in b"01xXzZ":
+                code = line[1:].rstrip()
+                if code in watched:
+                    changes[code] = head.lower()
+        close_step()
+
+    usage = {}
+    for (instance, enable), count in accesses.items():
+        usage.setdefault(instance, {"cell": macros[instance], "accesses": {}})["accesses"][enable] = count
+    return edges, usage
+
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
-def report_power(args, windows, work):
-    """One timing session for each window, side by side. A clock whose
-    toggles in a dump disagree with the constraints is noted, since the
-    power tool takes the clock rates from the constraints."""
+def start_sessions(args, windows, work):
+    """One timing session for each window, side by side, each reporting every
+    corner."""
     sessions = []
-    periods = {}
     for name, _, _ in WINDOWS:
-        for suffix in ("power.json", "annotation.txt"):
-            path = os.path.join(work, f"{name}.{suffix}")
+        for corner in args.corners:
+            path = os.path.join(work, f"{name}.{corner}.power.json")
             if os.path.exists(path):
                 os.remove(path)
-        env = dict(os.environ, CHECK_OUT=work, CHECK_CORNER=args.corner,
+        path = os.path.join(work, f"{name}.annotation.txt")
+        if os.path.exists(path):
+            os.remove(path)
+        env = dict(os.environ, CHECK_OUT=work, CHECK_CORNERS=" ".join(args.corners),
                    CHECK_NETLIST=os.path.abspath(args.netlist),
                    CHECK_SPEF=os.path.abspath(args.spef) if args.spef else "",
                    CHECK_WINDOWS=f"{name} {windows[name]['vcd']}")
@@ -230,14 +321,32 @@ def report_power(args, windows, work):
             process = subprocess.Popen([args.openroad, "-no_init", "-exit", args.tcl], env=env, stdout=handle,
                                        stderr=subprocess.STDOUT)
         except OSError as error:
+            stop_sessions(sessions)
             raise CheckError(f"the timing tool did not start: {error}")
         sessions.append((name, process, handle, log))
+    return sessions
+
+
+def stop_sessions(sessions):
+    for _, process, handle, _ in sessions:
+        if process.poll() is None:
+            process.kill()
+            process.wait()
+        handle.close()
+
+
+def group_sum(groups, kind):
+    return 1e3 * sum(groups[group][kind] for group in STANDARD_GROUPS)
+
+
+def report_power(args, sessions, work):
+    """A clock whose toggles in a dump disagree with the constraints is noted,
+    since the power tool takes the clock rates from the constraints."""
+    periods = {}
     for name, process, handle, log in sessions:
         try:
             result = process.wait(timeout=args.timeout)
         except subprocess.TimeoutExpired:
-            for _, other, _, _ in sessions:
-                other.kill()
             raise CheckError(f"the power analysis of {name} ran past {args.timeout} s")
         handle.close()
         with open(log) as text:
@@ -247,7 +356,7 @@ def report_power(args, windows, work):
             raise CheckError(f"the power analysis of {name} failed: {errors[0] if errors else result} (log {log})")
         periods[name] = [match.groups() for match in (PERIOD_WARNING.search(line) for line in lines) if match]
 
-    figures = {}
+    figures = {corner: {} for corner in args.corners}
     for name, _, _ in WINDOWS:
         with open(os.path.join(work, f"{name}.annotation.txt")) as handle:
             counts = {}
@@ -258,17 +367,20 @@ def report_power(args, windows, work):
         if "unannotated" not in counts or "vcd" not in counts:
             raise CheckError(f"{name}: no annotation counts")
         share = counts["vcd"] / max(1, counts["vcd"] + counts["unannotated"])
-        with open(os.path.join(work, f"{name}.power.json")) as handle:
-            groups = json.load(handle)
-        standard = sum(groups[group]["total"] for group in STANDARD_GROUPS)
-        total = groups["Total"]["total"]
-        macro = groups["Macro"]["total"]
-        if not standard > 0 or abs(standard + macro - total) > 1e-3 * total:
-            raise CheckError(f"{name}: power groups do not add up")
-        figures[name] = {"standard_mw": 1e3 * standard, "sram_mw": 1e3 * macro, "annotated": share,
-                         "periods": periods[name],
-                         "clock_mw": 1e3 * groups["Clock"]["total"],
-                         "leakage_mw": 1e3 * sum(groups[group]["leakage"] for group in STANDARD_GROUPS)}
+        for corner in args.corners:
+            with open(os.path.join(work, f"{name}.{corner}.power.json")) as handle:
+                groups = json.load(handle)
+            standard = group_sum(groups, "total")
+            total = 1e3 * groups["Total"]["total"]
+            macro = 1e3 * groups["Macro"]["total"]
+            if not standard > 0 or abs(standard + macro - total) > 1e-3 * total:
+                raise CheckError(f"{name} at {corner}: power groups do not add up")
+            figures[corner][name] = {"standard_mw": standard, "internal_mw": group_sum(groups, "internal"),
+                                     "switching_mw": group_sum(groups, "switching"),
+                                     "leakage_mw": group_sum(groups, "leakage"),
+                                     "clock_mw": 1e3 * groups["Clock"]["total"], "macro_view_mw": macro,
+                                     "annotated": share,
+                                     "periods": periods[name]}
     return figures
 
 
@@ -276,11 +388,35 @@ def report_power(args, windows, work):
 # Main
 # ------------------------------------------------------------------------------
 
+def print_tables(windows, figures, usage, corners):
+    print(f"{'corner':6s} {'window':8s} {'run':9s} {'from ns':>10s} {'to ns':>10s} {'internal':>9s} "
+          f"{'switching':>9s} {'leakage':>8s} {'cells mW':>9s} {'clock mW':>9s} {'annotated':>9s}")
+    for corner in corners:
+        for name, _, _ in WINDOWS:
+            window = windows[name]
+            figure = figures[corner][name]
+            print(f"{corner:6s} {name:8s} {window['test']:9s} {window['start_ns']:10.1f} {window['end_ns']:10.1f} "
+                  f"{figure['internal_mw']:9.3f} {figure['switching_mw']:9.3f} {figure['leakage_mw']:8.3f} "
+                  f"{figure['standard_mw']:9.3f} {figure['clock_mw']:9.3f} {100 * figure['annotated']:8.1f}%")
+    print()
+    names = [name for name, _, _ in WINDOWS]
+    print(f"{'SRAM accesses per cycle':40s} " + " ".join(f"{name:>8s}" for name in names))
+    print(f"{'cycles':40s} " + " ".join(f"{usage[name]['cycles']:8d}" for name in names))
+    for instance, macro in sorted(usage["full"]["macros"].items()):
+        for enable in sorted(macro["accesses"]):
+            rates = [usage[name]["macros"][instance]["accesses"][enable] / max(1, usage[name]["cycles"])
+                     for name in names]
+            print(f"{instance + '/' + enable:40s} " + " ".join(f"{rate:8.3f}" for rate in rates))
+    print()
+
+
 def main():
     parser = argparse.ArgumentParser(description="Idle and partial-load power ratios on a netlist.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", help="extracted parasitics of the netlist")
     parser.add_argument("--label", default="netlist")
+    parser.add_argument("--layout", default="", help="the layout the netlist comes from, for the results")
+    parser.add_argument("--commit", default="", help="commit of that layout, for the results")
     parser.add_argument("--design", required=True, help="design.json")
     parser.add_argument("--config", required=True, help="flow settings (flow/config.tcl)")
     parser.add_argument("--models", nargs="*", default=[], help="SRAM models")
@@ -288,7 +424,8 @@ def main():
     parser.add_argument("--sim", default="", help="two-state simulator command")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--tcl", required=True, help="power report script")
-    parser.add_argument("--corner", default="TT")
+    parser.add_argument("--corner", default="TT", help="corner whose ratios are judged")
+    parser.add_argument("--corners", nargs="*", default=[], help="corners reported beside it")
     parser.add_argument("--idle-max", type=float, required=True)
     parser.add_argument("--partial-max", type=float, required=True)
     parser.add_argument("--out", required=True)
@@ -296,8 +433,17 @@ def main():
     parser.add_argument("--windows", help="windows.json of an earlier run, whose dumps are judged again")
     args = parser.parse_args()
 
+    # The judged corner is read first, so that its figures do not depend on
+    # the others.
+    args.corners = [args.corner] + [corner for corner in args.corners if corner != args.corner]
+    results = os.path.join(args.out, "results.json")
+    sessions = []
     try:
         os.makedirs(args.out, exist_ok=True)
+        if os.path.exists(results):
+            os.remove(results)
+        with open(args.design) as handle:
+            clock = json.load(handle)["clocks"][0]
         if args.windows:
             with open(args.windows) as handle:
                 windows = json.load(handle)
@@ -305,40 +451,65 @@ def main():
             if not args.sim:
                 raise CheckError("no simulator given")
             windows = simulate(args, args.out)
-        figures = report_power(args, windows, args.out)
+        macros = sram_instances(args.netlist, args.config)
+        sessions = start_sessions(args, windows, args.out)
+        # Smallest dump first, so that a damaged one stops the check early
+        usage = {}
+        for name, _, _ in reversed(WINDOWS):
+            edges, counts = count_accesses(windows[name]["vcd"], macros, clock["port"])
+            cycles = round((windows[name]["end_ns"] - windows[name]["start_ns"]) / clock["period_ns"])
+            usage[name] = {"cycles": cycles, "edges": edges, "macros": counts}
+        figures = report_power(args, sessions, args.out)
     except (OSError, KeyError, ValueError, NetlistError, CheckError, subprocess.SubprocessError) as error:
+        stop_sessions(sessions)
         print(f"POWER FAIL: cannot run: {error}")
         return 2
 
-    full = figures["full"]["standard_mw"]
-    print(f"{'window':8s} {'run':9s} {'from ns':>10s} {'to ns':>10s} {'cells mW':>9s} {'clock mW':>9s} "
-          f"{'leak mW':>8s} {'SRAM mW':>8s} {'annotated':>9s}")
-    for name, _, _ in WINDOWS:
-        window = windows[name]
-        figure = figures[name]
-        print(f"{name:8s} {window['test']:9s} {window['start_ns']:10.1f} {window['end_ns']:10.1f} "
-              f"{figure['standard_mw']:9.3f} {figure['clock_mw']:9.3f} {figure['leakage_mw']:8.3f} "
-              f"{figure['sram_mw']:7.3f}* {100 * figure['annotated']:8.1f}%")
-    print("* SRAM power is an estimate from typical-only macro views and is not in the ratios")
+    print_tables(windows, figures, usage, args.corners)
 
     faults = []
-    for name, figure in figures.items():
-        for clock, dumped, constrained in figure["periods"]:
-            faults.append(f"{clock} toggles in the {name} dump at a period of {float(dumped):.1f} ps, "
+    judged = figures[args.corner]
+    for name, figure in judged.items():
+        for clock_name, dumped, constrained in figure["periods"]:
+            faults.append(f"{clock_name} toggles in the {name} dump at a period of {float(dumped):.1f} ps, "
                           f"not the {float(constrained):.0f} ps of the constraints")
-    low = [name for name, figure in figures.items() if figure["annotated"] < MIN_ANNOTATED]
+    low = [name for name, figure in judged.items() if figure["annotated"] < MIN_ANNOTATED]
     if low:
         faults.append(f"activity on under {100 * MIN_ANNOTATED:.0f}% of pins in {', '.join(low)}")
-    ratios = {"idle": (figures["idle"]["standard_mw"] / full, args.idle_max),
-              "partial": (figures["partial"]["standard_mw"] / full, args.partial_max)}
-    where = f"{args.label}, {args.corner}, " + ("extracted parasitics" if args.spef else "no parasitics")
-    for name, (ratio, limit) in ratios.items():
+
+    limits = {"idle": args.idle_max, "partial": args.partial_max}
+    ratios = {corner: {name: figures[corner][name]["standard_mw"] / figures[corner]["full"]["standard_mw"]
+                       for name in limits} for corner in args.corners}
+    for name, limit in limits.items():
+        ratio = ratios[args.corner][name]
         state = "pass" if ratio <= limit else "FAIL"
-        print(f"{state}  {name} {100 * ratio:.1f}% of full load (at most {100 * limit:.0f}%)")
+        print(f"{state}  {name} {100 * ratio:.1f}% of full load at {args.corner} (at most {100 * limit:.0f}%)")
         if ratio > limit:
             faults.append(f"{name} {100 * ratio:.1f}% of full load, over {100 * limit:.0f}%")
-    summary = (f"idle {100 * ratios['idle'][0]:.1f}%, partial {100 * ratios['partial'][0]:.1f}% "
+    for name, _, _ in WINDOWS:
+        if abs(usage[name]["edges"] - usage[name]["cycles"]) > 1:
+            faults.append(f"the {name} dump holds {usage[name]['edges']} rising edges of {clock['port']} "
+                          f"in {usage[name]['cycles']} cycles")
+    others = [f"{corner} idle {100 * ratios[corner]['idle']:.1f}%, partial {100 * ratios[corner]['partial']:.1f}%"
+              for corner in args.corners[1:]]
+    for corner, line in zip(args.corners[1:], others):
+        print(f"note  {line} of {figures[corner]['full']['standard_mw']:.3f} mW at {corner}, not judged")
+
+    full = judged["full"]["standard_mw"]
+    where = f"{args.label}, {args.corner}, " + ("extracted parasitics" if args.spef else "no parasitics")
+    summary = (f"idle {100 * ratios[args.corner]['idle']:.1f}%, partial {100 * ratios[args.corner]['partial']:.1f}% "
                f"of {full:.3f} mW full-load cell power ({where})")
+    if others:
+        summary += f"; not judged: {'; '.join(others)}"
+    verdict = "FAIL" if faults else "PASS"
+
+    record = {"label": args.label, "layout": args.layout, "commit": args.commit, "netlist": args.netlist,
+              "spef": args.spef or "", "corner": args.corner, "corners": args.corners,
+              "period_ns": clock["period_ns"], "limits": limits, "windows": windows, "power": figures,
+              "ratios": ratios, "sram": usage, "verdict": verdict, "faults": faults}
+    with open(results, "w") as handle:
+        json.dump(record, handle, indent=2)
+
     if faults:
         print(f"POWER FAIL: {'; '.join(faults)}; {summary}")
         return 1

@@ -7,7 +7,8 @@ CHECK_FLOW    := $(BUILD)/flow
 CHECK_CONFIG  := flow/config.tcl
 SRAM_MODELS   := $(wildcard rtl/models/*.sv)
 
-.PHONY: own-checks check-scan check-xprop check-power check-utilization check-clocks check-vt check-faults
+.PHONY: own-checks check-scan check-xprop check-power check-utilization check-clocks check-vt check-faults \
+        power-table
 
 # ------------------------------------------------------------------------------
 # Layout under check
@@ -27,6 +28,10 @@ CHECK_SPEF    = $(if $(routed),$(CHECK_FINAL).spef)
 CHECK_LABEL   = $(if $(routed),routed,placed) netlist
 CHECK_LAYOUT  = $(if $(routed),final,placed) layout
 
+# Commit named with the power figures. Give it on the command line when the
+# layout was built at another commit than the checkout's.
+LAYOUT_COMMIT ?= $(shell git rev-parse --short=7 HEAD 2>/dev/null)
+
 # ------------------------------------------------------------------------------
 # Limits
 # ------------------------------------------------------------------------------
@@ -34,16 +39,21 @@ CHECK_LAYOUT  = $(if $(routed),final,placed) layout
 # Shortest reset of either domain
 RESET_MIN_NS      := 40
 
-# Standard-cell power of the idle and partial-load runs as shares of full load
+# Standard-cell power of the idle and partial-load runs as shares of full load,
+# judged at TT and reported at every corner of POWER_CORNERS
 IDLE_POWER_MAX    := 0.12
 PARTIAL_POWER_MAX := 0.40
 POWER_CORNER      := TT
+POWER_CORNERS     := TT SS FF
 
-# The gate enable budget leaves 570 ps after 300 ps of skew, and a root
-# gate's clock leads its leaves by 330 to 370 ps.
-CLOCK_CORNER       := SS
-CLOCK_SKEW_MAX     := clk=300
-GATE_INSERTION_MAX := clk=370
+# Clock tree targets at every corner of CLOCK_CORNERS, in ps
+CLOCK_CORNERS       := SS FF
+# The miss path is budgeted at 780 of the 870 ps left after uncertainty and OCV
+CLOCK_SKEW_MAX      := clk=90
+# The enable logic is budgeted at 300 of 870 ps, whichever enable path the lead falls on
+CLOCK_LEAD_MAX      := clk=570
+# Port budgets count from the mean arrival, and a port register keeps within 5% of the period
+CLOCK_PORT_SKEW_MAX := clk=47 reg_clk=500
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -62,10 +72,10 @@ CHECK_XPROP = $(PYTHON) scripts/check_xprop.py --design design.json --config $(C
               --reset-ns $(RESET_MIN_NS)
 CHECK_POWER = $(PYTHON) scripts/check_power.py --design design.json --config $(CHECK_CONFIG) \
               --models $(SRAM_MODELS) --wrapper tests/power/activity_dump.sv --sim "$(SIM)" \
-              --tcl scripts/power_report.tcl --corner $(POWER_CORNER) \
+              --tcl scripts/power_report.tcl --corner $(POWER_CORNER) --corners $(POWER_CORNERS) \
               --idle-max $(IDLE_POWER_MAX) --partial-max $(PARTIAL_POWER_MAX)
-CHECK_CLOCKS = $(PYTHON) scripts/check_clocks.py --tcl scripts/clock_report.tcl --corner $(CLOCK_CORNER) \
-              --skew-max $(CLOCK_SKEW_MAX) --gate-insertion-max $(GATE_INSERTION_MAX)
+CHECK_CLOCKS = $(PYTHON) scripts/check_clocks.py --tcl scripts/clock_report.tcl --skew-max $(CLOCK_SKEW_MAX) \
+              --lead-max $(CLOCK_LEAD_MAX) --port-skew-max $(CLOCK_PORT_SKEW_MAX)
 CHECK_UTIL  = $(PYTHON) scripts/check_utilization.py --config $(CHECK_CONFIG) --netlist $(CHECK_SYNTH)
 CHECK_VT    = $(PYTHON) scripts/check_vt.py --config $(CHECK_CONFIG)
 
@@ -77,15 +87,19 @@ check-xprop:
 
 check-power:
 	$(call run_check,power,$(CHECK_POWER) --netlist $(CHECK_NETLIST) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
-	    --label "$(CHECK_LABEL)" --out $(CHECKS)/power)
+	    --label "$(CHECK_LABEL)" --layout "$(CHECK_LAYOUT)" --commit "$(LAYOUT_COMMIT)" --out $(CHECKS)/power)
+
+# The power datasheet, from the results of the last check-power
+power-table:
+	$(PYTHON) scripts/power_table.py --results $(CHECKS)/power/results.json --out doc/power.rst
 
 check-utilization:
 	$(call run_check,utilization,$(CHECK_UTIL) --floorplan $(CHECK_FIRST) --final $(CHECK_DEF) \
 	    --final-label "$(CHECK_LAYOUT)")
 
 check-clocks:
-	$(call run_check,clocks,$(CHECK_CLOCKS) --def $(CHECK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
-	    --label "$(CHECK_LAYOUT)" --out $(CHECKS)/clocks)
+	$(call run_check,clocks,$(CHECK_CLOCKS) --corners $(CLOCK_CORNERS) --def $(CHECK_DEF) \
+	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --label "$(CHECK_LAYOUT)" --out $(CHECKS)/clocks)
 
 check-vt:
 	$(call run_check,vt,$(CHECK_VT) --def $(CHECK_DEF) --label "$(CHECK_LAYOUT)")
@@ -126,8 +140,21 @@ expect_of = $(shell sed -n '1s/^# expect: //p' tests/cases/$(1))
 case_fault = $(call expect_fault,$(basename $(1)),$(call expect_of,$(1)),$(2))
 missing = $(FAULTS)/missing
 
+# $(1) clock case, $(2) report that it damages. The case gets a copy of the
+# first corner's reports and is judged at that corner alone.
+CLOCK_FAULT_CORNER = $(firstword $(CLOCK_CORNERS))
+clock_reports = $(CHECKS)/clocks/$(CLOCK_FAULT_CORNER)
+clock_case = $(FAULTS)/$(basename $(1))
+define clock_fault
+	@rm -rf $(clock_case) && mkdir -p $(clock_case)/$(CLOCK_FAULT_CORNER)
+	@cp $(clock_reports)/clocks.txt $(clock_reports)/skew.txt $(clock_case)/$(CLOCK_FAULT_CORNER)
+	@awk -f tests/cases/$(1) $(clock_reports)/$(2) > $(clock_case)/$(CLOCK_FAULT_CORNER)/$(2)
+	$(call case_fault,$(1),$(CHECK_CLOCKS) --corners $(CLOCK_FAULT_CORNER) --reports $(clock_case) \
+	    --out $(clock_case))
+endef
+
 check-faults:
-	@mkdir -p $(FAULTS)/clocks
+	@mkdir -p $(FAULTS)
 	@sed -f tests/cases/scan_chain_cut.sed $(CHECK_NETLIST) > $(FAULTS)/scan_chain_cut.v
 	$(call case_fault,scan_chain_cut.sed,$(CHECK_SCAN) --netlist $(FAULTS)/scan_chain_cut.v --out $(FAULTS)/scan_cut)
 	@sed -f tests/cases/scan_enable_tied.sed $(CHECK_NETLIST) > $(FAULTS)/scan_enable_tied.v
@@ -138,16 +165,25 @@ check-faults:
 	@awk -f tests/cases/power_idle_doubled.awk $(CHECKS)/power/idle.vcd > $(FAULTS)/idle.vcd
 	@sed 's|"[^"]*/idle.vcd"|"$(abspath $(FAULTS))/idle.vcd"|' $(CHECKS)/power/windows.json > $(FAULTS)/doubled.json
 	$(call case_fault,power_idle_doubled.awk,$(CHECK_POWER) --netlist $(CHECK_NETLIST) \
-	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --windows $(FAULTS)/doubled.json --out $(FAULTS)/power_doubled)
+	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --corners $(POWER_CORNER) --windows $(FAULTS)/doubled.json \
+	    --out $(FAULTS)/power_doubled)
 	@sed -f tests/cases/power_idle_busy.sed $(CHECKS)/power/windows.json > $(FAULTS)/busy.json
 	$(call case_fault,power_idle_busy.sed,$(CHECK_POWER) --netlist $(CHECK_NETLIST) \
-	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --windows $(FAULTS)/busy.json --out $(FAULTS)/power_busy)
+	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --corners $(POWER_CORNER) --windows $(FAULTS)/busy.json \
+	    --out $(FAULTS)/power_busy)
+	@sed -f tests/cases/power_sram_enable_lost.sed $(CHECKS)/power/idle.vcd > $(FAULTS)/idle_no_enable.vcd
+	@sed 's|"[^"]*/idle.vcd"|"$(abspath $(FAULTS))/idle_no_enable.vcd"|' $(CHECKS)/power/windows.json \
+	    > $(FAULTS)/no_enable.json
+	$(call case_fault,power_sram_enable_lost.sed,$(CHECK_POWER) --netlist $(CHECK_NETLIST) \
+	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --corners $(POWER_CORNER) --windows $(FAULTS)/no_enable.json \
+	    --out $(FAULTS)/power_no_enable)
 	@awk -f tests/cases/utilization_core_narrow.awk $(CHECK_FIRST) > $(FAULTS)/floorplan.def
 	$(call case_fault,utilization_core_narrow.awk,$(CHECK_UTIL) --floorplan $(FAULTS)/floorplan.def \
 	    --final $(CHECK_DEF))
-	@awk -f tests/cases/clocks_late_leaves.awk $(CHECKS)/clocks/clocks.txt > $(FAULTS)/clocks/clocks.txt
-	@cp $(CHECKS)/clocks/skew.txt $(FAULTS)/clocks/skew.txt
-	$(call case_fault,clocks_late_leaves.awk,$(CHECK_CLOCKS) --reports $(FAULTS)/clocks --out $(FAULTS)/clocks)
+	$(call clock_fault,clocks_late_leaves.awk,clocks.txt)
+	$(call clock_fault,clocks_late_launch.awk,skew.txt)
+	$(call clock_fault,clocks_port_register_early.awk,clocks.txt)
+	$(call clock_fault,clocks_enable_lost.awk,clocks.txt)
 	@sed -f tests/cases/vt_all_slvt.sed $(CHECK_DEF) > $(FAULTS)/vt.def
 	$(call case_fault,vt_all_slvt.sed,$(CHECK_VT) --def $(FAULTS)/vt.def)
 	$(call expect_fault,scan_missing,SCAN FAIL: cannot run,$(CHECK_SCAN) --netlist $(missing).v --out $(missing))
@@ -155,5 +191,6 @@ check-faults:
 	$(call expect_fault,power_missing,POWER FAIL: cannot run,$(CHECK_POWER) --netlist $(missing).v --out $(missing))
 	$(call expect_fault,utilization_missing,UTILIZATION FAIL: cannot run,$(CHECK_UTIL) \
 	    --floorplan $(missing).def --final $(CHECK_DEF))
-	$(call expect_fault,clocks_missing,CLOCKS FAIL: cannot run,$(CHECK_CLOCKS) --def $(missing).def --out $(missing))
+	$(call expect_fault,clocks_missing,CLOCKS FAIL: cannot run,$(CHECK_CLOCKS) --corners $(CLOCK_CORNERS) \
+	    --def $(missing).def --out $(missing))
 	$(call expect_fault,vt_missing,VT FAIL: cannot run,$(CHECK_VT) --def $(missing).def)

@@ -5,6 +5,7 @@
 source flow/config.tcl
 
 set out_dir $::env(CHECK_OUT)
+set corners $::env(CHECK_CORNERS)
 set scope   activity_dump/bench/dut
 
 # ------------------------------------------------------------------------------
@@ -14,8 +15,14 @@ set scope   activity_dump/bench/dut
 foreach file [kit_lefs] {
     read_lef $file
 }
-foreach file [kit_liberty $::env(CHECK_CORNER)] {
-    read_liberty $file
+
+# One scene for each corner. The SRAMs have one typical view, which every
+# corner reads.
+define_corners {*}$corners
+foreach corner $corners {
+    foreach file [kit_liberty $corner] {
+        read_liberty -corner $corner $file
+    }
 }
 read_verilog $::env(CHECK_NETLIST)
 link_design $design
@@ -23,7 +30,8 @@ link_design $design
 read_sdc constraints/func.sdc
 
 # A routed netlist has its clock tree, whose slews set the flops' clock pin
-# power.
+# power. The kit has one set of extraction rules, so every corner reads the
+# same parasitics.
 if {$::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
     set_propagated_clock [all_clocks]
@@ -38,6 +46,8 @@ if {$::env(CHECK_SPEF) ne ""} {
 foreach {name vcd} $::env(CHECK_WINDOWS) {
     read_vcd -scope $scope $vcd
     report_activity_annotation > $out_dir/$name.annotation.txt
-    report_power -format json -digits 6 > $out_dir/$name.power.json
+    foreach corner $corners {
+        report_power -scene $corner -format json -digits 6 > $out_dir/$name.$corner.power.json
+    }
     puts "window $name reported"
 }

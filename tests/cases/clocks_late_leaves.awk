@@ -1,8 +1,9 @@
-# expect: root gate to leaf
-# Every leaf of clk behind a root gate arrives 400 ps later, more than the
-# whole of its gate's budget, so no layout can pass with it.
+# expect: root gate lead
+# Every leaf of clk behind a root gate arrives 400 ps later, so the lanes and
+# miss gates lead their leaves by more than the enable budget allows.
 $1 == "sink" && $2 == "clk" && $4 != "-" {
-    $5 += 400
     $6 += 400
+    $7 += 400
 }
+
 { print }
