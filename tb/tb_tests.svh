@@ -303,7 +303,7 @@ task automatic test_errors();
   // an edge arriving while the failed entry's edges still replay
   wait_cycles(12);
   if (count_error_scores >= 10)
-    fail("bench error: the failed edges replayed bursts_before the late edge was sent");
+    fail("bench error: the failed edges replayed before the late edge was sent");
   send_edges(1);
   drain();
   score_ready_pct = 100;
@@ -760,7 +760,7 @@ task automatic test_compute_reset();
     wait_edge_flow();
     #(clk_low_ns - 0.01 - clk_offset_list[index]);
     compute_reset_pulse(0);
-    restart_after_reset(1, "compute reset just bursts_before a clk edge");
+    restart_after_reset(1, "compute reset just before a clk edge");
   end
 
   stream_defaults();
