@@ -412,19 +412,22 @@ Mutant  Change                                            Caught by
         early (control draw)
 ======= ================================================= ========================================
 
-The five left in the full draw change nothing at the ports. Three hold a
-clock gate open (the replay queue's write register, bank 0 and the lane root),
-one opens the bank 1 gate for fills to other banks, and one loads the first
-joining adder's hold register on odd words as well. The extra clock edges
-only load registers whose values are replaced before they are next read, or
-clock a bank with its chip enable low after its data has been taken. The
-transfer traces of the directed, fast random and compute reset runs are
-identical cycle for cycle with and without each of the five. The two left in
-the control draw are of the same kind. One leaves an adder's output stage
-unloaded in reset, where the registers have no reset and are loaded before
-use, and the other reloads the fill path's line register in the second half
-of a beat with the value it already holds. The mutant bar can therefore not
-be met by tests alone with this draw.
+The five left in the full draw and the two left in the control draw change
+no transfer at any port. Three hold a clock gate open (the replay queue's
+write register, bank 0 and the lane root), one opens the bank 1 gate for
+fills to other banks, and one loads the first joining adder's hold register
+on odd words as well. In the control draw, one leaves an adder's output stage
+unloaded in reset, and the other reloads the fill path's line register in the
+second half of a beat with the value it already holds. Each was applied by
+hand to a copy of the RTL and simulated in lockstep with the unchanged engine,
+under every run and under a compute reset swept over 64 cycles of a lone
+edge's path. No ready or valid output, and no data output while valid,
+differed in any cycle. Four of them change ``score_data`` while
+``score_valid`` is 0, in or after a compute reset. The specification leaves
+that value undefined, and it depends on SRAM outputs read in reset, so no
+test can judge it. The mutant bar can therefore not be met by tests alone
+with this draw. Sign-off's proofs did not decide any of the seven, also with
+``patience`` at 4 and 8 (``runs/mutants.rst``).
 
 7 Not covered
 =============
