@@ -162,8 +162,11 @@ set clock_buffers    {BUFx12f_ASAP7_75t_L}
 set clock_root_buf   BUFx16f_ASAP7_75t_L
 set clock_max_skew   40
 
-# Repair margins in ps, beyond the SDC's uncertainty
-set setup_margin     0
+# Repair margins in ps, beyond the SDC's uncertainty. Setup repair aims
+# 30 ps past zero, because a repair that stops at zero leaves whatever slack
+# placement gave, and two placements of one netlist differed by 26 ps on the
+# worst lane path.
+set setup_margin     30
 set hold_margin      5
 
 # ------------------------------------------------------------------------------

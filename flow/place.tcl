@@ -29,7 +29,7 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
 # ------------------------------------------------------------------------------
