@@ -153,6 +153,17 @@ set clock_port       clk
 set root_gates       u_clock_root.*
 set root_region      {12.0 4.32}
 
+# Global placement starts from wire length alone, with the lanes guided into
+# a column east of the banks and the adder tree and score FIFO east of and
+# below it, and ends timing-driven with only each lane's input registers
+# held. The column is given as width, bottom above the core's south edge and
+# height, and the input registers' strip as a width (um). A net of more pins
+# than guide_fanout ends the logic that goes with a guided register.
+set lane_column      {22.0 28.92 50.0}
+set lane_input_width 5.0
+set guide_fanout     24
+set guide_overflow   0.30
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

@@ -9,11 +9,147 @@ set_wire_values
 read_constraints
 
 # ------------------------------------------------------------------------------
-# Global placement
+# Clock root
 # ------------------------------------------------------------------------------
 
 source flow/clock_root.tcl
-global_placement -timing_driven -density $place_density
+
+# ------------------------------------------------------------------------------
+# Lane and tree guides
+# ------------------------------------------------------------------------------
+
+# Left free, the bank read bus draws the lanes into the channel between banks
+# 2 and 3, and a different share of them spills past bank 3 in each run. The
+# lanes, the adder tree and the score FIFO are guided east of the banks for
+# the first part of global placement only, and every guide is removed before
+# repair, so that new buffers and the clock tree are placed freely.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Logic that feeds the given cells, back to registers, clock gates, macros,
+# ports and nets of wide fanout
+proc fanin_logic {cells} {
+    set logic {}
+    set queue $cells
+    while {[llength $queue]} {
+        set inst [lindex $queue end]
+        set queue [lreplace $queue end end]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+                continue
+            }
+            if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::guide_fanout} {
+                continue
+            }
+            set driver [driver_of $net]
+            if {$driver eq "" || [info exists ::guided([$driver getName])]} {
+                continue
+            }
+            set master [$driver getMaster]
+            if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+                continue
+            }
+            set ::guided([$driver getName]) 1
+            lappend logic $driver
+            lappend queue $driver
+        }
+    }
+    return $logic
+}
+
+proc guide_region {name boxes cells} {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    foreach {x1 y1 x2 y2} $boxes {
+        odb::dbBox_create $region $x1 $y1 $x2 $y2
+    }
+    foreach inst $cells {
+        $region addInst $inst
+    }
+    return $region
+}
+
+proc remove_guides {regions} {
+    foreach region $regions {
+        foreach inst [$region getRegionInsts] {
+            $region removeInst $inst
+        }
+        odb::dbRegion_destroy $region
+    }
+}
+
+# Registers and clock gates of each lane, of the tree and of the score FIFO,
+# and each lane's input registers, 16 bits of the destination and source
+# words a lane
+array set guided {}
+array set lane_cells {}
+array set lane_inputs {}
+set tree_cells {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_lane_array\.g_lane\[(\d+)\]\.} $name -> lane]} {
+        lappend lane_cells($lane) $inst
+    } elseif {[regexp {^u_lane_array\.lane_(dst|src)\[(\d+)\]} $name -> word bit]} {
+        lappend lane_inputs([expr {$bit / 16}]) $inst
+    } elseif {[string match u_lane_array.u_tree.* $name] || [string match u_score_output.* $name]} {
+        lappend tree_cells $inst
+    } else {
+        continue
+    }
+    set guided([$inst getName]) 1
+}
+set lanes [array size lane_cells]
+
+# Lane column east of the banks' halo, one strip a lane, lane 0 at the south
+set bank_east [$core xMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_cell} {
+        set bank_east [expr {max($bank_east, [[$inst getBBox] xMax])}]
+    }
+}
+lassign $lane_column width bottom height
+set column_west [expr {$bank_east + round($macro_halo * $dbu)}]
+set column_east [expr {$column_west + round($width * $dbu)}]
+set column_bottom [expr {[$core yMin] + round($bottom * $dbu)}]
+set pitch [expr {round($height * $dbu / $lanes)}]
+set column_top [expr {$column_bottom + $lanes * $pitch}]
+
+set guides {}
+set count 0
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set cells [concat $lane_cells($lane) [fanin_logic $lane_cells($lane)] $lane_inputs($lane)]
+    set strip_bottom [expr {$column_bottom + $lane * $pitch}]
+    lappend guides [guide_region lane$lane [list $column_west $strip_bottom $column_east [expr {$strip_bottom + $pitch}]] $cells]
+    incr count [llength $cells]
+}
+
+# The tree and the score FIFO take the room east of the column and below it
+set tree_boxes [list $column_east [$core yMin] [$core xMax] $column_top \
+    $column_west [$core yMin] $column_east $column_bottom]
+set cells [concat $tree_cells [fanin_logic $tree_cells]]
+lappend guides [guide_region tree $tree_boxes $cells]
+puts "lane guides: $lanes lanes of $count cells in all, adder tree and score FIFO of [llength $cells] cells"
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+# Wire length alone up to a rough spread, then timing-driven to the end with
+# only the input registers held, each lane's at the west end of its strip.
+global_placement -density $place_density -overflow $guide_overflow
+remove_guides $guides
+
+set guides {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set strip_bottom [expr {$column_bottom + $lane * $pitch}]
+    set box [list $column_west $strip_bottom [expr {$column_west + round($lane_input_width * $dbu)}] \
+        [expr {$strip_bottom + $pitch}]]
+    lappend guides [guide_region inputs$lane $box $lane_inputs($lane)]
+}
+global_placement -timing_driven -density $place_density -incremental
+remove_guides $guides
 
 # ------------------------------------------------------------------------------
 # Scan chains
