@@ -164,6 +164,14 @@ source flow/scan_stitch.tcl
 # Port buffers, the scan_en tree and slew and load limits, then setup.
 estimate_parasitics -placement
 buffer_ports
+
+# Timing repair may take a port's buffer out, or merge it into a rebuffered
+# net, which leaves the port on logic. The nets between the ports and their
+# buffers are held.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set_dont_touch [get_nets [get_full_name $port]]
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
