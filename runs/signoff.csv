@@ -8,16 +8,16 @@ sddmm_engine,bench_idle_start_ns,2043.95
 sddmm_engine,bench_partial_cycles_per_edge,32
 sddmm_engine,bench_partial_end_ns,10155.6
 sddmm_engine,bench_partial_start_ns,2430.58
-sddmm_engine,cell_area_um2,5340.49
-sddmm_engine,core_area_um2,18720
-sddmm_engine,die_area_um2,19323.5
+sddmm_engine,cell_area_um2,5306.48
+sddmm_engine,core_area_um2,19861.6
+sddmm_engine,die_area_um2,20483.7
 sddmm_engine,excepted_endpoints,1232
 sddmm_engine,exceptions,14
-sddmm_engine,hold_slack_ns,0.008294
+sddmm_engine,hold_slack_ns,0.006855
 sddmm_engine,max_delays_ns,0.943
 sddmm_engine,period_ns,0.943
-sddmm_engine,power_mw,33.3823
-sddmm_engine,setup_slack_ns,0.017238
+sddmm_engine,power_mw,33.1628
+sddmm_engine,setup_slack_ns,0.048736
 sddmm_engine,synth_cells,27048
 sddmm_engine,timed_endpoints,30642
-sddmm_engine,wire_length_um,199813
+sddmm_engine,wire_length_um,196492

@@ -21,3 +21,16 @@ counter_gating,groute,6.4,0.0,5.3,17,,32281,,overflow is edges over the derated 
 counter_gating,route,11.5,0.0,4.7,,0,,,extracted
 counter_gating,eco,11.5,0.0,8.2,,0,,,extracted
 counter_gating,final,11.5,0.0,8.2,,0,33937,,extracted; filled; GDS and views written
+outline_54,floorplan,,,,,,27054,4696,scan flops before sizing; taps measured in a trial pass; core 166.8 x 119.1 um; 54.0% start; die 20484 um2
+outline_54,place,23.1,0.0,-5.5,,,29203,4963,estimated wires; ideal clocks; repair to zero
+outline_54,groute,11.7,0.0,7.6,9,,33367,5378,overflow is edges over the derated capacity
+outline_54,final,10.8,0.0,7.7,,0,34281,5445,extracted; sign-off slack +16.3 ps setup and +8.1 ps hold
+setup_margin,place,35.4,0.0,-5.5,,,29133,4957,repair to 30 ps; estimated wires; ideal clocks
+setup_margin,groute,43.5,0.0,7.1,8,,33278,5391,overflow is edges over the derated capacity
+setup_margin,final,47.9,0.0,7.6,,0,34160,5458,extracted; sign-off slack +54.1 ps setup and +7.5 ps hold
+lane_guides,place,34.3,0.0,-4.7,,,28936,4954,lanes and tree guided in global placement
+lane_guides,groute,40.0,0.0,5.1,6,,,,overflow is edges over the derated capacity
+lane_guides,final,46.1,0.0,8.2,,0,33428,5390,extracted; sign-off electrical fails: axi_arready on logic
+port_nets,cts,23.0,0.0,5.0,,,31839,5260,port nets dont_touch from placement on
+port_nets,groute,40.2,0.0,5.3,6,,32602,5328,overflow is edges over the derated capacity
+port_nets,final,42.1,0.0,7.1,,0,33508,5396,extracted
