@@ -30,7 +30,7 @@ DR-01   serious    Enable flops reset to 0, so root gates stay      Enable flops
                    random; the engine deadlocks
 DR-02   serious    After hits the miss gate is off, so the first    Miss gate enable also holds for an edge in     ``directed`` (first miss after idle and after
                    miss's entry and AR are never written            lookup and while any entry is allocated        reset), gate-level simulation in sign-off
-DR-03   serious    A row register is released before its first     Per-register edge count, release only when     ``directed`` (rows far ahead, pauses in a
+DR-03   serious    A row register is released before its first      Per-register edge count, release only when     ``directed`` (rows far ahead, pauses in a
                    edge or while an edge is still in flight         the run has closed and the count is zero       run, stalled last edge), ``random``
 DR-04   serious    A replayed edge's line is chosen as victim       A line is busy until every edge on it has      ``random`` (fills of 1 to 3 cycles, many
                    while being read, and a fast fill overwrites it  read word 7; entries freed only then           destinations per set), message model
@@ -52,8 +52,10 @@ DR-12   serious    Always-on skid buffers and FIFOs miss the idle   Skid, hit FI
                    ratio                                            leaf gates enabled by their writes             routed netlist
 DR-13   moderate   Four banks with tapped channels do not fit the   Banks span x = 0 to about 106 um, lanes in     floorplan check script, ``signoff run
                    west half                                        the strip to the east                          --early`` (taps)
-DR-14   moderate   The gate enable budget assumed too little early  Enable flop beside its root gate, shallow      sign-off slack (gating checks)
-                   clock at the root                                enable logic into it
+DR-14   moderate   The gate enable budget assumed too little early  Enable flop beside its root gate, shallow      sign-off slack (gating checks), root gate
+                   clock at the root                                enable logic into it. The tree balances the    lead in the clock check (``make
+                                                                    flop with the leaves, so the lead falls on     check-clocks``)
+                                                                    the flop-to-gate path
 DR-15   serious    The miss path misses 943 ps once the tag macro   Paths through SRAMs designed at 316 ps, SLVT   placed timing at SS, recorded in runs/
                    has an SS figure                                 on the miss path, precomputed entry match
 ======= ========== ================================================ ============================================== ==============================================

@@ -69,7 +69,7 @@ Setup slack at SS                  +34.4 ps, no failing endpoint
 Hold slack at FF                   +5.7 ps
 Placed cells                       20,542, SLVT 11.4%
 Scan chains                        8 of 502 to 503 flops on clk, 76 on reg_clk
-Synchronizer stages kept unscanned 6
+Synchronizer stages kept plain     6
 Floorplan check                    pass
 Equivalence, placed netlist        equivalent (``make equiv``)
 Early sign-off on the placed DEF   lock, placement, sdc, constrained and
