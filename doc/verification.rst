@@ -447,5 +447,8 @@ The following are not checked by this testbench.
   other AXI faults of the far side, which the specification excludes.
 - Unknown values. The simulator has two states; the four-state reset
   simulation covers outputs after reset.
+- ``score_data`` while ``score_valid`` is 0. The specification leaves it
+  undefined, and in and after a compute reset it follows SRAM outputs read in
+  reset, so two correct engines can differ there.
 - The power figures themselves, timing, and the layout findings DR-11 to
   DR-15, which the power script and sign-off judge.
