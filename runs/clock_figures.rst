@@ -144,6 +144,25 @@ message:
   cannot run.
 - A missing DEF: cannot run.
 
+3.1 Final layout
+----------------
+
+The same check on the final layout of commit 9ba1ce3 (``make own-checks``,
+new outline, guided lanes and the setup margin) gave the figures below.
+
+======================== ================== ================== ==========
+Figure, ``clk``          SS                 FF                 Limit
+======================== ================== ================== ==========
+Register skew            61.0 ps            32.8 ps            90 ps
+Root gate lead           120.4 to 250.0 ps  70.0 to 144.4 ps   570 ps
+Port register offset     +12.6 ps           +7.4 ps            47 ps
+Insertion delay          223.5 to 298.4 ps  130.2 to 171.4 ps
+======================== ================== ================== ==========
+
+The lanes gate leads its 2,362 registers by 227 to 250 ps at SS, and the
+path from its enable flop to the gate keeps 477 ps of slack. ``reg_clk``
+reads 7.1 ps of register skew and 1.0 ps of port register offset at SS.
+
 4 Not checked
 =============
 

@@ -87,6 +87,25 @@ bring its estimate to about 0.13 mW, if that enable meets timing at the
 macro's pin. This is left to the RTL, which is frozen, and does not touch the
 ratios, which hold standard-cell power only.
 
+3.1 Final layout
+----------------
+
+The check was run again on the final layout of commit 9ba1ce3
+(``make own-checks``), whose datasheet is the power document. The ratios are
+listed below.
+
+============== ========= ========= ========= =======
+Ratio          TT        SS        FF        Limit
+============== ========= ========= ========= =======
+Idle           9.1%      11.0%     9.0%      12%
+Partial load   34.2%     35.3%     34.3%     40%
+Full load      12.530 mW 10.413 mW 15.922 mW
+============== ========= ========= ========= =======
+
+SS keeps the least margin on the idle ratio, 1.0 point, for the same reason
+as before: leakage at 100 C is 0.266 of the 1.149 mW idle power there,
+against 0.032 of 1.134 mW at TT.
+
 4 Estimates and open items
 ==========================
 
