@@ -19,7 +19,7 @@ at FF, in the functional and scan shift modes.
 What is seen at the ports and registers is specified in the interface
 specification, which these notes cite rather than repeat. Figures that
 follow the layout stand in one table per topic. Unless a table says
-otherwise, they come from the final layout of commit 4fc7fe1 and its full
+otherwise, they come from the final layout of commit 9ba1ce3 and its full
 sign-off run, and they are refreshed with each final layout. The other
 figures are fixed by the specification and the constraints.
 
@@ -42,9 +42,9 @@ The outline of the last layout is listed below.
 ================================ ==========================
 Figure                           Value
 ================================ ==========================
-Outline                          163.026 x 118.53 um
-Area                             19,323 um2
-Core                             160.866 x 116.37 um
+Outline                          168.966 x 121.23 um
+Area                             20,484 um2
+Core                             166.806 x 119.07 um
 ================================ ==========================
 
 2.2 Signal pins
@@ -64,15 +64,15 @@ edge from the lower left corner.
 ============================== ===== ====== ===== ========================
 Pins                           Count Edge   Layer Position (um)
 ============================== ===== ====== ===== ========================
-AXI read                       309   north  M5    x = 17.87 to 55.02
-Source rows                    258   north  M5    x = 112.24 to 149.29
-Edge stream                    66    west   M4    y = 12.59 to 31.12
-Score stream                   66    east   M4    y = 2.60 to 15.95
-Register port (reg_*)          75    south  M5    x = 17.20 to 40.72
-clk and rst_n                  2     south  M5    x = 65.29 to 65.39
-scan_in[0] to scan_in[5]       6     south  M5    x = 0.78 to 1.26
-scan_in[6] to scan_in[8]       3     south  M5    x = 161.87 to 162.06
-scan_out and scan_en           10    south  M5    x = 82.96 to 88.72
+AXI read                       309   north  M5    x = 17.87 to 67.50
+Source rows                    258   north  M5    x = 112.04 to 154.19
+Edge stream                    66    west   M4    y = 13.55 to 33.23
+Score stream                   66    east   M4    y = 4.33 to 17.48
+Register port (reg_*)          75    south  M5    x = 22.48 to 43.31
+clk and rst_n                  2     south  M5    x = 67.60 to 67.69
+scan_in[0] to scan_in[8]       9     south  M5    x = 0.78 to 1.55
+scan_en                        1     south  M5    x = 8.36
+scan_out[0] to scan_out[8]     9     south  M5    x = 73.93 to 79.60
 ============================== ===== ====== ===== ========================
 
 Signals inside the block use M1 to M7, and its supply mesh uses M8 and M9.
@@ -104,8 +104,8 @@ The straps of the last layout are listed below, with k from 0 to 6.
 ========= ======== ========== ============================ ==================
 Net       Straps   Width      x (um)                       y (um)
 ========= ======== ========== ============================ ==================
-VSS       7        1.6 um     6.28 + 24 k to 7.88 + 24 k   1.071 to 117.459
-VDD       7        1.6 um     8.88 + 24 k to 10.48 + 24 k  1.071 to 117.459
+VSS       7        1.6 um     6.28 + 24 k to 7.88 + 24 k   1.071 to 120.159
+VDD       7        1.6 um     8.88 + 24 k to 10.48 + 24 k  1.071 to 120.159
 ========= ======== ========== ============================ ==================
 
 3.2 Static IR drop
@@ -127,11 +127,11 @@ block's M9 straps of each copy.
 ================================== =====================================
 Figure                             Value
 ================================== =====================================
-Power of one copy at full load     33.4 mW, 1.73 W per mm2 of outline
-Power of 32 copies at full load    1.07 W
-VDD drop in the block              2.17% (15.2 mV), at the tag macro
+Power of one copy at full load     33.2 mW, 1.62 W per mm2 of outline
+Power of 32 copies at full load    1.06 W
+VDD drop in the block              2.16% (15.1 mV), at the tag macro
 VSS drop in the block              2.08% (14.6 mV), at the tag macro
-VDD drop left to the top           0.83% (5.8 mV)
+VDD drop left to the top           0.84% (5.9 mV)
 VSS drop left to the top           0.92% (6.4 mV)
 ================================== =====================================
 
@@ -178,22 +178,24 @@ The clock figures of the last layout are listed below. Mean arrival is the
 mean clock latency from the clock pin to the registers, as sign-off reports
 it. The arrival range comes from the project's clock check on the same
 layout. Port register spread is the largest distance of a register on a port
-path from the mean, which the design specification, section 5.1, bounds at
-5% of the period (47 ps for ``clk``). The clock tree path is what the Liberty models hold,
-without derates, for a clock pin with no input slew.
+path from the mean, as sign-off reports it. The design specification,
+section 5.1, bounds it at 5% of the period (47 ps for ``clk``). The clock
+tree path is what the Liberty models hold, without derates, for a clock pin
+with no input slew. The minimum period includes the 28 ps setup uncertainty
+and the 5% derate of the block's constraints.
 
 ======================================= ===================== ==================
 Figure                                  clk                   reg_clk
 ======================================= ===================== ==================
-Mean arrival at SS                      249.1 ps              58.6 ps
-Mean arrival at TT                      182.5 ps              43.0 ps
-Mean arrival at FF                      145.5 ps              34.5 ps
-Arrival range at SS                     214.5 to 290.2 ps     51.7 to 65.9 ps
-Port register spread at SS              11.0 ps               1.2 ps
-Port register spread at FF              10.0 ps               1.3 ps
-Clock tree path in the SS model         210.3 to 257.8 ps     42.2 to 47.2 ps
-Clock tree path in the FF model         124.3 to 151.6 ps     25.9 to 29.4 ps
-Minimum period in the SS model          931.5 ps              508.4 ps
+Mean arrival at SS                      257.8 ps              62.4 ps
+Mean arrival at TT                      189.0 ps              45.5 ps
+Mean arrival at FF                      150.9 ps              36.1 ps
+Arrival range at SS                     223.5 to 298.4 ps     55.4 to 69.8 ps
+Port register spread at SS              11.2 ps               1.0 ps
+Port register spread at FF              7.2 ps                1.1 ps
+Clock tree path in the SS model         218.4 to 264.0 ps     42.4 to 47.2 ps
+Clock tree path in the FF model         129.4 to 154.4 ps     26.3 to 29.5 ps
+Minimum period in the SS model          900.9 ps              656.6 ps
 ======================================= ===================== ==================
 
 5 Resets
@@ -311,9 +313,11 @@ derate, so the top's 5% derate applies to them. The models leave out the
 bounded crossing between ``clk`` and ``reg_clk``, so arcs between the two
 clocks are tighter in the model than in the layout. No port path passes
 through an SRAM, so the SRAMs enter the models only through the minimum
-period, which rests on their typical views with sign-off's 10% derate and is
-an estimate. Scan shift has no model. It is timed flat, from the netlist,
-the parasitics and the shift constraints.
+period. That period is set by a lane multiplier path of standard cells. The
+worst path into or out of an SRAM, timed on the SRAMs' typical views with
+sign-off's 10% derate, has 116 ps more slack at SS, so the period does not
+rest on those views. Scan shift has no model. It is timed flat, from the
+netlist, the parasitics and the shift constraints.
 
 The kit has one set of extraction rules, so both SPEF files hold the same
 extraction. Each SDC file holds a mode's constraints as sign-off reads them,
@@ -325,24 +329,24 @@ files serve flat timing of the block and not the top's ports.
 ----------
 
 The views were checked after ``make views`` on the final database of commit
-4fc7fe1, with OpenROAD reading the LEF, Liberty and SDC files and KLayout
+9ba1ce3, with OpenROAD reading the LEF, Liberty and SDC files and KLayout
 reading the GDS. The results are listed below. Clock to output is that of
 ``axi_arvalid`` into 5 fF with the clock propagated, from the model at each
-corner and from flat timing of the routed block at the same corner with the
-5% derate.
+corner and from flat timing of the routed block (final DEF and SPEF) at the
+same corner with the 5% derate.
 
 ================================ ===============================================
 Check                            Result
 ================================ ===============================================
-Abstract                         163.026 x 118.53 um, 797 pins, read back
-Routing to the abstract's pins   four nets of a test top on M3 and M4, routed
+Abstract                         168.966 x 121.23 um, 797 pins, read back
+Routing to the abstract's pins   four nets of a test top on M4 and M5, routed
                                  with no violation
-Clock to output at SS            model 423.0 to 482.9 ps, flat 402.1 to 506.5 ps
-Clock to output at FF            model 239.3 to 278.3 ps, flat 227.4 to 292.0 ps
+Clock to output at SS            model 491.1 to 555.6 ps, flat 466.7 to 582.7 ps
+Clock to output at FF            model 271.4 to 303.9 ps, flat 257.9 to 318.6 ps
 Model with 0.95 and 1.05 derates within 1 ps of flat for four outputs at both
                                  corners
 Netlist without physical cells   no TAPCELL, FILLER or DECAP instance
-Physical netlist                 2,865 taps, 201,730 fillers, no decaps
+Physical netlist                 3,078 taps, 241,906 fillers, no decaps
 GDS                              one top cell, sddmm_engine, 6 SRAM instances
                                  of 3 empty cells, 797 pin labels
 Functional constraints           read on the netlist, check_setup clean
