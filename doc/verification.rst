@@ -387,7 +387,7 @@ edges taken with ``ENABLE`` at 0                            registers, compute_r
 FILL_ERROR missing on a failed row                          errors, random, registers
 =========================================================== ==================================
 
-Sign-off's coverage check, in the full run on commit 4fc7fe1, reaches 100%
+Sign-off's coverage check, in the full runs on commits 4fc7fe1 and 9ba1ce3, reaches 100%
 of the RTL's lines and 99.75% of its branches. Before the tenth directed
 layer was added the bench missed the exact zero sum of two nonzero operands
 in the FP32 adder. The one branch left is the hold arm of an event counter
