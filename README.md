@@ -13,25 +13,29 @@ register port on its own 100 MHz clock holds configuration and counters.
 
 ![Placed cells by unit, with the six macros](doc/layout.png)
 
-**Status: not signed off.** The last full sign-off ends in SIGNOFF OPEN. Every
-check passes except the mutant check, which stays open at 25 of 30 caught
-against 26 needed, on a pending row marked as a fault of the sign-off
-command (see Open). Every project check passes. Release 1.0 is handed over
-from this layout, as the release notes (`doc/release_notes.rst`) state.
+**Status: not signed off.** The last `make signoff`, run from a clean
+checkout of commit `d43aa95` with an empty build folder, ends in SIGNOFF OPEN
+with 28 checks passing (`runs/release_signoff.rst`). Only the mutant check
+is open, at 25 of 30 caught against 26 needed, on a pending row marked as a
+fault of the sign-off command (see Open). Every project check passes.
+Release 1.0 is handed over from this layout, as the release notes
+(`doc/release_notes.rst`) state.
 
 ## Targets and results
 
 The figures come from the layout of commit `9ba1ce3`, from its full
 `signoff run` (`runs/signoff_report.txt`, `runs/signoff.csv`) and its
 `make own-checks` (`runs/own_checks_report.txt`), unless the last column says
-otherwise. Commits after `9ba1ce3` change documents only.
+otherwise. The clean `make signoff` of commit `d43aa95` rebuilt that layout
+byte for byte and gave the same figures. Commits after `9ba1ce3` change
+documents and records only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup slack at SS, `func` and `shift` | >= 0 ps | +48.7 ps (`func`), +188 ps (`shift`) | full sign-off, slack |
 | Hold slack, every corner | >= 0 ps | +6.9 ps (FF) | full sign-off, slack |
 | Sustained rate on hits | <= 8.0 cycles per edge | 8.000 | testbench `+test=workload`, full sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (27 passed, mutants open) | full sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed, mutants open) | clean `make signoff`, `runs/release_signoff.rst` |
 | Mutants, full draw | 26 of 30 caught | 25 of 30 | full sign-off; `runs/mutants.rst` |
 | Mutants, control draw | 14 of 20 caught | 18 of 20 | full sign-off |
 | Coverage | 90% of lines and branches | 100% lines, 99.75% branches | full sign-off, coverage |
