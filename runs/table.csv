@@ -34,3 +34,4 @@ lane_guides,final,46.1,0.0,8.2,,0,33428,5390,extracted; sign-off electrical fail
 port_nets,cts,23.0,0.0,5.0,,,31839,5260,port nets dont_touch from placement on
 port_nets,groute,40.2,0.0,5.3,6,,32602,5328,overflow is edges over the derated capacity
 port_nets,final,42.1,0.0,7.1,,0,33508,5396,extracted
+release,signoff,48.7,,6.9,,0,33508,5306,clean make signoff of d43aa95 (layout of 9ba1ce3); SIGNOFF OPEN with 28 passed; mutants open
