@@ -1,0 +1,16 @@
+# ==============================================================================
+# eco.mk        layout command line of the ECO's own scripts
+# ==============================================================================
+
+# As run_layout in tools.mk, for a script outside flow/: $(1) step, $(2) flow
+# folder, $(3) script. The checks that end the step are eco_$(1)_run. The
+# patch step is not timed, since its routed wires would be timed by
+# estimates, and detailed route follows at once.
+run_layout_script = printf 'check_run {%s}\nsource %s\n' '$(eco_$(1)_run)' $(3) > $(2)/$(1)/$(1).run.tcl && \
+                    laypnr --no-guess --allow $(LAYOUT_ALLOW) --run-record $(2)/$(1)/$(1).run.json \
+                    -exit $(2)/$(1)/$(1).run.tcl > $(2)/$(1)/$(1).log 2>&1
+
+eco_chains_run  :=
+eco_netlist_run :=
+eco_groute_run  := placement power_grid
+eco_eco_run     := placement power_grid clocked timed routed route_violations
