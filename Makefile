@@ -7,15 +7,17 @@ DESIGN  := sddmm_engine
 SIGNOFF := signoff/$(DESIGN).toml
 PYTHON  ?= python3
 
-.PHONY: all test ci ci-signoff ci-early model-test unit clean
+.PHONY: all test ci ci-signoff ci-early model-test unit clean signoff
 
 all: final
 
 include tools/tools.mk
+include tools/eco.mk
 include murphi/murphi.mk
 include tb/tb.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 include tests/unit/control/unit.mk
 include tests/unit/datapath/unit.mk
 include tests/unit/interface/unit.mk
@@ -38,7 +40,20 @@ ci-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF) -j 8 --out $(BUILD)/signoff/early --early $(PLACE_DEF)
 
 # The test command of the README.
-test: model-test ci-signoff place equiv check-floorplan check-floorplan-faults ci-early
+test: model-test ci-signoff place equiv check-floorplan check-floorplan-faults ci-early eco-ci
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Release 1.0 and the 1.1 ECO on its layout, each with the command and the
+# own checks. Both run whatever the first gives.
+signoff:
+	-$(MAKE) --no-print-directory signoff-base; echo $$? > $(BUILD)/signoff_base.status
+	-$(MAKE) --no-print-directory signoff-eco; echo $$? > $(BUILD)/signoff_eco.status
+	@test "$$(cat $(BUILD)/signoff_base.status) $$(cat $(BUILD)/signoff_eco.status)" = "0 0"
+
+views: eco-views
 
 ci: test
 

@@ -232,15 +232,15 @@ picture: $(FLOW)/final/layout.png
 # ------------------------------------------------------------------------------
 
 # The project's own checks hang on the target own-checks, which the checks'
-# make include defines.
+# make include defines. The Makefile's signoff target runs both levels.
 SIGNOFF_OUT   ?= $(BUILD)/signoff_full
 SIGNOFF_CORES ?= 8
 
-.PHONY: cts groute route eco final views picture signoff
+.PHONY: cts groute route eco final views picture signoff-base
 
-# The whole sign-off and the own checks both run, and either failing fails
+# The sign-off command and the own checks both run, and either failing fails
 # it. The command's exit code waits in a file, so that make -n only lists it.
-signoff: $(FINAL_GDS) $(VIEWS)
+signoff-base: $(FINAL_GDS) $(VIEWS)
 	-signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES); echo $$? > $(SIGNOFF_OUT).exit
-	$(MAKE) --no-print-directory own-checks
-	@test "$$(cat $(SIGNOFF_OUT).exit)" = 0
+	-$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_OUT).checks
+	@test "$$(cat $(SIGNOFF_OUT).exit) $$(cat $(SIGNOFF_OUT).checks)" = "0 0"

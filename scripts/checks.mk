@@ -2,8 +2,11 @@
 # checks.mk        project checks beyond the sign-off command
 # ==============================================================================
 
+# The ECO's sign-off runs the same checks on its own layout, with these
+# given on make's command line.
 CHECKS        := $(BUILD)/checks
 CHECK_FLOW    := $(BUILD)/flow
+CHECK_DESIGN  := design.json
 CHECK_CONFIG  := flow/config.tcl
 SRAM_MODELS   := $(wildcard rtl/models/*.sv)
 
@@ -18,7 +21,7 @@ SRAM_MODELS   := $(wildcard rtl/models/*.sv)
 # stands in, without parasitics, and every check names the one it read.
 CHECK_FINAL   = $(CHECK_FLOW)/final/$(DESIGN)
 CHECK_PLACED  = $(CHECK_FLOW)/place/$(DESIGN)
-CHECK_FIRST   = $(CHECK_FLOW)/floorplan/$(DESIGN).def
+CHECK_FIRST  := $(CHECK_FLOW)/floorplan/$(DESIGN).def
 CHECK_SYNTH   = $(CHECK_FLOW)/synth/$(DESIGN).v
 
 routed        = $(wildcard $(CHECK_FINAL).def)
@@ -67,10 +70,10 @@ endef
 
 CHECK_SCAN  = $(PYTHON) scripts/check_scan.py --config $(CHECK_CONFIG) --bench tests/scan/scan_shift_tb.sv \
               --models $(SRAM_MODELS) --sim "$(FOUR_STATE_SIM)"
-CHECK_XPROP = $(PYTHON) scripts/check_xprop.py --design design.json --config $(CHECK_CONFIG) \
+CHECK_XPROP = $(PYTHON) scripts/check_xprop.py --design $(CHECK_DESIGN) --config $(CHECK_CONFIG) \
               --models $(SRAM_MODELS) --bench tests/xprop/xprop_tb.sv --sim "$(FOUR_STATE_SIM)" \
               --reset-ns $(RESET_MIN_NS)
-CHECK_POWER = $(PYTHON) scripts/check_power.py --design design.json --config $(CHECK_CONFIG) \
+CHECK_POWER = $(PYTHON) scripts/check_power.py --design $(CHECK_DESIGN) --config $(CHECK_CONFIG) \
               --models $(SRAM_MODELS) --wrapper tests/power/activity_dump.sv --sim "$(SIM)" \
               --tcl scripts/power_report.tcl --corner $(POWER_CORNER) --corners $(POWER_CORNERS) \
               --idle-max $(IDLE_POWER_MAX) --partial-max $(PARTIAL_POWER_MAX)
@@ -110,7 +113,7 @@ OWN_CHECKS := scan xprop power utilization clocks vt
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory check-$$check BUILD=$(BUILD) || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	echo; \
 	for check in $(OWN_CHECKS); do grep -h -m1 '^[A-Z]\+ \(PASS\|FAIL\):' $(CHECKS)/$$check.txt 2>/dev/null \
