@@ -25,7 +25,7 @@ ECO_VIEWS     := $(subst $(FLOW)/,$(ECO_FLOW)/,$(VIEWS))
 
 eco_design_info = $(shell $(PYTHON) scripts/design_info.py $(ECO_DESIGN) $(1) 2>/dev/null)
 
-.PHONY: eco-source eco-synth eco-netlist eco-layout eco-final eco-views eco-ci eco-own-checks signoff-eco
+.PHONY: eco-source eco-synth eco-netlist eco-layout eco-final eco-views eco-ci eco-unit eco-own-checks signoff-eco
 
 eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO_SYNTH)
@@ -194,9 +194,15 @@ eco-views:
 # Checks and sign-off
 # ------------------------------------------------------------------------------
 
-# CI's part: the lock, the patched design and its bench.
-eco-ci: $(ECO_DESIGN)
+# CI's part: the lock, the patched design and its bench, and the patched
+# unit bench of the registers.
+eco-ci: eco-unit
 	signoff run $(ECO_SIGNOFF) -j 8 --out $(BUILD)/signoff/eco_function --only lock,design,bench
+
+eco-unit: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tests/unit/interface/unit.mk unit-interface \
+	    BUILD=$(abspath $(ECO)) SIM="$(SIM)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" \
+	    UNIT_INTERFACE_BENCHES=csr_tb UNIT_INTERFACE_EXTRA=
 
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff_eco
 ECO_CHECKS      := CHECK_FLOW=$(ECO_FLOW) CHECKS=$(ECO)/checks CHECK_DESIGN=$(ECO_DESIGN) CHECK_FIRST=$(FLOORPLAN_DEF)
