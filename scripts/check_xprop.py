@@ -34,8 +34,9 @@ def file_lists(args, work):
     kit_files, modules = kit_models(config["platform_dir"])
     with open(args.design) as handle:
         design = json.load(handle)
-    root = os.path.dirname(os.path.abspath(args.design))
-    rtl = [os.path.join(root, path) for path in design["files"]]
+    # Paths count from the project's root, where the checks run, also for a
+    # patched copy's description.
+    rtl = [os.path.abspath(path) for path in design["files"]]
     # The RTL instantiates the kit's clock gate, whose model is among the
     # sequential cells.
     lists = {"rtl": [path for path in kit_files if "_SEQ_" in path] + rtl}
