@@ -10,7 +10,7 @@ ECO_PATCH    := eco/busy_cycles.patch
 ECO_SIGNOFF  := signoff/$(DESIGN)_eco.toml
 
 # The patch applies to a copy of these, which stay as released.
-ECO_SOURCES   = design.json $(sort $(shell find rtl tb model doc tests -type f))
+ECO_SOURCES   = design.json doc/interface.rst $(sort $(shell find rtl tb model tests -type f))
 
 ECO_SYNTH     := $(ECO_FLOW)/synth/$(DESIGN).v
 ECO_CHAINS    := $(ECO_FLOW)/chains/chains.tcl
@@ -25,7 +25,7 @@ ECO_VIEWS     := $(subst $(FLOW)/,$(ECO_FLOW)/,$(VIEWS))
 
 eco_design_info = $(shell $(PYTHON) scripts/design_info.py $(ECO_DESIGN) $(1) 2>/dev/null)
 
-.PHONY: eco-source eco-synth eco-netlist eco-layout eco-final eco-views eco-ci eco-unit eco-own-checks signoff-eco
+.PHONY: eco-source eco-synth eco-netlist eco-layout eco-final eco-views eco-ci eco-unit eco-own-checks eco-compare signoff-eco
 
 eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO_SYNTH)
@@ -216,3 +216,11 @@ signoff-eco: $(ECO_GDS) $(ECO_VIEWS)
 
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
+
+# The 1.1 views against those of 1.0: the LEF line by line, and the Liberty
+# arcs that moved by 1 ps or more at each corner.
+eco-compare: $(VIEWS) $(ECO_VIEWS)
+	@$(PYTHON) scripts/compare_views.py --lef $(FLOW)/views/$(DESIGN).lef $(ECO_FLOW)/views/$(DESIGN).lef \
+	    $(foreach corner,ss ff,--liberty $(FLOW)/views/$(DESIGN)_$(corner).lib $(ECO_FLOW)/views/$(DESIGN)_$(corner).lib) \
+	    > $(ECO)/views_compare.txt || { cat $(ECO)/views_compare.txt; exit 1; }
+	@cat $(ECO)/views_compare.txt
