@@ -358,3 +358,38 @@ OpenSTA passes no clock edge through a clock gate whose enable is held at 1,
 so in shift it leaves the registers behind the gates unclocked. Sign-off
 timed shift with all 7,239 clock pins on the tree. The merged GDS of a top
 and LVS of the physical netlist at a top were not tried.
+
+9 Release 1.1
+=============
+
+Release 1.1 adds the BUSY_CYCLES counter at register index 0x0E (the
+patched interface specification, section 6.2). It is a functional ECO on
+the routed 1.0 layout, and ``make views`` builds its views into
+``build/eco/flow/views/`` with the same names as those of 1.0. The outline,
+the pins and the LEF abstract are those of 1.0 byte for byte, so the top's
+floorplan and routing to the block stay as they are. The chip team must take
+the items below again.
+
+============================= ==================================================
+Item                          What changed in 1.1
+============================= ==================================================
+GDS                           the new counter's 289 cells and the wires of 572
+                              nets, inside the same outline
+Netlists                      new counter, its clock gate and buffer, rebuilt
+                              read path, 55 gates of the old one removed
+Liberty, SS and FF            ``clk`` clock tree path +8.9 ps and minimum period
+                              +8.8 ps at SS, ``reg_rdata`` clock to output up
+                              to +7.4 ps (release notes, section 1.2)
+SPEF                          new extraction of the ECO layout
+SDC, both modes               same constraints, with another reference register
+                              at the mean clock arrival
+Scan chains                   chain 0 holds 925 flops (32 more), the others as
+                              in 1.0, so shift patterns change
+Software                      BUSY_CYCLES can be read and cleared at 0x0E
+Power                         full-load and partial-load power rise by the new
+                              counter (release notes, section 1.3)
+============================= ==================================================
+
+The clock tree, the placement of every 1.0 cell, the supply grid and the
+IR drop (2.16% VDD, 2.08% VSS) are unchanged. The ECO's own sign-off and
+figures are given in the release notes.

@@ -452,3 +452,44 @@ The following are not checked by this testbench.
   reset, so two correct engines can differ there.
 - The power figures themselves, timing, and the layout findings DR-11 to
   DR-15, which the power script and sign-off judge.
+
+8 Release 1.1
+=============
+
+The 1.1 ECO adds the BUSY_CYCLES counter, and its bench is part of
+``eco/busy_cycles.patch``, applied to a copy of the sources with the RTL. It
+keeps the 12 runs of 1.0 and adds checks to them. The bench predicts BUSY
+from the ports alone: it is 1 in the cycle that ends at a rising edge of
+``clk`` when more edges than scores have been transferred at the edges before
+it, counted from the compute reset. A clearing write zeroes the prediction.
+The checks that 1.1 adds are listed below.
+
+============= ================================================================
+Run           BUSY_CYCLES checks
+============= ================================================================
+every run     exact count at the end, with the other counters
+workload      cleared during the first pass of misses, with BUSY at 1 in every
+              cycle of the write's handshake, so that an event falls in the
+              write's cycle; the end count is checked against the window in
+              which the clear may land
+partial       exact count over the warm-up and the sparse phase
+idle          exact count just after the idle window, so that idle cycles
+              must not count, and at the end
+registers     0x0E leaves the unlisted addresses and joins the counters that
+              are written alone; exact counts after twenty single edges and
+              after a clear of EDGES in traffic
+compute_reset a read in each ``reg_clk`` cycle of its handshake against a
+              compute reset; a read served after the reset must read 0, one
+              served before it must lie between the counts at request and
+              reset, and every read in the first cycles after a reset
+              expects 0
+============= ================================================================
+
+All 12 runs pass on the patched RTL and all 12 fail on the 1.0 register
+block, which reads 0 at 0x0E. The clk cycle in which an access takes effect
+is not seen at the ports, so a clear made in traffic is checked against a
+window. A register block in which the event wins over a clear of the same
+cycle failed only the workload run, the one run that clears while busy. The
+patched register unit bench (``tests/unit/interface/csr_tb.sv``, ``make
+eco-unit``) checks that cycle exactly. A shift of every busy interval by one cycle changes no count and is
+not seen either, and wrap at 2^32 is not simulated.

@@ -128,17 +128,28 @@ full sign-off, commit 4fc7fe1 1        25 of 30   18 of 20     1,253 s
 mutants only, commit 9e74cc2  1        25 of 30   18 of 20     329 s
 mutants only, commit 9e74cc2  4        25 of 30   18 of 20     286 s
 mutants only, commit 9e74cc2  8        25 of 30   18 of 20     352 s
+mutants only, signoff 1.6d    1        25 of 30   18 of 20     256 s
+full sign-off of the 1.1 ECO  1        25 of 30   18 of 20     1,033 s
 ============================= ======== ========== ============ ==========
 
 The draw and the survivors are the same in every run, and no proof or idle
-analysis decided a survivor. The CPU limits stayed at 20 s and 14 s at
+analysis decided a survivor. The check was tried again on commit 9b44be0
+with signoff 1.6d, whose proof commands still carry ``prlimit --cpu=20`` and
+``--cpu=14``. The ECO of release 1.1 changes only the register block, and its
+draw holds the same mutants, in modules that the patch leaves as released. The CPU limits stayed at 20 s and 14 s at
 patience 4 and 8, so patience does not reach these proofs, and none is set in
 the configuration.
 
 4 Outcome
 =========
 
-The full draw stays open at 25 of 30 in ``signoff/pending``. The control draw
+The full draw stays open at 25 of 30 in ``signoff/pending``, for release 1.0
+and for the 1.1 ECO. The lockstep runs above show no difference at a valid
+output of the sequences that were run, and no more. Sign-off's proofs of 8
+and 16 found outputs that differ (frames 5 and 2 above), and did not say
+which output or in which cycle. The proof cuts the SRAM instances out, so
+their pins count among its outputs. A test that catches 8 or 16 is therefore
+not ruled out. The control draw
 passes with 18 of 20. On commit 9e74cc2, with two failure messages of the
 bench corrected, the bench passes every run and its 12 runs take 8.6 s
 together (``make bench``). Sign-off's design, bench and coverage checks pass

@@ -35,3 +35,8 @@ port_nets,cts,23.0,0.0,5.0,,,31839,5260,port nets dont_touch from placement on
 port_nets,groute,40.2,0.0,5.3,6,,32602,5328,overflow is edges over the derated capacity
 port_nets,final,42.1,0.0,7.1,,0,33508,5396,extracted
 release,signoff,48.7,,6.9,,0,33508,5306,clean make signoff of d43aa95 (layout of 9ba1ce3); SIGNOFF OPEN with 28 passed; mutants open
+eco_trial,route,-80.7,-264.0,-59.1,,0,,,first ECO trial: new clock gate drove its 32 flops with a 341 ps slew; scan enables on arbitrary scan_en nets
+eco_trial,eco,35.2,0.0,8.3,,0,,,second trial: hold repair on released nets padded 515 shift paths (642 buffers); not kept
+eco_busy_cycles,route,-50.2,-118.6,7.1,,0,33740,5426,ECO patch and incremental route of 1dfed3d; misses on the new counter's increment
+eco_busy_cycles,eco,33.3,0.0,7.1,,0,33742,5426,repair of the new cells only; 2 cells added; extracted
+eco_busy_cycles,signoff,45.5,,6.9,,0,33742,5337,full sign-off of the ECO layout of 1dfed3d; 28 passed; mutants open
