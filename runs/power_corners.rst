@@ -119,7 +119,9 @@ against 0.032 of 1.134 mW at TT.
 - When the FF Liberty files are read after TT, the timing tool warns 28
   times (STA-1111) that the FF views of the RVT XOR2, XNOR2 and HAxp5 cells
   group their arcs otherwise. The layout holds 752 such cells (2.2%). How
-  the tool times them at FF was not checked further.
+  the tool times them at FF is given in FF timing and power of the RVT XOR2
+  cells, which also found the SS and FF figures here off by 2 to 3%,
+  because the SPEF was read once for all three corners.
 - Only the power lines of ``make check-faults`` were run (from
   ``make -n check-faults``), since the other cases need the outputs of the
   other checks in the same build folder. All four power cases were detected:

@@ -31,9 +31,12 @@ read_sdc constraints/func.sdc
 
 # A routed netlist has its clock tree, whose slews set the flops' clock pin
 # power. The kit has one set of extraction rules, so every corner reads the
-# same parasitics.
+# same parasitics. Each corner reads them itself, because a SPEF read once
+# gives the other corners loads close to the first corner's.
 if {$::env(CHECK_SPEF) ne ""} {
-    read_spef $::env(CHECK_SPEF)
+    foreach corner $corners {
+        read_spef -corner $corner $::env(CHECK_SPEF)
+    }
     set_propagated_clock [all_clocks]
 }
 
