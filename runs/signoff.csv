@@ -21,3 +21,25 @@ sddmm_engine,setup_slack_ns,0.048736
 sddmm_engine,synth_cells,27048
 sddmm_engine,timed_endpoints,30642
 sddmm_engine,wire_length_um,196492
+sddmm_engine-eco,bench_cycles,22762
+sddmm_engine-eco,bench_cycles_per_edge,8
+sddmm_engine-eco,bench_full_end_ns,20496.6
+sddmm_engine-eco,bench_full_start_ns,3356.61
+sddmm_engine-eco,bench_idle_end_ns,3929.95
+sddmm_engine-eco,bench_idle_start_ns,2043.95
+sddmm_engine-eco,bench_partial_cycles_per_edge,32
+sddmm_engine-eco,bench_partial_end_ns,10155.6
+sddmm_engine-eco,bench_partial_start_ns,2430.58
+sddmm_engine-eco,cell_area_um2,5336.83
+sddmm_engine-eco,core_area_um2,19861.6
+sddmm_engine-eco,die_area_um2,20483.7
+sddmm_engine-eco,excepted_endpoints,1364
+sddmm_engine-eco,exceptions,14
+sddmm_engine-eco,hold_slack_ns,0.006855
+sddmm_engine-eco,max_delays_ns,0.943
+sddmm_engine-eco,period_ns,0.943
+sddmm_engine-eco,power_mw,33.1791
+sddmm_engine-eco,setup_slack_ns,0.045456
+sddmm_engine-eco,synth_cells,27520
+sddmm_engine-eco,timed_endpoints,30772
+sddmm_engine-eco,wire_length_um,198674
