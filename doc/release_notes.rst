@@ -1,12 +1,112 @@
 .. ============================================================================
-.. release_notes.rst        release 1.0 of the edge score engine
+.. release_notes.rst        releases 1.0 and 1.1 of the edge score engine
 .. ============================================================================
 
 =============================
 sddmm_engine: Release Notes
 =============================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 adds the BUSY_CYCLES counter (index 0x0E, RO/C), which counts the
+``clk`` cycles in which STATUS.BUSY is 1, so that software can spread edges
+over the 32 engines by their busy time. It follows the rules of the other
+counters and is clock-gated by its event. Release 1.0 reads 0 at that index.
+
+The change is a functional ECO on the routed 1.0 database, made by the
+scripts in ``eco/`` (BUSY_CYCLES ECO of release 1.1). The RTL, bench,
+register unit bench and interface specification changes are one patch,
+``eco/busy_cycles.patch``, which make applies to a copy of the sources. The
+1.0 sources and scripts are unchanged, and ``make`` still rebuilds the 1.0
+database byte for byte. The release is summarized below.
+
+=============================== ==============================================
+Item                            Value
+=============================== ==============================================
+Version                         1.1
+Start                           final database of release 1.0 (commit 9ba1ce3)
+ECO layout                      commit 1dfed3d
+Sign-off verdict                SIGNOFF OPEN, 28 checks pass, mutants open
+Release bars (``--release``)    not run, because the verdict is not PASS
+Own checks                      all pass (scan, X, power, utilization, clocks, Vt)
+Signed off                      no
+=============================== ==============================================
+
+1.1 Frozen figures
+------------------
+
+The ECO's sign-off configuration (``signoff/sddmm_engine_eco.toml``) holds
+the specification's limits and a ``[frozen]`` table started from the 1.0
+final DEF. Ports, pins, pin order, outline, placement and clock tree are kept
+but for the new counter's cells and the 55 removed gates of the old read
+path. The bounds were set from the size of the change before the ECO ran.
+
+=============== ======= ===== ================================================
+Figure          Value   Bound Cells
+=============== ======= ===== ================================================
+cells_added     289     472   32 flops, clock gate and buffer, 253 gates of
+                              the increment and read path, 2 repair buffers
+cells_removed   55      64    gates of the 1.0 read path
+cells_resized   0       0     none
+cells_moved     0       0     none
+nets_rerouted   572     1,416 nets of the new cells and their neighbours
+=============== ======= ===== ================================================
+
+1.2 Views
+---------
+
+The LEF abstract of 1.1 equals that of 1.0 byte for byte, so the outline,
+pins and obstructions are unchanged. The GDS, both netlists, the SPEF and the
+Liberty models change. Both SDC files keep every constraint, and their port
+delays name another reference register, the one whose clock now arrives at
+the mean. The Liberty arcs that moved by 1 ps or more at SS are listed below
+(``make eco-compare``, which also lists FF).
+
+========================================== =========== =========== ==========
+Arc                                        1.0 (ps)    1.1 (ps)    Change
+========================================== =========== =========== ==========
+``clk`` clock tree path, fall              316.4       325.4       +8.9
+``clk`` clock tree path, rise              300.9       309.9       +8.9
+``clk`` minimum period                     900.9       909.7       +8.8
+``reg_clk`` to ``reg_rdata[19]``, fall     469.7       477.1       +7.4
+``reg_clk`` minimum period                 656.6       661.2       +4.7
+``reg_req`` setup to ``reg_clk``, rise     520.5       525.1       +4.6
+``edge_valid`` setup to ``clk``, fall      215.2       211.6       -3.6
+``clk`` to ``edge_ready``, rise            836.8       840.1       +3.3
+``reg_clk`` to ``reg_rdata[23]``, fall     456.4       458.6       +2.2
+``reg_clk`` to ``reg_rdata[12]``, fall     467.9       469.8       +1.9
+========================================== =========== =========== ==========
+
+The clock tree path grows by the new counter's branch (its gate and
+buffer), and the minimum period by the new increment path, which still meets
+943 ps with 33 ps to spare. The wires of the ``reg_rdata`` paths are those
+of 1.0. Their arcs moved with the coupling of the new counter's wires, which
+run beside the register port's flops in the south-west corner.
+
+1.3 Timing and checks
+---------------------
+
+The figures of both releases are listed below, each from the full sign-off
+and the own checks of its layout (1.0: layout of 9ba1ce3; 1.1: ECO layout of
+1dfed3d).
+
+================================= ============ ============
+Figure                            1.0          1.1
+================================= ============ ============
+setup, func, SS                   +48.7 ps     +45.5 ps
+setup, shift, SS                  +188.5 ps    +195.0 ps
+hold, func and shift, FF          +6.9 ps      +6.9 ps
+IR drop VDD / VSS                 2.16 / 2.08% 2.16 / 2.08%
+full-load cell power, TT          12.530 mW    12.613 mW
+idle / full cell power, TT        9.1%         9.0%
+partial / full cell power, TT     34.2%        34.6%
+scan chains                       893 x 7, 894 925, 893 x 6,
+                                  and 76       894 and 76
+placed standard cells             33,508       33,742
+================================= ============ ============
+
+2 Release 1.0
 =============
 
 Release 1.0 hands the sddmm_engine hard macro to chip integration. The
@@ -33,31 +133,36 @@ cells, SPEF for each corner and the SDC of both modes. The integration notes
 (``doc/integration.rst``) say what each holds and leaves out, and the power
 datasheet (``doc/power.rst``) gives the power at idle, partial and full load.
 
-2 Open
-======
+2.1 Open
+--------
 
 The block is not signed off. The items below stay open in
-``signoff/pending``.
+``signoff/pending``, for both releases.
 
 =============================== ==============================================
 Item                            Figure and cause
 =============================== ==============================================
-Mutants, full draw              25 of 30 caught, 26 needed. None of the five
-                                survivors changes a transfer at any port, so
-                                no test can catch them. Sign-off's proofs and
-                                its analysis of SRAM pins stop at fixed CPU
-                                limits that ``patience`` does not raise, and
-                                the row is marked as a fault of the command
-                                (Mutant survivors of the frozen RTL, sections
-                                2 and 3).
+Mutants, full draw              25 of 30 caught, 26 needed, in both releases
+                                with the same five survivors. A lockstep
+                                simulation of each survivor against the
+                                unchanged engine, under the bench's runs and
+                                two extra sequences, found no difference at a
+                                valid output. Sign-off's proofs of 8 and 16
+                                found outputs that differ, and the others
+                                were not decided. Its proofs and its analysis
+                                of SRAM pins stop at fixed CPU limits that
+                                ``patience`` does not raise, and the rows are
+                                marked as a fault of the command (Mutant
+                                survivors of the frozen RTL, sections 2 and
+                                3).
 =============================== ==============================================
 
 The SRAM timing, power and IR figures are estimates, because the macros'
 views are typical only. The SRAMs have no layout in the kit, so the GDS holds
 them as empty cells that stand for their LEF.
 
-3 Changes since the last full sign-off
-======================================
+2.2 Changes since the last full sign-off
+----------------------------------------
 
 The changes below came after the full sign-off of commit 4fc7fe1.
 
