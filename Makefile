@@ -9,7 +9,7 @@ PYTHON  ?= python3
 
 .PHONY: all test ci ci-signoff ci-early model-test unit clean signoff
 
-all: final
+all: final eco-final
 
 include tools/tools.mk
 include tools/eco.mk
