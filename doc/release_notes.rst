@@ -19,7 +19,10 @@ scripts in ``eco/`` (BUSY_CYCLES ECO of release 1.1). The RTL, bench,
 register unit bench and interface specification changes are one patch,
 ``eco/busy_cycles.patch``, which make applies to a copy of the sources. The
 1.0 sources and scripts are unchanged, and ``make`` still rebuilds the 1.0
-database byte for byte. The release is summarized below.
+database byte for byte. The picture ``doc/layout_eco.png``, drawn by
+``make eco-picture`` from the ECO's final DEF, shows the 289 added cells in
+yellow beside the register block in the south-west corner. The release is
+summarized below.
 
 =============================== ==============================================
 Item                            Value

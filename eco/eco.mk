@@ -25,7 +25,7 @@ ECO_VIEWS     := $(subst $(FLOW)/,$(ECO_FLOW)/,$(VIEWS))
 
 eco_design_info = $(shell $(PYTHON) scripts/design_info.py $(ECO_DESIGN) $(1) 2>/dev/null)
 
-.PHONY: eco-source eco-synth eco-netlist eco-layout eco-final eco-views eco-ci eco-unit eco-own-checks eco-compare signoff-eco
+.PHONY: eco-source eco-synth eco-netlist eco-layout eco-final eco-views eco-ci eco-unit eco-own-checks eco-compare eco-picture signoff-eco
 
 eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO_SYNTH)
@@ -224,3 +224,13 @@ eco-compare: $(VIEWS) $(ECO_VIEWS)
 	    $(foreach corner,ss ff,--liberty $(FLOW)/views/$(DESIGN)_$(corner).lib $(ECO_FLOW)/views/$(DESIGN)_$(corner).lib) \
 	    > $(ECO)/views_compare.txt || { cat $(ECO)/views_compare.txt; exit 1; }
 	@cat $(ECO)/views_compare.txt
+
+# The ECO layout's picture, with the cells that the ECO's [frozen] table
+# excepts drawn in a colour of their own.
+$(ECO_FLOW)/final/layout.png: $(ECO_FINAL_DEF) flow/config.tcl flow/picture.py $(ECO_SIGNOFF)
+	@$(PYTHON) flow/picture.py --def $(ECO_FINAL_DEF) --width $(PICTURE_WIDTH) --out $@ --mark $(ECO_SIGNOFF) \
+	    $(addprefix --lef ,$(call kit_files,kit_lefs)) > $(ECO_FLOW)/final/picture.log 2>&1 \
+	    || { rm -f $@; tail -5 $(ECO_FLOW)/final/picture.log; exit 1; }
+	@cat $(ECO_FLOW)/final/picture.log
+
+eco-picture: $(ECO_FLOW)/final/layout.png

@@ -7,6 +7,7 @@ import argparse
 import collections
 import re
 import sys
+import tomllib
 
 import klayout.db as db
 import klayout.lay as lay
@@ -32,6 +33,7 @@ UNITS = [
     ("u_clock_root",    "#000000"),
 ]
 OTHER       = ("buffers and taps", "#b0b0b0")
+MARKED      = ("ECO cells", "#ffff00")
 BACKGROUND  = "#ffffff"
 TEXT        = "#000000"
 MACRO_TEXT  = "#ffffff"
@@ -196,6 +198,19 @@ def label_cells(components, nets):
 # Drawing
 # ------------------------------------------------------------------------------
 
+# The cells that a sign-off configuration's [frozen] table excepts, in the
+# configuration's names, where * is the only wildcard and the DEF escapes
+# brackets.
+def marked_cells(config_path, names):
+    with open(config_path, "rb") as handle:
+        patterns = tomllib.load(handle).get("frozen", {}).get("except", [])
+    if not patterns:
+        sys.exit(f"{config_path}: no [frozen] except names")
+    expression = re.compile("|".join(".*".join(re.escape(part) for part in pattern.split("*"))
+                                     for pattern in patterns))
+    return {name for name in names if expression.fullmatch(name.replace("\\", ""))}
+
+
 def cell_box(x, y, orient, width, height):
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
@@ -214,16 +229,21 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--width", type=int, default=640, help="picture width in pixels")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--mark", help="sign-off configuration whose [frozen] except cells are drawn apart")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
     die, components, nets = read_def(args.def_file)
     label, unknown = label_cells(components, nets)
+    classes = UNITS + [OTHER]
+    if args.mark:
+        for name in marked_cells(args.mark, label):
+            label[name] = MARKED[0]
+        classes.append(MARKED)
 
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("picture")
-    classes = UNITS + [OTHER]
     layers = {name: layout.layer(number, 0) for number, (name, _) in enumerate(classes, 1)}
     outline = layout.layer(100, 0)
     texts = layout.layer(101, 0)
