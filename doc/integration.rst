@@ -363,7 +363,8 @@ and LVS of the physical netlist at a top were not tried.
 =============
 
 Release 1.1 adds the BUSY_CYCLES counter at register index 0x0E (the
-patched interface specification, section 6.2). It is a functional ECO on
+patched interface specification, section 6.2, which ``make eco-source``
+writes to ``build/eco/src/doc/interface.rst``). It is a functional ECO on
 the routed 1.0 layout, and ``make views`` builds its views into
 ``build/eco/flow/views/`` with the same names as those of 1.0. The outline,
 the pins and the LEF abstract are those of 1.0 byte for byte, so the top's
