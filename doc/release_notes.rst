@@ -30,9 +30,13 @@ Item                            Value
 Version                         1.1
 Start                           final database of release 1.0 (commit 9ba1ce3)
 ECO layout                      commit 1dfed3d
-Sign-off verdict                SIGNOFF OPEN, 28 checks pass, mutants open
+Sign-off verdict                SIGNOFF OPEN, 29 checks pass, mutants open
 Release bars (``--release``)    not run, because the verdict is not PASS
 Own checks                      all pass (scan, X, power, utilization, clocks, Vt)
+Clean ``make signoff``          commit 1f3d6dd, exit 0 in 72 min 51 s, both
+                                layouts rebuilt byte for byte, both verdicts
+                                as above (Sign-off of releases 1.0 and 1.1
+                                from a clean checkout)
 Signed off                      no
 =============================== ==============================================
 

@@ -40,3 +40,4 @@ eco_trial,eco,35.2,0.0,8.3,,0,,,second trial: hold repair on released nets padde
 eco_busy_cycles,route,-50.2,-118.6,7.1,,0,33740,5426,ECO patch and incremental route of 1dfed3d; misses on the new counter's increment
 eco_busy_cycles,eco,33.3,0.0,7.1,,0,33742,5426,repair of the new cells only; 2 cells added; extracted
 eco_busy_cycles,signoff,45.5,,6.9,,0,33742,5337,full sign-off of the ECO layout of 1dfed3d; 28 passed; mutants open
+release_1_1,signoff,45.5,,6.9,,0,33742,5337,clean make signoff of 1f3d6dd: 1.0 OPEN (28 passed) and 1.1 ECO OPEN (29 passed); both layouts byte-identical to the working build

@@ -31,6 +31,11 @@ commit `d43aa95` rebuilt that layout byte for byte
 (`runs/release_signoff.rst`). The 1.1 figures come from the ECO layout of
 commit `1dfed3d`, its full `signoff run signoff/sddmm_engine_eco.toml` and
 `make eco-own-checks` in the working build (`runs/eco_busy_cycles.rst`).
+The clean `make signoff` of commit `1f3d6dd` rebuilt both layouts byte for
+byte, passed every project check on both and gave the same figures
+(`runs/release_signoff_1_1.rst`, `runs/eco_signoff_report.txt`). Its SS and
+FF power ratios, given in brackets, replace earlier ones that were read with
+one parasitics file for three corners (`runs/ff_cells.rst`).
 
 | Target | Limit | 1.0 (`9ba1ce3`) | 1.1 ECO (`1dfed3d`) | Run |
 |---|---|---|---|---|
@@ -38,7 +43,7 @@ commit `1dfed3d`, its full `signoff run signoff/sddmm_engine_eco.toml` and
 | Setup slack at SS, `shift` | >= 0 ps | +188 ps | +195 ps | full sign-off, slack |
 | Hold slack, every corner | >= 0 ps | +6.9 ps (FF) | +6.9 ps (FF) | full sign-off, slack |
 | Sustained rate on hits | <= 8.0 cycles per edge | 8.000 | 8.000 | testbench `+test=workload` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed) | SIGNOFF OPEN (28 passed) | full sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed) | SIGNOFF OPEN (29 passed, frozen included) | full sign-off; clean `make signoff` of `1f3d6dd` |
 | Mutants, full draw | 26 of 30 caught | 25 of 30 | 25 of 30 | full sign-off; `runs/mutants.rst` |
 | Mutants, control draw | 14 of 20 caught | 18 of 20 | 18 of 20 | full sign-off |
 | Coverage | 90% of lines and branches | 100% lines, 99.75% branches | pass | full sign-off, coverage |
@@ -46,8 +51,8 @@ commit `1dfed3d`, its full `signoff run signoff/sddmm_engine_eco.toml` and
 | Outline | about 1.4:1, 54% start | core 166.8 x 119.1 um, 54.0% | the same | `make check-utilization`; `runs/outline_54.rst` |
 | Die area | 20,000 to 21,000 um2 | 20,484 um2 | 20,484 um2 | full sign-off, goals |
 | SLVT share of cells | <= 25% | 4.1% | 4.1% | `make check-vt` |
-| Idle / full-load cell power | <= 12% at TT | 9.1% (SS 11.0%, FF 9.0%) | 9.0% (SS 11.0%, FF 9.0%) | `make check-power`; `doc/power.rst` (1.0) |
-| Partial / full-load cell power | <= 40% at TT | 34.2% (SS 35.3%, FF 34.3%) | 34.6% (SS 35.7%, FF 34.6%) | `make check-power` |
+| Idle / full-load cell power | <= 12% at TT | 9.1% (SS 11.1%, FF 8.9%) | 9.0% (SS 11.1%, FF 8.9%) | `make check-power`; `doc/power.rst` (1.0) |
+| Partial / full-load cell power | <= 40% at TT | 34.2% (SS 35.4%, FF 34.2%) | 34.6% (SS 35.7%, FF 34.6%) | `make check-power` |
 | Static IR drop per rail | <= 3% | 2.16% VDD, 2.08% VSS | 2.16% VDD, 2.08% VSS | full sign-off, ir |
 | Register skew, `clk` | <= 90 ps | 61 ps (SS), 33 ps (FF) | 61 ps (SS), 33 ps (FF) | `make check-clocks` |
 | Port register offset, `clk` | <= 47 ps | 13 ps (SS) | 12 ps (SS) | `make check-clocks` |
