@@ -1,0 +1,114 @@
+# ------------------------------------------------------------------------------
+# sddmm_engine_1200.limits.toml    specification limits of the 1.2 GHz grade
+# ------------------------------------------------------------------------------
+
+kind = "block"
+kit  = "asap7"
+
+# The function and lane count of release 1.1, about 34,000 placed cells; this
+# is a ceiling of twice that.
+cells = 68000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# Each macro is accessed every cycle. The energy of one access is that of the
+# specification's figures at 943 ps, so the power scales to 833 ps.
+[power]
+macro_mw.fakeram_256x128   = 3.40
+macro_mw.fakeregfile_64x64 = 1.70
+macro_mw.fakeram7_64x28    = 1.14
+
+[timing]
+max_delay_ns = 0.833
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.833
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name           = "reg_clk"
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name       = "edge_*"
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = "src_*"
+modes      = ["func"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name       = "score_*"
+modes      = ["func"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name       = "axi_*"
+modes      = ["func"]
+input_pct  = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["func", "shift"]
+input_ns  = [0, 5.0]
+output_ns = [0, 5.0]
+
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Sustained hits, printed by the testbench's workload run as FIGURE cycles_per_edge.
+[[goal]]
+figure = "bench_cycles_per_edge"
+max    = 8.0
+
+# A drop-in replacement for release 1.1: the die of the released outline.
+[[goal]]
+figure = "die_area_um2"
+min    = 20000
+max    = 21000
