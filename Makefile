@@ -18,6 +18,7 @@ include tb/tb.mk
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
+include grade/grade.mk
 include tests/unit/control/unit.mk
 include tests/unit/datapath/unit.mk
 include tests/unit/interface/unit.mk
@@ -36,8 +37,10 @@ ci-signoff:
 	signoff run $(SIGNOFF) -j 8 --out $(BUILD)/signoff/function --only lock,design,bench,mutants,coverage
 
 # Constraints and taps of the placed design.
+EARLY_OUT ?= $(BUILD)/signoff/early
+
 ci-early: $(PLACE_DEF)
-	signoff run $(SIGNOFF) -j 8 --out $(BUILD)/signoff/early --early $(PLACE_DEF)
+	signoff run $(SIGNOFF) -j 8 --out $(EARLY_OUT) --early $(PLACE_DEF)
 
 # The test command of the README.
 test: model-test ci-signoff place equiv check-floorplan check-floorplan-faults ci-early eco-ci

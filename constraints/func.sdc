@@ -6,7 +6,12 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-set clk_period     943
+# The 833 ps grade gives its period in the environment.
+if {[info exists ::env(SDDMM_CLK_PERIOD_PS)]} {
+    set clk_period $::env(SDDMM_CLK_PERIOD_PS)
+} else {
+    set clk_period 943
+}
 set reg_clk_period 10000
 
 create_clock -name clk     -period $clk_period     [get_ports clk]

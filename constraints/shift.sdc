@@ -8,6 +8,14 @@
 
 set shift_period 10000
 
+# The reset and crossing bounds stay at one compute period, which the 833 ps
+# grade gives in the environment.
+if {[info exists ::env(SDDMM_CLK_PERIOD_PS)]} {
+    set clk_period $::env(SDDMM_CLK_PERIOD_PS)
+} else {
+    set clk_period 943
+}
+
 create_clock -name clk     -period $shift_period [get_ports clk]
 create_clock -name reg_clk -period $shift_period [get_ports reg_clk]
 
@@ -67,7 +75,7 @@ set_output_delay {*}$reg_clk_ref -min 0       [get_ports {scan_out[8]}]
 # bound of one compute period applies to its paths, which have no hold check.
 set_input_delay 0 -clock clk     [get_ports rst_n]
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # ------------------------------------------------------------------------------
@@ -76,7 +84,7 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # The chains never cross clocks, so the only crossings are the register
 # bridge's synchronized levels and held words, bounded as in functional mode.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

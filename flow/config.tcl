@@ -200,3 +200,12 @@ set rc_rules         $platform_dir/rcx_patterns.rules
 set fill_cells       {FILLER FILLERxp5}
 set gds_dir          $platform_dir/gds
 set layer_tech       $platform_dir/KLayout/asap7.lyt
+
+# ------------------------------------------------------------------------------
+# Grade
+# ------------------------------------------------------------------------------
+
+# A speed grade's own settings stand in a file of their own, read over these.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

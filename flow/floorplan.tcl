@@ -73,13 +73,32 @@ set tap_size [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / (
 # The taps' share of the core is only known once the rows are cut around the
 # macros. A trial pass lays out a core without taps in its share, counts
 # them, and the final pass sizes the core again with that share.
+# A grade that replaces a released layout takes its die from that layout's
+# DEF, and the core the same margin inside it.
+proc released_die {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units] ||
+        ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> width height]} {
+        error "no units or die area in $path"
+    }
+    return [list [expr {double($width) / $units}] [expr {double($height) / $units}]]
+}
+
 set tap_share 0.0
 foreach pass {trial final} {
-    set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
-    set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
-    set core_height [expr {$rows * $row_height}]
-    set sites [expr {round($core_area / $core_height / $site_width)}]
-    set core_width [expr {$sites * $site_width}]
+    if {[info exists outline_def]} {
+        lassign [released_die $outline_def] die_width die_height
+        set core_width [expr {$die_width - 2 * $core_margin}]
+        set core_height [expr {$die_height - 2 * $core_margin}]
+    } else {
+        set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
+        set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+        set core_height [expr {$rows * $row_height}]
+        set sites [expr {round($core_area / $core_height / $site_width)}]
+        set core_width [expr {$sites * $site_width}]
+    }
 
     # The core sits a margin inside the die, so that no rail or strap
     # reaches the die's edge, where the grid generator would make supply
@@ -218,13 +237,54 @@ set edge_top [expr {$bank_y - $macro_halo}]
 set clock_from [expr {[lindex $clock_stretch 0] * $die_width}]
 set clock_to [expr {[lindex $clock_stretch 1] * $die_width}]
 
-set_io_pin_constraint -pin_names [ports_matching $pins_north_axi] -region top:$channels_west-$channels_east
-set_io_pin_constraint -pin_names [ports_matching $pins_north_src] -region top:[expr {$bank_east + $macro_halo}]-$die_width
-set_io_pin_constraint -pin_names [ports_matching $pins_west] -region left:0-$edge_top
-set_io_pin_constraint -pin_names [ports_matching $pins_east] -region right:*
-set_io_pin_constraint -pin_names [ports_matching $pins_south $clock_pins] -region bottom:*
-set_io_pin_constraint -pin_names $clock_pins -region bottom:$clock_from-$clock_to
-place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns
+# A grade that replaces a released layout copies every signal pin's layer
+# and shape from that layout's DEF.
+proc copy_released_pins {path} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} {
+        error "no pins in $path"
+    }
+    set copied 0
+    foreach entry [split [string map [list "\n    - " \x01] $pins] \x01] {
+        if {![regexp {^(\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL} $entry -> name]} {
+            continue
+        }
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+                $entry -> layer x1 y1 x2 y2 x y]} {
+            error "pin $name of $path is not one shape facing north"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pin $name of $path is not a port of this design"
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $pin setPlacementStatus PLACED
+        incr copied
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "port [$bterm getName] has no pin in $path"
+        }
+    }
+    puts "pins copied: $copied from $path"
+}
+
+if {[info exists outline_def]} {
+    copy_released_pins $outline_def
+} else {
+    set_io_pin_constraint -pin_names [ports_matching $pins_north_axi] -region top:$channels_west-$channels_east
+    set_io_pin_constraint -pin_names [ports_matching $pins_north_src] -region top:[expr {$bank_east + $macro_halo}]-$die_width
+    set_io_pin_constraint -pin_names [ports_matching $pins_west] -region left:0-$edge_top
+    set_io_pin_constraint -pin_names [ports_matching $pins_east] -region right:*
+    set_io_pin_constraint -pin_names [ports_matching $pins_south $clock_pins] -region bottom:*
+    set_io_pin_constraint -pin_names $clock_pins -region bottom:$clock_from-$clock_to
+    place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns
+}
 
 # ------------------------------------------------------------------------------
 # Power grid

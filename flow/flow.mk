@@ -49,7 +49,7 @@ SDC_FILES        = constraints/func.sdc constraints/common.sdc
 synth_inputs     = $(DESIGN_JSON) $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INC))) $(SDC_FILES) \
                    tools/synth.tcl flow/config.tcl
 floorplan_inputs = $(SYNTH_NETLIST) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/floorplan.tcl \
-                   flow/pdn.tcl flow/scan_swap.tcl
+                   flow/pdn.tcl flow/scan_swap.tcl $(FLOW_OUTLINE_DEF)
 place_inputs     = $(FLOORPLAN_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/place.tcl \
                    flow/clock_root.tcl flow/scan_stitch.tcl
 cts_inputs       = $(PLACE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/cts.tcl
@@ -65,9 +65,15 @@ views_inputs     = $(FINAL_ODB) $(FLOW)/final/$(DESIGN).spef $(SDC_FILES) constr
 # (UTILIZATION=0.40), never from a default. It joins the floorplan's stamp.
 UTILIZATION ?=
 
+# A speed grade runs this flow in a folder of its own, with its clock period
+# (SDDMM_CLK_PERIOD_PS), its settings (FLOW_SETTINGS) and the released DEF
+# whose outline and pins it keeps (FLOW_OUTLINE_DEF) in the environment.
+# All three join the stamps.
 $(FLOW)/%/inputs.sha256: flow-force
 	@mkdir -p $(@D)
-	@{ echo '$(SYNTHESIS_VERSION) $(LAYOUT_VERSION) $(if $(filter floorplan,$*),$(UTILIZATION))'; sha256sum $($*_inputs) tools/tools.mk; } > $@.new
+	@{ echo '$(SYNTHESIS_VERSION) $(LAYOUT_VERSION) $(if $(filter floorplan,$*),$(UTILIZATION))'; \
+	   $(if $(SDDMM_CLK_PERIOD_PS),echo 'period $(SDDMM_CLK_PERIOD_PS) ps';) \
+	   sha256sum $($*_inputs) tools/tools.mk $(FLOW_SETTINGS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW)/synth/inputs.sha256: | $(DESIGN_JSON)
@@ -188,8 +194,9 @@ equiv: $(PLACE_NETLIST)
 # Floorplan check
 # ------------------------------------------------------------------------------
 
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.tcl --floorplan $(FLOORPLAN_DEF) \
-                  --limits signoff/sddmm_engine.limits.toml
+FLOORPLAN_LIMITS ?= signoff/sddmm_engine.limits.toml
+CHECK_FLOORPLAN   = $(PYTHON) scripts/check_floorplan.py --config flow/config.tcl --floorplan $(FLOORPLAN_DEF) \
+                    --limits $(FLOORPLAN_LIMITS)
 
 check-floorplan: $(PLACE_DEF)
 	$(CHECK_FLOORPLAN) --def $(PLACE_DEF)

@@ -29,6 +29,10 @@ def read_config(path):
     values = {}
     with open(path) as handle:
         text = handle.read()
+    settings = os.environ.get("FLOW_SETTINGS", "")
+    if settings:
+        with open(settings) as handle:
+            text += "\n" + handle.read()
     for line in text.splitlines():
         match = re.match(r"^set\s+(\w+)\s+(.*?)\s*$", line)
         if not match:

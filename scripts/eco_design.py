@@ -13,6 +13,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the design description of a patched copy of the sources.")
     parser.add_argument("--copy", required=True, help="folder that holds the patched copy")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
+                        help="a clock's period and target in ns, for a speed grade")
     args = parser.parse_args()
 
     with open(os.path.join(args.copy, "design.json")) as handle:
@@ -28,6 +30,14 @@ def main():
     bench = design["bench"]
     bench["files"] = [moved(path) for path in bench["files"]]
     bench["inc"] = [moved(path) for path in bench["inc"]]
+
+    for setting in args.period:
+        port, _, value = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not value:
+            print(f"eco_design: no clock {port} to set to {value}", file=sys.stderr)
+            return 1
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(value)
 
     missing = [path for path in design["files"] + bench["files"] + [design["spec"], design["model"]]
                if not os.path.isfile(path)]

@@ -1,0 +1,81 @@
+# ==============================================================================
+# path_groups.tcl        worst setup paths of a stage, by group
+# ==============================================================================
+
+# Run from the project's root with the flow's environment (FLOW_BUILD) and
+# PATH_STAGE naming the stage whose database is read. PATH_OUT receives one
+# line for each endpoint of each group.
+
+source flow/setup.tcl
+
+set stage $::env(PATH_STAGE)
+read_db [stage_file $stage odb]
+set_wire_values
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+}
+read_constraints
+if {$stage eq "place"} {
+    estimate_parasitics -placement
+} else {
+    set_propagated_clock [all_clocks]
+    if {[file exists [stage_file $stage spef]]} {
+        read_parasitics [stage_file $stage spef]
+    } elseif {$stage eq "cts"} {
+        estimate_parasitics -placement
+    } else {
+        estimate_parasitics -global_routing
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Groups
+# ------------------------------------------------------------------------------
+
+# Each group is a name and the options of find_timing_paths that select it.
+set lanes u_lane_array.g_lane*
+set groups [list \
+    "Lane inputs to multipliers"  [list -from [get_cells {u_lane_array.lane_src* u_lane_array.lane_dst*}] -to [get_cells $lanes.u_mul.stage1_*]] \
+    "Multiplier stage 1 onwards"  [list -from [get_cells $lanes.u_mul.stage1_*] -to [get_cells $lanes.*]] \
+    "Products to tree"            [list -from [get_cells $lanes.*] -to [get_cells u_lane_array.u_tree.*]] \
+    "Inside the tree"             [list -from [get_cells u_lane_array.u_tree.*] -to [get_cells u_lane_array.u_tree.*]] \
+    "From the tag macro"          [list -from [get_cells u_tag_lookup.u_tag.u_macro]] \
+    "Lookup and miss control"     [list -from [get_cells {u_tag_lookup.* u_miss_ctrl.* u_replay_queue.*}] -to [get_cells {u_tag_lookup.* u_miss_ctrl.* u_replay_queue.* u_edge_input.* u_lane_issue.*}]] \
+    "Bank reads"                  [list -from [get_cells u_bank_array.u_bank*.u_macro]] \
+    "Root gate enables"           [list -to [get_pins -hierarchical u_clock_root.*/ENA]] \
+    "Lane issue and row select"   [list -from [get_cells u_lane_issue.*] -to [get_cells u_lane_array.*]] \
+    "Score output"                [list -to [get_cells u_score_output.*]] \
+    "Input ports"                 [list -from [all_inputs]] \
+    "Output ports"                [list -to [all_outputs]] \
+]
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+# Depth counts the cells after the startpoint. Skew is the timer's clock skew
+# of the path, the capture clock's arrival less the launch clock's, so a
+# negative skew costs setup. Port paths get none.
+set out [open $::env(PATH_OUT) w]
+puts $out "group\tslack_ps\tdepth\tskew_ps\tstart\tend"
+foreach {name options} $groups {
+    set ends [find_timing_paths -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 \
+        -sort_by_slack {*}$options]
+    foreach end $ends {
+        set start [$end startpoint]
+        set pins [lreverse [[$end path] pins]]
+        set depth 0
+        foreach pin [lrange $pins [expr {[lsearch -exact $pins $start] + 1}] end] {
+            if {[get_property $pin direction] eq "output"} {
+                incr depth
+            }
+        }
+        if {[catch {expr {[$end clk_skew] * 1e12}} skew]} {
+            set skew 0.0
+        }
+        puts $out [format "%s\t%.1f\t%d\t%.1f\t%s\t%s" $name [expr {[$end slack] * 1e12}] $depth \
+            $skew [get_full_name $start] [get_full_name [lindex $pins end]]]
+    }
+}
+close $out
+puts "path groups: [expr {[llength $groups] / 2}] groups written to $::env(PATH_OUT)"
