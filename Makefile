@@ -13,6 +13,7 @@ all: final eco-final
 
 include tools/tools.mk
 include tools/eco.mk
+include tools/proofs.mk
 include murphi/murphi.mk
 include tb/tb.mk
 include flow/flow.mk
@@ -22,6 +23,8 @@ include grade/grade.mk
 include tests/unit/control/unit.mk
 include tests/unit/datapath/unit.mk
 include tests/unit/interface/unit.mk
+include tests/unit/control/lookup_lockstep.mk
+include tests/unit/interface/ports_lockstep.mk
 
 # ------------------------------------------------------------------------------
 # Tests

@@ -42,18 +42,21 @@ $(GRADE_DESIGN): $(GRADE)/source.sha256
 # Clock targets at 833 ps: the miss path's budget leaves the register skew
 # GRADE_SKEW_MAX, the enable logic's 300 ps leave the root gate a lead of
 # 763 - 300 = 463 ps, and a port register keeps within 5% of the period.
-GRADE_SKEW_MAX  ?= 90
+GRADE_SKEW_MAX       ?= 53
+GRADE_TAG_OFFSET_MAX ?= 53
 GRADE_ENV        = SDDMM_CLK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_SETTINGS=$(GRADE_SETTINGS) \
                    FLOW_OUTLINE_DEF=$(FLOORPLAN_DEF)
 GRADE_VARS       = FLOW=$(GRADE_FLOW) DESIGN_JSON=$(GRADE_DESIGN) SIGNOFF=$(GRADE_SIGNOFF) \
                    FLOORPLAN_LIMITS=signoff/$(DESIGN)_1200.limits.toml EARLY_OUT=$(BUILD)/signoff/grade_early \
                    SIGNOFF_OUT=$(BUILD)/signoff_grade CHECKS=$(GRADE)/checks CHECK_FLOW=$(GRADE_FLOW) \
                    CHECK_DESIGN=$(GRADE_DESIGN) CLOCK_SKEW_MAX=clk=$(GRADE_SKEW_MAX) CLOCK_LEAD_MAX=clk=463 \
-                   CLOCK_PORT_SKEW_MAX="clk=41 reg_clk=500"
+                   CLOCK_PORT_SKEW_MAX="clk=41 reg_clk=500" \
+                   CLOCK_MACRO_OFFSET_MAX=u_tag_lookup.u_tag.u_macro:u_miss_ctrl.*=$(GRADE_TAG_OFFSET_MAX)
 GRADE_MAKE       = $(GRADE_ENV) $(MAKE) --no-print-directory $(GRADE_VARS)
 
 GRADE_STEPS := synth floorplan place cts groute route eco final views picture equiv check-floorplan \
-               check-floorplan-faults ci-early own-checks check-faults signoff-base
+               check-floorplan-faults ci-early own-checks check-faults signoff-base check-clocks check-power \
+               check-scan check-xprop check-utilization check-vt
 
 $(addprefix grade-,$(GRADE_STEPS)): grade-%: $(GRADE_DESIGN) $(FLOORPLAN_DEF)
 	@$(GRADE_MAKE) $*
@@ -64,11 +67,69 @@ $(addprefix grade-,$(GRADE_STEPS)): grade-%: $(GRADE_DESIGN) $(FLOORPLAN_DEF)
 
 # The 20 worst endpoints of each group at a stage of the grade's layout
 # (make grade-paths PATH_STAGE=groute), as the worst-path records list them.
+# PATH_IDEAL=1 keeps the clocks ideal.
 PATH_STAGE ?= groute
+PATH_IDEAL ?=
 
 grade-paths:
 	@mkdir -p $(GRADE_FLOW)/paths
-	@export $(GRADE_ENV) FLOW_BUILD=$(GRADE_FLOW) PATH_STAGE=$(PATH_STAGE) PATH_OUT=$(GRADE_FLOW)/paths/$(PATH_STAGE).tsv; \
+	@export $(GRADE_ENV) FLOW_BUILD=$(GRADE_FLOW) PATH_STAGE=$(PATH_STAGE) PATH_IDEAL=$(PATH_IDEAL) \
+	    PATH_OUT=$(GRADE_FLOW)/paths/$(PATH_STAGE)$(if $(PATH_IDEAL),_ideal).tsv; \
 	    $(call run_layout_script,paths,$(GRADE_FLOW),scripts/path_groups.tcl) \
 	    || { tail -20 $(GRADE_FLOW)/paths/paths.log; exit 1; }
-	@$(PYTHON) scripts/path_table.py $(GRADE_FLOW)/paths/$(PATH_STAGE).tsv
+	@$(PYTHON) scripts/path_table.py $(GRADE_FLOW)/paths/$(PATH_STAGE)$(if $(PATH_IDEAL),_ideal).tsv
+
+# ------------------------------------------------------------------------------
+# Proofs of the rewrites
+# ------------------------------------------------------------------------------
+
+# Each rewritten unit against its 1.1 unit, by sequential equivalence from the
+# end of a reset with scan off. Each fault case damages one rewritten unit, and
+# its proof must fail. Units are given as unit:clock port.
+GRADE_UNITS  := tag_lookup:clk score_output:clk miss_ctrl:miss_clk fill_path:miss_clk edge_input:clk \
+                src_buffer:clk csr:clk
+GRADE_FAULTS := lookup_stale_compare:tag_lookup ports_score_stall_load:score_output ports_ar_stall_load:miss_ctrl \
+                ports_r_count_without_ready:fill_path ports_edge_count_without_ready:edge_input \
+                ports_src_beat_without_ready:src_buffer ports_counter_clear_lost:csr
+GRADE_PROOFS := $(GRADE)/proofs
+proof_common  = $(1)/sddmm_pkg.sv $(sort $(wildcard $(1)/mem/*.sv))
+unit_of       = $(word 1,$(subst :, ,$(1)))
+second_of     = $(word 2,$(subst :, ,$(1)))
+clock_of      = $(call second_of,$(filter $(1):%,$(GRADE_UNITS)))
+
+.PHONY: grade-proofs grade-proof-faults
+
+grade-proofs: $(GRADE_DESIGN)
+	@rm -rf $(GRADE_PROOFS)/pass
+	@$(foreach unit,$(GRADE_UNITS),start=$$(date +%s); \
+	  ( $(call run_sequential_proof,$(call unit_of,$(unit)),$(GRADE_PROOFS)/pass/$(call unit_of,$(unit)),\
+	      $(call proof_common,$(ECO_SRC)/rtl) $(ECO_SRC)/rtl/$(call unit_of,$(unit)).sv,\
+	      $(call proof_common,$(ECO_SRC)/rtl) $(GRADE_SRC)/rtl/$(call unit_of,$(unit)).sv,$(call second_of,$(unit))) ); \
+	  status=$$?; echo "$(call unit_of,$(unit)): exit $$status in $$(( $$(date +%s) - start )) s, \
+	  $$($(call proof_verdict,$(GRADE_PROOFS)/pass/$(call unit_of,$(unit))) | cut -c1-60)"; \
+	  [ $$status -eq 0 ] || exit 1;)
+	@echo "grade-proofs: $(words $(GRADE_UNITS)) rewritten units equal to release 1.1"
+
+grade-proof-faults: $(GRADE_DESIGN)
+	@rm -rf $(GRADE_PROOFS)/faults
+	@$(foreach fault,$(GRADE_FAULTS),unit=$(call second_of,$(fault)); folder=$(GRADE_PROOFS)/faults/$(call unit_of,$(fault)); \
+	  mkdir -p $$folder/src && sed -f tests/cases/$(call unit_of,$(fault)).sed $(GRADE_SRC)/rtl/$$unit.sv > $$folder/src/$$unit.sv; \
+	  if cmp -s $(GRADE_SRC)/rtl/$$unit.sv $$folder/src/$$unit.sv; then echo "$(call unit_of,$(fault)): changes nothing"; exit 1; fi; \
+	  ( $(call run_sequential_proof,$(call second_of,$(fault)),$$folder,\
+	      $(call proof_common,$(ECO_SRC)/rtl) $(ECO_SRC)/rtl/$(call second_of,$(fault)).sv,\
+	      $(call proof_common,$(ECO_SRC)/rtl) $$folder/src/$$unit.sv,$(call clock_of,$(call second_of,$(fault)))) ); \
+	  status=$$?; if [ $$status -ne 1 ]; then echo "$(call unit_of,$(fault)): exit $$status, not a disproof"; exit 1; fi; \
+	  echo "$(call unit_of,$(fault)): detected (exit 1)";)
+	@echo "grade-proof-faults: $(words $(GRADE_FAULTS)) damaged units told apart from release 1.1"
+
+# ------------------------------------------------------------------------------
+# Lockstep benches
+# ------------------------------------------------------------------------------
+
+# The rewritten units beside their 1.1 units, every output in every cycle,
+# and each bench's fault cases
+.PHONY: grade-unit
+
+grade-unit: $(GRADE_DESIGN) $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory unit-lookup-lockstep unit-lookup-lockstep-fault unit-ports-lockstep \
+	    unit-ports-lockstep-faults

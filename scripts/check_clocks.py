@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -22,6 +23,17 @@ def limits_of(words, what):
             raise CheckError(f"{what} limit not understood: {word}")
         limits[match.group(1)] = float(match.group(2))
     return limits
+
+
+def offsets_of(words):
+    """MACRO:REGISTERS=PS, the latest a macro may be clocked after the mean of a group of registers."""
+    offsets = []
+    for word in words or []:
+        match = re.fullmatch(r"([^:=]+):([^:=]+)=(-?[0-9.]+)", word)
+        if not match:
+            raise CheckError(f"macro offset limit not understood: {word}")
+        offsets.append((match.group(1), match.group(2), float(match.group(3))))
+    return offsets
 
 
 # ------------------------------------------------------------------------------
@@ -197,6 +209,8 @@ def main():
     parser.add_argument("--skew-max", nargs="*", help="CLOCK=PS, register setup skew less uncertainty")
     parser.add_argument("--lead-max", nargs="*", help="CLOCK=PS, root gate clock pin ahead of its last leaf")
     parser.add_argument("--port-skew-max", nargs="*", help="CLOCK=PS, port register off the mean arrival")
+    parser.add_argument("--macro-offset-max", nargs="*",
+                        help="MACRO:REGISTERS=PS, macro clock pin after the registers' mean arrival (glob patterns)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--reports", help="judge the reports in this folder, a subfolder a corner, instead of running")
@@ -206,6 +220,7 @@ def main():
         skew_max = limits_of(args.skew_max, "skew")
         lead_max = limits_of(args.lead_max, "lead")
         port_skew_max = limits_of(args.port_skew_max, "port skew")
+        macro_offsets = offsets_of(args.macro_offset_max)
         os.makedirs(args.out, exist_ok=True)
         folder = args.reports or args.out
         if not args.reports:
@@ -283,6 +298,27 @@ def main():
                 print(f"{corner:6s} {short(gate['gate']):36s} {gate['arrival']:8.1f} {gate['leaves']:6d} "
                       f"{lead:>14s} {gate['flop_lead']:+14.1f} {gate['gate_slack']:13.1f} "
                       f"{gate['flop_slack']:13.1f}")
+
+    # A macro's clock against the mean arrival of the registers that its
+    # read data decides, late arrival against the midpoint of late and early
+    for macro, group, limit in macro_offsets:
+        for corner, (report, _) in corners.items():
+            sinks = [sink for clock in report["clocks"].values() for sink in clock["sinks"]]
+            macros = [sink for sink in sinks if sink["kind"] == "macro" and fnmatch.fnmatch(sink["pin"].split("/")[0], macro)]
+            registers = [sink for sink in sinks if sink["kind"] == "register"
+                         and fnmatch.fnmatch(sink["pin"].split("/")[0], group)]
+            if len(macros) != 1 or not registers:
+                faults.append(f"{corner} macro offset: {len(macros)} macros match {macro}, "
+                              f"{len(registers)} registers match {group}")
+                continue
+            mean = sum((sink["late"] + sink["early"]) / 2 for sink in registers) / len(registers)
+            offset = macros[0]["late"] - mean
+            print(f"{corner:6s} {short(macros[0]['pin'])} clocked {offset:+.1f} ps after the mean of "
+                  f"{len(registers)} registers {group} (limit {limit:+.0f})")
+            summary.append(f"{corner} {short(macro)} {offset:+.0f} ps after {group}")
+            if offset > limit:
+                faults.append(f"{corner} {short(macros[0]['pin'])} clocked {offset:+.0f} ps after {group}, "
+                              f"over {limit:+.0f}")
 
     parasitics = {report["parasitics"] for report, _ in corners.values()}
     where = f"{args.label}, " + ("extracted parasitics" if parasitics == {"extracted"} else

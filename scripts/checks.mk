@@ -57,6 +57,8 @@ CLOCK_SKEW_MAX      := clk=90
 CLOCK_LEAD_MAX      := clk=570
 # Port budgets count from the mean arrival, and a port register keeps within 5% of the period
 CLOCK_PORT_SKEW_MAX := clk=47 reg_clk=500
+# A grade may bound a macro's clock against a group of registers
+CLOCK_MACRO_OFFSET_MAX :=
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -78,7 +80,8 @@ CHECK_POWER = $(PYTHON) scripts/check_power.py --design $(CHECK_DESIGN) --config
               --tcl scripts/power_report.tcl --corner $(POWER_CORNER) --corners $(POWER_CORNERS) \
               --idle-max $(IDLE_POWER_MAX) --partial-max $(PARTIAL_POWER_MAX)
 CHECK_CLOCKS = $(PYTHON) scripts/check_clocks.py --tcl scripts/clock_report.tcl --skew-max $(CLOCK_SKEW_MAX) \
-              --lead-max $(CLOCK_LEAD_MAX) --port-skew-max $(CLOCK_PORT_SKEW_MAX)
+              --lead-max $(CLOCK_LEAD_MAX) --port-skew-max $(CLOCK_PORT_SKEW_MAX) \
+              $(if $(CLOCK_MACRO_OFFSET_MAX),--macro-offset-max $(CLOCK_MACRO_OFFSET_MAX))
 CHECK_UTIL  = $(PYTHON) scripts/check_utilization.py --config $(CHECK_CONFIG) --netlist $(CHECK_SYNTH)
 CHECK_VT    = $(PYTHON) scripts/check_vt.py --config $(CHECK_CONFIG)
 
@@ -187,6 +190,7 @@ check-faults:
 	$(call clock_fault,clocks_late_launch.awk,skew.txt)
 	$(call clock_fault,clocks_port_register_early.awk,clocks.txt)
 	$(call clock_fault,clocks_enable_lost.awk,clocks.txt)
+	$(if $(CLOCK_MACRO_OFFSET_MAX),$(call clock_fault,clocks_tag_macro_late.awk,clocks.txt))
 	@sed -f tests/cases/vt_all_slvt.sed $(CHECK_DEF) > $(FAULTS)/vt.def
 	$(call case_fault,vt_all_slvt.sed,$(CHECK_VT) --def $(FAULTS)/vt.def)
 	$(call expect_fault,scan_missing,SCAN FAIL: cannot run,$(CHECK_SCAN) --netlist $(missing).v --out $(missing))

@@ -18,7 +18,13 @@ read_constraints
 if {$stage eq "place"} {
     estimate_parasitics -placement
 } else {
-    set_propagated_clock [all_clocks]
+    # With PATH_IDEAL set, the clocks stay ideal, so that each group's
+    # slack is what its logic leaves of the period.
+    if {[info exists ::env(PATH_IDEAL)] && $::env(PATH_IDEAL) ne ""} {
+        unset_propagated_clock [all_clocks]
+    } else {
+        set_propagated_clock [all_clocks]
+    }
     if {[file exists [stage_file $stage spef]]} {
         read_parasitics [stage_file $stage spef]
     } elseif {$stage eq "cts"} {
@@ -53,9 +59,9 @@ set groups [list \
 # Report
 # ------------------------------------------------------------------------------
 
-# Depth counts the cells after the startpoint. Skew is the timer's clock skew
-# of the path, the capture clock's arrival less the launch clock's, so a
-# negative skew costs setup. Port paths get none.
+# Depth counts the cells after the startpoint. Skew is the capture clock's
+# arrival less the launch clock's, with the reconvergence credit, so a
+# negative skew costs setup. Port paths and ideal clocks get none.
 set out [open $::env(PATH_OUT) w]
 puts $out "group\tslack_ps\tdepth\tskew_ps\tstart\tend"
 foreach {name options} $groups {
@@ -70,8 +76,12 @@ foreach {name options} $groups {
                 incr depth
             }
         }
-        if {[catch {expr {[$end clk_skew] * 1e12}} skew]} {
-            set skew 0.0
+        set skew 0.0
+        set index [lsearch -exact $pins $start]
+        if {$index > 0 && [get_property [lindex [all_clocks] 0] propagated]} {
+            set launch [get_property [lindex $pins [expr {$index - 1}]] arrival_max_rise]
+            set capture [expr {([$end target_clk_arrival] - [$end target_clk_time]) * 1e12}]
+            set skew [expr {$capture - $launch + [$end check_crpr] * 1e12}]
         }
         puts $out [format "%s\t%.1f\t%d\t%.1f\t%s\t%s" $name [expr {[$end slack] * 1e12}] $depth \
             $skew [get_full_name $start] [get_full_name [lindex $pins end]]]
