@@ -9,7 +9,7 @@ PYTHON  ?= python3
 
 .PHONY: all test ci ci-signoff ci-early model-test unit clean signoff
 
-all: final eco-final
+all: final eco-final grade-final
 
 include tools/tools.mk
 include tools/eco.mk
@@ -46,20 +46,22 @@ ci-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF) -j 8 --out $(EARLY_OUT) --early $(PLACE_DEF)
 
 # The test command of the README.
-test: model-test ci-signoff place equiv check-floorplan check-floorplan-faults ci-early eco-ci
+test: model-test ci-signoff place equiv check-floorplan check-floorplan-faults ci-early eco-ci grade-ci
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Release 1.0 and the 1.1 ECO on its layout, each with the command and the
-# own checks. Both run whatever the first gives.
+# Release 1.0, the 1.1 ECO on its layout and the 833 ps grade, each with the
+# command and the own checks. Each runs whatever the others give.
 signoff:
 	-$(MAKE) --no-print-directory signoff-base; echo $$? > $(BUILD)/signoff_base.status
 	-$(MAKE) --no-print-directory signoff-eco; echo $$? > $(BUILD)/signoff_eco.status
-	@test "$$(cat $(BUILD)/signoff_base.status) $$(cat $(BUILD)/signoff_eco.status)" = "0 0"
+	-$(MAKE) --no-print-directory signoff-grade; echo $$? > $(BUILD)/signoff_grade_all.status
+	@test "$$(cat $(BUILD)/signoff_base.status) $$(cat $(BUILD)/signoff_eco.status) \
+	    $$(cat $(BUILD)/signoff_grade_all.status)" = "0 0 0"
 
-views: eco-views
+views: eco-views grade-views
 
 ci: test
 

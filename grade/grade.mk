@@ -11,7 +11,7 @@ GRADE_SETTINGS  := flow/grade_1200.tcl
 GRADE_SIGNOFF   := signoff/$(DESIGN)_1200.toml
 GRADE_PERIOD_PS := 833
 
-.PHONY: grade-source grade-ci grade-early grade-own-checks signoff-grade
+.PHONY: grade-source grade-ci signoff-grade grade-compare grade-power-table grade-paths
 
 grade-source: $(GRADE_DESIGN)
 
@@ -57,6 +57,8 @@ GRADE_MAKE       = $(GRADE_ENV) $(MAKE) --no-print-directory $(GRADE_VARS)
 GRADE_STEPS := synth floorplan place cts groute route eco final views picture equiv check-floorplan \
                check-floorplan-faults ci-early own-checks check-faults signoff-base check-clocks check-power \
                check-scan check-xprop check-utilization check-vt
+
+.PHONY: $(addprefix grade-,$(GRADE_STEPS))
 
 $(addprefix grade-,$(GRADE_STEPS)): grade-%: $(GRADE_DESIGN) $(FLOORPLAN_DEF)
 	@$(GRADE_MAKE) $*
@@ -133,3 +135,36 @@ grade-proof-faults: $(GRADE_DESIGN)
 grade-unit: $(GRADE_DESIGN) $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory unit-lookup-lockstep unit-lookup-lockstep-fault unit-ports-lockstep \
 	    unit-ports-lockstep-faults
+
+# ------------------------------------------------------------------------------
+# Checks and sign-off
+# ------------------------------------------------------------------------------
+
+# CI's part: the grade's lock, design and bench, its proofs and lockstep
+# benches, its flow through global placement with the equivalence of the
+# placed netlist, the early sign-off and the floorplan check.
+grade-ci: grade-proofs grade-proof-faults grade-unit $(FLOORPLAN_DEF)
+	signoff run $(GRADE_SIGNOFF) -j 8 --out $(BUILD)/signoff/grade_function --only lock,design,bench
+	@$(GRADE_MAKE) place equiv check-floorplan ci-early
+
+# The sign-off command and the own checks on the grade's layout, as
+# signoff-base runs them for release 1.0, then the proofs and benches of the
+# rewrites. Each runs whatever the others give.
+signoff-grade: $(GRADE_DESIGN) $(FLOORPLAN_DEF)
+	-@$(GRADE_MAKE) signoff-base; echo $$? > $(BUILD)/signoff_grade.status
+	-@$(MAKE) --no-print-directory grade-proofs grade-proof-faults grade-unit; echo $$? > $(BUILD)/grade_proofs.status
+	@test "$$(cat $(BUILD)/signoff_grade.status) $$(cat $(BUILD)/grade_proofs.status)" = "0 0"
+
+# The grade's views against those of release 1.0: the LEF line by line, and
+# the Liberty arcs that moved by 1 ps or more at each corner.
+grade-compare: $(GRADE_DESIGN) $(FLOORPLAN_DEF)
+	@$(GRADE_MAKE) views
+	@$(PYTHON) scripts/compare_views.py --lef $(FLOW)/views/$(DESIGN).lef $(GRADE_FLOW)/views/$(DESIGN).lef \
+	    $(foreach corner,ss ff,--liberty $(FLOW)/views/$(DESIGN)_$(corner).lib $(GRADE_FLOW)/views/$(DESIGN)_$(corner).lib) \
+	    > $(GRADE)/views_compare.txt || { cat $(GRADE)/views_compare.txt; exit 1; }
+	@cat $(GRADE)/views_compare.txt
+
+# The grade's power datasheet, from the results of its last power check
+grade-power-table:
+	$(PYTHON) scripts/power_table.py --results $(GRADE)/checks/power/results.json --out doc/power_1200.rst \
+	    --title "sddmm_engine 833 ps grade: Power" --check grade-check-power --table-target grade-power-table

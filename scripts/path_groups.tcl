@@ -59,11 +59,12 @@ set groups [list \
 # Report
 # ------------------------------------------------------------------------------
 
-# Depth counts the cells after the startpoint. Skew is the capture clock's
+# Depth counts the cells after the startpoint, and the flavours are those
+# of the same cells. Skew is the capture clock's
 # arrival less the launch clock's, with the reconvergence credit, so a
 # negative skew costs setup. Port paths and ideal clocks get none.
 set out [open $::env(PATH_OUT) w]
-puts $out "group\tslack_ps\tdepth\tskew_ps\tstart\tend"
+puts $out "group\tslack_ps\tdepth\tskew_ps\tlvt\trvt\tslvt\tstart\tend"
 foreach {name options} $groups {
     set ends [find_timing_paths -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 \
         -sort_by_slack {*}$options]
@@ -71,9 +72,14 @@ foreach {name options} $groups {
         set start [$end startpoint]
         set pins [lreverse [[$end path] pins]]
         set depth 0
+        array set flavors {L 0 R 0 SL 0}
         foreach pin [lrange $pins [expr {[lsearch -exact $pins $start] + 1}] end] {
             if {[get_property $pin direction] eq "output"} {
                 incr depth
+                set cell [get_property [get_property $pin instance] ref_name]
+                if {[regexp {_ASAP7_75t_(L|R|SL)$} $cell -> flavor]} {
+                    incr flavors($flavor)
+                }
             }
         }
         set skew 0.0
@@ -83,8 +89,8 @@ foreach {name options} $groups {
             set capture [expr {([$end target_clk_arrival] - [$end target_clk_time]) * 1e12}]
             set skew [expr {$capture - $launch + [$end check_crpr] * 1e12}]
         }
-        puts $out [format "%s\t%.1f\t%d\t%.1f\t%s\t%s" $name [expr {[$end slack] * 1e12}] $depth \
-            $skew [get_full_name $start] [get_full_name [lindex $pins end]]]
+        puts $out [format "%s\t%.1f\t%d\t%.1f\t%d\t%d\t%d\t%s\t%s" $name [expr {[$end slack] * 1e12}] $depth \
+            $skew $flavors(L) $flavors(R) $flavors(SL) [get_full_name $start] [get_full_name [lindex $pins end]]]
     }
 }
 close $out

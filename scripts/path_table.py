@@ -25,14 +25,18 @@ def main():
         print(f"path_table: no paths in {args.paths}", file=sys.stderr)
         return 1
 
-    print(f"{'Group':30s} {'Worst':>7s} {'20th':>7s} {'Depth':>7s} {'Skew':>15s}  Worst endpoint")
+    print(f"{'Group':30s} {'Worst':>7s} {'20th':>7s} {'Depth':>7s} {'Skew':>15s} {'LVT':>4s} {'RVT':>4s} "
+          f"{'SLVT':>4s}  Worst endpoint")
     for name, rows in groups.items():
         slacks = [float(row["slack_ps"]) for row in rows]
         depths = [int(row["depth"]) for row in rows]
         skews = [float(row["skew_ps"]) for row in rows]
         nth = slacks[min(19, len(slacks) - 1)]
+        cells = {flavor: sum(int(row[flavor]) for row in rows) for flavor in ("lvt", "rvt", "slvt")}
+        total = max(1, sum(cells.values()))
+        shares = " ".join(f"{100 * cells[flavor] / total:3.0f}%" for flavor in ("lvt", "rvt", "slvt"))
         print(f"{name:30s} {slacks[0]:7.1f} {nth:7.1f} {min(depths):3d}-{max(depths):<3d} "
-              f"{min(skews):6.1f} to {max(skews):5.1f}  {rows[0]['end']}")
+              f"{min(skews):6.1f} to {max(skews):5.1f} {shares}  {rows[0]['end']}")
     return 0
 
 
