@@ -11,7 +11,10 @@ sddmm_engine: Design Review Findings
 
 The plan was reviewed before design work by reviewers who saw only the
 statement of work and the plan. A second review of the plan later worked four
-more cases through it. Each finding below gives the failing case, its
+more cases through it. The plan of the 833 ps grade had a review of its own
+(section 4), and its RTL rewrites were worked through, before they were
+taken, by reviewers who saw only the statement of work, the plans and the
+RTL (section 5). Each finding below gives the failing case, its
 severity, the fix and the test or run that covers it. Run names are the
 testbench's plusargs (``doc/verification.rst``). Every cover named here has
 run and passes, except where ``signoff/pending`` lists a
@@ -97,4 +100,78 @@ SR-3    Fixed. Both models fail when failed entries match and pass without;
 SR-4    Fixed. FEATURE_BASE bits [6:0] read 0; the ``registers`` and ``directed``
         runs and the AXI checker pass.
 ======= ==========================================================================
+
+4 Review of the 833 ps grade
+============================
+
+The findings on the plan of the 833 ps grade are listed below, with the
+grade's answer and the run that covers each. Figures are those of the grade's
+final layout (Release 2.0 run record, runs/grade_1200.rst).
+
+======= ========== ================================================ ============================================== ==============================================
+ID      Severity   Failing case                                     Answer in the grade                            Covered by
+======= ========== ================================================ ============================================== ==============================================
+GR-01   serious    The planned miss path rewrite shortens nothing   The lookup compares only the macro word in     Routed timing of the group at SS, with the tag
+                   behind the tag macro: 781 ps of logic against    the decision cycle and selects every           macro's clock against the miss entries in the
+                   763 ps                                           hit-dependent term last. With the grade's      clock check (runs/grade_1200.rst, sections 3
+                                                                    synthesis the group's logic takes about 710    and 4)
+                                                                    ps, and the clock targets follow from that
+GR-02   serious    An early destination match goes stale when a     No match or decision is registered early. The  ``make grade-proofs`` (lookup proved equal to
+                   fill fails or the lookup stalls                  compares against the hold and write words are  1.1), ``make grade-unit`` (fill completing or
+                                                                    registered with those words, and valid bits,   failing at offsets -2 to +3 against each lookup
+                                                                    LRU and the match are read live in the         stage, with the queue full, the hit FIFO full,
+                                                                    decision cycle                                 a flush and a tag write; its fault case fails)
+GR-03   moderate   The shift constraints keep a 943 ps crossing     Both modes take the compute period from the    Sign-off's sdc and constrained checks of the
+                   bound that the grade's limit rejects             grade's setting, so the reset and crossing     grade in both modes
+                                                                    bounds are 833 ps
+GR-04   moderate   A registered ``score_ready`` changes the port    ``score_ready`` stays unregistered. The slot   Sign-off slack of the grade at SS, the locked
+                   behaviour                                        logic and the output gate's enable are built   testbench at 833 ps, ``make grade-unit``
+                                                                    for both values and selected last. The data
+                                                                    keeps its clock gate (section 5, RP-2)
+GR-05   moderate   The AR address gate's enable from                The AR load and the address gate's enable are  Sign-off slack of the grade at SS,
+                   ``axi_arready`` had no planned answer            built for both values of ``axi_arready`` and   ``make grade-proofs``
+                                                                    selected last, two cells from the port
+======= ========== ================================================ ============================================== ==============================================
+
+5 Review of the grade's rewrites
+================================
+
+Before the rewrites were taken, each was worked through case by case by a
+reviewer with no part in it, who saw only the statement of work, the plans
+and the RTL of both versions, and who ran lockstep simulations of its own.
+The findings on the lookup (RV) and on the port units (RP) are listed below.
+Every case not listed was found equal to release 1.1 with no remark.
+
+======= ========== ================================================ ============================================== ==============================================
+ID      Severity   Case                                             Result                                         Covered by
+======= ========== ================================================ ============================================== ==============================================
+RV-1    none       A fill of the edge's line completes or fails at  Equal. A fill in the decision cycle itself     ``make grade-unit``, ``make grade-proofs``;
+                   each offset around both lookup stages            is not seen in either version, and the edge    the outcome is now stated in the interface
+                                                                    merges with the completing burst               specification, section 7.3
+RV-2-6  none       RV-2 to RV-6: stalls in stage 2, back-to-back    Equal. The merge still completes in one        ``make grade-unit``, ``make grade-proofs``
+                   edges to one set, flush, reset mid-lookup,       cycle, and each gated register loads exactly
+                   clock-gate enables                               when 1.1 loads it
+RV-7    minor      ``scan_en`` high in functional cycles            Differs, as 1.1 does not work so either. The   The proofs hold ``test_enable`` at 0; scan
+                                                                    proofs hold scan off                           shift through every chain (``check-scan``)
+RV-8    moderate   The late select may not survive synthesis        Partly kept: the group's synthesized depth     runs/grade_1200.rst, section 3
+                                                                    fell by one to two cells and its slack by
+                                                                    about 9 ps on the mean of four seeds
+RV-9    minor      An unknown compare result in four states         The RTL is more optimistic than 1.1 only for   X after reset on the RTL and the routed
+                                                                    stimulus that the engine cannot produce        netlist (``check-xprop``)
+RP-2    moderate   The plan loads score data through an enable      The data keeps its clock gate, whose enable    Sign-off slack of the grade at SS (clock
+                   multiplexer in place of its clock gate           is one select from ``score_ready``. An enable  gating checks of the output and AR address
+                                                                    multiplexer left a 93-load select unbuffered   gates included)
+                                                                    in synthesis (-108 ps) and clocked 64 flops
+                                                                    in every idle cycle. The AR address gate is
+                                                                    kept the same way
+RP-9    minor      Counters with ``scan_en`` high                   The rewritten counters count while their gate  The proofs hold ``test_enable`` at 0;
+                                                                    is forced open, where 1.1 holds them. Shift    ``check-scan``, ``check-xprop``
+                                                                    loads the scan input, capture runs with
+                                                                    ``scan_en`` low and reset clears them
+RP-11   minor      A port valid unknown after reset, in four        ``edge_input`` shows an unknown count where    ``check-xprop`` (the bench drives every valid
+                   states                                           1.1 did not, and ``src_buffer`` hides one      from reset)
+                                                                    that 1.1 showed
+RP-13   minor      Whether synthesis keeps the two kept arms apart  Not checked in the netlist. The port groups'   runs/grade_1200.rst, section 3
+                                                                    slack at SS is the measure
+======= ========== ================================================ ============================================== ==============================================
 

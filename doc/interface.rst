@@ -328,6 +328,9 @@ Fill against read at one bank     The fill write goes first and the read is
                                   delayed. No effect on results.
 Edge to a destination whose       The edge starts a new burst. Edges parked on
 burst failed                      the failed burst are scored with FILL_ERROR.
+Edge decided in the cycle in      The edge merges with that burst. It is scored
+which its burst completes or      from the filled row, or with FILL_ERROR if the
+fails                             burst failed.
 Flush against traffic             Edges taken before the flush starts are scored
                                   with the old cache contents. No edge is taken
                                   during the flush.

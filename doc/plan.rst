@@ -379,3 +379,80 @@ and 4.
 
 The macro is one level, so flat timing across a hierarchy does not arise and
 no partition budgets are split.
+
+8 The 833 ps grade
+==================
+
+The 833 ps grade (release 2.0) is the function of release 1.1 closed at
+1.2 GHz at SS, as a drop-in replacement of 1.1 on the chip. It keeps the
+die, the core, every signal pin and the power pins of the released layout,
+and every bar of release 1.x at the new clock. Its limits are the
+specification's ``sddmm_engine_1200`` limits. The port budgets keep their
+shares of the period, and the register port and scan shift keep their 10 ns.
+
+8.1 Budgets
+-----------
+
+A ``clk`` path keeps about 763 ps of the 833 ps period after 28 ps of setup
+uncertainty and 5% OCV. The grade is synthesized at 833 ps with all three
+threshold flavours, so synthesis gives LVT and SLVT cells to the cones that
+are short of time and leaves the rest RVT. Where synthesis still leaves a
+path short, the RTL is rewritten at fixed latency, with every port event in
+the cycle of release 1.1, and each rewrite is proved equal to the 1.1 unit
+by sequential equivalence, as in "Dr. RTL: Autonomous Agentic RTL
+Optimization through Tool-Grounded Self-Improvement", sections 2 and 4. The
+rewrites are listed below.
+
+=============== ================================================================
+Unit            Rewrite
+=============== ================================================================
+tag_lookup      Only the macro word is compared in the decision cycle. The
+                compares against the hold word and the written word are made a
+                cycle earlier and kept beside those words. Every term that
+                depends on the compare is built for a hit and for a miss and
+                selected last, the stage clock gate enables included. Valid
+                bits, LRU state and the destination match are read live.
+score_output    The slot logic and the output gate's enable are built for both
+                values of ``score_ready`` and selected last.
+miss_ctrl       The AR load and the enable of the AR address gate are built for
+                both values of ``axi_arready`` and selected last.
+fill_path,      Each next state that a port valid or data enters is built from
+edge_input,     flops for both values of the port and selected last, with the
+src_buffer      clock gate enables one select from the port.
+csr             The event counters count while their gate is open and no clear
+                is written, which keeps ``edge_valid`` out of the incrementer.
+=============== ================================================================
+
+8.2 Clock tree targets
+----------------------
+
+The targets of section 5.1 are derived again at 833 ps. The miss path,
+from the tag macro through the compare and decision into the miss entries
+and the edge input, takes about 710 ps in the grade's routed layout with
+ideal clocks (its worst slack there is 53 ps of the 763). A launching
+register may then be clocked at most 53 ps after its capturing register,
+and the tag macro at most 53 ps after the mean arrival at the miss entries.
+The release 1.x plan budgeted 781 ps behind the macro and asked for the
+macro to lead by 18 ps, a figure that the grade's synthesis and rewrite
+remove. The enable logic keeps its 300 ps, which leaves a root gate lead of
+463 ps. Port registers keep within 5% of the period.
+
+================ ======== ========= ==========================================
+Figure           clk      reg_clk   Derivation
+================ ======== ========= ==========================================
+Register skew    53 ps    none      763 ps less the miss path's 710 ps
+Tag macro clock  53 ps    none      763 ps less the 710 ps behind the macro,
+after the miss                      against the miss entries' mean arrival
+entries
+Root gate lead   463 ps   no gates  763 ps less the enable logic's 300 ps
+Port register    41 ps    500 ps    5% of the period
+================ ======== ========= ==========================================
+
+8.3 Power
+---------
+
+Dynamic power rises with the clock, by about 13%, and LVT and SLVT cells
+leak about ten and a hundred times as much as RVT. The idle and partial
+ratios are judged at TT at 833 ps, as in release 1.x, and each SRAM draws
+the specification's figure at 833 ps (3.40, 1.70 and 1.14 mW when accessed
+in every cycle), the same energy per access as at 943 ps.

@@ -205,7 +205,8 @@ eco-unit: $(ECO_DESIGN)
 	    UNIT_INTERFACE_BENCHES=csr_tb UNIT_INTERFACE_EXTRA=
 
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff_eco
-ECO_CHECKS      := CHECK_FLOW=$(ECO_FLOW) CHECKS=$(ECO)/checks CHECK_DESIGN=$(ECO_DESIGN) CHECK_FIRST=$(FLOORPLAN_DEF)
+ECO_CHECKS      := CHECK_FLOW=$(ECO_FLOW) CHECKS=$(ECO)/checks CHECK_DESIGN=$(ECO_DESIGN) CHECK_FIRST=$(FLOORPLAN_DEF) \
+                   OWN_CHECKS_NAME=sddmm_engine-eco
 
 # The own checks read the ECO's layout, its patched bench and the released
 # floorplan, which the ECO keeps.

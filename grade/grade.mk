@@ -39,9 +39,10 @@ $(GRADE_DESIGN): $(GRADE)/source.sha256
 
 # The released flow runs again in the grade's folder, with the grade's period,
 # settings and checks' targets, and the 1.0 floorplan's outline and pins.
-# Clock targets at 833 ps: the miss path's budget leaves the register skew
-# GRADE_SKEW_MAX, the enable logic's 300 ps leave the root gate a lead of
-# 763 - 300 = 463 ps, and a port register keeps within 5% of the period.
+# Clock targets at 833 ps (design plan, section 8.2): the miss path's 710 ps
+# of logic leave 53 ps of the 763 for register skew and for the tag macro's
+# clock after the miss entries, the enable logic's 300 ps leave a root gate
+# lead of 463 ps, and a port register keeps within 5% of the period.
 GRADE_SKEW_MAX       ?= 53
 GRADE_TAG_OFFSET_MAX ?= 53
 GRADE_ENV        = SDDMM_CLK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_SETTINGS=$(GRADE_SETTINGS) \
@@ -51,7 +52,8 @@ GRADE_VARS       = FLOW=$(GRADE_FLOW) DESIGN_JSON=$(GRADE_DESIGN) SIGNOFF=$(GRAD
                    SIGNOFF_OUT=$(BUILD)/signoff_grade CHECKS=$(GRADE)/checks CHECK_FLOW=$(GRADE_FLOW) \
                    CHECK_DESIGN=$(GRADE_DESIGN) CLOCK_SKEW_MAX=clk=$(GRADE_SKEW_MAX) CLOCK_LEAD_MAX=clk=463 \
                    CLOCK_PORT_SKEW_MAX="clk=41 reg_clk=500" \
-                   CLOCK_MACRO_OFFSET_MAX=u_tag_lookup.u_tag.u_macro:u_miss_ctrl.*=$(GRADE_TAG_OFFSET_MAX)
+                   CLOCK_MACRO_OFFSET_MAX=u_tag_lookup.u_tag.u_macro:u_miss_ctrl.*=$(GRADE_TAG_OFFSET_MAX) \
+                   OWN_CHECKS_NAME=$(DESIGN)_1200
 GRADE_MAKE       = $(GRADE_ENV) $(MAKE) --no-print-directory $(GRADE_VARS)
 
 GRADE_STEPS := synth floorplan place cts groute route eco final views picture equiv check-floorplan \

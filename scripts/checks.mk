@@ -110,8 +110,12 @@ check-clocks:
 check-vt:
 	$(call run_check,vt,$(CHECK_VT) --def $(CHECK_DEF) --label "$(CHECK_LAYOUT)")
 
-# Every check runs, whatever the others give, and the verdicts are listed.
-OWN_CHECKS := scan xprop power utilization clocks vt
+# Every check runs, whatever the others give, and the verdicts are listed. A
+# failed check that signoff/pending lists as NAME:own:CHECK, with NAME that
+# of the layout's sign-off configuration, is open rather than failed, and a
+# listed check that passes must lose its row.
+OWN_CHECKS      := scan xprop power utilization clocks vt
+OWN_CHECKS_NAME ?= sddmm_engine
 
 own-checks:
 	@failed=""; \
@@ -121,7 +125,16 @@ own-checks:
 	echo; \
 	for check in $(OWN_CHECKS); do grep -h -m1 '^[A-Z]\+ \(PASS\|FAIL\):' $(CHECKS)/$$check.txt 2>/dev/null \
 	    || echo "$$check: no verdict"; done; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+	listed=$$(sed -n 's/^$(OWN_CHECKS_NAME):own:\([a-z]*\)[[:space:]].*/\1/p' signoff/pending 2>/dev/null); \
+	open=""; unlisted=""; stale=""; \
+	for check in $$failed; do \
+	    if echo "$$listed" | grep -qx "$$check"; then open="$$open $$check"; else unlisted="$$unlisted $$check"; fi; \
+	done; \
+	for check in $$listed; do echo " $$failed " | grep -q " $$check " || stale="$$stale $$check"; done; \
+	if [ -n "$$open" ]; then echo "own checks open (signoff/pending):$$open"; fi; \
+	if [ -n "$$stale" ]; then echo "own checks listed in signoff/pending but passing:$$stale"; fi; \
+	if [ -n "$$unlisted" ]; then echo "own checks failed:$$unlisted"; fi; \
+	if [ -n "$$unlisted$$stale" ]; then exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Faults

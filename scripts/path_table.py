@@ -25,6 +25,11 @@ def main():
         print(f"path_table: no paths in {args.paths}", file=sys.stderr)
         return 1
 
+    missing = {"slack_ps", "depth", "skew_ps", "lvt", "rvt", "slvt", "end"} - set(next(iter(groups.values()))[0])
+    if missing:
+        print(f"path_table: {args.paths} has no column {', '.join(sorted(missing))}", file=sys.stderr)
+        return 1
+
     print(f"{'Group':30s} {'Worst':>7s} {'20th':>7s} {'Depth':>7s} {'Skew':>15s} {'LVT':>4s} {'RVT':>4s} "
           f"{'SLVT':>4s}  Worst endpoint")
     for name, rows in groups.items():
