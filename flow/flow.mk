@@ -177,9 +177,13 @@ $(filter-out %.gds,$(VIEWS)) &: $(FLOW)/views/inputs.sha256
 	@for corner in ss ff; do cp $(FLOW)/final/$(DESIGN).spef $(FLOW)/views/$(DESIGN)_$$corner.spef; done
 	@grep -h '^views:' $(addprefix $(FLOW)/views/views_,ss.log ff.log func.log shift.log)
 
-views:
-	@echo "hand-off views of $(DESIGN), bytes:"
+# The views of the layout in $(FLOW) alone, where views also lists those of
+# the other releases
+layout-views: $(VIEWS)
+	@echo "hand-off views of $(DESIGN) in $(FLOW), bytes:"
 	@stat -c '%12s  %n' $(VIEWS)
+
+views: layout-views
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -243,7 +247,7 @@ picture: $(FLOW)/final/layout.png
 SIGNOFF_OUT   ?= $(BUILD)/signoff_full
 SIGNOFF_CORES ?= 8
 
-.PHONY: cts groute route eco final views picture signoff-base
+.PHONY: cts groute route eco final views layout-views picture signoff-base
 
 # The sign-off command and the own checks both run, and either failing fails
 # it. The command's exit code waits in a file, so that make -n only lists it.

@@ -11,7 +11,7 @@ GRADE_SETTINGS  := flow/grade_1200.tcl
 GRADE_SIGNOFF   := signoff/$(DESIGN)_1200.toml
 GRADE_PERIOD_PS := 833
 
-.PHONY: grade-source grade-ci signoff-grade grade-compare grade-power-table grade-paths
+.PHONY: grade-source grade-ci signoff-grade grade-compare grade-power-table grade-paths grade-views
 
 grade-source: $(GRADE_DESIGN)
 
@@ -56,7 +56,7 @@ GRADE_VARS       = FLOW=$(GRADE_FLOW) DESIGN_JSON=$(GRADE_DESIGN) SIGNOFF=$(GRAD
                    OWN_CHECKS_NAME=$(DESIGN)_1200
 GRADE_MAKE       = $(GRADE_ENV) $(MAKE) --no-print-directory $(GRADE_VARS)
 
-GRADE_STEPS := synth floorplan place cts groute route eco final views picture equiv check-floorplan \
+GRADE_STEPS := synth floorplan place cts groute route eco final layout-views picture equiv check-floorplan \
                check-floorplan-faults ci-early own-checks check-faults signoff-base check-clocks check-power \
                check-scan check-xprop check-utilization check-vt
 
@@ -64,6 +64,8 @@ GRADE_STEPS := synth floorplan place cts groute route eco final views picture eq
 
 $(addprefix grade-,$(GRADE_STEPS)): grade-%: $(GRADE_DESIGN) $(FLOORPLAN_DEF)
 	@$(GRADE_MAKE) $*
+
+grade-views: grade-layout-views
 
 # ------------------------------------------------------------------------------
 # Worst paths by group
@@ -159,8 +161,8 @@ signoff-grade: $(GRADE_DESIGN) $(FLOORPLAN_DEF)
 
 # The grade's views against those of release 1.0: the LEF line by line, and
 # the Liberty arcs that moved by 1 ps or more at each corner.
-grade-compare: $(GRADE_DESIGN) $(FLOORPLAN_DEF)
-	@$(GRADE_MAKE) views
+grade-compare: $(GRADE_DESIGN) $(FLOORPLAN_DEF) $(VIEWS)
+	@$(GRADE_MAKE) layout-views
 	@$(PYTHON) scripts/compare_views.py --lef $(FLOW)/views/$(DESIGN).lef $(GRADE_FLOW)/views/$(DESIGN).lef \
 	    $(foreach corner,ss ff,--liberty $(FLOW)/views/$(DESIGN)_$(corner).lib $(GRADE_FLOW)/views/$(DESIGN)_$(corner).lib) \
 	    > $(GRADE)/views_compare.txt || { cat $(GRADE)/views_compare.txt; exit 1; }

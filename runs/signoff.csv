@@ -43,3 +43,25 @@ sddmm_engine-eco,setup_slack_ns,0.045456
 sddmm_engine-eco,synth_cells,27520
 sddmm_engine-eco,timed_endpoints,30772
 sddmm_engine-eco,wire_length_um,198674
+sddmm_engine_1200,bench_cycles,22911
+sddmm_engine_1200,bench_cycles_per_edge,8
+sddmm_engine_1200,bench_full_end_ns,18139.8
+sddmm_engine_1200,bench_full_start_ns,2999.22
+sddmm_engine_1200,bench_idle_end_ns,3512.34
+sddmm_engine_1200,bench_idle_start_ns,1846.35
+sddmm_engine_1200,bench_partial_cycles_per_edge,32
+sddmm_engine_1200,bench_partial_end_ns,9014.31
+sddmm_engine_1200,bench_partial_start_ns,2190.37
+sddmm_engine_1200,cell_area_um2,5359.65
+sddmm_engine_1200,core_area_um2,19861.6
+sddmm_engine_1200,die_area_um2,20483.7
+sddmm_engine_1200,excepted_endpoints,1364
+sddmm_engine_1200,exceptions,14
+sddmm_engine_1200,hold_slack_ns,0.007664
+sddmm_engine_1200,max_delays_ns,0.833
+sddmm_engine_1200,period_ns,0.833
+sddmm_engine_1200,power_mw,37.6499
+sddmm_engine_1200,setup_slack_ns,0.029664
+sddmm_engine_1200,synth_cells,27593
+sddmm_engine_1200,timed_endpoints,30788
+sddmm_engine_1200,wire_length_um,194491
