@@ -380,7 +380,7 @@ Netlists                      new counter, its clock gate and buffer, rebuilt
                               read path, 55 gates of the old one removed
 Liberty, SS and FF            ``clk`` clock tree path +8.9 ps and minimum period
                               +8.8 ps at SS, ``reg_rdata`` clock to output up
-                              to +7.4 ps (release notes, section 1.2)
+                              to +7.4 ps (release notes, section 2.2)
 SPEF                          new extraction of the ECO layout
 SDC, both modes               same constraints, with another reference register
                               at the mean clock arrival
@@ -388,9 +388,113 @@ Scan chains                   chain 0 holds 925 flops (32 more), the others as
                               in 1.0, so shift patterns change
 Software                      BUSY_CYCLES can be read and cleared at 0x0E
 Power                         full-load and partial-load power rise by the new
-                              counter (release notes, section 1.3)
+                              counter (release notes, section 2.3)
 ============================= ==================================================
 
 The clock tree, the placement of every 1.0 cell, the supply grid and the
 IR drop (2.16% VDD, 2.08% VSS) are unchanged. The ECO's own sign-off and
 figures are given in the release notes.
+
+10 Release 2.0, the 833 ps grade
+================================
+
+Release 2.0 runs ``clk`` at 833 ps (1.2 GHz) at SS with the function of
+release 1.1, and replaces 1.1 on the chip without a change to the top's
+floorplan or routing to the block. The die, the core, every signal pin
+(shape, layer, edge and order) and the supply pins are those of 1.0, and its
+LEF abstract equals 1.0's and 1.1's line for line. Every other view is new,
+because the block is synthesized, placed and routed again (``make
+grade-views`` writes them to ``build/grade/flow/views/`` with the same
+names). The chip team must take the items below again.
+
+10.1 Port budgets
+-----------------
+
+The shares outside the block are those of section 4.2, now of 833 ps. They
+are listed below.
+
+============================ ========= =========================================
+Ports                        Clock     Share outside the block
+============================ ========= =========================================
+Edge stream                  clk       40% (333 ps)
+Source rows                  clk       45% (375 ps)
+AXI read                     clk       55% (458 ps)
+Score stream                 clk       45% (375 ps)
+Register port                reg_clk   5 ns
+Scan chains 0 to 7           clk       40% (333 ps, and 4 ns in shift)
+Scan chain 8                 reg_clk   4 ns
+============================ ========= =========================================
+
+``rst_n`` and ``reg_rst_n`` are bounded inside the block to one ``clk``
+period, 833 ps, from the pin to the synchronizer, in both modes.
+
+10.2 Clocks
+-----------
+
+The clock figures of the grade's layout are listed below, from its sign-off,
+its clock check and its Liberty models, defined as in section 4.3. The port
+register spread is bounded at 5% of the period (41 ps).
+
+======================================= ===================== ==================
+Figure                                  clk                   reg_clk
+======================================= ===================== ==================
+Mean arrival at SS                      257.6 ps              59.4 ps
+Mean arrival at TT                      188.5 ps              43.5 ps
+Mean arrival at FF                      150.3 ps              34.6 ps
+Arrival range at SS                     223.6 to 295.0 ps     52.7 to 67.1 ps
+Port register spread at SS              9.3 ps                0.9 ps
+Port register spread at FF              6.1 ps                0.9 ps
+Longest clock tree path, SS model       313.7 ps              99.6 ps
+Longest clock tree path, FF model       195.1 ps
+Minimum period in the SS model          795.0 ps              499.7 ps
+Minimum period in the FF model          516.6 ps              255.5 ps
+======================================= ===================== ==================
+
+10.3 Power and IR drop
+----------------------
+
+Dynamic power rises with the clock, and the grade uses more LVT and SLVT
+cells (12.3% SLVT), which leak more. The figures are listed below, from the
+grade's power check and sign-off on its final layout. The full power
+datasheet of the grade is ``doc/power_1200.rst``. SRAM figures are
+estimates, because the macros' views are typical only.
+
+================================= ===================== ====================
+Figure                            Release 2.0           Release 1.1
+================================= ===================== ====================
+Cell power at full load, TT       14.585 mW             12.613 mW
+Idle / full load, TT              9.0%                  9.0%
+Partial / full load, TT           33.9%                 34.6%
+Idle / full load, SS              12.3%                 11.1%
+Power of one copy, full load      37.65 mW (1.84 W/mm2) 33.2 mW (1.0)
+Power of 32 copies, full load     1.20 W                1.06 W (1.0)
+Static IR drop, VDD and VSS       2.43%, 2.34%          2.16%, 2.08%
+Drop left to the top, VDD and VSS 0.57%, 0.66%          0.84%, 0.92%
+SRAM power, each cycle            3.40, 1.70, 1.14 mW   3.0, 1.5, 1.0 mW
+================================= ===================== ====================
+
+The SRAM figures are accesses in every cycle of the bank, replay and tag
+macros. The power of one copy and the IR drop are sign-off's, with the
+SRAMs at their typical views as in section 3.2, and the drop is that of the block
+with each rail fed at its seven M9 straps. The top's grid may add only the
+drop left to it, which is less than for release 1.1.
+
+10.4 What changes
+-----------------
+
+The items to take again are listed below.
+
+============================= ==================================================
+Item                          What changed in 2.0
+============================= ==================================================
+GDS, netlists, SPEF           a new synthesis, placement, clock tree and route
+                              inside the same outline and pins
+Liberty, SS and FF            every arc, at 833 ps (release notes, section 1.2)
+SDC, both modes               the period of 833 ps and the reset and crossing
+                              bounds of one period
+Scan chains                   8 chains of 897 or 898 flops on ``clk`` and one
+                              of 76 on ``reg_clk``, so shift patterns change
+Port budgets                  the same shares of 833 ps (section 10.1)
+Power, IR drop                section 10.3
+Software                      none: the registers and their behaviour are 1.1's
+============================= ==================================================

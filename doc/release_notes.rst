@@ -1,12 +1,144 @@
 .. ============================================================================
-.. release_notes.rst        releases 1.0 and 1.1 of the edge score engine
+.. release_notes.rst        releases of the edge score engine
 .. ============================================================================
 
 =============================
 sddmm_engine: Release Notes
 =============================
 
-1 Release 1.1
+1 Release 2.0
+=============
+
+Release 2.0 is a faster grade of release 1.1: the same function, BUSY_CYCLES
+included, closed at 1.2 GHz (833 ps) at SS, 0.63 V, 100 C, with 5% OCV and
+hold at FF. It keeps the die, the core, every signal pin and the supply pins
+of the released layout, so it replaces 1.1 on the chip as it stands. Its
+sources are the 1.1 patched copy with one patch of RTL rewrites
+(``grade/rewrites.patch``), and make builds it from synthesis to GDS and
+views in ``build/grade``, beside 1.0 and 1.1, which still rebuild byte for
+byte. The grade's closure is recorded in "Closure of the 833 ps grade" and
+its plan in the design specification, section 8. The picture
+``doc/layout_1200.png`` shows its placed cells by unit. The release is
+summarized below.
+
+=============================== ==============================================
+Item                            Value
+=============================== ==============================================
+Version                         2.0, the 833 ps grade
+Layout                          built by make from commit 381498c
+Sign-off verdict                SIGNOFF OPEN, 28 checks pass, mutants open
+Release bars (``--release``)    not run, because the verdict is not PASS
+Own checks                      open: register skew 60 ps against the derived
+                                53 ps; scan, X, power, utilization and Vt pass
+Proofs of the rewrites          7 of 7 units equal to 1.1, 7 fault cases fail
+Signed off                      no
+=============================== ==============================================
+
+1.1 Changes
+-----------
+
+Seven units were rewritten at fixed latency, each proved equal to its 1.1
+unit by sequential equivalence (``make grade-proofs``), as in "Dr. RTL:
+Autonomous Agentic RTL Optimization through Tool-Grounded
+Self-Improvement", sections 2 and 4. The changes are listed below.
+
+=============== ==============================================================
+Unit            Change
+=============== ==============================================================
+tag_lookup      only the macro word compared in the decision cycle, the hold
+                and write compares registered a cycle ahead, every
+                hit-dependent term built for both outcomes and selected last
+score_output    slot logic and output gate enable selected last by
+                ``score_ready``, which stays unregistered
+miss_ctrl       AR load and address gate enable selected last by
+                ``axi_arready``
+fill_path,      next states of the R, edge and source inputs built for both
+edge_input,     values of the port and selected last
+src_buffer
+csr             event counters count while their gate is open, so that
+                ``edge_valid`` stays out of the incrementer
+=============== ==============================================================
+
+Synthesis at 833 ps reads all three threshold flavours and gives LVT and
+SLVT cells to the cones that the paths name, so the library order is
+unchanged. The final layout holds 23,857 RVT, 6,114 LVT and 4,193 SLVT cells
+(12.3% SLVT, release 1.1: 4.1%), and 50 to 88% of the cells on the 20 worst
+paths of the lane, tree, tag and port groups are SLVT. The constraints are
+those of 1.x with the compute period of 833 ps in both modes, so the reset
+and crossing bounds in ``shift`` are 833 ps too.
+
+1.2 Views
+---------
+
+The LEF abstract equals that of 1.0 and 1.1 line for line (``make
+grade-compare``). Every other view is new. The Liberty models at 833 ps
+differ from 1.1's as listed below (SS unless named).
+
+========================================== =========== =========== ==========
+Arc                                        1.1         2.0         Change
+========================================== =========== =========== ==========
+``clk`` minimum period                     909.7 ps    795.0 ps    -114.7 ps
+``clk`` minimum period, FF                 540.8 ps    516.6 ps    -24.2 ps
+``clk`` longest clock tree path            325.4 ps    313.7 ps    -11.9 ps
+``reg_clk`` minimum period                 661.2 ps    499.7 ps    -161.6 ps
+``score_ready`` setup, largest entry                               -163 ps
+``src_valid`` setup, largest entry                                 -134 ps
+``edge_valid`` setup, largest entry                                -131 ps
+``score_data`` output, largest entry                               -323 ps
+========================================== =========== =========== ==========
+
+At SS 3,134 tables of 1,591 arcs moved by 1 ps or more. The setup arcs of
+the rewritten ports and the output arcs, whose cells are now stronger, moved
+most. ``build/grade/views_compare.txt`` lists every moved table.
+
+1.3 Timing and checks
+---------------------
+
+The figures of the grade are listed below beside 1.1's, each from the full
+sign-off and the own checks of its layout.
+
+================================= ============= ============
+Figure                            1.1           2.0
+================================= ============= ============
+``clk`` period                    943 ps        833 ps
+setup, func, SS                   +45.5 ps      +29.7 ps
+setup, shift, SS                  +195.0 ps     +152.3 ps
+hold, func and shift, FF          +6.9 ps       +7.7 ps
+IR drop VDD / VSS                 2.16 / 2.08%  2.43 / 2.34%
+full-load cell power, TT          12.613 mW     14.585 mW
+idle / full cell power, TT        9.0%          9.0%
+partial / full cell power, TT     34.6%         33.9%
+register skew, SS                 61 ps         60 ps
+tag macro after miss entries, SS  not measured  +25 ps
+SLVT share                        4.1%          12.3%
+scan chains                       925, 893 x 6, 897 and 898 x
+                                  894 and 76    8, and 76
+placed standard cells             33,742        34,164
+================================= ============= ============
+
+1.4 Open
+--------
+
+The items below stay open in ``signoff/pending``.
+
+=============================== ==============================================
+Item                            Figure and cause
+=============================== ==============================================
+Mutants, full draw              24 of 30 caught, 26 needed. Five survivors
+                                change the lines of the 1.x survivors in units
+                                that the grade keeps. The new survivor 8 changes
+                                ``score_data`` only while ``score_valid`` is
+                                low, which the locked testbench does not read.
+Register skew                   60 ps at SS against the derived 53 ps, between
+                                a fill data register and bank 0's clock. Three
+                                layouts were tried and the best is kept. Setup
+                                and hold are met on every path.
+SRAM figures                    estimates, from typical views
+Idle ratio at SS                12.3%, above the 12% judged at TT
+Hold at FF                      +7.7 ps
+=============================== ==============================================
+
+2 Release 1.1
 =============
 
 Release 1.1 adds the BUSY_CYCLES counter (index 0x0E, RO/C), which counts the
@@ -40,7 +172,7 @@ Clean ``make signoff``          commit 1f3d6dd, exit 0 in 72 min 51 s, both
 Signed off                      no
 =============================== ==============================================
 
-1.1 Frozen figures
+2.1 Frozen figures
 ------------------
 
 The ECO's sign-off configuration (``signoff/sddmm_engine_eco.toml``) holds
@@ -60,7 +192,7 @@ cells_moved     0       0     none
 nets_rerouted   572     1,416 nets of the new cells and their neighbours
 =============== ======= ===== ================================================
 
-1.2 Views
+2.2 Views
 ---------
 
 The LEF abstract of 1.1 equals that of 1.0 byte for byte, so the outline,
@@ -91,7 +223,7 @@ buffer), and the minimum period by the new increment path, which still meets
 of 1.0. Their arcs moved with the coupling of the new counter's wires, which
 run beside the register port's flops in the south-west corner.
 
-1.3 Timing and checks
+2.3 Timing and checks
 ---------------------
 
 The figures of both releases are listed below, each from the full sign-off
@@ -113,7 +245,7 @@ scan chains                       893 x 7, 894 925, 893 x 6,
 placed standard cells             33,508       33,742
 ================================= ============ ============
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 hands the sddmm_engine hard macro to chip integration. The
@@ -140,7 +272,7 @@ cells, SPEF for each corner and the SDC of both modes. The integration notes
 (``doc/integration.rst``) say what each holds and leaves out, and the power
 datasheet (``doc/power.rst``) gives the power at idle, partial and full load.
 
-2.1 Open
+3.1 Open
 --------
 
 The block is not signed off. The items below stay open in
@@ -168,7 +300,7 @@ The SRAM timing, power and IR figures are estimates, because the macros'
 views are typical only. The SRAMs have no layout in the kit, so the GDS holds
 them as empty cells that stand for their LEF.
 
-2.2 Changes since the last full sign-off
+3.2 Changes since the last full sign-off
 ----------------------------------------
 
 The changes below came after the full sign-off of commit 4fc7fe1.

@@ -493,3 +493,43 @@ cycle failed only the workload run, the one run that clears while busy. The
 patched register unit bench (``tests/unit/interface/csr_tb.sv``, ``make
 eco-unit``) checks that cycle exactly. A shift of every busy interval by one cycle changes no count and is
 not seen either, and wrap at 2^32 is not simulated.
+
+9 Release 2.0
+=============
+
+The 833 ps grade is judged on the 1.1 testbench unchanged, run at 833 ps
+(``+period_ns=0.833``, from the grade's design description). All 12 runs pass
+on the grade's RTL at 8.000 cycles per edge in the workload run. Because the
+bench cannot change, the grade's RTL rewrites are checked against release
+1.1 itself, unit by unit, as listed below.
+
+======================== ===================================================
+Check                    What it shows
+======================== ===================================================
+``make grade-proofs``    each of the seven rewritten units equal to its 1.1
+                         unit by sequential equivalence, every output in
+                         every cycle from the end of a reset, scan off
+proof faults             each proof fails on a damaged copy of its unit
+                         (``make grade-proof-faults``, with the cases
+                         ``tests/cases/lookup_*.sed`` and ``ports_*.sed``)
+lookup lockstep bench    the rewritten lookup beside the 1.1 lookup, with a
+                         fill completing or failing at every offset from -2
+                         to +3 cycles against an edge entering each lookup
+                         stage, with the queue full, the hit FIFO full, a
+                         flush and a tag write to the same set, then seeded
+                         random traffic (three seeds of 215,000 cycles and
+                         one four-state run of 35,000)
+port lockstep bench      the six rewritten port units beside their 1.1
+                         units, with stalls of the score, AR, R, edge and
+                         source streams at every offset and resets during
+                         traffic (three seeds of 20,000 cycles, two and four
+                         states)
+======================== ===================================================
+
+Both benches compare every output in every cycle, fail on a corner case
+that was never reached, and fail on their fault cases (``make grade-unit``).
+The lookup bench drives the unit from a model of the eight miss entries,
+which leaves out park counts. The mutant check of the grade caught 24 of 30
+(runs/grade_1200.rst, section 6), and the one new survivor changes
+``score_data`` only while ``score_valid`` is low, which the bench does not
+read. Coverage of the grade's RTL under the bench passes sign-off's bar.

@@ -159,14 +159,17 @@ signoff-grade: $(GRADE_DESIGN) $(FLOORPLAN_DEF)
 	-@$(MAKE) --no-print-directory grade-proofs grade-proof-faults grade-unit; echo $$? > $(BUILD)/grade_proofs.status
 	@test "$$(cat $(BUILD)/signoff_grade.status) $$(cat $(BUILD)/grade_proofs.status)" = "0 0"
 
-# The grade's views against those of release 1.0: the LEF line by line, and
-# the Liberty arcs that moved by 1 ps or more at each corner.
-grade-compare: $(GRADE_DESIGN) $(FLOORPLAN_DEF) $(VIEWS)
+# The grade's views against those of the releases: the LEF line by line
+# against 1.0's and 1.1's, and the Liberty arcs that moved by 1 ps or more at
+# each corner against 1.1's.
+grade-compare: $(GRADE_DESIGN) $(FLOORPLAN_DEF) $(VIEWS) $(ECO_VIEWS)
 	@$(GRADE_MAKE) layout-views
 	@$(PYTHON) scripts/compare_views.py --lef $(FLOW)/views/$(DESIGN).lef $(GRADE_FLOW)/views/$(DESIGN).lef \
-	    $(foreach corner,ss ff,--liberty $(FLOW)/views/$(DESIGN)_$(corner).lib $(GRADE_FLOW)/views/$(DESIGN)_$(corner).lib) \
+	    > $(GRADE)/views_compare_1_0.txt || { cat $(GRADE)/views_compare_1_0.txt; exit 1; }
+	@$(PYTHON) scripts/compare_views.py --lef $(ECO_FLOW)/views/$(DESIGN).lef $(GRADE_FLOW)/views/$(DESIGN).lef \
+	    $(foreach corner,ss ff,--liberty $(ECO_FLOW)/views/$(DESIGN)_$(corner).lib $(GRADE_FLOW)/views/$(DESIGN)_$(corner).lib) \
 	    > $(GRADE)/views_compare.txt || { cat $(GRADE)/views_compare.txt; exit 1; }
-	@cat $(GRADE)/views_compare.txt
+	@cat $(GRADE)/views_compare_1_0.txt $(GRADE)/views_compare.txt
 
 # The grade's power datasheet, from the results of its last power check
 grade-power-table:

@@ -13,53 +13,64 @@ register port on its own 100 MHz clock holds configuration and counters.
 
 ![Placed cells by unit, with the six macros](doc/layout.png)
 
-**Status: not signed off.** Release 1.0 is the layout of commit `9ba1ce3`.
-Release 1.1 adds the BUSY_CYCLES counter as a functional ECO on that routed
-layout (`eco/`, `runs/eco_busy_cycles.rst`), with its own sign-off
-configuration (`signoff/sddmm_engine_eco.toml`). Both end in SIGNOFF OPEN
-with only the mutant check open, at 25 of 30 caught against 26 needed, on
-pending rows marked as a fault of the sign-off command (see Open). Every
-project check passes on both layouts. The release notes
-(`doc/release_notes.rst`) give both releases.
+**Status: not signed off.** Three releases build from this checkout. Release
+1.0 is the layout of commit `9ba1ce3`. Release 1.1 adds the BUSY_CYCLES
+counter as a functional ECO on that routed layout (`eco/`,
+`runs/eco_busy_cycles.rst`). Release 2.0 is a faster grade of 1.1 at 1.2 GHz
+(833 ps) on the same die and pins, with its own RTL rewrites, synthesis and
+layout (`grade/`, `runs/grade_1200.rst`, layout picture
+`doc/layout_1200.png`). Each has its own sign-off configuration
+(`signoff/sddmm_engine.toml`, `signoff/sddmm_engine_eco.toml`,
+`signoff/sddmm_engine_1200.toml`). All three end in SIGNOFF OPEN with only
+the mutant check open, on pending rows (see Open). Every project check
+passes on 1.0 and 1.1. On 2.0 the clock check misses its derived register
+skew target and is listed as open, and every other project check passes. The
+release notes (`doc/release_notes.rst`) give all three releases.
 
 ## Targets and results
 
 The 1.0 figures come from the layout of commit `9ba1ce3`, its full `signoff
 run` (`runs/signoff_report.txt`, `runs/signoff.csv`) and its `make
-own-checks` (`runs/own_checks_report.txt`). The clean `make signoff` of
-commit `d43aa95` rebuilt that layout byte for byte
-(`runs/release_signoff.rst`). The 1.1 figures come from the ECO layout of
-commit `1dfed3d`, its full `signoff run signoff/sddmm_engine_eco.toml` and
-`make eco-own-checks` in the working build (`runs/eco_busy_cycles.rst`).
-The clean `make signoff` of commit `1f3d6dd` rebuilt both layouts byte for
-byte, passed every project check on both and gave the same figures
-(`runs/release_signoff_1_1.rst`, `runs/eco_signoff_report.txt`). Its SS and
-FF power ratios, given in brackets, replace earlier ones that were read with
-one parasitics file for three corners (`runs/ff_cells.rst`).
+own-checks` (`runs/own_checks_report.txt`). The 1.1 figures come from the
+ECO layout of commit `1dfed3d`, its full sign-off and `make eco-own-checks`
+(`runs/eco_busy_cycles.rst`). Both were rebuilt byte for byte by the clean
+`make signoff` of commit `1f3d6dd` (`runs/release_signoff_1_1.rst`) and
+again by the flow of the grade's commits. The 2.0 figures come from the
+grade's layout built from commit `381498c`, its full `signoff run
+signoff/sddmm_engine_1200.toml --record` and `make grade-own-checks`
+(`runs/grade_1200.rst`, `runs/grade_signoff_report.txt`), and the clean
+`make signoff` of `381498c` rebuilt all three layouts
+(`runs/release_signoff_2_0.rst`). Power ratios are judged at TT, with SS
+and FF in brackets.
 
-| Target | Limit | 1.0 (`9ba1ce3`) | 1.1 ECO (`1dfed3d`) | Run |
-|---|---|---|---|---|
-| Setup slack at SS, `func` | >= 0 ps | +48.7 ps | +45.5 ps | full sign-off, slack |
-| Setup slack at SS, `shift` | >= 0 ps | +188 ps | +195 ps | full sign-off, slack |
-| Hold slack, every corner | >= 0 ps | +6.9 ps (FF) | +6.9 ps (FF) | full sign-off, slack |
-| Sustained rate on hits | <= 8.0 cycles per edge | 8.000 | 8.000 | testbench `+test=workload` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed) | SIGNOFF OPEN (29 passed, frozen included) | full sign-off; clean `make signoff` of `1f3d6dd` |
-| Mutants, full draw | 26 of 30 caught | 25 of 30 | 25 of 30 | full sign-off; `runs/mutants.rst` |
-| Mutants, control draw | 14 of 20 caught | 18 of 20 | 18 of 20 | full sign-off |
-| Coverage | 90% of lines and branches | 100% lines, 99.75% branches | pass | full sign-off, coverage |
-| Placed cells | about 34,000 | 33,508 (27,048 synthesized) | 33,742 (27,520 synthesized) | final layout |
-| Outline | about 1.4:1, 54% start | core 166.8 x 119.1 um, 54.0% | the same | `make check-utilization`; `runs/outline_54.rst` |
-| Die area | 20,000 to 21,000 um2 | 20,484 um2 | 20,484 um2 | full sign-off, goals |
-| SLVT share of cells | <= 25% | 4.1% | 4.1% | `make check-vt` |
-| Idle / full-load cell power | <= 12% at TT | 9.1% (SS 11.1%, FF 8.9%) | 9.0% (SS 11.1%, FF 8.9%) | `make check-power`; `doc/power.rst` (1.0) |
-| Partial / full-load cell power | <= 40% at TT | 34.2% (SS 35.4%, FF 34.2%) | 34.6% (SS 35.7%, FF 34.6%) | `make check-power` |
-| Static IR drop per rail | <= 3% | 2.16% VDD, 2.08% VSS | 2.16% VDD, 2.08% VSS | full sign-off, ir |
-| Register skew, `clk` | <= 90 ps | 61 ps (SS), 33 ps (FF) | 61 ps (SS), 33 ps (FF) | `make check-clocks` |
-| Port register offset, `clk` | <= 47 ps | 13 ps (SS) | 12 ps (SS) | `make check-clocks` |
-| DRC, LVS | clean | pass, pass | pass, pass | full sign-off |
-| ECO cells added / removed | <= 472 / 64 | | 289 / 55 | full sign-off, frozen |
-| ECO cells resized / moved | 0 / 0 | | 0 / 0 | full sign-off, frozen |
-| ECO nets rerouted | <= 1,416 | | 572 | full sign-off, frozen |
+| Target | Limit | 1.0 (`9ba1ce3`) | 1.1 ECO (`1dfed3d`) | 2.0 grade (`381498c`) | Run |
+|---|---|---|---|---|---|
+| `clk` period at SS | 943 ps (1.x), 833 ps (2.0) | 943 ps | 943 ps | 833 ps | constraints |
+| Setup slack at SS, `func` | >= 0 ps | +48.7 ps | +45.5 ps | +29.7 ps | full sign-off, slack |
+| Setup slack at SS, `shift` | >= 0 ps | +188 ps | +195 ps | +152 ps | full sign-off, slack |
+| Hold slack, every corner | >= 0 ps | +6.9 ps (FF) | +6.9 ps (FF) | +7.7 ps (FF) | full sign-off, slack |
+| Sustained rate on hits | <= 8.0 cycles per edge | 8.000 | 8.000 | 8.000 | testbench `+test=workload` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed) | SIGNOFF OPEN (29 passed, frozen included) | SIGNOFF OPEN (28 passed, frozen outline and pins included) | full sign-off |
+| Mutants, full draw | 26 of 30 caught | 25 of 30 | 25 of 30 | 24 of 30 | full sign-off; `runs/mutants.rst`, `runs/grade_1200.rst` |
+| Mutants, control draw | 14 of 20 caught | 18 of 20 | 18 of 20 | 18 of 20 | full sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 99.75% branches | pass | 100% lines, 100% branches | full sign-off |
+| Proofs of the RTL rewrites | every rewritten unit equal to 1.1 | | | 7 of 7 | `make grade-proofs` |
+| Placed cells | about 34,000 | 33,508 (27,048 synthesized) | 33,742 (27,520 synthesized) | 34,164 (27,593 synthesized) | final layout |
+| Outline | about 1.4:1, 54% start | core 166.8 x 119.1 um, 54.0% | the same | the same, 54.3% start | `make check-utilization` |
+| Die area | 20,000 to 21,000 um2 | 20,484 um2 | 20,484 um2 | 20,484 um2 | full sign-off, goals |
+| Outline, pins, pin order of 1.0 | unchanged | | unchanged | unchanged | full sign-off, frozen |
+| SLVT share of cells | <= 25% | 4.1% | 4.1% | 12.3% | `make check-vt` |
+| Idle / full-load cell power | <= 12% at TT | 9.1% (SS 11.1%, FF 8.9%) | 9.0% (SS 11.1%, FF 8.9%) | 9.0% (SS 12.3%, FF 8.7%) | `make check-power`; `doc/power.rst`, `doc/power_1200.rst` |
+| Partial / full-load cell power | <= 40% at TT | 34.2% (SS 35.4%, FF 34.2%) | 34.6% (SS 35.7%, FF 34.6%) | 33.9% (SS 35.7%, FF 33.8%) | `make check-power` |
+| Static IR drop per rail | <= 3% | 2.16% VDD, 2.08% VSS | 2.16% VDD, 2.08% VSS | 2.43% VDD, 2.34% VSS | full sign-off, ir |
+| Register skew, `clk` | <= 90 ps (1.x), 53 ps (2.0) | 61 ps (SS), 33 ps (FF) | 61 ps (SS), 33 ps (FF) | 60 ps (SS, missed), 32 ps (FF) | `make check-clocks` |
+| Tag macro after the miss entries | <= 53 ps (2.0) | | | +25 ps (SS) | `make grade-check-clocks` |
+| Root gate lead, `clk` | <= 570 ps (1.x), 463 ps (2.0) | 120 to 250 ps | 120 to 250 ps | 220 to 253 ps (SS) | `make check-clocks` |
+| Port register offset, `clk` | <= 47 ps (1.x), 41 ps (2.0) | 13 ps (SS) | 12 ps (SS) | 10 ps (SS) | `make check-clocks` |
+| DRC, LVS | clean | pass, pass | pass, pass | pass, pass | full sign-off |
+| ECO cells added / removed | <= 472 / 64 | | 289 / 55 | | full sign-off, frozen |
+| ECO cells resized / moved | 0 / 0 | | 0 / 0 | | full sign-off, frozen |
+| ECO nets rerouted | <= 1,416 | | 572 | | full sign-off, frozen |
 
 ## Status
 
@@ -67,46 +78,51 @@ Closed:
 - RTL, testbench (12 runs), protocol models and the reference model.
 - Layout to GDS and the hand-off views (`make views`), with setup and hold
   met in `func` and `shift` at every corner, no router or DRC violation and
-  LVS clean, for both releases.
+  LVS clean, for all three releases.
 - Release 1.1: BUSY_CYCLES at register index 0x0E, made as a scripted ECO on
   the routed 1.0 database. Placement, clock tree, pins and outline of 1.0 are
   kept but for the new cells, the LEF abstract is unchanged, and the 1.0
-  sources and scripts are as released. The patch (`eco/busy_cycles.patch`)
-  carries the RTL, bench, register unit bench and specification changes.
-- Every project check on both layouts: scan shift, unknown outputs after
-  reset, power ratios at TT (reported at SS and FF too), utilization, clock
-  figures and the SLVT share.
-- FF views of the RVT XOR2 and XNOR2 cells (740 in the layout), which draw
-  STA-1111 where a session reads TT first: the kit's newer FF view adds an
-  unconditional arc for each input, which such a session passes by, while
-  its conditional arcs are timed with the FF tables. Sign-off reads FF alone
-  and times every arc, so its FF hold of +6.9 ps includes them, and the
-  flow's own hold can read at most 4.3 ps more through one of them. No path
-  within 33 ps of the hold limit passes one. FF power includes their
-  internal power and leakage. The FF and SS power figures were off by 2 to
-  3% for another reason, one SPEF read for three corners, which the power
-  check no longer does (`runs/ff_cells.rst`).
+  sources and scripts are as released.
+- Release 2.0: the 1.1 function at 833 ps on the released die and pins, with
+  an unchanged LEF abstract. Seven units are rewritten at fixed latency
+  (`grade/rewrites.patch`), each proved equal to its 1.1 unit by sequential
+  equivalence and run in lockstep with it, a fill completing or failing at
+  every offset against an edge in lookup included. The locked 1.1 testbench
+  passes unchanged at 833 ps. The plan's review findings GR-01 to GR-05 and
+  the reviews of the rewrites are answered in `doc/design_review.rst`. The
+  flow scripts that the grade shares take its settings only from the
+  environment, and 1.0 and 1.1 rebuilt byte for byte with them.
+- Every project check on 1.0 and 1.1, and on 2.0 all but the clock check:
+  scan shift, unknown outputs after reset, power ratios at TT (reported at SS
+  and FF too), utilization, clock figures and the SLVT share.
+- FF views of the RVT XOR2 and XNOR2 cells, which draw STA-1111 where a
+  session reads TT first (`runs/ff_cells.rst`). Sign-off reads FF alone and
+  times every arc.
 
 Open:
-- Mutants, full draw: 25 of 30 caught against 26, in both releases
-  (`signoff/pending`). A lockstep simulation of each of the five survivors
-  against the unchanged engine, under the bench's runs and two extra
-  sequences, found no difference at a valid output. Sign-off's proofs of
-  survivors 8 and 16 found outputs that differ, without naming them, and the
-  others were not decided (`runs/mutants.rst`, section 4). Sign-off's proofs
-  and its analysis of SRAM pins stop at fixed CPU limits (20 s and 14 s) that
-  the configuration's `patience` does not raise, tried at 4 and 8 and again
-  at signoff 1.6d. The rows are marked as a fault of the sign-off command,
-  and the recorded lockstep simulation stands in.
+- Mutants, full draw: 25 of 30 caught against 26 in 1.0 and 1.1, 24 of 30
+  in 2.0 (`signoff/pending`). Each survivor keeps a clock gate open, reloads a
+  register that nothing reads or, for the grade's new survivor 8, changes
+  `score_data` only while `score_valid` is low. A lockstep simulation of the
+  1.x survivors found no difference at a valid output (`runs/mutants.rst`).
+  Sign-off's proofs and its analysis of SRAM pins stop at fixed CPU limits
+  (20 s and 14 s) that `patience` does not raise, so the 1.x rows are marked
+  as a fault of the sign-off command. The testbench is locked for the grade,
+  so no test can be added.
+- Release 2.0 register skew: 60 ps at SS against the 53 ps derived from the
+  miss path's 710 ps (design specification, section 8.2), between a fill
+  data register and bank 0's clock pin. Three layouts were tried, the best is
+  kept, and every path meets setup and hold (`runs/grade_1200.rst`, section
+  4).
+- Release 2.0 idle ratio at SS is 12.3%, above the 12% judged at TT.
 - SRAM timing, power and IR figures are estimates, because the macros' views
   are typical only.
-- Hold margin at FF is +6.9 ps in both releases. Three quarters of the 1.0
-  ECO's hold buffers pad scan shift paths.
+- Hold margin at FF is +6.9 ps in 1.x and +7.7 ps in 2.0.
 
 The planned size was corrected from about 50,000 to about 34,000 placed cells
 at eight lanes, the most the statement allows. Nothing is padded and no
-function is cut (`runs/lane_count.rst`). RTL freeze stands at commit
-4fc7fe1.
+function is cut (`runs/lane_count.rst`). RTL freeze of 1.x stands at commit
+4fc7fe1, and the RTL of 1.x and the testbench are locked.
 
 ## Test command
 
@@ -114,17 +130,25 @@ function is cut (`runs/lane_count.rst`). RTL freeze stands at commit
 It runs the reference model's tests, `signoff run --only
 lock,design,bench,mutants,coverage`, the flow through global placement with its
 end checks, the equivalence of the placed netlist with the RTL, the floorplan
-check with its fault cases, `signoff run --early` on the placed DEF, and for
-the 1.1 ECO the patched register unit bench and `signoff run
+check with its fault cases and `signoff run --early` on the placed DEF. For
+the 1.1 ECO it runs the patched register unit bench and `signoff run
 signoff/sddmm_engine_eco.toml --only lock,design,bench` on the patched copy.
+For the 2.0 grade it runs the proofs of the rewrites with their fault cases,
+the lockstep benches with their fault cases, `signoff run
+signoff/sddmm_engine_1200.toml --only lock,design,bench`, the grade's flow
+through global placement, the equivalence of its placed netlist with its RTL,
+its floorplan check and `signoff run --early` on its placed DEF. The grade's
+mutant and coverage checks run in `make signoff`.
 
-`make signoff` rebuilds both releases from a clean checkout to GDS and the
-hand-off views, the 1.1 ECO on the 1.0 database, and runs both sign-offs and
-both sets of the project's own checks. `make views` builds the hand-off views
-of both releases (1.1 in `build/eco/flow/views/`), `make eco-compare`
-compares them, `make power-table` writes the 1.0 power datasheet and `make
-model` runs the two Murphi protocol models (Debian package rumur), outside
-CI.
+`make signoff` rebuilds the three releases from a clean checkout to GDS and
+the hand-off views, and runs each sign-off and each set of the project's own
+checks, with the grade's proofs and lockstep benches. `make views` builds
+the hand-off views of all three (1.1 in `build/eco/flow/views/`, 2.0 in
+`build/grade/flow/views/`), `make eco-compare` and `make grade-compare`
+compare them, `make power-table` and `make grade-power-table` write the
+power datasheets, `make grade-paths PATH_STAGE=final` lists the grade's
+worst paths by group and `make model` runs the two Murphi protocol models
+(Debian package rumur), outside CI.
 
 ## Tools
 
@@ -145,7 +169,9 @@ pytest.
 | `doc/protocol_model.rst` | the Murphi models and the rules they settled |
 | `doc/verification.rst` | the testbench, its runs and checks |
 | `doc/integration.rst` | views, pins, power, clocks, reset order, programming, scan chains |
-| `doc/power.rst` | power datasheet at idle, partial and full load (generated) |
-| `doc/release_notes.rst` | releases 1.0 and 1.1: commits, verdicts, frozen figures, changed views, open items |
+| `doc/power.rst` | power datasheet of 1.0 at idle, partial and full load (generated) |
+| `doc/power_1200.rst` | power datasheet of the 2.0 grade (generated) |
+| `doc/release_notes.rst` | releases 1.0, 1.1 and 2.0: commits, verdicts, frozen figures, changed views, open items |
 | `eco/` | the 1.1 ECO: patch, scripts and make include |
+| `grade/` | the 2.0 grade: RTL rewrites and make include (settings in `flow/grade_1200.tcl`) |
 | `runs/` | run table and a record of each run that decided something |
