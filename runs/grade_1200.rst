@@ -148,7 +148,10 @@ Output ports                       65.2   102.0 3-4   -37 to 0         28%  51% 
 =============================== ======= ======= ===== =============== ==== ==== ==== =======
 
 The worst path from the tag macro ends in ``u_edge_input.count``, through the
-hit and ``head_take``. With ideal clocks the miss path leaves 53 ps of the
+hit and ``head_take``. The six macros stand where the 1.0 floorplan puts
+them, as the picture ``doc/layout_1200.png`` shows: the bank reads keep
+212 ps, and the paths from the tag macro run to units placed beside it in
+the south-west corner, so no path asks for a macro to move. With ideal clocks the miss path leaves 53 ps of the
 763, so it takes about 710 ps, and that sets the grade's register skew and
 tag macro targets at 53 ps (design plan, section 8.2). The layout's
 figures at SS are listed below, from ``make grade-check-clocks``.

@@ -41,3 +41,12 @@ eco_busy_cycles,route,-50.2,-118.6,7.1,,0,33740,5426,ECO patch and incremental r
 eco_busy_cycles,eco,33.3,0.0,7.1,,0,33742,5426,repair of the new cells only; 2 cells added; extracted
 eco_busy_cycles,signoff,45.5,,6.9,,0,33742,5337,full sign-off of the ECO layout of 1dfed3d; 28 passed; mutants open
 release_1_1,signoff,45.5,,6.9,,0,33742,5337,clean make signoff of 1f3d6dd: 1.0 OPEN (28 passed) and 1.1 ECO OPEN (29 passed); both layouts byte-identical to the working build
+grade_start,place,23.0,0.0,-4.8,,,30308,,1.1 RTL at 833 ps with the 1.x settings; ideal clocks; synthesized with all flavours (28220 cells)
+grade_start,groute,22.8,0.0,6.9,10,,,,1.1 RTL at 833 ps with the 1.x settings; after repair
+grade_start,signoff,32.7,,7.4,,0,,,1.1 RTL at 833 ps routed; full sign-off FAIL on mutants and record only
+grade_rewrites,place,-10.8,-10.8,-5.0,,,29754,,seven units rewritten; ideal clocks before the tree
+grade_rewrites,groute,10.1,0.0,6.9,9,,,,after repair
+grade_rewrites,final,28.5,0.0,7.6,,0,34164,,flow's own view; register skew 60 ps against 53
+grade_skew20,final,33.8,0.0,9.0,,0,,,tree skew bound 20 ps; register skew 68 ps; not taken
+grade_bank_late,final,32.0,0.0,7.7,,0,,,bank macro clocks one buffer later; register skew 89 ps; not taken
+grade_rewrites,signoff,29.7,,7.7,,0,34164,5360,full sign-off --record of the grade; 28 passed; mutants 24 of 30

@@ -111,9 +111,10 @@ check-vt:
 	$(call run_check,vt,$(CHECK_VT) --def $(CHECK_DEF) --label "$(CHECK_LAYOUT)")
 
 # Every check runs, whatever the others give, and the verdicts are listed. A
-# failed check that signoff/pending lists as NAME:own:CHECK, with NAME that
+# failed check that signoff/pending lists as own:NAME:CHECK, with NAME that
 # of the layout's sign-off configuration, is open rather than failed, and a
-# listed check that passes must lose its row.
+# listed check that passes must lose its row. The key starts with "own", so
+# that the sign-off command takes the row for one of the project's own.
 OWN_CHECKS      := scan xprop power utilization clocks vt
 OWN_CHECKS_NAME ?= sddmm_engine
 
@@ -125,12 +126,14 @@ own-checks:
 	echo; \
 	for check in $(OWN_CHECKS); do grep -h -m1 '^[A-Z]\+ \(PASS\|FAIL\):' $(CHECKS)/$$check.txt 2>/dev/null \
 	    || echo "$$check: no verdict"; done; \
-	listed=$$(sed -n 's/^$(OWN_CHECKS_NAME):own:\([a-z]*\)[[:space:]].*/\1/p' signoff/pending 2>/dev/null); \
+	listed=$$(sed -n 's/^own:$(OWN_CHECKS_NAME):\([a-z]*\)[[:space:]].*/\1/p' signoff/pending 2>/dev/null); \
 	open=""; unlisted=""; stale=""; \
 	for check in $$failed; do \
 	    if echo "$$listed" | grep -qx "$$check"; then open="$$open $$check"; else unlisted="$$unlisted $$check"; fi; \
 	done; \
-	for check in $$listed; do echo " $$failed " | grep -q " $$check " || stale="$$stale $$check"; done; \
+	for check in $$listed; do \
+	    case " $(OWN_CHECKS) " in *" $$check "*) echo " $$failed " | grep -q " $$check " || stale="$$stale $$check";; esac; \
+	done; \
 	if [ -n "$$open" ]; then echo "own checks open (signoff/pending):$$open"; fi; \
 	if [ -n "$$stale" ]; then echo "own checks listed in signoff/pending but passing:$$stale"; fi; \
 	if [ -n "$$unlisted" ]; then echo "own checks failed:$$unlisted"; fi; \
