@@ -18,6 +18,15 @@ flow in ``build/grade`` with the compute period of 833 ps in both modes
 1.0 floorplan's die and signal pins. Its sign-off configuration is
 ``signoff/sddmm_engine_1200.toml``.
 
+The shared scripts take the grade's settings only from the environment: the
+constraints read ``SDDMM_CLK_PERIOD_PS`` (943 ps when it is unset), the
+settings file is read over ``flow/config.tcl`` only when ``FLOW_SETTINGS``
+names one, and the floorplan copies the released die and pins only when the
+settings name a DEF. With these scripts, make rebuilt 1.0 and 1.1 in the
+working build, and the synthesized netlist, every stage's DEF, the final DEF
+and the routed netlist of 1.0 and the final DEF and routed netlist of 1.1
+came out byte for byte as before (``sha256sum -c`` of the earlier sums).
+
 The figures below come from the working build. The grade's layout of the
 rewrites was built at commit 97035f0 and its sign-off and own checks were run
 at commits 8fd022d to 381498c, none of which changes the layout. The clean
@@ -214,6 +223,15 @@ Scan, X after reset, Vt, utilization pass                          pass
 
 The idle ratio at SS, 12.3%, lies above the 12% that is judged at TT,
 because LVT and SLVT cells leak most at 100 C.
+
+``make grade-check-faults`` ran every fault case of the own checks on the
+grade's layout, and each was detected with its message, the new case of the
+tag macro's clock (``tests/cases/clocks_tag_macro_late.awk``) among them.
+On the grade the register skew already fails before the late-launch case
+damages it, so that case shows less there than on release 1.x. The own
+checks take the clock check's failure as open because ``signoff/pending``
+lists it (``own:sddmm_engine_1200:clocks``). That listing was seen to fail
+without its row, and with a row for a check that passes.
 
 6 Mutants
 =========
