@@ -29,7 +29,8 @@ came out byte for byte as before (``sha256sum -c`` of the earlier sums).
 
 The figures below come from the working build. The grade's layout of the
 rewrites was built at commit 97035f0 and its sign-off and own checks were run
-at commits 8fd022d to 381498c, none of which changes the layout. The clean
+at commits 8fd022d to 381498c, none of which changes the layout's sources,
+scripts or settings. The clean
 ``make signoff`` of the release rebuilt it (runs/release_signoff_2_0.rst).
 
 2 Start: release 1.1 at 833 ps

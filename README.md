@@ -36,14 +36,14 @@ ECO layout of commit `1dfed3d`, its full sign-off and `make eco-own-checks`
 (`runs/eco_busy_cycles.rst`). Both were rebuilt byte for byte by the clean
 `make signoff` of commit `1f3d6dd` (`runs/release_signoff_1_1.rst`) and
 again by the flow of the grade's commits. The 2.0 figures come from the
-grade's layout built from commit `381498c`, its full `signoff run
+grade's layout built from commit `97035f0`, its full `signoff run
 signoff/sddmm_engine_1200.toml --record` and `make grade-own-checks`
 (`runs/grade_1200.rst`, `runs/grade_signoff_report.txt`), and the clean
-`make signoff` of `381498c` rebuilt all three layouts
+`make signoff` of `dfae2f9` rebuilt all three layouts
 (`runs/release_signoff_2_0.rst`). Power ratios are judged at TT, with SS
 and FF in brackets.
 
-| Target | Limit | 1.0 (`9ba1ce3`) | 1.1 ECO (`1dfed3d`) | 2.0 grade (`381498c`) | Run |
+| Target | Limit | 1.0 (`9ba1ce3`) | 1.1 ECO (`1dfed3d`) | 2.0 grade (`97035f0`) | Run |
 |---|---|---|---|---|---|
 | `clk` period at SS | 943 ps (1.x), 833 ps (2.0) | 943 ps | 943 ps | 833 ps | constraints |
 | Setup slack at SS, `func` | >= 0 ps | +48.7 ps | +45.5 ps | +29.7 ps | full sign-off, slack |
