@@ -58,8 +58,8 @@ signoff:
 	-$(MAKE) --no-print-directory signoff-base; echo $$? > $(BUILD)/signoff_base.status
 	-$(MAKE) --no-print-directory signoff-eco; echo $$? > $(BUILD)/signoff_eco.status
 	-$(MAKE) --no-print-directory signoff-grade; echo $$? > $(BUILD)/signoff_grade_all.status
-	@test "$$(cat $(BUILD)/signoff_base.status) $$(cat $(BUILD)/signoff_eco.status) \
-	    $$(cat $(BUILD)/signoff_grade_all.status)" = "0 0 0"
+	@cat $(BUILD)/signoff_base.status $(BUILD)/signoff_eco.status $(BUILD)/signoff_grade_all.status \
+	    | tr '\n' ' ' | grep -qx '0 0 0 '
 
 views: eco-views grade-views
 

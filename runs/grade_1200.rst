@@ -201,9 +201,13 @@ Every path meets setup and hold at every corner.
 =========================
 
 The full sign-off of the grade's layout (``signoff run
-signoff/sddmm_engine_1200.toml --record``) passed 28 checks, with the mutant
-check failing and now listed (section 6). The own checks (``make
-grade-own-checks``) passed but for the clock check (section 4).
+signoff/sddmm_engine_1200.toml --record``) passed 28 checks and wrote the
+grade's rows of ``runs/signoff.csv``. In the clean ``make signoff`` of
+dfae2f9 (runs/release_signoff_2_0.rst, excerpt in
+``runs/grade_signoff_report.txt``) it ended SIGNOFF OPEN with 29 checks
+passed, the record among them, and only the mutant check open (section 6).
+The own checks (``make grade-own-checks``) passed but for the clock check
+(section 4), which is listed as open.
 
 ==================================== ============================= ==========================
 Figure                               Grade                         Release 1.1

@@ -50,7 +50,7 @@ and FF in brackets.
 | Setup slack at SS, `shift` | >= 0 ps | +188 ps | +195 ps | +152 ps | full sign-off, slack |
 | Hold slack, every corner | >= 0 ps | +6.9 ps (FF) | +6.9 ps (FF) | +7.7 ps (FF) | full sign-off, slack |
 | Sustained rate on hits | <= 8.0 cycles per edge | 8.000 | 8.000 | 8.000 | testbench `+test=workload` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed) | SIGNOFF OPEN (29 passed, frozen included) | SIGNOFF OPEN (28 passed, frozen outline and pins included) | full sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed) | SIGNOFF OPEN (29 passed, frozen included) | SIGNOFF OPEN (29 passed, frozen outline and pins and record included) | full sign-off |
 | Mutants, full draw | 26 of 30 caught | 25 of 30 | 25 of 30 | 24 of 30 | full sign-off; `runs/mutants.rst`, `runs/grade_1200.rst` |
 | Mutants, control draw | 14 of 20 caught | 18 of 20 | 18 of 20 | 18 of 20 | full sign-off |
 | Coverage | 90% of lines and branches | 100% lines, 99.75% branches | pass | 100% lines, 100% branches | full sign-off |
