@@ -174,4 +174,5 @@ grade-compare: $(GRADE_DESIGN) $(FLOORPLAN_DEF) $(VIEWS) $(ECO_VIEWS)
 # The grade's power datasheet, from the results of its last power check
 grade-power-table:
 	$(PYTHON) scripts/power_table.py --results $(GRADE)/checks/power/results.json --out doc/power_1200.rst \
-	    --title "sddmm_engine 833 ps grade: Power" --check grade-check-power --table-target grade-power-table
+	    --title "sddmm_engine 833 ps grade: Power" --check grade-check-power --table-target grade-power-table \
+	    --sram fakeram_256x128=3.40 fakeregfile_64x64=1.70 fakeram7_64x28=1.14 --sram-period 0.833

@@ -16,7 +16,8 @@ WINDOWS = [("full", "full load"), ("partial", "partial load, one edge per 32 cyc
 # Liberty conditions of the kit's corners
 CORNER_CONDITIONS = {"TT": "0.70 V, 25 C", "SS": "0.63 V, 100 C", "FF": "0.77 V, 0 C"}
 
-# SRAM power in mW when accessed in every cycle of 943 ps, by cell
+# SRAM power in mW when accessed in every cycle of 943 ps, by cell, unless
+# the command line gives a grade's figures
 SRAM_EVERY_CYCLE_MW = {"fakeram_256x128": 3.0, "fakeregfile_64x64": 1.5, "fakeram7_64x28": 1.0}
 SRAM_FIGURE_PERIOD_NS = 0.943
 SRAM_NAMES = {"fakeram_256x128": "data bank", "fakeregfile_64x64": "replay queue", "fakeram7_64x28": "tag macro"}
@@ -54,6 +55,10 @@ def paragraph(text):
 
 def percent(value):
     return f"{100 * value:.1f}%"
+
+
+def short_mw(value):
+    return f"{value:.1f}" if round(value, 1) == value else f"{value:.2f}"
 
 
 def milliwatts(value):
@@ -160,7 +165,7 @@ def document(results, name="power.rst", title="sddmm_engine: Power", check="chec
     for instance in sorted(sram):
         entry = sram[instance]
         rows.append([f"``{instance}``", SRAM_NAMES.get(entry["cell"], entry["cell"]),
-                     f"{SRAM_EVERY_CYCLE_MW[entry['cell']]:.1f}", f"{entry['energy_pj']:.3f}"])
+                     short_mw(SRAM_EVERY_CYCLE_MW[entry['cell']]), f"{entry['energy_pj']:.3f}"])
     text += table(["Instance", "Macro", "Every cycle (mW)", "Energy (pJ)"], rows)
     text += paragraph(
         f"The access rate is the number of rising edges at the macro's clock pin with its chip enable "
@@ -228,7 +233,20 @@ def main():
     parser.add_argument("--title", default="sddmm_engine: Power")
     parser.add_argument("--check", default="check-power", help="make target of the power check")
     parser.add_argument("--table-target", default="power-table", help="make target that writes the document")
+    parser.add_argument("--sram", nargs="*", metavar="CELL=MW",
+                        help="the specification's power of each SRAM cell when accessed in every cycle")
+    parser.add_argument("--sram-period", type=float, help="the period of those figures in ns")
     args = parser.parse_args()
+
+    global SRAM_FIGURE_PERIOD_NS
+    for setting in args.sram or []:
+        cell, _, value = setting.partition("=")
+        if cell not in SRAM_EVERY_CYCLE_MW or not value:
+            print(f"power table not written: no SRAM cell {cell}")
+            return 1
+        SRAM_EVERY_CYCLE_MW[cell] = float(value)
+    if args.sram_period:
+        SRAM_FIGURE_PERIOD_NS = args.sram_period
 
     try:
         with open(args.results) as handle:
