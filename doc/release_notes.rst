@@ -26,7 +26,7 @@ Item                            Value
 =============================== ==============================================
 Version                         2.0, the 833 ps grade
 Layout                          built by make from commit 97035f0, and again
-                                by the clean make signoff of dfae2f9
+                                by the clean make signoff of 1e6a3a6
 Sign-off verdict                SIGNOFF OPEN, 29 checks pass, mutants open
 Release bars (``--release``)    not run, because the verdict is not PASS
 Own checks                      open: register skew 60 ps against the derived

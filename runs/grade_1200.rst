@@ -203,7 +203,7 @@ Every path meets setup and hold at every corner.
 The full sign-off of the grade's layout (``signoff run
 signoff/sddmm_engine_1200.toml --record``) passed 28 checks and wrote the
 grade's rows of ``runs/signoff.csv``. In the clean ``make signoff`` of
-dfae2f9 (runs/release_signoff_2_0.rst, excerpt in
+1e6a3a6 (runs/release_signoff_2_0.rst, excerpt in
 ``runs/grade_signoff_report.txt``) it ended SIGNOFF OPEN with 29 checks
 passed, the record among them, and only the mutant check open (section 6).
 The own checks (``make grade-own-checks``) passed but for the clock check

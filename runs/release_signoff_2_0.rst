@@ -24,7 +24,8 @@ dfae2f9      109 min 31 s 2       every part passed or was open on its row, with
                                   status 0 for each release, but the final status
                                   test of ``make signoff`` compared a string that the
                                   recipe's line continuation had padded with spaces
-1e6a3a6      @SECOND@
+1e6a3a6      126 min 44 s 0       every part passed or was open on its row; the
+                                  figures below are this run's
 ============ ============ ======= =====================================================
 
 Commit 1e6a3a6 fixes that test and changes nothing else that the run reads
@@ -33,8 +34,8 @@ but the grade's sign-off excerpt.
 2 Layouts
 =========
 
-The final DEF and routed netlist of each release were identical, byte for
-byte, to those of the working build: 1.0 to the layout of commit 9ba1ce3,
+In both runs the final DEF and routed netlist of each release were
+identical, byte for byte, to those of the working build: 1.0 to the layout of commit 9ba1ce3,
 1.1 to the ECO layout of commit 1dfed3d, and 2.0 to the grade's layout built
 at commit 97035f0. The grade's steps gave the same lines as in the working
 build::

@@ -50,3 +50,4 @@ grade_rewrites,final,28.5,0.0,7.6,,0,34164,,flow's own view; register skew 60 ps
 grade_skew20,final,33.8,0.0,9.0,,0,,,tree skew bound 20 ps; register skew 68 ps; not taken
 grade_bank_late,final,32.0,0.0,7.7,,0,,,bank macro clocks one buffer later; register skew 89 ps; not taken
 grade_rewrites,signoff,29.7,,7.7,,0,34164,5360,full sign-off --record of the grade; 28 passed; mutants 24 of 30
+release_2_0,signoff,29.7,,7.7,,0,34164,5360,clean make signoff of 1e6a3a6 (126 min 44 s; exit 0): 1.0 OPEN 28; 1.1 OPEN 29; 2.0 OPEN 29; all layouts byte-identical to the working build

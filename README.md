@@ -39,7 +39,7 @@ again by the flow of the grade's commits. The 2.0 figures come from the
 grade's layout built from commit `97035f0`, its full `signoff run
 signoff/sddmm_engine_1200.toml --record` and `make grade-own-checks`
 (`runs/grade_1200.rst`, `runs/grade_signoff_report.txt`), and the clean
-`make signoff` of `dfae2f9` rebuilt all three layouts
+`make signoff` of `1e6a3a6` rebuilt all three layouts byte for byte and exited 0
 (`runs/release_signoff_2_0.rst`). Power ratios are judged at TT, with SS
 and FF in brackets.
 
