@@ -20,12 +20,15 @@ def main():
     parser = argparse.ArgumentParser(description="Share of SLVT cells in a layout.")
     parser.add_argument("--config", required=True, help="flow settings (flow/config.tcl)")
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--max-share", type=float, help="SLVT share allowed, over slvt_max_share")
     parser.add_argument("--label", default="layout")
     args = parser.parse_args()
 
     try:
         config = read_config(args.config)
-        limit = number(config, "slvt_max_share")
+        limit = number(config, "slvt_max_share") if args.max_share is None else args.max_share
+        if not 0 < limit <= 1:
+            raise InputError(f"SLVT share limit {limit} is not a fraction")
         macros = set(config["sram_cells"])
         layout = read_def(args.def_file)
         flavors = Counter()
@@ -45,8 +48,12 @@ def main():
         return 2
 
     share = flavors["SL"] / total
-    figure = (f"SLVT {flavors['SL']} of {total} cells ({100 * share:.1f}%), LVT {flavors['L']}, RVT {flavors['R']}, "
-              f"at most {100 * limit:.0f}% on the {args.label}")
+    # The share takes one place more than the limit, so that a fail never reads as equal.
+    places = 0
+    while places < 4 and abs(limit * 10 ** (places + 2) - round(limit * 10 ** (places + 2))) > 1e-6:
+        places += 1
+    figure = (f"SLVT {flavors['SL']} of {total} cells ({100 * share:.{places + 1}f}%), LVT {flavors['L']}, "
+              f"RVT {flavors['R']}, at most {100 * limit:.{places}f}% on the {args.label}")
     if share > limit:
         print(f"VT FAIL: {figure}")
         return 1

@@ -83,7 +83,7 @@ CHECK_CLOCKS = $(PYTHON) scripts/check_clocks.py --tcl scripts/clock_report.tcl 
               --lead-max $(CLOCK_LEAD_MAX) --port-skew-max $(CLOCK_PORT_SKEW_MAX) \
               $(if $(CLOCK_MACRO_OFFSET_MAX),--macro-offset-max $(CLOCK_MACRO_OFFSET_MAX))
 CHECK_UTIL  = $(PYTHON) scripts/check_utilization.py --config $(CHECK_CONFIG) --netlist $(CHECK_SYNTH)
-CHECK_VT    = $(PYTHON) scripts/check_vt.py --config $(CHECK_CONFIG)
+CHECK_VT    = $(PYTHON) scripts/check_vt.py --config $(CHECK_CONFIG) $(if $(VT_MAX_SHARE),--max-share $(VT_MAX_SHARE))
 
 check-scan:
 	$(call run_check,scan,$(CHECK_SCAN) --netlist $(CHECK_NETLIST) --label "$(CHECK_LABEL)" --out $(CHECKS)/scan)

@@ -1,0 +1,82 @@
+# ==============================================================================
+# spare_checks.mk        spare cell, recovery and leakage checks
+# ==============================================================================
+
+.PHONY: check-spares check-recovery check-leakage check-spare-faults check-spares-faults
+
+# ------------------------------------------------------------------------------
+# Limits
+# ------------------------------------------------------------------------------
+
+# Full-load leakage at one corner, in mW
+LEAKAGE_MAX_MW := 0.35
+LEAKAGE_CORNER := SS
+
+# SLVT share that check-vt takes over slvt_max_share when given
+VT_MAX_SHARE   ?=
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# The spare and recovery checks read the spare settings, so FLOW_SETTINGS
+# must name them in the environment.
+CHECK_SPARES   = $(PYTHON) scripts/check_spares.py --config $(CHECK_CONFIG)
+CHECK_RECOVERY = $(PYTHON) scripts/check_recovery.py --config $(CHECK_CONFIG)
+CHECK_LEAKAGE  = $(PYTHON) scripts/check_leakage.py --corner $(LEAKAGE_CORNER) --max-mw $(LEAKAGE_MAX_MW)
+RECOVER_BEFORE = $(CHECK_FLOW)/recover/before.def
+POWER_RESULTS  = $(CHECKS)/power/results.json
+
+check-spares:
+	$(call run_check,spares,$(CHECK_SPARES) --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) --label "$(CHECK_LAYOUT)")
+
+check-recovery:
+	$(call run_check,recovery,$(CHECK_RECOVERY) --before $(RECOVER_BEFORE) --after $(CHECK_DEF) \
+	    --netlist $(CHECK_NETLIST) --label "$(CHECK_LAYOUT)")
+
+check-leakage:
+	$(call run_check,leakage,$(CHECK_LEAKAGE) --results $(POWER_RESULTS))
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# Each case damages the layout, netlist or power results of this build. The
+# leakage case damages what check-power wrote, so that runs first.
+# The spare cases need only the placed layout, so CI runs them alone.
+check-spare-faults: check-spares-faults
+	@mkdir -p $(FAULTS)
+	@awk -f tests/cases/recovery_control_register.awk $(CHECK_DEF) > $(FAULTS)/recovery_control.def
+	$(call case_fault,recovery_control_register.awk,$(CHECK_RECOVERY) --before $(RECOVER_BEFORE) \
+	    --after $(FAULTS)/recovery_control.def --netlist $(CHECK_NETLIST))
+	@sed -f tests/cases/recovery_clock_buffer.sed $(CHECK_DEF) > $(FAULTS)/recovery_clock.def
+	$(call case_fault,recovery_clock_buffer.sed,$(CHECK_RECOVERY) --before $(RECOVER_BEFORE) \
+	    --after $(FAULTS)/recovery_clock.def --netlist $(CHECK_NETLIST))
+	@sed -f tests/cases/recovery_footprint.sed $(CHECK_DEF) > $(FAULTS)/recovery_footprint.def
+	$(call case_fault,recovery_footprint.sed,$(CHECK_RECOVERY) --before $(RECOVER_BEFORE) \
+	    --after $(FAULTS)/recovery_footprint.def --netlist $(CHECK_NETLIST))
+	@sed -f tests/cases/leakage_raised.sed $(POWER_RESULTS) > $(FAULTS)/leakage_raised.json
+	$(call case_fault,leakage_raised.sed,$(CHECK_LEAKAGE) --results $(FAULTS)/leakage_raised.json)
+	$(call expect_fault,recovery_missing,RECOVERY FAIL: cannot run,$(CHECK_RECOVERY) \
+	    --before $(missing).def --after $(CHECK_DEF) --netlist $(CHECK_NETLIST))
+	$(call expect_fault,leakage_missing,LEAKAGE FAIL: cannot run,$(CHECK_LEAKAGE) --results $(missing).json)
+
+check-spares-faults:
+	@mkdir -p $(FAULTS)
+	@awk -f tests/cases/spares_flop_unchained.awk $(CHECK_NETLIST) > $(FAULTS)/spares_unchained.v
+	$(call case_fault,spares_flop_unchained.awk,$(CHECK_SPARES) --def $(CHECK_DEF) \
+	    --netlist $(FAULTS)/spares_unchained.v)
+	@sed -f tests/cases/spares_gate_enable_high.sed $(CHECK_NETLIST) > $(FAULTS)/spares_enable_high.v
+	$(call case_fault,spares_gate_enable_high.sed,$(CHECK_SPARES) --def $(CHECK_DEF) \
+	    --netlist $(FAULTS)/spares_enable_high.v)
+	@sed -f tests/cases/spares_cluster_removed.sed $(CHECK_DEF) > $(FAULTS)/spares_removed.def
+	$(call case_fault,spares_cluster_removed.sed,$(CHECK_SPARES) --def $(FAULTS)/spares_removed.def \
+	    --netlist $(CHECK_NETLIST))
+	@sed -f tests/cases/spares_resized.sed $(CHECK_DEF) > $(FAULTS)/spares_resized.def
+	$(call case_fault,spares_resized.sed,$(CHECK_SPARES) --def $(FAULTS)/spares_resized.def \
+	    --netlist $(CHECK_NETLIST))
+	@sed -f tests/cases/spares_placed.sed $(CHECK_DEF) > $(FAULTS)/spares_placed.def
+	$(call case_fault,spares_placed.sed,$(CHECK_SPARES) --def $(FAULTS)/spares_placed.def \
+	    --netlist $(CHECK_NETLIST))
+	$(call expect_fault,spares_missing,SPARES FAIL: cannot run,$(CHECK_SPARES) --def $(missing).def \
+	    --netlist $(CHECK_NETLIST))
