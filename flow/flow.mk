@@ -49,17 +49,36 @@ SDC_FILES        = constraints/func.sdc constraints/common.sdc
 synth_inputs     = $(DESIGN_JSON) $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INC))) $(SDC_FILES) \
                    tools/synth.tcl flow/config.tcl
 floorplan_inputs = $(SYNTH_NETLIST) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/floorplan.tcl \
-                   flow/pdn.tcl flow/scan_swap.tcl $(FLOW_OUTLINE_DEF)
+                   flow/pdn.tcl flow/scan_swap.tcl $(FLOW_OUTLINE_DEF) $(call after_scripts,floorplan)
 place_inputs     = $(FLOORPLAN_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/place.tcl \
                    flow/clock_root.tcl flow/scan_stitch.tcl
-cts_inputs       = $(PLACE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/cts.tcl
+cts_inputs       = $(PLACE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/cts.tcl $(call after_scripts,cts)
 groute_inputs    = $(CTS_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/groute.tcl
 route_inputs     = $(GROUTE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/route.tcl
-eco_inputs       = $(ROUTE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/eco.tcl
+eco_inputs       = $(ROUTE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/eco.tcl $(call after_scripts,eco)
 final_inputs     = $(ECO_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/final.tcl
 gds_inputs       = $(FINAL_DEF) flow/config.tcl flow/stream_gds.py
 views_inputs     = $(FINAL_ODB) $(FLOW)/final/$(DESIGN).spef $(SDC_FILES) constraints/shift.sdc flow/config.tcl \
                    flow/views.tcl
+
+# A release may run scripts of its own after a step, on that step's saved
+# database, which they save again (FLOORPLAN_AFTER=spares runs
+# flow/spares.tcl after the floorplan). They join the step's stamp.
+FLOORPLAN_AFTER ?=
+CTS_AFTER       ?=
+ECO_AFTER       ?=
+floorplan_after  = $(FLOORPLAN_AFTER)
+cts_after        = $(CTS_AFTER)
+eco_after        = $(ECO_AFTER)
+after_scripts    = $(foreach script,$($(1)_after),flow/$(script).tcl)
+
+# $(1) step, $(2) flow folder: the step's after-scripts, each logged in a
+# folder of its own
+define run_after
+$(foreach script,$($(1)_after),mkdir -p $(2)/$(script) && \
+    { $(call run_layout,$(script),$(2)) || { tail -20 $(2)/$(script)/$(script).log; exit 1; }; } && \
+    grep -h '^$(script)\|^spare\|^recovery' $(2)/$(script)/$(script).log && ) true
+endef
 
 # A trial outline takes its starting utilization from make's command line
 # (UTILIZATION=0.40), never from a default. It joins the floorplan's stamp.
@@ -109,6 +128,7 @@ $(FLOORPLAN_ODB) $(FLOORPLAN_DEF) &: $(FLOW)/floorplan/inputs.sha256
 	@echo "floorplan: log in $(FLOW)/floorplan/floorplan.log"
 	@$(call run_layout,floorplan,$(FLOW)) || { rm -f $(FLOORPLAN_ODB); tail -20 $(FLOW)/floorplan/floorplan.log; exit 1; }
 	@grep -h '^core\|^scan\|^macros' $(FLOW)/floorplan/floorplan.log
+	@$(call run_after,floorplan,$(FLOW)) || { rm -f $(FLOORPLAN_ODB); exit 1; }
 
 $(PLACE_ODB) $(PLACE_DEF) $(PLACE_NETLIST) &: export FLOW_BUILD = $(FLOW)
 $(PLACE_ODB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(FLOW)/place/inputs.sha256
@@ -125,6 +145,7 @@ $$(FLOW)/$(1)/$$(DESIGN).odb $$(FLOW)/$(1)/$$(DESIGN).def &: $$(FLOW)/$(1)/input
 	@echo "$(2): log in $$(FLOW)/$(1)/$(1).log"
 	@$$(call run_layout,$(1),$$(FLOW)) || { rm -f $$(FLOW)/$(1)/$$(DESIGN).odb; tail -20 $$(FLOW)/$(1)/$(1).log; exit 1; }
 	@grep -h '$(3)' $$(FLOW)/$(1)/$(1).log
+	@$$(call run_after,$(1),$$(FLOW)) || { rm -f $$(FLOW)/$(1)/$$(DESIGN).odb; exit 1; }
 endef
 
 $(eval $(call layout_step,cts,clock tree,^SRAM\|^[a-z_.]*: [0-9] clock pins\| timing: setup\|^Design area))
