@@ -242,19 +242,73 @@ without its row, and with a row for a check that passes.
 =========
 
 The full draw caught 24 of 30 against 26 needed, and the control draw
-passed. Survivors 10, 14, 16, 18 and 21 change the same lines as the
-release 1.x survivors (runs/mutants.rst, section 1), in units that the grade
-does not rewrite: the bank 1 match of a fill request, the tree's hold load,
-the replay write gate, the bank 0 gate and the lanes gate. Survivor 8 is new
-and lies in the rewritten ``score_output``: it inverts the reset term of the
-output gate's enable in the arm of ``score_ready`` high, so that the gate
-opens in every cycle with ``score_ready`` high and not at all in reset.
-``score_data`` then changes only in cycles where ``score_valid`` is low. In a
-cycle with ``score_valid`` high the data was loaded either by that score's
-load, as in 1.1, or held through the stalled arm, which the mutant leaves
-unchanged. The locked testbench reads ``score_data`` only with
-``score_valid`` high and cannot change, so the survivor stays listed with
-this analysis.
+passed. Survivors 14, 16, 18 and 21 change the same lines as the release 1.x
+survivors (Mutant survivors of the frozen RTL, section 1), in units that the
+grade does not rewrite: the tree's hold load, the replay write gate, the bank
+0 gate and the lanes gate. Survivors 8 and 10 lie in units that the grade
+rewrites, and the check's mutant list gives them as follows.
+
+- Survivor 8 (``score_output.sv``, line 195) inverts ``~rst_n`` in
+  ``load_if_ready | ~rst_n``, the reset term of the output gate's enable in
+  the arm of ``score_ready`` high.
+- Survivor 10 (``fill_path.sv``, line 194) holds ``next_bank_match`` of bank 1
+  at 1 in ``next_valid & next_bank_match``, so that ``bank_request[1]``
+  follows ``next_valid``. The grade rewrites the skid buffer of ``fill_path``
+  and leaves this line as in 1.1, where the same mutant was survivor 8 of
+  release 1.0.
+
+``make grade-survivor-proofs`` applies each survivor to the grade's own unit
+(``tests/cases/survivor_8_score_output.sed`` and
+``tests/cases/survivor_10_fill_path.sed``) and runs it through the
+sequential equivalence job of the rewrites against the unmutated grade unit.
+It then proves the same pair again with the differing output masked on both
+sides (the ``_masked.sed`` cases), which shows that nothing else differs.
+The job holds ``rst_n`` low for three clock edges and reports a difference
+by its frame. In the traces of the two differences, written by a rerun of
+each job with a trace file, ``rst_n`` rises in frame 6. The clock then rises
+in frames 7 and 9 for survivor 10, and not before frame 7 for survivor 8.
+The cycle below counts the clock edges taken after ``rst_n`` rises, so
+cycle 0 ends at the first edge out of reset.
+
+The four runs gave the results below.
+
+================================================ ==== =========================== ============
+Run                                              Exit Result                      Cycle
+================================================ ==== =========================== ============
+Survivor 8 against ``score_output``              1    ``score_data[0]`` differs   0 (frame 7)
+Survivor 8, ``score_data`` zero while            0    equal                       none
+``score_valid`` is low, on both sides
+Survivor 10 against ``fill_path``                1    ``bank_request[1]`` differs 2 (frame 10)
+Survivor 10, ``bank_request[1]`` zero on both    0    equal                       none
+sides
+================================================ ==== =========================== ============
+
+Survivor 8 leaves the output register unloaded in reset while
+``score_ready`` is high, so ``score_data`` still holds its power-up value in
+cycle 0. After reset the register reloads from the send slot in every cycle
+with ``score_ready`` high, also with ``score_valid`` low. The masked proof
+shows that every other output of the unit, and ``score_data`` in every cycle
+with ``score_valid`` high, equal those of the unmutated unit. The engine's
+``score_data`` is the unit's own output and its ``score_valid`` is the unit's
+gated by ``port_rst_n``, so the engine's ports differ only in ``score_data``
+while ``score_valid`` is low. The mutant check compares outputs in every
+cycle, valid or not, and the locked testbench reads ``score_data`` only with
+``score_valid`` high, so the survivor stays listed.
+
+Survivor 10 raises ``bank_request[1]`` in every cycle in which a fill word is
+due for another bank. The first edge out of reset raises ``axi_rready`` and
+the second takes a beat, so cycle 2 is the earliest. The masked proof shows
+that the unit's writes (``write_valid``, ``write_bank``, ``write_address``
+and ``write_data``) and every other output are unchanged. In the engine
+``bank_request`` goes only to the clock root, where it is registered as the
+bank gate enables, so bank 1 is clocked during fill writes to other banks
+with its chip enable low, unless a read of bank 1 falls in the same cycle.
+No port of the engine changes, and the cost is the power of those clock
+edges.
+
+All four runs are proofs of a unit alone. The effect at the engine's ports
+follows from the connections given above and was neither proved nor
+simulated on the whole engine.
 
 7 Views
 =======
