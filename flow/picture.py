@@ -34,6 +34,7 @@ UNITS = [
 ]
 OTHER       = ("buffers and taps", "#b0b0b0")
 MARKED      = ("ECO cells", "#ffff00")
+SPARE       = ("spare cells", "#ff00ff")
 BACKGROUND  = "#ffffff"
 TEXT        = "#000000"
 MACRO_TEXT  = "#ffffff"
@@ -44,6 +45,11 @@ MAX_FANOUT  = 40
 
 # Pins that join cells of different units without a logic relation
 SKIP_PINS   = {"SI", "SE", "CLK"}
+
+# A spare cluster spans two rows, under two pixels at 640 px, so each one
+# gets a ring this far outside its cells, as a share of the die width.
+SPARE_CLUSTER = re.compile(r"spare_(c\d+)_")
+SPARE_MARGIN  = 0.006
 
 
 # ------------------------------------------------------------------------------
@@ -130,7 +136,9 @@ def label_cells(components, nets):
         if master.startswith(("FILLER", "DECAP")):
             continue
         unit = unit_of(name)
-        if unit in names:
+        if SPARE_CLUSTER.match(name):
+            label[name] = SPARE[0]
+        elif unit in names:
             label[name] = unit
         elif source == "DIST" or master.startswith("TAPCELL"):
             label[name] = None
@@ -182,7 +190,7 @@ def label_cells(components, nets):
     while free:
         found = {}
         for cell in free:
-            votes = collections.Counter(label[n] for n in neighbours[cell] if label.get(n))
+            votes = collections.Counter(label[n] for n in neighbours[cell] if label.get(n) in order)
             if votes:
                 found[cell] = max(votes, key=lambda unit: (votes[unit], -order[unit]))
         if not found:
@@ -236,6 +244,9 @@ def main():
     die, components, nets = read_def(args.def_file)
     label, unknown = label_cells(components, nets)
     classes = UNITS + [OTHER]
+    spares = SPARE[0] in label.values()
+    if spares:
+        classes.append(SPARE)
     if args.mark:
         for name in marked_cells(args.mark, label):
             label[name] = MARKED[0]
@@ -255,6 +266,7 @@ def main():
 
     counts = collections.Counter()
     macros = []
+    clusters = collections.defaultdict(db.DBox)
     for name, (master, source, x, y, orient, status) in components.items():
         if name not in label:
             continue
@@ -262,7 +274,10 @@ def main():
             sys.exit(f"no LEF size for {master}")
         box = cell_box(x, y, orient, *sizes[master])
         unit = label[name] or OTHER[0]
-        if status == "FIXED" and source != "DIST":
+        spare = SPARE_CLUSTER.match(name)
+        if spare:
+            clusters[spare.group(1)] = clusters[spare.group(1)] + box
+        elif status == "FIXED" and source != "DIST":
             macros.append((name, box, unit))
             continue
         top.shapes(layers[unit]).insert(box)
@@ -283,6 +298,10 @@ def main():
         text.halign = db.HAlign.HAlignCenter
         text.valign = db.VAlign.VAlignCenter
         top.shapes(macro_texts).insert(text)
+
+    rings = layout.layer(103, 0)
+    for cluster in clusters.values():
+        top.shapes(rings).insert(cluster.enlarged(die_box.width() * SPARE_MARGIN))
 
     # ------------------------------------------------------------------------------
     # Legend
@@ -327,6 +346,13 @@ def main():
         node.dither_pattern = 1
         node.width = 1
         view.insert_layer(view.end_layers(), node)
+    if spares:
+        node = lay.LayerPropertiesNode()
+        node.source = "103/0"
+        node.frame_color = int(SPARE[1][1:], 16)
+        node.dither_pattern = 1
+        node.width = 2
+        view.insert_layer(view.end_layers(), node)
     view.max_hier()
 
     margin = die_box.height() * 0.02
@@ -339,6 +365,8 @@ def main():
           f"{unknown} gates of no unit")
     for name, _ in classes:
         print(f"  {name:<28} {counts[name]:>7}")
+    if spares:
+        print(f"  {'spare clusters':<28} {len(clusters):>7}")
 
 
 if __name__ == "__main__":
