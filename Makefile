@@ -9,9 +9,10 @@ PYTHON  ?= python3
 
 .PHONY: all test ci ci-signoff ci-early model-test unit clean signoff
 
-all: final eco-final grade-final
+all: final eco-final grade-final spare-final
 
 include tools/tools.mk
+include tools/after.mk
 include tools/eco.mk
 include tools/proofs.mk
 include murphi/murphi.mk
@@ -20,6 +21,10 @@ include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
 include grade/grade.mk
+include grade/survivors.mk
+include grade/spare.mk
+include scripts/spare_checks.mk
+include scripts/leakage.mk
 include tests/unit/control/unit.mk
 include tests/unit/datapath/unit.mk
 include tests/unit/interface/unit.mk
@@ -46,22 +51,26 @@ ci-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF) -j 8 --out $(EARLY_OUT) --early $(PLACE_DEF)
 
 # The test command of the README.
-test: model-test ci-signoff place equiv check-floorplan check-floorplan-faults ci-early eco-ci grade-ci
+test: model-test ci-signoff place equiv check-floorplan check-floorplan-faults ci-early eco-ci grade-ci spare-ci
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Release 1.0, the 1.1 ECO on its layout and the 833 ps grade, each with the
-# command and the own checks. Each runs whatever the others give.
-signoff:
-	-$(MAKE) --no-print-directory signoff-base; echo $$? > $(BUILD)/signoff_base.status
-	-$(MAKE) --no-print-directory signoff-eco; echo $$? > $(BUILD)/signoff_eco.status
-	-$(MAKE) --no-print-directory signoff-grade; echo $$? > $(BUILD)/signoff_grade_all.status
-	@cat $(BUILD)/signoff_base.status $(BUILD)/signoff_eco.status $(BUILD)/signoff_grade_all.status \
-	    | tr '\n' ' ' | grep -qx '0 0 0 '
+# Release 1.0, the 1.1 ECO on its layout, the 833 ps grade and release 2.1,
+# each with the command and the own checks, then the grade's survivor proofs
+# and 2.1's views against 2.0's. Each runs whatever the others give.
+SIGNOFF_PARTS := signoff-base signoff-eco signoff-grade grade-survivor-proofs signoff-spare spare-compare
 
-views: eco-views grade-views
+signoff:
+	@rm -f $(BUILD)/signoff_parts.status
+	@for part in $(SIGNOFF_PARTS); do \
+	    $(MAKE) --no-print-directory $$part; echo "$$part $$?" >> $(BUILD)/signoff_parts.status; \
+	done
+	@cat $(BUILD)/signoff_parts.status
+	@! grep -qv ' 0$$' $(BUILD)/signoff_parts.status
+
+views: eco-views grade-views spare-views
 
 ci: test
 

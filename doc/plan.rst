@@ -456,3 +456,111 @@ leak about ten and a hundred times as much as RVT. The idle and partial
 ratios are judged at TT at 833 ps, as in release 1.x, and each SRAM draws
 the specification's figure at 833 ps (3.40, 1.70 and 1.14 mW when accessed
 in every cycle), the same energy per access as at 943 ps.
+
+9 Release 2.1: spare cells and leakage recovery
+===============================================
+
+Release 2.1 is a base-layer revision of the 833 ps grade. It keeps the
+grade's RTL, constraints, die, pins and macro placement, and its limits are
+the specification's ``sddmm_engine_1200`` limits. It adds spare cells, so
+that a late logic fix can be made in metal alone, and recovers leakage, so
+that the idle ratio also holds at SS.
+
+9.1 Leakage budget
+------------------
+
+At SS the idle ratio of release 2.0 is (0.977 mW + idle leakage) over
+(11.832 mW + full-load leakage), with idle leakage 1.28 times full-load
+leakage. It meets 12% once full-load leakage at SS is below about 0.38 mW.
+The target is 0.35 mW, which leaves room for the spares' clock pins. SLVT
+cells carry about 73% of the leakage at SS, LVT 17% and RVT 10%, so the
+recovery swaps SLVT and LVT cells to a higher threshold where their paths
+have slack.
+
+The control units (lookup, miss control, fill path, port units, register
+block), the clock tree and the spare cells keep the flavours that the flow
+gives them, because a threshold is an implant and a metal-only fix can not
+restore one. The recovery takes its cells from the lanes, the adder tree,
+the source buffer and the bank reads. A cell qualifies only where every
+path through it starts and ends at registers, macros or ports of those
+units. The kit's R, L and SL cells of one function and drive share their
+size and pins, so a swap changes neither placement nor routing, and it is
+judged by incremental timing with the extracted parasitics of the routed
+layout. Every path through a swapped cell keeps 15 ps of setup slack at SS,
+or the layout's starting slack where that is less.
+
+9.2 Spare cell radius
+---------------------
+
+A one-gate fix replaces a wire between a driver and its load by a spare
+gate within reach of both. Its cost at SS is the spare gate's delay plus
+the delay that the wire to and from the spare adds. The table gives the
+figures, for an RVT NAND2x1 spare at 40 ps input slew and a fix routed on
+M2 and M3 (0.185 and 0.154 fF/um, 0.169 fF/um on average).
+
+=================================================== ==========
+Figure                                              Value
+=================================================== ==========
+Spare NAND2x1 RVT, one input pin of load            28.4 ps
+Spare NAND2x1 RVT, delay per fF of load             6.3 ps
+Typical driver (x2 LVT), delay per fF of load       5.1 ps
+Wire delay of 12.5 um of M2 (distributed RC)        under 1 ps
+Cost of a spare at radius r                         28.4 ps + 1.93 ps/um x r
+=================================================== ==========
+
+The budget of a fix is the 53 ps that the miss path, the grade's longest
+control path, leaves of the period (section 8.2). The radius is then
+(53 - 28.4) / 1.93 = 12.7 um, and 12.5 um is used. In the control strip,
+where fixes are likeliest, the clusters stand on a square pitch equal to
+that radius, so that every point of the strip reaches two clusters within
+12.5 um and each cluster lies within 8.8 um (12.5 um over the square root
+of two). The control strip is the strip under the banks (35 um deep and
+111 um wide from the core's west edge) and the channel between banks 0 and 1.
+
+The clusters are laid on a square lattice of each region whose pitch
+reaches every point within the radius, less half the diagonal of the 1 um
+grid on which coverage is sampled. A site on a macro, a halo or a bank
+channel's mouth moves to the nearest free spot on the rows, and points left
+uncovered get further clusters, each placed where it covers most of them.
+The count and area follow from the grid (section 9.4).
+
+9.3 Cluster contents
+--------------------
+
+The 1.1 ECO's synthesis added 289 cells, most of them INVx1 (49), OA332
+and AO32 muxes (83), NAND2x1 (30), AND2 and OR2 (42) and SDFHx1 (32), with
+one clock gate and the BUFx16f clock buffer behind it. A metal fix maps such
+logic onto simple gates, so each cluster holds ten cells at RVT and the
+drive strengths that the design uses.
+
+================ ======= ==================================================
+Cell             Count   Connection
+================ ======= ==================================================
+INVx1            2       input tied low
+NAND2x1          1       inputs tied low
+NOR2x1           1       inputs tied high
+AOI21x1          1       inputs tied low
+OAI21x1          1       inputs tied high
+XOR2x2           1       inputs tied low
+BUFx2            1       input tied low
+SDFHx1           2       D tied low, SE on scan_en, in a scan chain, clock
+                         from the cluster's clock gate
+ICGx1            1       the flops' clock gate, enable tied low, test enable
+                         on scan_en
+TIELOx1, TIEHIx1 1 each  hold the inputs above
+================ ======= ==================================================
+
+Each cluster in the control strip also holds a spare ICGx1, clocked and
+tied like the flops' gate, and a BUFx16f clock buffer on the cluster's
+gated clock, since the 1.1 ECO needed both. Logic outputs are left
+unconnected.
+
+A spare flop or clock gate with its clock tied is an unclocked register,
+which the scan stitch, the constraint checks and sign-off reject. The
+spares' clock gates therefore hang on a root branch that is gated at idle:
+the miss branch in the control strip and the lanes' branch elsewhere. Their
+flops shift with the chains in the ``shift`` mode and receive no clock edge
+in ``func``. All spares are placed with the floorplan, before global
+placement, and fixed. Ties, logic spares and each cluster's clock net are
+held from the start, and the clocked spares once the clock tree is built,
+since a held sink stops the tree builder.
