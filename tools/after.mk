@@ -12,3 +12,4 @@ recover_run     := placement power_grid clocked timed routed route_violations
 # $(1) script: a timing script of the project's own checks, run by the
 # layout tool from the project's root
 run_timing_check = laypnr -threads 4 -exit $(1)
+recover_shift_run := placement power_grid clocked routed
