@@ -31,7 +31,7 @@ set spare_logic          {inv0 INVx1 A {} inv1 INVx1 A {} nand NAND2x1 {A B} {} 
 set spare_flops          2
 set spare_flop           SDFHx1
 set spare_gate           ICGx1
-set spare_clock_buffer   BUFx16f_ASAP7_75t_L
+set spare_clock_buffer   BUFx16f_ASAP7_75t_R
 set spare_control_branch u_clock_root.u_miss_gate.u_cell
 set spare_other_branch   u_clock_root.u_lanes_gate.u_cell
 

@@ -4,10 +4,13 @@
 
 source flow/setup.tcl
 
+# Swaps are judged as sign-off times the functional mode, with scan_en held
+# at 0, rather than with the flow's free scan_en.
 read_db [stage_file eco odb]
 set_wire_values
 set ::clock_tree_built 1
-read_constraints
+read_sdc constraints/func.sdc
+set_timing_derate -late $macro_derate -cell_delay [get_lib_cells [lmap cell $sram_cells { string cat */ $cell }]]
 set_propagated_clock [all_clocks]
 read_parasitics [stage_file eco spef]
 
@@ -146,6 +149,23 @@ proc on_clock {inst} {
     return 0
 }
 
+# The scan enable tree, buffers and inverters from scan_en to the test
+# enables, is timed in neither mode, since both hold scan_en constant. In
+# test it switches at the 10 ns shift clock, so it goes to RVT whole.
+set enable_tree {}
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] &&
+            [lsearch -exact $enable_tree $inst] < 0} {
+            lappend enable_tree $inst
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+}
+
 set candidates {}
 set kept 0
 foreach inst [$block getInsts] {
@@ -207,6 +227,16 @@ proc path_slack {inst} {
     return $worst
 }
 
+set tree_swaps 0
+foreach inst $enable_tree {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem]} {
+        replace_cell [$inst getName] ${stem}R
+        incr tree_swaps
+    }
+}
+puts "recovery: scan enable tree of [llength $enable_tree] cells, $tree_swaps taken to RVT"
+
 set start_slack [sta::worst_slack -max -corner ss]
 set floor [expr {min($recover_margin, $start_slack)}]
 set original [dict create]
@@ -237,8 +267,6 @@ foreach {from to} {SL L L R} {
         }
     }
 }
-puts "recovery swaps: [dict get $swaps SL] SLVT to LVT, [dict get $swaps L] LVT to RVT"
-
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -267,11 +295,23 @@ while {[sta::worst_slack -max -corner ss] < $floor} {
         error "setup at SS is [sta::worst_slack -max -corner ss] ps on a path without swaps"
     }
 }
-puts [format "recovery: %d cells swapped, %d put back, setup at SS %.1f ps from %.1f ps" \
-    [dict size $original] $reverted [sta::worst_slack -max -corner ss] $start_slack]
+set kinds [dict create]
+dict for {name master} $original {
+    set now [[[$block findInst $name] getMaster] getName]
+    dict incr kinds "[regsub {.*_ASAP7_75t_} $master {}] to [regsub {.*_ASAP7_75t_} $now {}]"
+}
+puts [format "recovery: %d cells swapped (%s), %d put back, setup at SS %.1f ps from %.1f ps" \
+    [dict size $original] [join [lmap {kind count} $kinds {string cat "$count $kind"}] ", "] $reverted \
+    [sta::worst_slack -max -corner ss] $start_slack]
 check_placement -verbose
 check_macros
 check_supplies 0
-check_constraints eco
 report_stage_timing eco _recovered
+
+# The end checks take the flow's view again, with scan_en free, in which
+# the spare flops' gates pass the clock.
+set ::flow_scan_free 1
+unset_case_analysis [get_ports scan_en]
+check_constraints eco
+report_stage_timing eco _recovered_scan_free
 save_stage eco

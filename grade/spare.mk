@@ -12,7 +12,7 @@ SPARE_CHECKS    := spares recovery leakage shift
 # SLVT share of release 2.0's layout, which 2.1 must stay below
 SPARE_SLVT_MAX  := 0.1227
 
-.PHONY: spare-ci signoff-spare spare-compare spare-power-table spare-views
+.PHONY: spare-ci signoff-spare spare-compare spare-power-table spare-views spare-paths
 
 # ------------------------------------------------------------------------------
 # Flow
@@ -30,14 +30,14 @@ SPARE_VARS = FLOW=$(SPARE_FLOW) DESIGN_JSON=$(GRADE_DESIGN) SIGNOFF=$(SPARE_SIGN
              CHECK_DESIGN=$(GRADE_DESIGN) CLOCK_SKEW_MAX=clk=$(GRADE_SKEW_MAX) CLOCK_LEAD_MAX=clk=463 \
              CLOCK_PORT_SKEW_MAX="clk=41 reg_clk=500" \
              CLOCK_MACRO_OFFSET_MAX=u_tag_lookup.u_tag.u_macro:u_miss_ctrl.*=$(GRADE_TAG_OFFSET_MAX) \
-             OWN_CHECKS_NAME=$(SPARE_NAME) OWN_CHECKS="$(OWN_CHECKS) $(SPARE_CHECKS)" VT_MAX_SHARE=$(SPARE_SLVT_MAX) \
-             FLOORPLAN_AFTER=spares CTS_AFTER=spares_hold ECO_AFTER=recover
+             CLOCK_CLOSED_SINKS='spare_c*_flop*/CLK' OWN_CHECKS_NAME=$(SPARE_NAME) OWN_CHECKS="$(OWN_CHECKS) $(SPARE_CHECKS)" VT_MAX_SHARE=$(SPARE_SLVT_MAX) \
+             FLOORPLAN_AFTER=spares CTS_AFTER=spares_hold ECO_AFTER="recover recover_shift"
 SPARE_MAKE = $(SPARE_ENV) $(MAKE) --no-print-directory $(SPARE_VARS)
 
 SPARE_STEPS := synth floorplan place cts groute route eco final layout-views picture equiv check-floorplan \
                check-floorplan-faults ci-early own-checks check-faults signoff-base check-clocks check-power \
                check-scan check-xprop check-utilization check-vt check-spares check-recovery check-leakage \
-               check-shift check-shift-fault check-spare-faults
+               check-shift check-shift-fault check-spare-faults leakage-table
 
 .PHONY: $(addprefix spare-,$(SPARE_STEPS))
 
@@ -106,3 +106,13 @@ spare-power-table:
 	$(PYTHON) scripts/power_table.py --results $(SPARE)/checks/power/results.json --out doc/power_1200_spare.rst \
 	    --title "sddmm_engine release 2.1: Power" --check spare-check-power --table-target spare-power-table \
 	    --sram fakeram_256x128=3.40 fakeregfile_64x64=1.70 fakeram7_64x28=1.14 --sram-period 0.833
+
+# The 20 worst endpoints of each group at a stage of release 2.1's layout,
+# as grade-paths gives them for 2.0 (make spare-paths PATH_STAGE=final)
+spare-paths:
+	@mkdir -p $(SPARE_FLOW)/paths
+	@export $(SPARE_ENV) FLOW_BUILD=$(SPARE_FLOW) PATH_STAGE=$(PATH_STAGE) PATH_IDEAL=$(PATH_IDEAL) \
+	    PATH_OUT=$(SPARE_FLOW)/paths/$(PATH_STAGE)$(if $(PATH_IDEAL),_ideal).tsv; \
+	    $(call run_layout_script,paths,$(SPARE_FLOW),scripts/path_groups.tcl) \
+	    || { tail -20 $(SPARE_FLOW)/paths/paths.log; exit 1; }
+	@$(PYTHON) scripts/path_table.py $(SPARE_FLOW)/paths/$(PATH_STAGE)$(if $(PATH_IDEAL),_ideal).tsv

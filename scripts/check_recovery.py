@@ -19,6 +19,7 @@ FLAVOR = re.compile(r"^(\w+)_ASAP7_75t_(L|R|SL)$")
 NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 KINDS = [("SL", "L"), ("L", "R"), ("SL", "R")]
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
+BUFFER = re.compile(r"^(BUF|INV)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 NOT_DATA = {"CLK", "SE", "SI"}
 
@@ -117,6 +118,27 @@ def control_cells(netlist, cells, config, clocks):
     return marked
 
 
+def enable_tree(netlist):
+    """Buffers and inverters from port scan_en to the test enables."""
+    loads = defaultdict(list)
+    for instance in netlist.instances.values():
+        for pin, nets in instance.pins.items():
+            if pin == "A":
+                for net in nets:
+                    loads[netlist.net(net)].append(instance)
+    if "scan_en" not in netlist.ports:
+        raise InputError("no port scan_en")
+    tree = set()
+    queue = [netlist.net("scan_en")]
+    while queue:
+        net = queue.pop()
+        for instance in loads.get(net, []):
+            if BUFFER.match(instance.master) and instance.name not in tree:
+                tree.add(instance.name)
+                queue.extend(netlist.net(out) for out in instance.pins.get("Y", []))
+    return tree
+
+
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
@@ -145,6 +167,7 @@ def main():
             raise InputError(f"{args.before}: no net with USE CLOCK")
         netlist = read_netlist(args.netlist)
         control = control_cells(netlist, cells, config, clocks)
+        tree = enable_tree(netlist)
     except (OSError, KeyError, ValueError, IndexError, InputError, NetlistError) as error:
         missing = "no setting or key " if isinstance(error, KeyError) else ""
         print(f"RECOVERY FAIL: cannot run: {missing}{error}")
@@ -186,6 +209,7 @@ def main():
     units = Counter()
     faults = defaultdict(list)
     swapped = 0
+    tree_swaps = 0
     for name in sorted(kept, key=natural):
         old, new = before.components[name]["master"], after.components[name]["master"]
         if old == new:
@@ -207,10 +231,15 @@ def main():
             faults["ties"].append(f"{change} is a tie cell")
         if name in on_clock:
             faults["clock nets"].append(f"{change} is on clock net {sorted(on_clock[name])[0]}")
-        if name in control:
+        if name in tree:
+            # Timed in neither mode, the scan enable tree may go to RVT whole.
+            if flavors[1] != "R":
+                faults["enable tree"].append(f"{change} is in the scan enable tree, which goes to RVT only")
+            tree_swaps += 1
+        elif name in control:
             faults["control"].append(f"{change} is in a control unit ({unit_of(name)})")
         kinds[flavors] += 1
-        units[unit_of(name)] += 1
+        units["scan enable tree" if name in tree else unit_of(name)] += 1
 
     footprints = swapped - len(faults["footprint"])
     checks = [("footprint", f"{swapped} cells changed master, each a like-footprint swap"),
@@ -219,7 +248,8 @@ def main():
               ("clock gates", "no clock gate swapped"),
               ("ties", "no tie cell swapped"),
               ("clock nets", f"no cell on the {len(clocks)} clock nets swapped"),
-              ("control", f"no cell of the control units swapped ({len(control)} control cells)")]
+              ("control", f"no cell of the control units swapped ({len(control)} control cells)"),
+              ("enable tree", f"{tree_swaps} of the {len(tree)} scan enable tree cells swapped, each to RVT")]
     for group, text in checks:
         found = faults[group]
         report.check(group, not found, text + (f"; {len(found)} not, such as {found[0]}" if found else ""))

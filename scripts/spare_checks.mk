@@ -55,6 +55,9 @@ check-spare-faults: check-spares-faults
 	@sed -f tests/cases/recovery_footprint.sed $(CHECK_DEF) > $(FAULTS)/recovery_footprint.def
 	$(call case_fault,recovery_footprint.sed,$(CHECK_RECOVERY) --before $(RECOVER_BEFORE) \
 	    --after $(FAULTS)/recovery_footprint.def --netlist $(CHECK_NETLIST))
+	@awk -f tests/cases/recovery_enable_tree_lvt.awk $(CHECK_DEF) > $(FAULTS)/recovery_tree.def
+	$(call case_fault,recovery_enable_tree_lvt.awk,$(CHECK_RECOVERY) --before $(RECOVER_BEFORE) \
+	    --after $(FAULTS)/recovery_tree.def --netlist $(CHECK_NETLIST))
 	@sed -f tests/cases/leakage_raised.sed $(POWER_RESULTS) > $(FAULTS)/leakage_raised.json
 	$(call case_fault,leakage_raised.sed,$(CHECK_LEAKAGE) --results $(FAULTS)/leakage_raised.json)
 	$(call expect_fault,recovery_missing,RECOVERY FAIL: cannot run,$(CHECK_RECOVERY) \
