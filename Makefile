@@ -59,15 +59,25 @@ test: model-test ci-signoff place equiv check-floorplan check-floorplan-faults c
 
 # Release 1.0, the 1.1 ECO on its layout, the 833 ps grade and release 2.1,
 # each with the command and the own checks, then the grade's survivor proofs
-# and 2.1's views against 2.0's. Each runs whatever the others give.
-SIGNOFF_PARTS := signoff-base signoff-eco signoff-grade grade-survivor-proofs signoff-spare spare-compare
+# and 2.1's views against 2.0's. Once 1.0's layout and views stand, which
+# every later release reads, two lanes run side by side. Each part runs
+# whatever the others give.
+SIGNOFF_LANE_1 := signoff-base signoff-eco
+SIGNOFF_LANE_2 := signoff-grade grade-survivor-proofs signoff-spare spare-compare
+
+.PHONY: signoff-lane-1 signoff-lane-2
+
+signoff-lane-1 signoff-lane-2: signoff-lane-%: $(FINAL_GDS) $(VIEWS)
+	@for part in $(SIGNOFF_LANE_$*); do \
+	    $(MAKE) -j 1 --no-print-directory $$part > $(BUILD)/signoff_$$part.log 2>&1; \
+	    echo "$$part $$?" >> $(BUILD)/signoff_parts.status; \
+	done
 
 signoff:
-	@rm -f $(BUILD)/signoff_parts.status
-	@for part in $(SIGNOFF_PARTS); do \
-	    $(MAKE) --no-print-directory $$part; echo "$$part $$?" >> $(BUILD)/signoff_parts.status; \
-	done
+	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff_parts.status
+	-@$(MAKE) --no-print-directory -j 2 signoff-lane-1 signoff-lane-2
 	@cat $(BUILD)/signoff_parts.status
+	@test $$(wc -l < $(BUILD)/signoff_parts.status) -eq $(words $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2))
 	@! grep -qv ' 0$$' $(BUILD)/signoff_parts.status
 
 views: eco-views grade-views spare-views

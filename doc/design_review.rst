@@ -175,3 +175,32 @@ RP-13   minor      Whether synthesis keeps the two kept arms apart  Not checked 
                                                                     slack at SS is the measure
 ======= ========== ================================================ ============================================== ==============================================
 
+
+6 Review of release 2.1
+=======================
+
+The findings on the plan of release 2.1 (spare cells and leakage recovery
+on the 833 ps grade) are listed below, with the release's answer and the
+check that covers each. Figures are those of release 2.1's final layout
+(Release 2.1 run record, runs/spare_1200.rst).
+
+======= ========== ================================================ ============================================== ==============================================
+ID      Severity   Failing case                                     Answer in release 2.1                          Covered by
+======= ========== ================================================ ============================================== ==============================================
+GS-01   serious    Spare flops with the clock tied low stop the     Each cluster's flops hang behind a clock gate  The placement stage (stitch and constraint
+                   scan stitch and fail the constraint checks       of their own, enable tied low and test enable  check), ``check-scan`` through every chain
+                                                                    on ``scan_en``, on a root branch gated at      with the spare flops, ``check-spares`` and
+                                                                    idle. They are stitched into the chains with   its fault cases, ``check-shift``. Sign-off's
+                                                                    D tied, and held only after the clock tree     constrained check fails on the chain inputs
+                                                                                                                   behind the spare flops, listed as a tool row
+GS-02   serious    The Vt swap spends the margin that a metal-only  The recovery swaps only cells whose every      ``check-recovery`` (control units, clock tree,
+                   fix in the control units needs                   path starts and ends in the lanes, the tree,   clock gates, ties and spares unswapped, from
+                                                                    the source buffer or the bank reads, each      cones traced independently) and
+                                                                    path keeping 15 ps at SS, and the leakage      ``check-leakage`` at SS
+                                                                    target is 0.35 mW
+GS-03   moderate   300 to 400 spare cells can not put a cluster     The grid is derived from the radius (design    ``check-spares``: the radius from every placed
+                   within 15 um of every cell                       plan, section 9.2) and the count follows: 87   cell on the final layout, and a fault case
+                                                                    clusters of 1227 cells                         that removes one cluster
+GS-04   moderate   The spare mix lacks the clock gate and clock     Each control-strip cluster holds a spare       ``check-spares``: the mix of every cluster,
+                   buffer that the 1.1 ECO needed                   ICGx1 and a BUFx16f on its gated clock         and a fault case that resizes a spare
+======= ========== ================================================ ============================================== ==============================================

@@ -65,3 +65,25 @@ sddmm_engine_1200,setup_slack_ns,0.029664
 sddmm_engine_1200,synth_cells,27593
 sddmm_engine_1200,timed_endpoints,30788
 sddmm_engine_1200,wire_length_um,194491
+sddmm_engine_1200-spare,bench_cycles,22911
+sddmm_engine_1200-spare,bench_cycles_per_edge,8
+sddmm_engine_1200-spare,bench_full_end_ns,18139.8
+sddmm_engine_1200-spare,bench_full_start_ns,2999.22
+sddmm_engine_1200-spare,bench_idle_end_ns,3512.34
+sddmm_engine_1200-spare,bench_idle_start_ns,1846.35
+sddmm_engine_1200-spare,bench_partial_cycles_per_edge,32
+sddmm_engine_1200-spare,bench_partial_end_ns,9014.31
+sddmm_engine_1200-spare,bench_partial_start_ns,2190.37
+sddmm_engine_1200-spare,cell_area_um2,5687.63
+sddmm_engine_1200-spare,core_area_um2,19861.6
+sddmm_engine_1200-spare,die_area_um2,20483.7
+sddmm_engine_1200-spare,excepted_endpoints,1364
+sddmm_engine_1200-spare,exceptions,14
+sddmm_engine_1200-spare,hold_slack_ns,0.007194
+sddmm_engine_1200-spare,max_delays_ns,0.833
+sddmm_engine_1200-spare,period_ns,0.833
+sddmm_engine_1200-spare,power_mw,38.0655
+sddmm_engine_1200-spare,setup_slack_ns,0.018571
+sddmm_engine_1200-spare,synth_cells,28820
+sddmm_engine_1200-spare,timed_endpoints,30652
+sddmm_engine_1200-spare,wire_length_um,207189

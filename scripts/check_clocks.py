@@ -153,9 +153,12 @@ def short(name):
     return name.replace("\\", "")
 
 
-def figures_of(name, clock, skews, port_skew_max):
+def figures_of(name, clock, skews, port_skew_max, closed=()):
     """Register skew, port register offsets and root gate leads of one clock."""
-    sinks = clock["sinks"]
+    sinks = [sink for sink in clock["sinks"] if not any(fnmatch.fnmatchcase(short(sink["pin"]), pattern)
+                                                         for pattern in closed)]
+    if not sinks:
+        raise CheckError(f"every sink of {name} lies behind a closed gate")
     registers = [sink for sink in sinks if sink["kind"] == "register"]
     ports = [sink for sink in registers if sink["port"]]
     if name not in skews:
@@ -163,7 +166,7 @@ def figures_of(name, clock, skews, port_skew_max):
     if name in port_skew_max and not ports:
         raise CheckError(f"no port registers found on {name}")
 
-    figures = {"sinks": len(sinks), "early": min(sink["early"] for sink in sinks),
+    figures = {"closed": len(clock["sinks"]) - len(sinks), "sinks": len(sinks), "early": min(sink["early"] for sink in sinks),
                "late": max(sink["late"] for sink in sinks), "skew": skews[name], "ports": len(ports),
                "untimed": [sink["pin"] for sink in sinks if sink["late"] <= 0.0], "gates": []}
 
@@ -211,6 +214,8 @@ def main():
     parser.add_argument("--port-skew-max", nargs="*", help="CLOCK=PS, port register off the mean arrival")
     parser.add_argument("--macro-offset-max", nargs="*",
                         help="MACRO:REGISTERS=PS, macro clock pin after the registers' mean arrival (glob patterns)")
+    parser.add_argument("--closed", nargs="*", default=[],
+                        help="clock pins, as patterns, behind gates that the mode holds closed")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--reports", help="judge the reports in this folder, a subfolder a corner, instead of running")
@@ -235,7 +240,7 @@ def main():
             if report["corner"] != corner:
                 raise CheckError(f"the {corner} report was made at {report['corner']}")
             skews = read_skew(os.path.join(folder, corner, "skew.txt"))
-            corners[corner] = (report, {name: figures_of(name, clock, skews, port_skew_max)
+            corners[corner] = (report, {name: figures_of(name, clock, skews, port_skew_max, args.closed)
                                         for name, clock in report["clocks"].items() if clock["sinks"]})
     except (OSError, ValueError, IndexError, ZeroDivisionError, CheckError) as error:
         print(f"CLOCKS FAIL: cannot run: {error}")
@@ -267,6 +272,8 @@ def main():
                 faults.append(f"{corner} {name} port register {short(figures['port_pin'])} {offset:+.0f} ps "
                               f"from the mean, over {port_skew_max[name]:.0f}")
             part = f"{name} register skew {skew:.0f} ps"
+            if figures["closed"]:
+                part += f" ({figures['closed']} sinks behind closed gates left out)"
             leads = [gate for gate in figures["gates"] if gate["leaves"]]
             if name in lead_max:
                 if not figures["gates"]:

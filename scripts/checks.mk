@@ -59,6 +59,9 @@ CLOCK_LEAD_MAX      := clk=570
 CLOCK_PORT_SKEW_MAX := clk=47 reg_clk=500
 # A grade may bound a macro's clock against a group of registers
 CLOCK_MACRO_OFFSET_MAX :=
+# Clock pins behind gates that the functional mode holds closed, which
+# receive no edge there
+CLOCK_CLOSED_SINKS :=
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -81,7 +84,8 @@ CHECK_POWER = $(PYTHON) scripts/check_power.py --design $(CHECK_DESIGN) --config
               --idle-max $(IDLE_POWER_MAX) --partial-max $(PARTIAL_POWER_MAX)
 CHECK_CLOCKS = $(PYTHON) scripts/check_clocks.py --tcl scripts/clock_report.tcl --skew-max $(CLOCK_SKEW_MAX) \
               --lead-max $(CLOCK_LEAD_MAX) --port-skew-max $(CLOCK_PORT_SKEW_MAX) \
-              $(if $(CLOCK_MACRO_OFFSET_MAX),--macro-offset-max $(CLOCK_MACRO_OFFSET_MAX))
+              $(if $(CLOCK_MACRO_OFFSET_MAX),--macro-offset-max $(CLOCK_MACRO_OFFSET_MAX)) \
+              $(if $(CLOCK_CLOSED_SINKS),--closed '$(CLOCK_CLOSED_SINKS)')
 CHECK_UTIL  = $(PYTHON) scripts/check_utilization.py --config $(CHECK_CONFIG) --netlist $(CHECK_SYNTH)
 CHECK_VT    = $(PYTHON) scripts/check_vt.py --config $(CHECK_CONFIG) $(if $(VT_MAX_SHARE),--max-share $(VT_MAX_SHARE))
 
