@@ -67,7 +67,7 @@ SIGNOFF_LANE_2 := signoff-grade grade-survivor-proofs signoff-spare spare-compar
 
 .PHONY: signoff-lane-1 signoff-lane-2
 
-signoff-lane-1 signoff-lane-2: signoff-lane-%: $(FINAL_GDS) $(VIEWS)
+signoff-lane-1 signoff-lane-2: signoff-lane-%: $(FINAL_GDS) $(VIEWS) $(ECO_DESIGN)
 	@for part in $(SIGNOFF_LANE_$*); do \
 	    $(MAKE) -j 1 --no-print-directory $$part > $(BUILD)/signoff_$$part.log 2>&1; \
 	    echo "$$part $$?" >> $(BUILD)/signoff_parts.status; \

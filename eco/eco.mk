@@ -40,8 +40,8 @@ eco-views: $(ECO_VIEWS)
 
 $(ECO)/source.sha256: flow-force
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCES) $(ECO_PATCH) scripts/eco_design.py > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCH) scripts/eco_design.py > $@.$$$$.new; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_DESIGN): $(ECO)/source.sha256
 	@echo "ECO: patched copy in $(ECO_SRC)"
@@ -69,8 +69,8 @@ eco_views_inputs   = $(ECO_FINAL) $(ECO_FLOW)/final/$(DESIGN).spef $(SDC_FILES) 
 
 $(ECO_FLOW)/%/inputs.sha256: flow-force
 	@mkdir -p $(@D)
-	@{ echo '$(SYNTHESIS_VERSION) $(LAYOUT_VERSION)'; sha256sum $(eco_$*_inputs) tools/tools.mk tools/eco.mk; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(SYNTHESIS_VERSION) $(LAYOUT_VERSION)'; sha256sum $(eco_$*_inputs) tools/tools.mk tools/eco.mk; } > $@.$$$$.new; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_FLOW)/synth/inputs.sha256: $(ECO_DESIGN)
 $(ECO_FLOW)/chains/inputs.sha256: $(FINAL_ODB)

@@ -92,8 +92,8 @@ $(FLOW)/%/inputs.sha256: flow-force
 	@mkdir -p $(@D)
 	@{ echo '$(SYNTHESIS_VERSION) $(LAYOUT_VERSION) $(if $(filter floorplan,$*),$(UTILIZATION))'; \
 	   $(if $(SDDMM_CLK_PERIOD_PS),echo 'period $(SDDMM_CLK_PERIOD_PS) ps';) \
-	   sha256sum $($*_inputs) tools/tools.mk $(FLOW_SETTINGS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	   sha256sum $($*_inputs) tools/tools.mk $(FLOW_SETTINGS); } > $@.$$$$.new; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(FLOW)/synth/inputs.sha256: | $(DESIGN_JSON)
 $(FLOW)/floorplan/inputs.sha256: $(SYNTH_NETLIST)

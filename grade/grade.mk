@@ -22,8 +22,8 @@ grade-source: $(GRADE_DESIGN)
 # The 1.1 patched copy, then the grade's RTL rewrites over it
 $(GRADE)/source.sha256: flow-force
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCES) $(ECO_PATCH) $(GRADE_PATCH) scripts/eco_design.py > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCH) $(GRADE_PATCH) scripts/eco_design.py > $@.$$$$.new; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(GRADE_DESIGN): $(GRADE)/source.sha256
 	@echo "grade: patched copy in $(GRADE_SRC)"
@@ -76,14 +76,15 @@ grade-views: grade-layout-views
 # PATH_IDEAL=1 keeps the clocks ideal.
 PATH_STAGE ?= groute
 PATH_IDEAL ?=
+PATH_SCAN_HELD ?=
 
 grade-paths:
 	@mkdir -p $(GRADE_FLOW)/paths
-	@export $(GRADE_ENV) FLOW_BUILD=$(GRADE_FLOW) PATH_STAGE=$(PATH_STAGE) PATH_IDEAL=$(PATH_IDEAL) \
-	    PATH_OUT=$(GRADE_FLOW)/paths/$(PATH_STAGE)$(if $(PATH_IDEAL),_ideal).tsv; \
+	@export $(GRADE_ENV) FLOW_BUILD=$(GRADE_FLOW) PATH_STAGE=$(PATH_STAGE) PATH_IDEAL=$(PATH_IDEAL) PATH_SCAN_HELD=$(PATH_SCAN_HELD) \
+	    PATH_OUT=$(GRADE_FLOW)/paths/$(PATH_STAGE)$(if $(PATH_IDEAL),_ideal)$(if $(PATH_SCAN_HELD),_held).tsv; \
 	    $(call run_layout_script,paths,$(GRADE_FLOW),scripts/path_groups.tcl) \
 	    || { tail -20 $(GRADE_FLOW)/paths/paths.log; exit 1; }
-	@$(PYTHON) scripts/path_table.py $(GRADE_FLOW)/paths/$(PATH_STAGE)$(if $(PATH_IDEAL),_ideal).tsv
+	@$(PYTHON) scripts/path_table.py $(GRADE_FLOW)/paths/$(PATH_STAGE)$(if $(PATH_IDEAL),_ideal)$(if $(PATH_SCAN_HELD),_held).tsv
 
 # ------------------------------------------------------------------------------
 # Proofs of the rewrites

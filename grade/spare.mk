@@ -37,7 +37,7 @@ SPARE_MAKE = $(SPARE_ENV) $(MAKE) --no-print-directory $(SPARE_VARS)
 SPARE_STEPS := synth floorplan place cts groute route eco final layout-views picture equiv check-floorplan \
                check-floorplan-faults ci-early own-checks check-faults signoff-base check-clocks check-power \
                check-scan check-xprop check-utilization check-vt check-spares check-recovery check-leakage \
-               check-shift check-shift-fault check-spare-faults leakage-table
+               check-shift check-shift-fault check-spare-faults check-spares-faults leakage-table
 
 .PHONY: $(addprefix spare-,$(SPARE_STEPS))
 
@@ -62,15 +62,15 @@ shift_verdict = $(1) > $(2).log 2>&1; status=$$?; grep -m1 '^SHIFT' $(2).log \
 
 check-shift:
 	@mkdir -p $(CHECKS)
-	@$(call shift_verdict,SHIFT_SDC=constraints/shift.sdc $(CHECK_SHIFT),$(CHECKS)/shift) > $(CHECKS)/shift.txt; \
+	@$(call shift_verdict,SHIFT_SDC=constraints/shift.sdc SHIFT_OUT=$(CHECKS)/shift $(CHECK_SHIFT),$(CHECKS)/shift) > $(CHECKS)/shift.txt; \
 	    status=$$?; cat $(CHECKS)/shift.txt; exit $$status
 
 check-shift-fault:
 	@mkdir -p $(FAULTS)/shift
 	@cp constraints/common.sdc $(FAULTS)/shift/
 	@sed -f tests/cases/shift_spare_gate_closed.sed constraints/shift.sdc > $(FAULTS)/shift/shift.sdc
-	$(call case_fault,shift_spare_gate_closed.sed,SHIFT_SDC=$(FAULTS)/shift/shift.sdc $(CHECK_SHIFT))
-	$(call expect_fault,shift_missing,SHIFT FAIL: cannot run,FLOW_BUILD=$(FAULTS)/missing SHIFT_SDC=constraints/shift.sdc \
+	$(call case_fault,shift_spare_gate_closed.sed,SHIFT_SDC=$(FAULTS)/shift/shift.sdc SHIFT_OUT=$(FAULTS)/shift $(CHECK_SHIFT))
+	$(call expect_fault,shift_missing,SHIFT FAIL: cannot run,FLOW_BUILD=$(FAULTS)/missing SHIFT_SDC=constraints/shift.sdc SHIFT_OUT=$(FAULTS)/shift \
 	    $(call run_timing_check,scripts/spare_shift.tcl))
 
 # ------------------------------------------------------------------------------
@@ -111,8 +111,8 @@ spare-power-table:
 # as grade-paths gives them for 2.0 (make spare-paths PATH_STAGE=final)
 spare-paths:
 	@mkdir -p $(SPARE_FLOW)/paths
-	@export $(SPARE_ENV) FLOW_BUILD=$(SPARE_FLOW) PATH_STAGE=$(PATH_STAGE) PATH_IDEAL=$(PATH_IDEAL) \
-	    PATH_OUT=$(SPARE_FLOW)/paths/$(PATH_STAGE)$(if $(PATH_IDEAL),_ideal).tsv; \
+	@export $(SPARE_ENV) FLOW_BUILD=$(SPARE_FLOW) PATH_STAGE=$(PATH_STAGE) PATH_IDEAL=$(PATH_IDEAL) PATH_SCAN_HELD=$(PATH_SCAN_HELD) \
+	    PATH_OUT=$(SPARE_FLOW)/paths/$(PATH_STAGE)$(if $(PATH_IDEAL),_ideal)$(if $(PATH_SCAN_HELD),_held).tsv; \
 	    $(call run_layout_script,paths,$(SPARE_FLOW),scripts/path_groups.tcl) \
 	    || { tail -20 $(SPARE_FLOW)/paths/paths.log; exit 1; }
-	@$(PYTHON) scripts/path_table.py $(SPARE_FLOW)/paths/$(PATH_STAGE)$(if $(PATH_IDEAL),_ideal).tsv
+	@$(PYTHON) scripts/path_table.py $(SPARE_FLOW)/paths/$(PATH_STAGE)$(if $(PATH_IDEAL),_ideal)$(if $(PATH_SCAN_HELD),_held).tsv

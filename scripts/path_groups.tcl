@@ -14,7 +14,14 @@ set_wire_values
 if {$stage ne "place"} {
     set ::clock_tree_built 1
 }
-read_constraints
+# With PATH_SCAN_HELD set, scan_en is held at 0 as sign-off holds it in the
+# functional mode, rather than left free as the flow leaves it.
+if {[info exists ::env(PATH_SCAN_HELD)] && $::env(PATH_SCAN_HELD) ne ""} {
+    read_sdc constraints/func.sdc
+    set_timing_derate -late $macro_derate -cell_delay [get_lib_cells [lmap cell $sram_cells { string cat */ $cell }]]
+} else {
+    read_constraints
+}
 if {$stage eq "place"} {
     estimate_parasitics -placement
 } else {

@@ -2,8 +2,9 @@
 # spare_shift.tcl        shift-mode timing of the spare flops' chain paths
 # ==============================================================================
 
-# Run from the project's root with the flow's environment (FLOW_BUILD) and
-# SHIFT_SDC naming the shift constraints. Prints one verdict line.
+# Run from the project's root with the flow's environment (FLOW_BUILD),
+# SHIFT_SDC naming the shift constraints and SHIFT_OUT a folder for the
+# report. Prints one verdict line.
 
 source flow/setup.tcl
 
@@ -55,7 +56,8 @@ lassign [worst -from min ff] - out_hold
 lassign [worst -to max ss] in_count in_setup
 lassign [worst -to min ff] - in_hold
 
-set report $::flow_dir/final/shift_unconstrained.txt
+file mkdir $::env(SHIFT_OUT)
+set report [file join $::env(SHIFT_OUT) unconstrained.txt]
 check_setup -unconstrained_endpoints > $report
 set channel [open $report]
 set unconstrained [llength [lsearch -all -regexp [split [read $channel] \n] {\S}]]
