@@ -380,7 +380,7 @@ Netlists                      new counter, its clock gate and buffer, rebuilt
                               read path, 55 gates of the old one removed
 Liberty, SS and FF            ``clk`` clock tree path +8.9 ps and minimum period
                               +8.8 ps at SS, ``reg_rdata`` clock to output up
-                              to +7.4 ps (release notes, section 2.2)
+                              to +7.4 ps (release notes, section 3.2)
 SPEF                          new extraction of the ECO layout
 SDC, both modes               same constraints, with another reference register
                               at the mean clock arrival
@@ -388,7 +388,7 @@ Scan chains                   chain 0 holds 925 flops (32 more), the others as
                               in 1.0, so shift patterns change
 Software                      BUSY_CYCLES can be read and cleared at 0x0E
 Power                         full-load and partial-load power rise by the new
-                              counter (release notes, section 2.3)
+                              counter (release notes, section 3.3)
 ============================= ==================================================
 
 The clock tree, the placement of every 1.0 cell, the supply grid and the
@@ -489,7 +489,7 @@ Item                          What changed in 2.0
 ============================= ==================================================
 GDS, netlists, SPEF           a new synthesis, placement, clock tree and route
                               inside the same outline and pins
-Liberty, SS and FF            every arc, at 833 ps (release notes, section 1.2)
+Liberty, SS and FF            every arc, at 833 ps (release notes, section 2.2)
 SDC, both modes               the period of 833 ps and the reset and crossing
                               bounds of one period
 Scan chains                   8 chains of 897 or 898 flops on ``clk`` and one
@@ -498,3 +498,57 @@ Port budgets                  the same shares of 833 ps (section 10.1)
 Power, IR drop                section 10.3
 Software                      none: the registers and their behaviour are 1.1's
 ============================= ==================================================
+
+11 Release 2.1, spares and leakage recovery
+===========================================
+
+Release 2.1 replaces 2.0 (and 1.1) on the chip without a change to the
+top's floorplan or routing to the block. Its die, core, signal pins, pin
+order and supply pins are those of 1.0, and its LEF abstract equals 2.0's
+line for line. The port budgets, reset bounds and constraints are 2.0's
+(section 10.1). The block is placed and routed again with spare cells, and
+its leakage is recovered by threshold swaps, so every view but the LEF is
+new (``make spare-views`` writes them to ``build/spare/flow/views/``). The
+items that change are listed below.
+
+============================= ==================================================
+Item                          What changed in 2.1
+============================= ==================================================
+GDS, netlists, SPEF           a new placement, clock tree and route with 87
+                              spare clusters (1,227 cells), and 3,639 cells at
+                              a higher threshold
+Liberty, SS and FF            every arc moved by a few picoseconds; the
+                              minimum period of ``clk`` is 817.9 ps at SS and
+                              509.5 ps at FF (795.0 and 516.6 ps in 2.0);
+                              ``scan_in[2]`` has no arc in the functional views
+SDC, both modes               unchanged
+Scan chains                   8 chains of 919 or 920 flops on ``clk``, each
+                              with about 22 spare flops, and one of 76 on
+                              ``reg_clk``, so shift patterns change
+Power, IR drop                listed below
+Software                      none
+============================= ==================================================
+
+The clock and power figures of release 2.1 are listed below, from its
+sign-off, its clock and power checks and its Liberty models.
+
+================================= ===================== ====================
+Figure                            Release 2.1           Release 2.0
+================================= ===================== ====================
+``clk`` mean arrival at SS / FF   270.4 / 157.7 ps      257.6 / 150.3 ps
+Port register spread at SS / FF   15.1 / 10.3 ps        9.3 / 6.1 ps
+Cell power at full load, TT       15.026 mW             14.585 mW
+Idle / full load, TT              8.7%                  9.0%
+Idle / full load, SS              10.4%                 12.3%
+Cell leakage at full load, SS     0.190 mW              0.407 mW
+Power of one copy, full load      38.07 mW (1.86 W/mm2) 37.65 mW (1.84 W/mm2)
+Power of 32 copies, full load     1.22 W                1.20 W
+Static IR drop, VDD and VSS       2.44%, 2.34%          2.43%, 2.34%
+Drop left to the top, VDD and VSS 0.56%, 0.66%          0.57%, 0.66%
+================================= ===================== ====================
+
+The power datasheet of release 2.1 is ``doc/power_1200_spare.rst``, with
+the SRAM figures of section 10.3 as estimates. A metal-only fix that uses
+the spares (release notes, section 1.1) changes the netlist and SPEF and
+may change the scan chains, but not the LEF or the base layers.
+

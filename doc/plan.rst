@@ -564,3 +564,13 @@ in ``func``. All spares are placed with the floorplan, before global
 placement, and fixed. Ties, logic spares and each cluster's clock net are
 held from the start, and the clocked spares once the clock tree is built,
 since a held sink stops the tree builder.
+
+9.4 Count and cost
+------------------
+
+On the released floorplan the grid gives 87 clusters: 80 on the lattice and
+7 patches, 48 of them in the control strip. They hold 1,227 cells in
+185 um2, 3.4% of the placed cells and 3.3% of the cell area, and add 357
+clock pins, all behind the miss and lanes root gates, which close at idle.
+Their leakage at SS is 3 uW. Release 2.1's run record gives the measured
+figures.

@@ -6,7 +6,140 @@
 sddmm_engine: Release Notes
 =============================
 
-1 Release 2.0
+1 Release 2.1
+=============
+
+Release 2.1 is a base-layer revision of release 2.0: the same RTL, function
+and constraints at 833 ps, on the same die, pins, pin order and LEF
+abstract, with spare cells for a metal-only fix and a recovery of leakage.
+It replaces 2.0 and 1.1 on the chip as they stand. make builds it from
+synthesis to GDS and views in ``build/spare``, beside 1.0, 1.1 and 2.0,
+which still rebuild byte for byte. Its record is "Release 2.1: spare cells
+and leakage recovery" and its plan the design specification, section 9.
+The picture ``doc/layout_1200_spare.png`` shows its cells by unit with the
+spare clusters ringed. The release is summarized below.
+
+=============================== ==============================================
+Item                            Value
+=============================== ==============================================
+Version                         2.1, the 833 ps grade with spares and recovery
+Layout                          built by make from the scripts of commit
+                                81dce7a
+Sign-off verdict                SIGNOFF OPEN, 27 checks pass, mutants and the
+                                constrained check behind the spare flops open
+Release bars (``--release``)    not run, because the verdict is not PASS
+Own checks                      open: register skew 61 ps against the derived
+                                53 ps; scan, X, power, utilization, Vt,
+                                spares, recovery, leakage and shift pass
+Signed off                      no
+=============================== ==============================================
+
+1.1 Spare cells
+---------------
+
+The layout holds 87 spare clusters, 1,227 cells in all (185 um2), placed
+with the floorplan and fixed, so that every placed cell has a cluster within
+12.5 um and every cell of the control strip (the strip under the banks and
+the channel between banks 0 and 1) one within 8.8 um. Each cluster holds
+two INVx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2 and BUFx2 cells and
+two SDFHx1 flops, all RVT, with their own ICGx1 clock gate and a TIELO and
+a TIEHI cell. Each of the 48 clusters in the control strip also holds a
+spare ICGx1 and a BUFx16f clock buffer. Logic inputs are tied, logic
+outputs are unconnected, and the flops take D low.
+
+The spare flops and gates hang on the miss branch (control strip) or the
+lanes' branch (elsewhere) behind their own gate, whose enable is tied low
+and whose test enable is ``scan_en``. They get no edge in ``func`` and shift
+with the chains in ``shift``, about 22 in each ``clk`` chain.
+
+A metal-only fix is meant to use them as follows. The nets to a spare's
+inputs are cut from its tie net and routed to the new drivers, and its
+output is routed to the loads, so that only metal and via layers change. A
+spare flop is used by tying its D to the new logic and moving its clock
+from the cluster gate's output to a functional gated clock (or by using the
+spare ICG and BUFx16f of the cluster, as the 1.1 ECO needed). Its place in
+the scan chain must then be kept or bridged by a metal change, and the chain
+length in the test program updated. The spare cells are held against
+sizing, buffering and removal by the flow, and the spare check lists their
+names, masters and places.
+
+1.2 Leakage recovery
+--------------------
+
+After the routed ECO a scripted stage swaps cells to a higher threshold of
+the same footprint, judged by incremental timing with the extracted
+parasitics at SS as sign-off times ``func``, every path through a swap
+keeping 15 ps of setup. It swaps only cells whose every path starts and
+ends in the lanes, the adder tree, the source buffer or the bank reads (2,980
+cells), and takes the scan enable tree, which neither mode times, to RVT
+whole (659 cells). The control units, the clock tree, the clock gates and
+the spares keep the flavours that the flow gives them. Shift timing is
+checked after the stage. Leakage of the standard cells at SS fell from
+0.407 to 0.190 mW at full load and from 0.522 to 0.249 mW at idle.
+
+1.3 Views
+---------
+
+The LEF abstract equals 2.0's line for line (``make spare-compare``). The
+Liberty models moved as listed below (SS unless named). The recovery spent
+lane and tree slack, which sets the minimum period, and ``scan_in[2]``,
+whose chain now starts at a spare flop, has no arc in the functional views.
+
+========================================== =========== =========== ==========
+Arc                                        2.0         2.1         Change
+========================================== =========== =========== ==========
+``clk`` minimum period                     795.0 ps    817.9 ps    +22.9 ps
+``clk`` minimum period, FF                 516.6 ps    509.5 ps    -7.1 ps
+``scan_in[2]`` setup and hold              present     none
+========================================== =========== =========== ==========
+
+At SS 3,099 tables of 1,591 arcs moved by 1 ps or more, and 2,841 at FF,
+most of them port arcs by a few picoseconds. ``build/spare/views_compare.txt``
+lists every moved table.
+
+1.4 Timing and checks
+---------------------
+
+The figures of release 2.1 are listed below beside 2.0's, each from the full
+sign-off and the own checks of its layout.
+
+================================= ============= ===============
+Figure                            2.0           2.1
+================================= ============= ===============
+setup, func, SS                   +29.7 ps      +18.6 ps
+setup, shift, SS                  +152.3 ps     +145.4 ps
+hold, func and shift, FF          +7.7 ps       +7.2 ps
+IR drop VDD / VSS                 2.43 / 2.34%  2.44 / 2.34%
+full-load cell power, TT          14.585 mW     15.026 mW
+idle / full cell power, TT        9.0%          8.7%
+idle / full, SS / FF              12.3 / 8.7%   10.4 / 8.6%
+partial / full, TT / SS / FF      33.9 / 35.7 / 34.5 / 35.5 /
+                                  33.8%         34.5%
+cell leakage, full load, SS       0.407 mW      0.190 mW
+SLVT share                        12.3%         2.4%
+register skew, SS                 60 ps         61 ps
+placed standard cells             34,164        36,586
+spare cells                       none          1,227 in 87 clusters
+================================= ============= ===============
+
+1.5 Open
+--------
+
+The items below stay open in ``signoff/pending``.
+
+=============================== ==============================================
+Item                            Figure and cause
+=============================== ==============================================
+Mutants, full draw              24 of 30 caught, 26 needed, as in 2.0
+Constrained, chain inputs       68 SI pins behind spare flops are timed in no
+behind spare flops              mode by sign-off, whose timer takes the spare
+                                gate's output for a constant in ``shift``;
+                                ``make spare-check-shift`` stands in
+Register skew                   61 ps at SS against the derived 53 ps
+SRAM figures                    estimates, from typical views
+=============================== ==============================================
+
+2 Release 2.0
 =============
 
 Release 2.0 is a faster grade of release 1.1: the same function, BUSY_CYCLES
@@ -35,7 +168,7 @@ Proofs of the rewrites          7 of 7 units equal to 1.1, 7 fault cases fail
 Signed off                      no
 =============================== ==============================================
 
-1.1 Changes
+2.1 Changes
 -----------
 
 Seven units were rewritten at fixed latency, each proved equal to its 1.1
@@ -68,7 +201,7 @@ paths of the lane, tree, tag and port groups are SLVT. The constraints are
 those of 1.x with the compute period of 833 ps in both modes, so the reset
 and crossing bounds in ``shift`` are 833 ps too.
 
-1.2 Views
+2.2 Views
 ---------
 
 The LEF abstract equals that of 1.0 and 1.1 line for line (``make
@@ -92,7 +225,7 @@ At SS 3,134 tables of 1,591 arcs moved by 1 ps or more. The setup arcs of
 the rewritten ports and the output arcs, whose cells are now stronger, moved
 most. ``build/grade/views_compare.txt`` lists every moved table.
 
-1.3 Timing and checks
+2.3 Timing and checks
 ---------------------
 
 The figures of the grade are listed below beside 1.1's, each from the full
@@ -117,7 +250,7 @@ scan chains                       925, 893 x 6, 897 and 898 x
 placed standard cells             33,742        34,164
 ================================= ============= ============
 
-1.4 Open
+2.4 Open
 --------
 
 The items below stay open in ``signoff/pending``.
@@ -125,11 +258,16 @@ The items below stay open in ``signoff/pending``.
 =============================== ==============================================
 Item                            Figure and cause
 =============================== ==============================================
-Mutants, full draw              24 of 30 caught, 26 needed. Five survivors
-                                change the lines of the 1.x survivors in units
-                                that the grade keeps. The new survivor 8 changes
-                                ``score_data`` only while ``score_valid`` is
-                                low, which the locked testbench does not read.
+Mutants, full draw              24 of 30 caught, 26 needed. Survivors 14, 16,
+                                18 and 21 change the lines of the 1.x
+                                survivors in units that the grade keeps.
+                                Survivor 10 keeps its 1.x line inside
+                                ``fill_path``, which the grade rewrites, and
+                                changes only the bank 1 request. The new
+                                survivor 8 changes ``score_data`` only while
+                                ``score_valid`` is low. Both were run through
+                                the sequential equivalence job ("Closure of
+                                the 833 ps grade", section 6).
 Register skew                   60 ps at SS against the derived 53 ps, between
                                 a fill data register and bank 0's clock. Three
                                 layouts were tried and the best is kept. Setup
@@ -139,7 +277,7 @@ Idle ratio at SS                12.3%, above the 12% judged at TT
 Hold at FF                      +7.7 ps
 =============================== ==============================================
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 adds the BUSY_CYCLES counter (index 0x0E, RO/C), which counts the
@@ -173,7 +311,7 @@ Clean ``make signoff``          commit 1f3d6dd, exit 0 in 72 min 51 s, both
 Signed off                      no
 =============================== ==============================================
 
-2.1 Frozen figures
+3.1 Frozen figures
 ------------------
 
 The ECO's sign-off configuration (``signoff/sddmm_engine_eco.toml``) holds
@@ -193,7 +331,7 @@ cells_moved     0       0     none
 nets_rerouted   572     1,416 nets of the new cells and their neighbours
 =============== ======= ===== ================================================
 
-2.2 Views
+3.2 Views
 ---------
 
 The LEF abstract of 1.1 equals that of 1.0 byte for byte, so the outline,
@@ -224,7 +362,7 @@ buffer), and the minimum period by the new increment path, which still meets
 of 1.0. Their arcs moved with the coupling of the new counter's wires, which
 run beside the register port's flops in the south-west corner.
 
-2.3 Timing and checks
+3.3 Timing and checks
 ---------------------
 
 The figures of both releases are listed below, each from the full sign-off
@@ -246,7 +384,7 @@ scan chains                       893 x 7, 894 925, 893 x 6,
 placed standard cells             33,508       33,742
 ================================= ============ ============
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 hands the sddmm_engine hard macro to chip integration. The
@@ -273,7 +411,7 @@ cells, SPEF for each corner and the SDC of both modes. The integration notes
 (``doc/integration.rst``) say what each holds and leaves out, and the power
 datasheet (``doc/power.rst``) gives the power at idle, partial and full load.
 
-3.1 Open
+4.1 Open
 --------
 
 The block is not signed off. The items below stay open in
@@ -301,7 +439,7 @@ The SRAM timing, power and IR figures are estimates, because the macros'
 views are typical only. The SRAMs have no layout in the kit, so the GDS holds
 them as empty cells that stand for their LEF.
 
-3.2 Changes since the last full sign-off
+4.2 Changes since the last full sign-off
 ----------------------------------------
 
 The changes below came after the full sign-off of commit 4fc7fe1.

@@ -530,6 +530,46 @@ Both benches compare every output in every cycle, fail on a corner case
 that was never reached, and fail on their fault cases (``make grade-unit``).
 The lookup bench drives the unit from a model of the eight miss entries,
 which leaves out park counts. The mutant check of the grade caught 24 of 30
-(runs/grade_1200.rst, section 6), and the one new survivor changes
+("Closure of the 833 ps grade", section 6). The survivors 8 and 10, in
+rewritten units, were run through the sequential equivalence job against
+the unmutated units (``make grade-survivor-proofs``): survivor 8 changes
 ``score_data`` only while ``score_valid`` is low, which the bench does not
-read. Coverage of the grade's RTL under the bench passes sign-off's bar.
+read, and survivor 10 only the bank 1 request. Coverage of the grade's RTL
+under the bench passes sign-off's bar.
+
+10 Release 2.1
+==============
+
+Release 2.1 has the RTL of release 2.0, so the testbench, proofs and
+lockstep benches of section 9 stand for it, and the sign-off of its layout
+runs the bench (all 12 runs, 8.000 cycles per edge), mutants (24 of 30) and
+coverage again. Its layout adds checks of its own, each with fault cases,
+listed below.
+
+======================== ===================================================
+Check                    What it shows
+======================== ===================================================
+``check-spares``         every cluster's names, mix and masters, tied
+                         inputs, unloaded logic outputs, clock gate with
+                         its enable tied low and test enable on ``scan_en``,
+                         every spare flop in a scan chain and clocked from
+                         ``clk`` through its gate, all fixed, and the radius
+                         from every placed cell
+``check-recovery``       every changed cell a like-footprint swap to a
+                         higher threshold, none in the control units' cones
+                         (traced from the netlist), on a clock net, a clock
+                         gate, a tie or a spare, and the scan enable tree
+                         only to RVT
+``check-leakage``        standard-cell leakage of the full-load window at
+                         SS at most 0.35 mW
+``check-shift``          every path out of and into the spare flops timed in
+                         ``shift`` on the final layout, setup at SS and hold
+                         at FF, with no unconstrained endpoint
+``check-scan``           shift through every chain, spare flops included
+======================== ===================================================
+
+The equivalence of the final layout is judged against the floorplan's
+netlist, which holds the spares, because the spare flops hold their state in
+every functional cycle and have no counterpart in the synthesized netlist.
+The placed netlist is proved equal to the RTL with ``scan_en`` at 0.
+

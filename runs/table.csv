@@ -51,3 +51,11 @@ grade_skew20,final,33.8,0.0,9.0,,0,,,tree skew bound 20 ps; register skew 68 ps;
 grade_bank_late,final,32.0,0.0,7.7,,0,,,bank macro clocks one buffer later; register skew 89 ps; not taken
 grade_rewrites,signoff,29.7,,7.7,,0,34164,5360,full sign-off --record of the grade; 28 passed; mutants 24 of 30
 release_2_0,signoff,29.7,,7.7,,0,34164,5360,clean make signoff of 1e6a3a6 (126 min 44 s; exit 0): 1.0 OPEN 28; 1.1 OPEN 29; 2.0 OPEN 29; all layouts byte-identical to the working build
+spare_first,final,15.0,0.0,7.7,6,0,,,2.1 with 69 clusters at radius 14 um; recovery judged with scan_en free; replaced by the derived radius 12.5 um
+spare_radius,final,11.0,0.0,7.7,9,0,,,80 clusters at 12.5 um; scan_en tree repair limited the flow's slack; sampling at 2 um left 0.1 um of radius margin
+spare_sampled,final,15.1,0.0,7.7,14,0,,,87 clusters sampled at 1 um; recovery in the flow's view gave 0.354 mW at SS full load (over 0.35)
+spare_judge_none,groute,38.5,,7.4,,,35678,,static leakage at SS 0.244 mW; scan_en held at 0
+spare_judge_rvt_synthesis,groute,33.4,,8.2,7,,37902,,synthesis from RVT only: 30149 synthesized cells; static leakage 0.270 mW; not taken
+spare_judge_recover_power,groute,20.7,,7.4,,,35677,,repairer's power recovery with other cells held: 0.240 mW; not taken
+spare_judge_swap,groute,13.5,,7.4,,,35678,,scripted like-footprint swap stage: 0.175 mW; taken
+spare_recovered,signoff,18.6,,7.2,14,0,36586,5688,full sign-off --record of 2.1; 27 passed; open mutants and constrained (tool); leakage 0.190 mW at SS full load

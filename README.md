@@ -13,19 +13,24 @@ register port on its own 100 MHz clock holds configuration and counters.
 
 ![Placed cells by unit, with the six macros](doc/layout.png)
 
-**Status: not signed off.** Three releases build from this checkout. Release
+**Status: not signed off.** Four releases build from this checkout. Release
 1.0 is the layout of commit `9ba1ce3`. Release 1.1 adds the BUSY_CYCLES
 counter as a functional ECO on that routed layout (`eco/`,
 `runs/eco_busy_cycles.rst`). Release 2.0 is a faster grade of 1.1 at 1.2 GHz
 (833 ps) on the same die and pins, with its own RTL rewrites, synthesis and
 layout (`grade/`, `runs/grade_1200.rst`, layout picture
-`doc/layout_1200.png`). Each has its own sign-off configuration
+`doc/layout_1200.png`). Release 2.1 is a base-layer revision of 2.0 with 87
+spare cell clusters for metal-only fixes and a leakage recovery stage
+(`grade/spare.mk`, `runs/spare_1200.rst`, picture
+`doc/layout_1200_spare.png`). Each has its own sign-off configuration
 (`signoff/sddmm_engine.toml`, `signoff/sddmm_engine_eco.toml`,
-`signoff/sddmm_engine_1200.toml`). All three end in SIGNOFF OPEN with only
-the mutant check open, on pending rows (see Open). Every project check
-passes on 1.0 and 1.1. On 2.0 the clock check misses its derived register
-skew target and is listed as open, and every other project check passes. The
-release notes (`doc/release_notes.rst`) give all three releases.
+`signoff/sddmm_engine_1200.toml`, `signoff/sddmm_engine_1200_spare.toml`).
+All four end in SIGNOFF OPEN with only the mutant check open, and 2.1 also
+its constrained check on the chain inputs behind the spare flops, on
+pending rows (see Open). Every project check passes on 1.0 and 1.1. On 2.0
+and 2.1 the clock check misses its derived register skew target and is
+listed as open, and every other project check passes. The release notes
+(`doc/release_notes.rst`) give all four releases.
 
 ## Targets and results
 
@@ -40,37 +45,43 @@ grade's layout built from commit `97035f0`, its full `signoff run
 signoff/sddmm_engine_1200.toml --record` and `make grade-own-checks`
 (`runs/grade_1200.rst`, `runs/grade_signoff_report.txt`), and the clean
 `make signoff` of `1e6a3a6` rebuilt all three layouts byte for byte and exited 0
-(`runs/release_signoff_2_0.rst`). Power ratios are judged at TT, with SS
-and FF in brackets.
+(`runs/release_signoff_2_0.rst`). The 2.1 figures come from its layout built
+from the scripts of commit `81dce7a`, its full `signoff run
+signoff/sddmm_engine_1200_spare.toml --record` and `make spare-own-checks`
+(`runs/spare_1200.rst`, `runs/spare_signoff_report.txt`). Power ratios are
+judged at TT, with SS and FF in brackets.
 
-| Target | Limit | 1.0 (`9ba1ce3`) | 1.1 ECO (`1dfed3d`) | 2.0 grade (`97035f0`) | Run |
-|---|---|---|---|---|---|
-| `clk` period at SS | 943 ps (1.x), 833 ps (2.0) | 943 ps | 943 ps | 833 ps | constraints |
-| Setup slack at SS, `func` | >= 0 ps | +48.7 ps | +45.5 ps | +29.7 ps | full sign-off, slack |
-| Setup slack at SS, `shift` | >= 0 ps | +188 ps | +195 ps | +152 ps | full sign-off, slack |
-| Hold slack, every corner | >= 0 ps | +6.9 ps (FF) | +6.9 ps (FF) | +7.7 ps (FF) | full sign-off, slack |
-| Sustained rate on hits | <= 8.0 cycles per edge | 8.000 | 8.000 | 8.000 | testbench `+test=workload` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed) | SIGNOFF OPEN (29 passed, frozen included) | SIGNOFF OPEN (29 passed, frozen outline and pins and record included) | full sign-off |
-| Mutants, full draw | 26 of 30 caught | 25 of 30 | 25 of 30 | 24 of 30 | full sign-off; `runs/mutants.rst`, `runs/grade_1200.rst` |
-| Mutants, control draw | 14 of 20 caught | 18 of 20 | 18 of 20 | 18 of 20 | full sign-off |
-| Coverage | 90% of lines and branches | 100% lines, 99.75% branches | pass | 100% lines, 100% branches | full sign-off |
-| Proofs of the RTL rewrites | every rewritten unit equal to 1.1 | | | 7 of 7 | `make grade-proofs` |
-| Placed cells | about 34,000 | 33,508 (27,048 synthesized) | 33,742 (27,520 synthesized) | 34,164 (27,593 synthesized) | final layout |
-| Outline | about 1.4:1, 54% start | core 166.8 x 119.1 um, 54.0% | the same | the same, 54.3% start | `make check-utilization` |
-| Die area | 20,000 to 21,000 um2 | 20,484 um2 | 20,484 um2 | 20,484 um2 | full sign-off, goals |
-| Outline, pins, pin order of 1.0 | unchanged | | unchanged | unchanged | full sign-off, frozen |
-| SLVT share of cells | <= 25% | 4.1% | 4.1% | 12.3% | `make check-vt` |
-| Idle / full-load cell power | <= 12% at TT | 9.1% (SS 11.1%, FF 8.9%) | 9.0% (SS 11.1%, FF 8.9%) | 9.0% (SS 12.3%, FF 8.7%) | `make check-power`; `doc/power.rst`, `doc/power_1200.rst` |
-| Partial / full-load cell power | <= 40% at TT | 34.2% (SS 35.4%, FF 34.2%) | 34.6% (SS 35.7%, FF 34.6%) | 33.9% (SS 35.7%, FF 33.8%) | `make check-power` |
-| Static IR drop per rail | <= 3% | 2.16% VDD, 2.08% VSS | 2.16% VDD, 2.08% VSS | 2.43% VDD, 2.34% VSS | full sign-off, ir |
-| Register skew, `clk` | <= 90 ps (1.x), 53 ps (2.0) | 61 ps (SS), 33 ps (FF) | 61 ps (SS), 33 ps (FF) | 60 ps (SS, missed), 32 ps (FF) | `make check-clocks` |
-| Tag macro after the miss entries | <= 53 ps (2.0) | | | +25 ps (SS) | `make grade-check-clocks` |
-| Root gate lead, `clk` | <= 570 ps (1.x), 463 ps (2.0) | 120 to 250 ps | 120 to 250 ps | 220 to 253 ps (SS) | `make check-clocks` |
-| Port register offset, `clk` | <= 47 ps (1.x), 41 ps (2.0) | 13 ps (SS) | 12 ps (SS) | 10 ps (SS) | `make check-clocks` |
-| DRC, LVS | clean | pass, pass | pass, pass | pass, pass | full sign-off |
-| ECO cells added / removed | <= 472 / 64 | | 289 / 55 | | full sign-off, frozen |
-| ECO cells resized / moved | 0 / 0 | | 0 / 0 | | full sign-off, frozen |
-| ECO nets rerouted | <= 1,416 | | 572 | | full sign-off, frozen |
+| Target | Limit | 1.0 (`9ba1ce3`) | 1.1 ECO (`1dfed3d`) | 2.0 grade (`97035f0`) | 2.1 spares (`81dce7a`) | Run |
+|---|---|---|---|---|---|---|
+| `clk` period at SS | 943 ps (1.x), 833 ps (2.0) | 943 ps | 943 ps | 833 ps | 833 ps | constraints |
+| Setup slack at SS, `func` | >= 0 ps | +48.7 ps | +45.5 ps | +29.7 ps | +18.6 ps | full sign-off, slack |
+| Setup slack at SS, `shift` | >= 0 ps | +188 ps | +195 ps | +152 ps | +145 ps | full sign-off, slack |
+| Hold slack, every corner | >= 0 ps | +6.9 ps (FF) | +6.9 ps (FF) | +7.7 ps (FF) | +7.2 ps (FF) | full sign-off, slack |
+| Sustained rate on hits | <= 8.0 cycles per edge | 8.000 | 8.000 | 8.000 | 8.000 | testbench `+test=workload` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed) | SIGNOFF OPEN (29 passed, frozen included) | SIGNOFF OPEN (29 passed, frozen outline and pins and record included) | SIGNOFF OPEN (27 passed, frozen and record included) | full sign-off |
+| Mutants, full draw | 26 of 30 caught | 25 of 30 | 25 of 30 | 24 of 30 | 24 of 30 | full sign-off; `runs/mutants.rst`, `runs/grade_1200.rst` |
+| Mutants, control draw | 14 of 20 caught | 18 of 20 | 18 of 20 | 18 of 20 | 18 of 20 | full sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 99.75% branches | pass | 100% lines, 100% branches | 100% lines, 100% branches | full sign-off |
+| Proofs of the RTL rewrites | every rewritten unit equal to 1.1 | | | 7 of 7 | 2.0's RTL | `make grade-proofs` |
+| Placed cells | about 34,000 | 33,508 (27,048 synthesized) | 33,742 (27,520 synthesized) | 34,164 (27,593 synthesized) | 36,586 (28,820 in the reference netlist with spares) | final layout |
+| Outline | about 1.4:1, 54% start | core 166.8 x 119.1 um, 54.0% | the same | the same, 54.3% start | the same, 55.2% start | `make check-utilization` |
+| Die area | 20,000 to 21,000 um2 | 20,484 um2 | 20,484 um2 | 20,484 um2 | 20,484 um2 | full sign-off, goals |
+| Outline, pins, pin order of 1.0 | unchanged | | unchanged | unchanged | unchanged | full sign-off, frozen |
+| SLVT share of cells | <= 25% | 4.1% | 4.1% | 12.3% | 2.4% | `make check-vt` |
+| Idle / full-load cell power | <= 12% at TT | 9.1% (SS 11.1%, FF 8.9%) | 9.0% (SS 11.1%, FF 8.9%) | 9.0% (SS 12.3%, FF 8.7%) | 8.7% (SS 10.4%, FF 8.6%) | `make check-power`; `doc/power.rst`, `doc/power_1200.rst` |
+| Partial / full-load cell power | <= 40% at TT | 34.2% (SS 35.4%, FF 34.2%) | 34.6% (SS 35.7%, FF 34.6%) | 33.9% (SS 35.7%, FF 33.8%) | 34.5% (SS 35.5%, FF 34.5%) | `make check-power` |
+| Static IR drop per rail | <= 3% | 2.16% VDD, 2.08% VSS | 2.16% VDD, 2.08% VSS | 2.43% VDD, 2.34% VSS | 2.44% VDD, 2.34% VSS | full sign-off, ir |
+| Register skew, `clk` | <= 90 ps (1.x), 53 ps (2.0) | 61 ps (SS), 33 ps (FF) | 61 ps (SS), 33 ps (FF) | 60 ps (SS, missed), 32 ps (FF) | 61 ps (SS, missed), 40 ps (FF) | `make check-clocks` |
+| Tag macro after the miss entries | <= 53 ps (2.0) | | | +25 ps (SS) | +22 ps (SS) | `make grade-check-clocks` |
+| Root gate lead, `clk` | <= 570 ps (1.x), 463 ps (2.0) | 120 to 250 ps | 120 to 250 ps | 220 to 253 ps (SS) | 121 to 263 ps (SS) | `make check-clocks` |
+| Port register offset, `clk` | <= 47 ps (1.x), 41 ps (2.0) | 13 ps (SS) | 12 ps (SS) | 10 ps (SS) | 15 ps (SS) | `make check-clocks` |
+| Cell leakage, full load, SS | <= 0.35 mW (2.1) | | | 0.407 mW | 0.190 mW | `make spare-check-leakage` |
+| Spare clusters within reach of every placed cell | 12.5 um, 8.8 um in the control strip (2.1) | | | | 87 clusters, 1,227 cells, farthest cell 11.8 / 8.4 um | `make spare-check-spares` |
+| Control units, clock tree and spares unswapped by the recovery | none swapped (2.1) | | | | none (3,639 swaps elsewhere) | `make spare-check-recovery` |
+| DRC, LVS | clean | pass, pass | pass, pass | pass, pass | pass, pass | full sign-off |
+| ECO cells added / removed | <= 472 / 64 | | 289 / 55 | | | full sign-off, frozen |
+| ECO cells resized / moved | 0 / 0 | | 0 / 0 | | | full sign-off, frozen |
+| ECO nets rerouted | <= 1,416 | | 572 | | | full sign-off, frozen |
 
 ## Status
 
@@ -92,7 +103,17 @@ Closed:
   the reviews of the rewrites are answered in `doc/design_review.rst`. The
   flow scripts that the grade shares take its settings only from the
   environment, and 1.0 and 1.1 rebuilt byte for byte with them.
-- Every project check on 1.0 and 1.1, and on 2.0 all but the clock check:
+- Release 2.1: 87 spare clusters (1,227 cells) within 12.5 um of every
+  placed cell and 8.8 um in the control strip, clocked behind their own gates
+  and in the scan chains, and a leakage recovery by like-footprint Vt swaps
+  that leaves the control units, the clock tree and the spares as the flow
+  sets them. Leakage at SS full load 0.190 mW, idle ratio 10.4% at SS. The
+  die, pins, pin order and LEF abstract are those of 2.0. The plan's review
+  findings GS-01 to GS-04 are answered in `doc/design_review.rst`.
+- The grade's mutation survivors 8 and 10 run through the sequential
+  equivalence job against the unmutated units (`make
+  grade-survivor-proofs`, "Closure of the 833 ps grade", section 6).
+- Every project check on 1.0 and 1.1, and on 2.0 and 2.1 all but the clock check:
   scan shift, unknown outputs after reset, power ratios at TT (reported at SS
   and FF too), utilization, clock figures and the SLVT share.
 - FF views of the RVT XOR2 and XNOR2 cells, which draw STA-1111 where a
@@ -114,10 +135,22 @@ Open:
   data register and bank 0's clock pin. Three layouts were tried, the best is
   kept, and every path meets setup and hold (`runs/grade_1200.rst`, section
   4).
-- Release 2.0 idle ratio at SS is 12.3%, above the 12% judged at TT.
+- Release 2.0 idle ratio at SS is 12.3%, above the 12% judged at TT; release
+  2.1 brings it to 10.4%.
+- Release 2.1 register skew: 61 ps at SS against 53 ps, on the pair that sets
+  2.0's figure.
+- Release 2.1 constrained check: sign-off's timer takes a spare flop gate,
+  whose enable is tied low, for a constant 0 in `shift` as well, so the 68
+  chain inputs behind the spare flops are timed in no mode. The rows are
+  marked as a fault of the sign-off command, and `make spare-check-shift`
+  times those paths in shift mode with the layout's timer instead.
+- The flow's own timing reports of 2.1 after the recovery show `scan_en` to
+  the test enables at up to -28.8 ps, because the flow times `scan_en` as a
+  functional input. Sign-off holds it constant in both modes, and the scan
+  enable tree was taken to RVT for that reason (`runs/spare_1200.rst`).
 - SRAM timing, power and IR figures are estimates, because the macros' views
   are typical only.
-- Hold margin at FF is +6.9 ps in 1.x and +7.7 ps in 2.0.
+- Hold margin at FF is +6.9 ps in 1.x, +7.7 ps in 2.0 and +7.2 ps in 2.1.
 
 The planned size was corrected from about 50,000 to about 34,000 placed cells
 at eight lanes, the most the statement allows. Nothing is padded and no
@@ -137,17 +170,25 @@ For the 2.0 grade it runs the proofs of the rewrites with their fault cases,
 the lockstep benches with their fault cases, `signoff run
 signoff/sddmm_engine_1200.toml --only lock,design,bench`, the grade's flow
 through global placement, the equivalence of its placed netlist with its RTL,
-its floorplan check and `signoff run --early` on its placed DEF. The grade's
-mutant and coverage checks run in `make signoff`.
+its floorplan check and `signoff run --early` on its placed DEF. For 2.1 it
+runs the flow through global placement with the spare clusters, the
+equivalence of the placed netlist with the RTL, the floorplan check,
+`signoff run --early` and the spare check with its fault cases on the placed
+layout. The grade's and 2.1's mutant and coverage checks, and 2.1's
+recovery, leakage and shift checks, which need the routed layout, run in
+`make signoff`.
 
-`make signoff` rebuilds the three releases from a clean checkout to GDS and
+`make signoff` rebuilds the four releases from a clean checkout to GDS and
 the hand-off views, and runs each sign-off and each set of the project's own
-checks, with the grade's proofs and lockstep benches. `make views` builds
-the hand-off views of all three (1.1 in `build/eco/flow/views/`, 2.0 in
-`build/grade/flow/views/`), `make eco-compare` and `make grade-compare`
-compare them, `make power-table` and `make grade-power-table` write the
-power datasheets, `make grade-paths PATH_STAGE=final` lists the grade's
-worst paths by group and `make model` runs the two Murphi protocol models
+checks with their fault cases, the grade's proofs, lockstep benches and
+survivor proofs, and 2.1's view comparison, in two lanes once 1.0 stands.
+`make views` builds the hand-off views of all four (1.1 in
+`build/eco/flow/views/`, 2.0 in `build/grade/flow/views/`, 2.1 in
+`build/spare/flow/views/`), `make eco-compare`, `make grade-compare` and
+`make spare-compare` compare them, `make power-table`, `make
+grade-power-table` and `make spare-power-table` write the power datasheets,
+`make grade-paths` and `make spare-paths` list the worst paths by group,
+`make grade-leakage-table` and `make spare-leakage-table` class the leakage and `make model` runs the two Murphi protocol models
 (Debian package rumur), outside CI.
 
 ## Tools
@@ -162,7 +203,7 @@ pytest.
 ## Documents
 
 | Document | Contents |
-|---|---|
+|---|---|---|
 | `doc/plan.rst` | design specification: units, clocks, clock tree targets, floorplan, budgets |
 | `doc/interface.rst` | ports, formats, registers, arithmetic, resets |
 | `doc/design_review.rst` | review findings and what covers each |
@@ -171,7 +212,8 @@ pytest.
 | `doc/integration.rst` | views, pins, power, clocks, reset order, programming, scan chains |
 | `doc/power.rst` | power datasheet of 1.0 at idle, partial and full load (generated) |
 | `doc/power_1200.rst` | power datasheet of the 2.0 grade (generated) |
-| `doc/release_notes.rst` | releases 1.0, 1.1 and 2.0: commits, verdicts, frozen figures, changed views, open items |
+| `doc/power_1200_spare.rst` | power datasheet of release 2.1 (generated) |
+| `doc/release_notes.rst` | releases 1.0, 1.1, 2.0 and 2.1: commits, verdicts, frozen figures, changed views, open items |
 | `eco/` | the 1.1 ECO: patch, scripts and make include |
-| `grade/` | the 2.0 grade: RTL rewrites and make include (settings in `flow/grade_1200.tcl`) |
+| `grade/` | the 2.0 grade: RTL rewrites and make include (settings in `flow/grade_1200.tcl`); release 2.1's make include (settings in `flow/grade_1200_spare.tcl`) |
 | `runs/` | run table and a record of each run that decided something |
