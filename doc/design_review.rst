@@ -182,7 +182,7 @@ RP-13   minor      Whether synthesis keeps the two kept arms apart  Not checked 
 The findings on the plan of release 2.1 (spare cells and leakage recovery
 on the 833 ps grade) are listed below, with the release's answer and the
 check that covers each. Figures are those of release 2.1's final layout
-(Release 2.1 run record, runs/spare_1200.rst).
+("Release 2.1: spare cells and leakage recovery").
 
 ======= ========== ================================================ ============================================== ==============================================
 ID      Severity   Failing case                                     Answer in release 2.1                          Covered by
