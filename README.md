@@ -198,12 +198,14 @@ Synthesis, layout, simulation and equivalence run on the tools named in
 `tools/README.rst`, with their versions. Open tools do the rest: OpenROAD for
 timing views in the checks, KLayout for the GDS merge and the picture,
 Verilator for the testbench, rumur for the protocol models, and Python 3 with
-pytest.
+pytest. The flow reads the ASAP7 platform of OpenROAD-flow-scripts under
+`FLOW_HOME` (`/opt/orfs/flow` on this machine, which `.ci/run` takes when the
+variable is unset).
 
 ## Documents
 
 | Document | Contents |
-|---|---|---|
+|---|---|
 | `doc/plan.rst` | design specification: units, clocks, clock tree targets, floorplan, budgets |
 | `doc/interface.rst` | ports, formats, registers, arithmetic, resets |
 | `doc/design_review.rst` | review findings and what covers each |
