@@ -16,7 +16,7 @@ more cases through it. The plan of the 833 ps grade had a review of its own
 taken, by reviewers who saw only the statement of work, the plans and the
 RTL (section 5). Each finding below gives the failing case, its
 severity, the fix and the test or run that covers it. Run names are the
-testbench's plusargs (``doc/verification.rst``). Every cover named here has
+testbench's plusargs ("Verification"). Every cover named here has
 run and passes, except where ``signoff/pending`` lists a
 miss.
 
@@ -106,15 +106,15 @@ SR-4    Fixed. FEATURE_BASE bits [6:0] read 0; the ``registers`` and ``directed`
 
 The findings on the plan of the 833 ps grade are listed below, with the
 grade's answer and the run that covers each. Figures are those of the grade's
-final layout (Release 2.0 run record, runs/grade_1200.rst).
+final layout (run record "Closure of the 833 ps grade (2.0)").
 
 ======= ========== ================================================ ============================================== ==============================================
 ID      Severity   Failing case                                     Answer in the grade                            Covered by
 ======= ========== ================================================ ============================================== ==============================================
 GR-01   serious    The planned miss path rewrite shortens nothing   The lookup compares only the macro word in     Routed timing of the group at SS, with the tag
                    behind the tag macro: 781 ps of logic against    the decision cycle and selects every           macro's clock against the miss entries in the
-                   763 ps                                           hit-dependent term last. With the grade's      clock check (runs/grade_1200.rst, sections 3
-                                                                    synthesis the group's logic takes about 710    and 4)
+                   763 ps                                           hit-dependent term last. With the grade's      clock check ("Closure of the 833 ps grade
+                                                                    synthesis the group's logic takes about 710    (2.0)", sections 3 and 4)
                                                                     ps, and the clock targets follow from that
 GR-02   serious    An early destination match goes stale when a     No match or decision is registered early. The  ``make grade-proofs`` (lookup proved equal to
                    fill fails or the lookup stalls                  compares against the hold and write words are  1.1), ``make grade-unit`` (fill completing or
@@ -153,7 +153,7 @@ RV-2-6  none       RV-2 to RV-6: stalls in stage 2, back-to-back    Equal. The m
                    clock-gate enables                               when 1.1 loads it
 RV-7    minor      ``scan_en`` high in functional cycles            Differs, as 1.1 does not work so either. The   The proofs hold ``test_enable`` at 0; scan
                                                                     proofs hold scan off                           shift through every chain (``check-scan``)
-RV-8    moderate   The late select may not survive synthesis        Partly kept: the group's synthesized depth     runs/grade_1200.rst, section 3
+RV-8    moderate   The late select may not survive synthesis        Partly kept: the group's synthesized depth     "Closure of the 833 ps grade (2.0)", section 3
                                                                     fell by one to two cells and its slack by
                                                                     about 9 ps on the mean of four seeds
 RV-9    minor      An unknown compare result in four states         The RTL is more optimistic than 1.1 only for   X after reset on the RTL and the routed
@@ -171,7 +171,7 @@ RP-9    minor      Counters with ``scan_en`` high                   The rewritte
 RP-11   minor      A port valid unknown after reset, in four        ``edge_input`` shows an unknown count where    ``check-xprop`` (the bench drives every valid
                    states                                           1.1 did not, and ``src_buffer`` hides one      from reset)
                                                                     that 1.1 showed
-RP-13   minor      Whether synthesis keeps the two kept arms apart  Not checked in the netlist. The port groups'   runs/grade_1200.rst, section 3
+RP-13   minor      Whether synthesis keeps the two kept arms apart  Not checked in the netlist. The port groups'   "Closure of the 833 ps grade (2.0)", section 3
                                                                     slack at SS is the measure
 ======= ========== ================================================ ============================================== ==============================================
 

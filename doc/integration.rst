@@ -456,8 +456,8 @@ Minimum period in the FF model          516.6 ps              255.5 ps
 Dynamic power rises with the clock, and the grade uses more LVT and SLVT
 cells (12.3% SLVT), which leak more. The figures are listed below, from the
 grade's power check and sign-off on its final layout. The full power
-datasheet of the grade is ``doc/power_1200.rst``. SRAM figures are
-estimates, because the macros' views are typical only.
+datasheet of the grade is "sddmm_engine 833 ps grade: Power". SRAM figures
+are estimates, because the macros' views are typical only.
 
 ================================= ===================== ====================
 Figure                            Release 2.0           Release 1.1
@@ -547,8 +547,8 @@ Static IR drop, VDD and VSS       2.44%, 2.34%          2.43%, 2.34%
 Drop left to the top, VDD and VSS 0.56%, 0.66%          0.57%, 0.66%
 ================================= ===================== ====================
 
-The power datasheet of release 2.1 is ``doc/power_1200_spare.rst``, with
-the SRAM figures of section 10.3 as estimates. A metal-only fix that uses
-the spares (release notes, section 1.1) changes the netlist and SPEF and
-may change the scan chains, but not the LEF or the base layers.
+The power datasheet of release 2.1 is "sddmm_engine release 2.1: Power",
+with the SRAM figures of section 10.3 as estimates. A metal-only fix that
+uses the spares (release notes, section 1.1) changes the netlist and SPEF
+and may change the scan chains, but not the LEF or the base layers.
 

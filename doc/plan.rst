@@ -21,15 +21,15 @@ products in FP32 as a balanced pairwise tree. Source rows stay in one of two
 1,024-bit row registers for the whole run of their source. Destination rows
 come from a two-way, 128-line cache whose misses are fetched over AXI4. Eight
 BF16 multiplier lanes feed an FP32 adder tree, so an edge takes 8 cycles on
-hits. What is seen at the ports is specified in the interface specification
-(``doc/interface.rst``).
+hits. What is seen at the ports is specified in "Interface Specification".
 
 The lane count ``LANES`` sets the size. It is 8, giving 64/8 = 8 cycles per
 edge. Eight is the most lanes that the statement of work allows. The planned
 size of about 50,000 placed cells was an estimate. The first full synthesis at
 eight lanes gave 27,048 synthesized and 33,937 placed cells, so the planned
 size is corrected to about 34,000 placed cells. Nothing is padded and no
-function is cut to reach either figure (run record ``runs/lane_count.rst``).
+function is cut to reach either figure (run record "Lane count from the cell
+count").
 
 2 Units
 =======
@@ -101,9 +101,8 @@ register is released when its run has closed and its count is zero.
 2.3 Protocol rules
 ------------------
 
-The rules below were settled with the two protocol models
-(``doc/protocol_model.rst``), which check them at the smallest size at which
-requests collide.
+The rules below were settled with the two protocol models ("Protocol
+Models"), which check them at the smallest size at which requests collide.
 
 - Only a miss entry whose fill is outstanding matches a destination. A failed
   entry never matches, so the next edge to its destination allocates a new

@@ -149,7 +149,7 @@ of the released layout, so it replaces 1.1 on the chip as it stands. Its
 sources are the 1.1 patched copy with one patch of RTL rewrites
 (``grade/rewrites.patch``), and make builds it from synthesis to GDS and
 views in ``build/grade``, beside 1.0 and 1.1, which still rebuild byte for
-byte. The grade's closure is recorded in "Closure of the 833 ps grade" and
+byte. The grade's closure is recorded in "Closure of the 833 ps grade (2.0)" and
 its plan in the design specification, section 8. The picture
 ``doc/layout_1200.png`` shows its placed cells by unit. The release is
 summarized below.
@@ -407,9 +407,9 @@ Signed off                      no
 
 The views are those of ``make views`` on that layout: the GDS, the LEF
 abstract, Liberty models at SS and FF, the netlist with and without physical
-cells, SPEF for each corner and the SDC of both modes. The integration notes
-(``doc/integration.rst``) say what each holds and leaves out, and the power
-datasheet (``doc/power.rst``) gives the power at idle, partial and full load.
+cells, SPEF for each corner and the SDC of both modes. "Integration Notes"
+says what each holds and leaves out, and the power datasheet
+"sddmm_engine: Power" gives the power at idle, partial and full load.
 
 4.1 Open
 --------

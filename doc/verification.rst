@@ -427,7 +427,7 @@ differed in any cycle. Four of them change ``score_data`` while
 that value undefined, and it depends on SRAM outputs read in reset, so no
 test can judge it. The mutant bar can therefore not be met by tests alone
 with this draw. Sign-off's proofs did not decide any of the seven, also with
-``patience`` at 4 and 8 (``runs/mutants.rst``).
+``patience`` at 4 and 8 ("Mutant survivors of the frozen RTL").
 
 7 Not covered
 =============
@@ -530,7 +530,7 @@ Both benches compare every output in every cycle, fail on a corner case
 that was never reached, and fail on their fault cases (``make grade-unit``).
 The lookup bench drives the unit from a model of the eight miss entries,
 which leaves out park counts. The mutant check of the grade caught 24 of 30
-("Closure of the 833 ps grade", section 6). The survivors 8 and 10, in
+("Closure of the 833 ps grade (2.0)", section 6). The survivors 8 and 10, in
 rewritten units, were run through the sequential equivalence job against
 the unmutated units (``make grade-survivor-proofs``): survivor 8 changes
 ``score_data`` only while ``score_valid`` is low, which the bench does not

@@ -2,9 +2,9 @@
 .. counter_gating.rst        idle power margin, counters behind clock gates
 .. ============================================================================
 
-======================================
+=======================================
 Counter gating for the idle power ratio
-======================================
+=======================================
 
 1 Cause
 =======

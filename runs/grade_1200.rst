@@ -31,7 +31,8 @@ The figures below come from the working build. The grade's layout of the
 rewrites was built at commit 97035f0 and its sign-off and own checks were run
 at commits 8fd022d to 381498c, none of which changes the layout's sources,
 scripts or settings. The clean
-``make signoff`` of the release rebuilt it (runs/release_signoff_2_0.rst).
+``make signoff`` of the release rebuilt it ("Sign-off of releases 1.0, 1.1
+and 2.0 from a clean checkout").
 
 2 Start: release 1.1 at 833 ps
 ==============================
@@ -203,9 +204,10 @@ Every path meets setup and hold at every corner.
 The full sign-off of the grade's layout (``signoff run
 signoff/sddmm_engine_1200.toml --record``) passed 28 checks and wrote the
 grade's rows of ``runs/signoff.csv``. In the clean ``make signoff`` of
-1e6a3a6 (runs/release_signoff_2_0.rst, excerpt in
-``runs/grade_signoff_report.txt``) it ended SIGNOFF OPEN with 29 checks
-passed, the record among them, and only the mutant check open (section 6).
+1e6a3a6 ("Sign-off of releases 1.0, 1.1 and 2.0 from a clean checkout",
+excerpt in ``runs/grade_signoff_report.txt``) it ended SIGNOFF OPEN with 29
+checks passed, the record among them, and only the mutant check open
+(section 6).
 The own checks (``make grade-own-checks``) passed but for the clock check
 (section 4), which is listed as open.
 

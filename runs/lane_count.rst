@@ -10,8 +10,8 @@ Lane count from the cell count
 =========
 
 The first synthesis of the complete RTL, at LANES = 8, gave the cell counts
-below. The placed and final counts are from the first layout
-(``runs/first_layout.rst``) and leave out taps and fillers.
+below. The placed and final counts are from the first layout ("First layout
+of the full RTL to GDS") and leave out taps and fillers.
 
 =========================================== ===========
 Stage                                       Cells

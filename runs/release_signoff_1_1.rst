@@ -91,7 +91,7 @@ synthesized cells                 27,048             27,520
 
 The SS and FF power ratios differ from the earlier records because the power
 check now reads the parasitics once for each corner (FF timing and power of
-the RVT XOR2 cells). The power datasheet (``doc/power.rst``) was written
+the RVT XOR2 cells). The power datasheet "sddmm_engine: Power" was written
 again from this run's 1.0 results.
 
 4 Not checked

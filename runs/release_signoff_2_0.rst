@@ -59,9 +59,10 @@ run's figures with ``runs/signoff.csv``::
     SIGNOFF OPEN sddmm_engine_1200 (not signed off): 29 passed; open: mutants;
         not applicable: antenna, rebuilt, levels, faults
 
-Every own check passed on 1.0 and 1.1, with the figures of
-runs/release_signoff_1_1.rst. On the grade every own check passed but the
-clock check, which its row in ``signoff/pending`` lists as open::
+Every own check passed on 1.0 and 1.1, with the figures of "Sign-off of
+releases 1.0 and 1.1 from a clean checkout". On the grade every own check
+passed but the clock check, which its row in ``signoff/pending`` lists as
+open::
 
     SCAN PASS: 9 chains of 76 to 898 flops on the routed netlist, every scan_out bit as expected
     XPROP PASS: 6 runs on the RTL and the routed netlist, 13208 samples of 6 control outputs, none unknown after resets of 40 ns

@@ -19,7 +19,7 @@ The layout of this record was built from the scripts of commit 81dce7a (make
 ``spare-final``), and its sign-off figures are recorded in
 ``runs/signoff.csv`` under ``sddmm_engine_1200-spare``. The figures of
 release 2.0 are those of its layout built at commit 97035f0
-("Closure of the 833 ps grade").
+("Closure of the 833 ps grade (2.0)").
 
 .. image:: ../doc/layout_1200_spare.png
 

@@ -15,13 +15,13 @@ register port on its own 100 MHz clock holds configuration and counters.
 
 **Status: not signed off.** Four releases build from this checkout. Release
 1.0 is the layout of commit `9ba1ce3`. Release 1.1 adds the BUSY_CYCLES
-counter as a functional ECO on that routed layout (`eco/`,
-`runs/eco_busy_cycles.rst`). Release 2.0 is a faster grade of 1.1 at 1.2 GHz
-(833 ps) on the same die and pins, with its own RTL rewrites, synthesis and
-layout (`grade/`, `runs/grade_1200.rst`, layout picture
+counter as a functional ECO on that routed layout (`eco/`, "BUSY_CYCLES ECO
+of release 1.1"). Release 2.0 is a faster grade of 1.1 at 1.2 GHz (833 ps)
+on the same die and pins, with its own RTL rewrites, synthesis and layout
+(`grade/`, "Closure of the 833 ps grade (2.0)", layout picture
 `doc/layout_1200.png`). Release 2.1 is a base-layer revision of 2.0 with 87
 spare cell clusters for metal-only fixes and a leakage recovery stage
-(`grade/spare.mk`, `runs/spare_1200.rst`, picture
+(`grade/spare.mk`, "Release 2.1: spare cells and leakage recovery", picture
 `doc/layout_1200_spare.png`). Each has its own sign-off configuration
 (`signoff/sddmm_engine.toml`, `signoff/sddmm_engine_eco.toml`,
 `signoff/sddmm_engine_1200.toml`, `signoff/sddmm_engine_1200_spare.toml`).
@@ -29,8 +29,8 @@ All four end in SIGNOFF OPEN with only the mutant check open, and 2.1 also
 its constrained check on the chain inputs behind the spare flops, on
 pending rows (see Open). Every project check passes on 1.0 and 1.1. On 2.0
 and 2.1 the clock check misses its derived register skew target and is
-listed as open, and every other project check passes. The release notes
-(`doc/release_notes.rst`) give all four releases.
+listed as open, and every other project check passes. "Release Notes" gives
+all four releases.
 
 ## Targets and results
 
@@ -38,18 +38,20 @@ The 1.0 figures come from the layout of commit `9ba1ce3`, its full `signoff
 run` (`runs/signoff_report.txt`, `runs/signoff.csv`) and its `make
 own-checks` (`runs/own_checks_report.txt`). The 1.1 figures come from the
 ECO layout of commit `1dfed3d`, its full sign-off and `make eco-own-checks`
-(`runs/eco_busy_cycles.rst`). Both were rebuilt byte for byte by the clean
-`make signoff` of commit `1f3d6dd` (`runs/release_signoff_1_1.rst`) and
-again by the flow of the grade's commits. The 2.0 figures come from the
-grade's layout built from commit `97035f0`, its full `signoff run
-signoff/sddmm_engine_1200.toml --record` and `make grade-own-checks`
-(`runs/grade_1200.rst`, `runs/grade_signoff_report.txt`), and the clean
-`make signoff` of `1e6a3a6` rebuilt all three layouts byte for byte and exited 0
-(`runs/release_signoff_2_0.rst`). The 2.1 figures come from its layout built
-from the scripts of commit `81dce7a`, its full `signoff run
+("BUSY_CYCLES ECO of release 1.1"). Both were rebuilt byte for byte by the
+clean `make signoff` of commit `1f3d6dd` ("Sign-off of releases 1.0 and 1.1
+from a clean checkout") and again by the flow of the grade's commits. The
+2.0 figures come from the grade's layout built from commit `97035f0`, its
+full `signoff run signoff/sddmm_engine_1200.toml --record` and `make
+grade-own-checks` ("Closure of the 833 ps grade (2.0)",
+`runs/grade_signoff_report.txt`), and the clean `make signoff` of `1e6a3a6`
+rebuilt all three layouts byte for byte and exited 0 ("Sign-off of releases
+1.0, 1.1 and 2.0 from a clean checkout"). The 2.1 figures come from its
+layout built from the scripts of commit `81dce7a`, its full `signoff run
 signoff/sddmm_engine_1200_spare.toml --record` and `make spare-own-checks`
-(`runs/spare_1200.rst`, `runs/spare_signoff_report.txt`). Power ratios are
-judged at TT, with SS and FF in brackets.
+("Release 2.1: spare cells and leakage recovery",
+`runs/spare_signoff_report.txt`). Power ratios are judged at TT, with SS and
+FF in brackets.
 
 | Target | Limit | 1.0 (`9ba1ce3`) | 1.1 ECO (`1dfed3d`) | 2.0 grade (`97035f0`) | 2.1 spares (`81dce7a`) | Run |
 |---|---|---|---|---|---|---|
@@ -59,7 +61,7 @@ judged at TT, with SS and FF in brackets.
 | Hold slack, every corner | >= 0 ps | +6.9 ps (FF) | +6.9 ps (FF) | +7.7 ps (FF) | +7.2 ps (FF) | full sign-off, slack |
 | Sustained rate on hits | <= 8.0 cycles per edge | 8.000 | 8.000 | 8.000 | 8.000 | testbench `+test=workload` |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed) | SIGNOFF OPEN (29 passed, frozen included) | SIGNOFF OPEN (29 passed, frozen outline and pins and record included) | SIGNOFF OPEN (27 passed, frozen and record included) | full sign-off |
-| Mutants, full draw | 26 of 30 caught | 25 of 30 | 25 of 30 | 24 of 30 | 24 of 30 | full sign-off; `runs/mutants.rst`, `runs/grade_1200.rst` |
+| Mutants, full draw | 26 of 30 caught | 25 of 30 | 25 of 30 | 24 of 30 | 24 of 30 | full sign-off; "Mutant survivors of the frozen RTL", "Closure of the 833 ps grade (2.0)", section 6 |
 | Mutants, control draw | 14 of 20 caught | 18 of 20 | 18 of 20 | 18 of 20 | 18 of 20 | full sign-off |
 | Coverage | 90% of lines and branches | 100% lines, 99.75% branches | pass | 100% lines, 100% branches | 100% lines, 100% branches | full sign-off |
 | Proofs of the RTL rewrites | every rewritten unit equal to 1.1 | | | 7 of 7 | 2.0's RTL | `make grade-proofs` |
@@ -68,7 +70,7 @@ judged at TT, with SS and FF in brackets.
 | Die area | 20,000 to 21,000 um2 | 20,484 um2 | 20,484 um2 | 20,484 um2 | 20,484 um2 | full sign-off, goals |
 | Outline, pins, pin order of 1.0 | unchanged | | unchanged | unchanged | unchanged | full sign-off, frozen |
 | SLVT share of cells | <= 25% | 4.1% | 4.1% | 12.3% | 2.4% | `make check-vt` |
-| Idle / full-load cell power | <= 12% at TT | 9.1% (SS 11.1%, FF 8.9%) | 9.0% (SS 11.1%, FF 8.9%) | 9.0% (SS 12.3%, FF 8.7%) | 8.7% (SS 10.4%, FF 8.6%) | `make check-power`; `doc/power.rst`, `doc/power_1200.rst` |
+| Idle / full-load cell power | <= 12% at TT | 9.1% (SS 11.1%, FF 8.9%) | 9.0% (SS 11.1%, FF 8.9%) | 9.0% (SS 12.3%, FF 8.7%) | 8.7% (SS 10.4%, FF 8.6%) | `make check-power`; "sddmm_engine: Power", "sddmm_engine 833 ps grade: Power", "sddmm_engine release 2.1: Power" |
 | Partial / full-load cell power | <= 40% at TT | 34.2% (SS 35.4%, FF 34.2%) | 34.6% (SS 35.7%, FF 34.6%) | 33.9% (SS 35.7%, FF 33.8%) | 34.5% (SS 35.5%, FF 34.5%) | `make check-power` |
 | Static IR drop per rail | <= 3% | 2.16% VDD, 2.08% VSS | 2.16% VDD, 2.08% VSS | 2.43% VDD, 2.34% VSS | 2.44% VDD, 2.34% VSS | full sign-off, ir |
 | Register skew, `clk` | <= 90 ps (1.x), 53 ps (2.0) | 61 ps (SS), 33 ps (FF) | 61 ps (SS), 33 ps (FF) | 60 ps (SS, missed), 32 ps (FF) | 61 ps (SS, missed), 40 ps (FF) | `make check-clocks` |
@@ -100,7 +102,7 @@ Closed:
   equivalence and run in lockstep with it, a fill completing or failing at
   every offset against an edge in lookup included. The locked 1.1 testbench
   passes unchanged at 833 ps. The plan's review findings GR-01 to GR-05 and
-  the reviews of the rewrites are answered in `doc/design_review.rst`. The
+  the reviews of the rewrites are answered in "Design Review Findings". The
   flow scripts that the grade shares take its settings only from the
   environment, and 1.0 and 1.1 rebuilt byte for byte with them.
 - Release 2.1: 87 spare clusters (1,227 cells) within 12.5 um of every
@@ -109,23 +111,24 @@ Closed:
   that leaves the control units, the clock tree and the spares as the flow
   sets them. Leakage at SS full load 0.190 mW, idle ratio 10.4% at SS. The
   die, pins, pin order and LEF abstract are those of 2.0. The plan's review
-  findings GS-01 to GS-04 are answered in `doc/design_review.rst`.
+  findings GS-01 to GS-04 are answered in "Design Review Findings".
 - The grade's mutation survivors 8 and 10 run through the sequential
   equivalence job against the unmutated units (`make
-  grade-survivor-proofs`, "Closure of the 833 ps grade", section 6).
+  grade-survivor-proofs`, "Closure of the 833 ps grade (2.0)", section 6).
 - Every project check on 1.0 and 1.1, and on 2.0 and 2.1 all but the clock check:
   scan shift, unknown outputs after reset, power ratios at TT (reported at SS
   and FF too), utilization, clock figures and the SLVT share.
 - FF views of the RVT XOR2 and XNOR2 cells, which draw STA-1111 where a
-  session reads TT first (`runs/ff_cells.rst`). Sign-off reads FF alone and
-  times every arc.
+  session reads TT first ("FF timing and power of the RVT XOR2 cells").
+  Sign-off reads FF alone and times every arc.
 
 Open:
 - Mutants, full draw: 25 of 30 caught against 26 in 1.0 and 1.1, 24 of 30
   in 2.0 (`signoff/pending`). Each survivor keeps a clock gate open, reloads a
   register that nothing reads or, for the grade's new survivor 8, changes
   `score_data` only while `score_valid` is low. A lockstep simulation of the
-  1.x survivors found no difference at a valid output (`runs/mutants.rst`).
+  1.x survivors found no difference at a valid output ("Mutant survivors of
+  the frozen RTL").
   Sign-off's proofs and its analysis of SRAM pins stop at fixed CPU limits
   (20 s and 14 s) that `patience` does not raise, so the 1.x rows are marked
   as a fault of the sign-off command. The testbench is locked for the grade,
@@ -133,8 +136,8 @@ Open:
 - Release 2.0 register skew: 60 ps at SS against the 53 ps derived from the
   miss path's 710 ps (design specification, section 8.2), between a fill
   data register and bank 0's clock pin. Three layouts were tried, the best is
-  kept, and every path meets setup and hold (`runs/grade_1200.rst`, section
-  4).
+  kept, and every path meets setup and hold ("Closure of the 833 ps grade
+  (2.0)", section 4).
 - Release 2.0 idle ratio at SS is 12.3%, above the 12% judged at TT; release
   2.1 brings it to 10.4%.
 - Release 2.1 register skew: 61 ps at SS against 53 ps, on the pair that sets
@@ -147,15 +150,16 @@ Open:
 - The flow's own timing reports of 2.1 after the recovery show `scan_en` to
   the test enables at up to -28.8 ps, because the flow times `scan_en` as a
   functional input. Sign-off holds it constant in both modes, and the scan
-  enable tree was taken to RVT for that reason (`runs/spare_1200.rst`).
+  enable tree was taken to RVT for that reason ("Release 2.1: spare cells
+  and leakage recovery").
 - SRAM timing, power and IR figures are estimates, because the macros' views
   are typical only.
 - Hold margin at FF is +6.9 ps in 1.x, +7.7 ps in 2.0 and +7.2 ps in 2.1.
 
 The planned size was corrected from about 50,000 to about 34,000 placed cells
 at eight lanes, the most the statement allows. Nothing is padded and no
-function is cut (`runs/lane_count.rst`). RTL freeze of 1.x stands at commit
-4fc7fe1, and the RTL of 1.x and the testbench are locked.
+function is cut ("Lane count from the cell count"). RTL freeze of 1.x stands
+at commit 4fc7fe1, and the RTL of 1.x and the testbench are locked.
 
 ## Test command
 
