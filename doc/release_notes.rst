@@ -25,8 +25,13 @@ Item                            Value
 Version                         2.1, the 833 ps grade with spares and recovery
 Layout                          built by make from the scripts of commit
                                 81dce7a
-Sign-off verdict                SIGNOFF OPEN, 27 checks pass, mutants and the
-                                constrained check behind the spare flops open
+Sign-off verdict                SIGNOFF OPEN, 28 checks pass (record
+                                included), mutants and the constrained check
+                                behind the spare flops open
+Clean ``make signoff``          commits 75d7d66 and ce18714, exit 0, every
+                                layout byte for byte as built from the
+                                earlier commits ("Sign-off of releases 1.0
+                                to 2.1 from a clean checkout")
 Release bars (``--release``)    not run, because the verdict is not PASS
 Own checks                      open: register skew 61 ps against the derived
                                 53 ps; scan, X, power, utilization, Vt,

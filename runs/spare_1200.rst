@@ -19,7 +19,10 @@ The layout of this record was built from the scripts of commit 81dce7a (make
 ``spare-final``), and its sign-off figures are recorded in
 ``runs/signoff.csv`` under ``sddmm_engine_1200-spare``. The figures of
 release 2.0 are those of its layout built at commit 97035f0
-("Closure of the 833 ps grade (2.0)").
+("Closure of the 833 ps grade (2.0)"). The clean ``make signoff`` of
+commits 75d7d66 and ce18714 rebuilt this layout byte for byte, and its
+sign-off there ended OPEN with 28 checks passed, the record check included
+("Sign-off of releases 1.0 to 2.1 from a clean checkout").
 
 .. image:: ../doc/layout_1200_spare.png
 

@@ -59,3 +59,4 @@ spare_judge_rvt_synthesis,groute,33.4,,8.2,7,,37902,,synthesis from RVT only: 30
 spare_judge_recover_power,groute,20.7,,7.4,,,35677,,repairer's power recovery with other cells held: 0.240 mW; not taken
 spare_judge_swap,groute,13.5,,7.4,,,35678,,scripted like-footprint swap stage: 0.175 mW; taken
 spare_recovered,signoff,18.6,,7.2,14,0,36586,5688,full sign-off --record of 2.1; 27 passed; open mutants and constrained (tool); leakage 0.190 mW at SS full load
+release_2_1,signoff,18.6,,7.2,14,0,36586,5688,clean make signoff of 75d7d66 (54 min 24 s) and ce18714 (61 min 42 s); exit 0: 1.0 OPEN 28; 1.1 OPEN 29; 2.0 OPEN 29; 2.1 OPEN 28; all layouts byte-identical to builds of 1e6a3a6 and 81dce7a

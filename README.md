@@ -50,7 +50,10 @@ rebuilt all three layouts byte for byte and exited 0 ("Sign-off of releases
 layout built from the scripts of commit `81dce7a`, its full `signoff run
 signoff/sddmm_engine_1200_spare.toml --record` and `make spare-own-checks`
 ("Release 2.1: spare cells and leakage recovery",
-`runs/spare_signoff_report.txt`). Power ratios are judged at TT, with SS and
+`runs/spare_signoff_report.txt`). The clean `make signoff` of `75d7d66`, and
+again of `ce18714`, rebuilt all four layouts byte for byte as commits
+`1e6a3a6` and `81dce7a` build them, and exited 0 ("Sign-off of releases 1.0
+to 2.1 from a clean checkout"). Power ratios are judged at TT, with SS and
 FF in brackets.
 
 | Target | Limit | 1.0 (`9ba1ce3`) | 1.1 ECO (`1dfed3d`) | 2.0 grade (`97035f0`) | 2.1 spares (`81dce7a`) | Run |
@@ -60,7 +63,7 @@ FF in brackets.
 | Setup slack at SS, `shift` | >= 0 ps | +188 ps | +195 ps | +152 ps | +145 ps | full sign-off, slack |
 | Hold slack, every corner | >= 0 ps | +6.9 ps (FF) | +6.9 ps (FF) | +7.7 ps (FF) | +7.2 ps (FF) | full sign-off, slack |
 | Sustained rate on hits | <= 8.0 cycles per edge | 8.000 | 8.000 | 8.000 | 8.000 | testbench `+test=workload` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed) | SIGNOFF OPEN (29 passed, frozen included) | SIGNOFF OPEN (29 passed, frozen outline and pins and record included) | SIGNOFF OPEN (27 passed, frozen and record included) | full sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed) | SIGNOFF OPEN (29 passed, frozen included) | SIGNOFF OPEN (29 passed, frozen outline and pins and record included) | SIGNOFF OPEN (28 passed, frozen and record included; 27 in the `--record` run) | full sign-off |
 | Mutants, full draw | 26 of 30 caught | 25 of 30 | 25 of 30 | 24 of 30 | 24 of 30 | full sign-off; "Mutant survivors of the frozen RTL", "Closure of the 833 ps grade (2.0)", section 6 |
 | Mutants, control draw | 14 of 20 caught | 18 of 20 | 18 of 20 | 18 of 20 | 18 of 20 | full sign-off |
 | Coverage | 90% of lines and branches | 100% lines, 99.75% branches | pass | 100% lines, 100% branches | 100% lines, 100% branches | full sign-off |
