@@ -94,7 +94,7 @@ Closed:
 - RTL, testbench (12 runs), protocol models and the reference model.
 - Layout to GDS and the hand-off views (`make views`), with setup and hold
   met in `func` and `shift` at every corner, no router or DRC violation and
-  LVS clean, for all three releases.
+  LVS clean, for all four releases.
 - Release 1.1: BUSY_CYCLES at register index 0x0E, made as a scripted ECO on
   the routed 1.0 database. Placement, clock tree, pins and outline of 1.0 are
   kept but for the new cells, the LEF abstract is unchanged, and the 1.0
@@ -127,7 +127,7 @@ Closed:
 
 Open:
 - Mutants, full draw: 25 of 30 caught against 26 in 1.0 and 1.1, 24 of 30
-  in 2.0 (`signoff/pending`). Each survivor keeps a clock gate open, reloads a
+  in 2.0 and 2.1 (`signoff/pending`). Each survivor keeps a clock gate open, reloads a
   register that nothing reads or, for the grade's new survivor 8, changes
   `score_data` only while `score_valid` is low. A lockstep simulation of the
   1.x survivors found no difference at a valid output ("Mutant survivors of
@@ -149,7 +149,9 @@ Open:
   whose enable is tied low, for a constant 0 in `shift` as well, so the 68
   chain inputs behind the spare flops are timed in no mode. The rows are
   marked as a fault of the sign-off command, and `make spare-check-shift`
-  times those paths in shift mode with the layout's timer instead.
+  times those paths in shift mode with the layout's timer instead. The rows
+  gave the same result when tried again in the clean runs of `75d7d66` and
+  `ce18714`, as did the 1.x mutant rows.
 - The flow's own timing reports of 2.1 after the recovery show `scan_en` to
   the test enables at up to -28.8 ps, because the flow times `scan_en` as a
   functional input. Sign-off holds it constant in both modes, and the scan
