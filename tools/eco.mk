@@ -14,3 +14,14 @@ eco_chains_run  :=
 eco_netlist_run :=
 eco_groute_run  := placement power_grid
 eco_eco_run     := placement power_grid clocked timed routed route_violations
+
+# Release 2.2's metal ECO, as run_layout for metal/$(1).tcl: $(1) step, $(2)
+# flow folder. The scratch route step holds every other wire as special
+# wiring, so only its own violations are judged there.
+metal_patch_run := placement power_grid
+metal_route_run := route_violations
+metal_final_run := placement power_grid clocked timed routed route_violations
+
+run_metal = printf 'check_run {%s}\nsource metal/%s.tcl\n' '$(metal_$(1)_run)' $(1) > $(2)/$(1)/$(1).run.tcl && \
+            laypnr --no-guess --allow $(LAYOUT_ALLOW) --run-record $(2)/$(1)/$(1).run.json \
+            -exit $(2)/$(1)/$(1).run.tcl > $(2)/$(1)/$(1).log 2>&1
