@@ -238,6 +238,7 @@ def main():
     parser.add_argument("--width", type=int, default=640, help="picture width in pixels")
     parser.add_argument("--out", required=True)
     parser.add_argument("--mark", help="sign-off configuration whose [frozen] except cells are drawn apart")
+    parser.add_argument("--highlight", nargs="+", action="extend", default=[], help="cells drawn apart and ringed")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -250,6 +251,12 @@ def main():
     if args.mark:
         for name in marked_cells(args.mark, label):
             label[name] = MARKED[0]
+    missing = [name for name in args.highlight if name not in label]
+    if missing:
+        sys.exit(f"cells to highlight not in the DEF: {' '.join(missing)}")
+    for name in args.highlight:
+        label[name] = MARKED[0]
+    if args.mark or args.highlight:
         classes.append(MARKED)
 
     layout = db.Layout()
@@ -267,6 +274,7 @@ def main():
     counts = collections.Counter()
     macros = []
     clusters = collections.defaultdict(db.DBox)
+    highlighted = []
     for name, (master, source, x, y, orient, status) in components.items():
         if name not in label:
             continue
@@ -275,6 +283,8 @@ def main():
         box = cell_box(x, y, orient, *sizes[master])
         unit = label[name] or OTHER[0]
         spare = SPARE_CLUSTER.match(name)
+        if name in args.highlight:
+            highlighted.append(box)
         if spare:
             clusters[spare.group(1)] = clusters[spare.group(1)] + box
         elif status == "FIXED" and source != "DIST":
@@ -302,6 +312,11 @@ def main():
     rings = layout.layer(103, 0)
     for cluster in clusters.values():
         top.shapes(rings).insert(cluster.enlarged(die_box.width() * SPARE_MARGIN))
+
+    # Highlighted cells are a pixel or less wide, so a wide ring shows them.
+    marked_rings = layout.layer(104, 0)
+    for box in highlighted:
+        top.shapes(marked_rings).insert(box.enlarged(die_box.width() * SPARE_MARGIN * 3))
 
     # ------------------------------------------------------------------------------
     # Legend
@@ -352,6 +367,13 @@ def main():
         node.frame_color = int(SPARE[1][1:], 16)
         node.dither_pattern = 1
         node.width = 2
+        view.insert_layer(view.end_layers(), node)
+    if highlighted:
+        node = lay.LayerPropertiesNode()
+        node.source = "104/0"
+        node.frame_color = int(MARKED[1][1:], 16)
+        node.dither_pattern = 1
+        node.width = 3
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
 

@@ -240,7 +240,7 @@ def summary(report, group, faults, text):
     report.check(group, not faults, text + (f"; {len(faults)} not, such as {faults[0]}" if faults else ""))
 
 
-def check_wiring(report, clusters, plan, wiring, cells):
+def check_wiring(report, clusters, plan, wiring, cells, gate_enable="low", used=()):
     ties = []
     outputs = []
     enables = []
@@ -274,7 +274,7 @@ def check_wiring(report, clusters, plan, wiring, cells):
         for role, component in members.items():
             name = f"{prefix}_{role}"
             master = component["master"]
-            if master not in cells or name not in wiring.netlist.instances:
+            if master not in cells or name not in wiring.netlist.instances or name in used:
                 continue
             if role in plan.logic:
                 lows, highs = plan.logic[role]
@@ -289,7 +289,7 @@ def check_wiring(report, clusters, plan, wiring, cells):
                 if not wiring.behind(wiring.net(name, "CLK"), clock):
                     clocks.append(f"{name} CLK on {wiring.net(name, 'CLK') or 'nothing'}, not on {clock}")
             elif role in ("gate", "icg"):
-                expect(name, "ENA", low, ties)
+                expect(name, "ENA", high if role == "gate" and gate_enable == "high" else low, ties)
                 tied += 1
                 source = wiring.source(wiring.net(name, "CLK"), True)
                 if source != "clk":
@@ -378,6 +378,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True, help="Verilog of the same layout")
     parser.add_argument("--label", default="layout")
+    parser.add_argument("--gate-enable", choices=("low", "high"), default="low",
+                        help="tie of each cluster gate's functional enable")
+    parser.add_argument("--used", nargs="*", default=[], help="spare cells that a metal ECO has taken")
     args = parser.parse_args()
 
     report = Report()
@@ -398,7 +401,10 @@ def main():
 
         clusters, centers, strip = gather(report, layout, plan, cells)
         check_contents(report, clusters, centers, plan, netlist)
-        check_wiring(report, clusters, plan, wiring, cells)
+        missing_used = [name for name in args.used if name not in netlist.instances]
+        if missing_used:
+            raise InputError(f"used spare cells not in the netlist: {' '.join(missing_used)}")
+        check_wiring(report, clusters, plan, wiring, cells, args.gate_enable, set(args.used))
         check_chains(report, netlist, plan, clusters)
         worst, judged = check_radius(report, layout, plan, cells, centers, strip)
     except (OSError, KeyError, ValueError, IndexError, InputError, NetlistError, CheckError) as error:
@@ -415,7 +421,8 @@ def main():
         reaches.append(f"{reach:.1f} um {where} the control strip ({name}, at most {limit:.1f})" if name
                        else f"no placed cell {where} the control strip")
     reach = f"farthest cell {reaches[0]}, {reaches[1]}, of {judged}" if judged else "no"
-    figures = (f"{len(clusters)} clusters ({control} in the control strip), {len(spares)} cells, {area:.1f} um2; "
+    taken = f", {len(args.used)} taken by the ECO" if args.used else ""
+    figures = (f"{len(clusters)} clusters ({control} in the control strip), {len(spares)} cells{taken}, {area:.1f} um2; "
                f"{reach} placed cells on the {args.label}")
     if report.faults:
         print(f"SPARES FAIL: {report.faults[0]}; {figures}")

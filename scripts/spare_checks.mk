@@ -15,6 +15,9 @@ LEAKAGE_CORNER := SS
 # SLVT share that check-vt takes over slvt_max_share when given
 VT_MAX_SHARE   ?=
 
+# Gate enable tie and cells taken, for a layout after a metal ECO
+SPARES_ARGS    ?=
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -28,7 +31,8 @@ RECOVER_BEFORE = $(CHECK_FLOW)/recover/before.def
 POWER_RESULTS  = $(CHECKS)/power/results.json
 
 check-spares:
-	$(call run_check,spares,$(CHECK_SPARES) --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) --label "$(CHECK_LAYOUT)")
+	$(call run_check,spares,$(CHECK_SPARES) --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) --label "$(CHECK_LAYOUT)" \
+	    $(SPARES_ARGS))
 
 check-recovery:
 	$(call run_check,recovery,$(CHECK_RECOVERY) --before $(RECOVER_BEFORE) --after $(CHECK_DEF) \
