@@ -9,7 +9,7 @@ PYTHON  ?= python3
 
 .PHONY: all test ci ci-signoff ci-early model-test unit clean signoff
 
-all: final eco-final grade-final spare-final
+all: final eco-final grade-final spare-final metal-final
 
 include tools/tools.mk
 include tools/after.mk
@@ -24,6 +24,7 @@ include grade/grade.mk
 include grade/survivors.mk
 include grade/spare.mk
 include scripts/spare_checks.mk
+include metal/metal.mk
 include scripts/leakage.mk
 include tests/unit/control/unit.mk
 include tests/unit/datapath/unit.mk
@@ -51,23 +52,29 @@ ci-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF) -j 8 --out $(EARLY_OUT) --early $(PLACE_DEF)
 
 # The test command of the README.
-test: model-test ci-signoff place equiv check-floorplan check-floorplan-faults ci-early eco-ci grade-ci spare-ci
+test: model-test ci-signoff place equiv check-floorplan check-floorplan-faults ci-early eco-ci grade-ci spare-ci \
+      metal-ci
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Release 1.0, the 1.1 ECO on its layout, the 833 ps grade and release 2.1,
-# each with the command and the own checks, then the grade's survivor proofs
-# and 2.1's views against 2.0's. Once 1.0's layout and views stand, which
-# every later release reads, two lanes run side by side. Each part runs
-# whatever the others give.
-SIGNOFF_LANE_1 := signoff-base signoff-eco
+# Release 1.0, the 1.1 ECO on its layout, the 833 ps grade, release 2.1 and
+# the 2.2 metal ECO on 2.1's layout, each with the command and the own
+# checks, then the grade's survivor proofs and each release's views against
+# those it replaces. Once 1.0's layout and views, 2.1's layout and views and
+# the 2.2 layout stand, which later parts read, two lanes run side by side.
+# Each part runs whatever the others give.
+SIGNOFF_LANE_1 := signoff-base signoff-eco signoff-metal metal-compare
 SIGNOFF_LANE_2 := signoff-grade grade-survivor-proofs signoff-spare spare-compare
 
-.PHONY: signoff-lane-1 signoff-lane-2
+.PHONY: signoff-lane-1 signoff-lane-2 signoff-layouts
 
-signoff-lane-1 signoff-lane-2: signoff-lane-%: $(FINAL_GDS) $(VIEWS) $(ECO_DESIGN)
+# 2.1's layout is finished before the ECO starts from it.
+signoff-layouts: spare-views
+	@$(MAKE) --no-print-directory $(METAL_GDS) $(METAL_VIEWS) $(METAL_REFERENCE) $(METAL_DESIGN)
+
+signoff-lane-1 signoff-lane-2: signoff-lane-%: $(FINAL_GDS) $(VIEWS) $(ECO_DESIGN) signoff-layouts
 	@for part in $(SIGNOFF_LANE_$*); do \
 	    $(MAKE) -j 1 --no-print-directory $$part > $(BUILD)/signoff_$$part.log 2>&1; \
 	    echo "$$part $$?" >> $(BUILD)/signoff_parts.status; \

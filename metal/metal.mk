@@ -1,0 +1,255 @@
+# ==============================================================================
+# metal.mk        release 2.2, a metal-only ECO on release 2.1
+# ==============================================================================
+
+METAL          := $(BUILD)/metal
+METAL_SRC      := $(METAL)/src
+METAL_FLOW     := $(METAL)/flow
+METAL_DESIGN   := $(METAL)/design.json
+METAL_PATCH    := eco/fill_error.patch
+METAL_SIGNOFF  := signoff/$(DESIGN)_1200_metal.toml
+METAL_NAME     := $(DESIGN)_1200-metal
+
+METAL_BASE_ODB  := $(SPARE_FLOW)/final/$(DESIGN).odb
+METAL_SYNTH     := $(METAL_FLOW)/synth/$(DESIGN).v
+METAL_REFERENCE := $(METAL_FLOW)/reference/$(DESIGN).v
+METAL_PATCH_ODB := $(METAL_FLOW)/patch/$(DESIGN).odb
+METAL_ROUTE_DEF := $(METAL_FLOW)/route/$(DESIGN).def
+METAL_SPLICED   := $(METAL_FLOW)/splice/$(DESIGN).def
+METAL_FINAL     := $(METAL_FLOW)/final/$(DESIGN).odb
+METAL_FINAL_DEF := $(METAL_FLOW)/final/$(DESIGN).def
+METAL_GDS       := $(METAL_FLOW)/final/$(DESIGN).gds
+METAL_VIEWS     := $(subst $(FLOW)/,$(METAL_FLOW)/,$(VIEWS))
+METAL_ROUTE_LAYERS := M2,M3,M4,M5
+
+.PHONY: metal-source metal-synth metal-reference metal-layout metal-final metal-views metal-ci metal-unit
+
+metal-source: $(METAL_DESIGN)
+metal-synth: $(METAL_SYNTH)
+metal-reference: $(METAL_REFERENCE)
+metal-layout: $(METAL_FINAL)
+metal-final: $(METAL_GDS)
+metal-views: $(METAL_VIEWS)
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# Release 2.1's copy (the 1.1 patch and the grade's rewrites), then the
+# FILL_ERROR patch over it
+$(METAL)/source.sha256: flow-force
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCH) $(GRADE_PATCH) $(METAL_PATCH) scripts/eco_design.py > $@.$$$$.new; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+
+$(METAL_DESIGN): $(METAL)/source.sha256
+	@echo "metal: patched copy in $(METAL_SRC)"
+	@rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	@tar -cf - $(ECO_SOURCES) | tar -xf - -C $(METAL_SRC)
+	@patch -d $(METAL_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	@patch -d $(METAL_SRC) -p1 --quiet --no-backup-if-mismatch < $(GRADE_PATCH)
+	@patch -d $(METAL_SRC) -p1 --quiet --no-backup-if-mismatch < $(METAL_PATCH)
+	@$(PYTHON) scripts/eco_design.py --copy $(METAL_SRC) --out $@ --period clk=$(GRADE_PERIOD_PS)e-3
+
+# ------------------------------------------------------------------------------
+# Stamps
+# ------------------------------------------------------------------------------
+
+METAL_ENV = $(SPARE_ENV)
+
+metal_patch_inputs  = $(METAL_BASE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl metal/settings.tcl metal/patch.tcl
+metal_route_inputs  = $(METAL_PATCH_ODB) flow/config.tcl flow/setup.tcl metal/settings.tcl metal/route.tcl
+metal_splice_inputs = $(METAL_ROUTE_DEF) metal/splice_def.py
+metal_final_inputs  = $(METAL_SPLICED) $(SDC_FILES) flow/config.tcl flow/setup.tcl metal/final.tcl
+metal_gds_inputs    = $(METAL_FINAL_DEF) flow/config.tcl flow/stream_gds.py
+metal_views_inputs  = $(METAL_FINAL) $(METAL_FLOW)/final/$(DESIGN).spef $(SDC_FILES) constraints/shift.sdc \
+                      flow/config.tcl flow/views.tcl
+metal_reference_inputs = $(METAL_SYNTH) $(METAL_FINAL_DEF) metal/settings.tcl metal/reference.py
+
+# 2.1's layout is brought up to date first, by its own stamps.
+.PHONY: metal-base
+metal-base: $(GRADE_DESIGN) $(FLOORPLAN_DEF)
+	@$(SPARE_MAKE) final
+
+$(METAL_FLOW)/%/inputs.sha256: flow-force
+	@mkdir -p $(@D)
+	@{ echo '$(SYNTHESIS_VERSION) $(LAYOUT_VERSION)'; sha256sum $(metal_$*_inputs) tools/tools.mk tools/eco.mk; } > $@.$$$$.new; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+
+$(METAL_FLOW)/patch/inputs.sha256: metal-base
+$(METAL_FLOW)/route/inputs.sha256: $(METAL_PATCH_ODB)
+$(METAL_FLOW)/splice/inputs.sha256: $(METAL_ROUTE_DEF)
+$(METAL_FLOW)/final/inputs.sha256: $(METAL_SPLICED)
+$(METAL_FLOW)/gds/inputs.sha256: $(METAL_FINAL_DEF)
+$(METAL_FLOW)/views/inputs.sha256: $(METAL_FINAL)
+$(METAL_FLOW)/reference/inputs.sha256: $(METAL_SYNTH) $(METAL_FINAL_DEF)
+
+# ------------------------------------------------------------------------------
+# Layout ECO
+# ------------------------------------------------------------------------------
+
+# 2.1's final database is the start. The patch step rewires the spare cells
+# and lists the nets whose pins changed; the route step routes those alone
+# in a scratch database where every other wire is held; the splice puts
+# their wires into the patched DEF, which the final step reads.
+$(METAL_PATCH_ODB) $(METAL_FLOW)/patch/$(DESIGN).def &: export FLOW_BUILD = $(METAL_FLOW)
+$(METAL_PATCH_ODB) $(METAL_FLOW)/patch/$(DESIGN).def &: export METAL_BASE_ODB := $(METAL_BASE_ODB)
+$(METAL_PATCH_ODB) $(METAL_FLOW)/patch/$(DESIGN).def &: $(METAL_FLOW)/patch/inputs.sha256
+	@echo "metal patch: log in $(METAL_FLOW)/patch/patch.log"
+	@export $(METAL_ENV); $(call run_metal,patch,$(METAL_FLOW)) || { rm -f $(METAL_PATCH_ODB); tail -20 $(METAL_FLOW)/patch/patch.log; exit 1; }
+	@grep -h '^metal' $(METAL_FLOW)/patch/patch.log
+
+$(METAL_ROUTE_DEF): export FLOW_BUILD = $(METAL_FLOW)
+$(METAL_ROUTE_DEF): $(METAL_FLOW)/route/inputs.sha256
+	@echo "metal route: log in $(METAL_FLOW)/route/route.log"
+	@export $(METAL_ENV); $(call run_metal,route,$(METAL_FLOW)) || { rm -f $@; tail -20 $(METAL_FLOW)/route/route.log; exit 1; }
+	@grep -h '^metal\|^route violations' $(METAL_FLOW)/route/route.log
+
+$(METAL_SPLICED): $(METAL_FLOW)/splice/inputs.sha256
+	@$(PYTHON) metal/splice_def.py --patched $(METAL_FLOW)/patch/$(DESIGN).def --routed $(METAL_ROUTE_DEF) \
+	    --nets $(METAL_FLOW)/patch/$(DESIGN).changed --layers $(METAL_ROUTE_LAYERS) --out $@ \
+	    || { rm -f $@; exit 1; }
+
+$(METAL_FINAL) $(METAL_FINAL_DEF) &: export FLOW_BUILD = $(METAL_FLOW)
+$(METAL_FINAL) $(METAL_FINAL_DEF) &: export METAL_SPLICED_DEF := $(METAL_SPLICED)
+$(METAL_FINAL) $(METAL_FINAL_DEF) &: $(METAL_FLOW)/final/inputs.sha256
+	@echo "metal final: log in $(METAL_FLOW)/final/final.log"
+	@export $(METAL_ENV); $(call run_metal,final,$(METAL_FLOW)) || { rm -f $(METAL_FINAL); tail -20 $(METAL_FLOW)/final/final.log; exit 1; }
+	@grep -h '^Design area\|^flavours\| timing: setup' $(METAL_FLOW)/final/final.log
+
+$(METAL_GDS): $(METAL_FLOW)/gds/inputs.sha256
+	@echo "metal GDS: log in $(METAL_FLOW)/gds/gds.log"
+	@$(PYTHON) flow/stream_gds.py --def $(METAL_FINAL_DEF) --out $@ \
+	    --tech $(call kit_files,set layer_tech) \
+	    $(addprefix --lef ,$(call kit_files,kit_lefs)) \
+	    $(addprefix --gds ,$(wildcard $(call kit_files,set gds_dir)/*.gds)) \
+	    --empty '$(subst $(eval) ,|,$(call kit_files,set sram_cells))' > $(METAL_FLOW)/gds/gds.log 2>&1 \
+	    || { rm -f $@; tail -5 $(METAL_FLOW)/gds/gds.log; exit 1; }
+	@cat $(METAL_FLOW)/gds/gds.log
+
+# ------------------------------------------------------------------------------
+# Equivalence reference
+# ------------------------------------------------------------------------------
+
+# The patched RTL's synthesis, then the spare cells that the ECO left unused,
+# wired as in the layout with each cluster gate's enable on its TIEHI, so
+# that every register of the layout has its counterpart.
+$(METAL_SYNTH): $(METAL_DESIGN)
+	@$(METAL_ENV) $(MAKE) --no-print-directory FLOW=$(METAL_FLOW) DESIGN_JSON=$(METAL_DESIGN) synth
+
+$(METAL_REFERENCE): $(METAL_FLOW)/reference/inputs.sha256
+	@$(PYTHON) metal/reference.py --synth $(METAL_SYNTH) --layout $(METAL_FLOW)/final/$(DESIGN).v \
+	    --settings metal/settings.tcl --out $@ || { rm -f $@; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Views of release 2.2
+# ------------------------------------------------------------------------------
+
+$(METAL_FLOW)/views/$(DESIGN).gds: $(METAL_GDS)
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(filter-out %.gds,$(METAL_VIEWS)) &: export FLOW_BUILD = $(METAL_FLOW)
+$(filter-out %.gds,$(METAL_VIEWS)) &: export SDDMM_CLK_PERIOD_PS = $(GRADE_PERIOD_PS)
+$(filter-out %.gds,$(METAL_VIEWS)) &: $(METAL_FLOW)/views/inputs.sha256
+	@echo "metal views: logs in $(METAL_FLOW)/views"
+	@mkdir -p $(METAL_FLOW)/views/constraints
+	@cp constraints/func.sdc $(METAL_FLOW)/views/constraints/
+	@grep -v '^set_driving_cell' constraints/common.sdc > $(METAL_FLOW)/views/constraints/common.sdc
+	@for corner in ss ff; do \
+	    export FLOW_CORNER=$$corner FLOW_SDC=$(METAL_FLOW)/views/constraints/func.sdc; \
+	    $(call run_layout,views,$(METAL_FLOW),_$$corner) || { tail -20 $(METAL_FLOW)/views/views_$$corner.log; exit 1; }; \
+	done
+	@for mode in func shift; do \
+	    export FLOW_CORNER=ss FLOW_MODE=$$mode FLOW_SDC=constraints/$$mode.sdc; \
+	    $(call run_layout,views,$(METAL_FLOW),_$$mode) || { tail -20 $(METAL_FLOW)/views/views_$$mode.log; exit 1; }; \
+	done
+	@for corner in ss ff; do cp $(METAL_FLOW)/final/$(DESIGN).spef $(METAL_FLOW)/views/$(DESIGN)_$$corner.spef; done
+	@grep -h '^views:' $(addprefix $(METAL_FLOW)/views/views_,ss.log ff.log func.log shift.log)
+
+# ------------------------------------------------------------------------------
+# Checks and sign-off
+# ------------------------------------------------------------------------------
+
+# The own checks of release 2.1 on the ECO layout, with its clock targets.
+# The spare flops are clocked now, so no clock pin is closed, and the spare
+# check takes the gates' enables on TIEHI and the cells that the ECO used.
+# The recovery check compares with 2.1's database before its recovery, whose
+# cells the ECO keeps.
+METAL_USED   := spare_c04_flop0 spare_c04_oai spare_c04_inv0 spare_c04_buffer
+METAL_CHECKS := scan xprop power utilization clocks vt spares recovery leakage
+METAL_VARS    = FLOW=$(METAL_FLOW) DESIGN_JSON=$(METAL_DESIGN) CHECKS=$(METAL)/checks CHECK_FLOW=$(METAL_FLOW) \
+                CHECK_DESIGN=$(METAL_DESIGN) CHECK_FIRST=$(SPARE_FLOW)/floorplan/$(DESIGN).def \
+                CHECK_SYNTH=$(METAL_SYNTH) RECOVER_BEFORE=$(SPARE_FLOW)/recover/before.def \
+                CLOCK_SKEW_MAX=clk=$(GRADE_SKEW_MAX) CLOCK_LEAD_MAX=clk=463 CLOCK_PORT_SKEW_MAX="clk=41 reg_clk=500" \
+                CLOCK_MACRO_OFFSET_MAX=u_tag_lookup.u_tag.u_macro:u_miss_ctrl.*=$(GRADE_TAG_OFFSET_MAX) \
+                OWN_CHECKS_NAME=$(METAL_NAME) OWN_CHECKS="$(METAL_CHECKS)" VT_MAX_SHARE=$(SPARE_SLVT_MAX) \
+                SPARES_ARGS="--gate-enable high --used $(METAL_USED)"
+METAL_MAKE    = $(METAL_ENV) $(MAKE) --no-print-directory $(METAL_VARS)
+METAL_SIGNOFF_OUT ?= $(BUILD)/signoff_metal
+
+.PHONY: signoff-metal metal-own-checks metal-check-faults metal-check-floorplan metal-compare metal-picture
+
+metal-own-checks: $(METAL_GDS) $(METAL_DESIGN) $(METAL_SYNTH)
+	@$(METAL_MAKE) own-checks
+
+# The floorplan of 2.1, which the ECO keeps, against the ECO layout
+metal-check-floorplan: $(METAL_GDS)
+	@$(PYTHON) scripts/check_floorplan.py --config flow/config.tcl --floorplan $(SPARE_FLOW)/floorplan/$(DESIGN).def \
+	    --limits signoff/$(DESIGN)_1200.limits.toml --def $(METAL_FINAL_DEF)
+
+metal-check-faults:
+	@$(METAL_MAKE) check-faults check-spare-faults
+	@mkdir -p $(METAL)/checks/faults
+	@sed -f tests/cases/spares_gate_enable_low.sed $(METAL_FLOW)/final/$(DESIGN).v > $(METAL)/checks/faults/spares_enable_low.v
+	@$(METAL_MAKE) --no-print-directory metal-spares-fault
+
+# A 2.1 gate enable left on TIELO must fail the 2.2 spare check.
+.PHONY: metal-spares-fault
+metal-spares-fault:
+	$(call case_fault,spares_gate_enable_low.sed,$(CHECK_SPARES) --def $(CHECK_DEF) \
+	    --netlist $(FAULTS)/spares_enable_low.v $(SPARES_ARGS))
+
+# The sign-off command, the own checks and the floorplan check on the ECO
+# layout, then every own check's fault cases. Each runs whatever the others
+# give.
+signoff-metal: $(METAL_GDS) $(METAL_VIEWS) $(METAL_REFERENCE) $(METAL_DESIGN)
+	-signoff run $(METAL_SIGNOFF) --out $(METAL_SIGNOFF_OUT) -j $(SIGNOFF_CORES); echo $$? > $(METAL_SIGNOFF_OUT).exit
+	-$(MAKE) --no-print-directory metal-own-checks; echo $$? > $(METAL_SIGNOFF_OUT).checks
+	-$(MAKE) --no-print-directory metal-check-floorplan; echo $$? > $(METAL_SIGNOFF_OUT).floorplan
+	-$(MAKE) --no-print-directory metal-check-faults; echo $$? > $(METAL_SIGNOFF_OUT).faults
+	@test "$$(cat $(METAL_SIGNOFF_OUT).exit) $$(cat $(METAL_SIGNOFF_OUT).checks) $$(cat $(METAL_SIGNOFF_OUT).floorplan) $$(cat $(METAL_SIGNOFF_OUT).faults)" = "0 0 0 0"
+
+# The 2.2 views against those of 2.1: the LEF line by line, and the Liberty
+# arcs that moved by 1 ps or more at each corner
+metal-compare: $(METAL_VIEWS)
+	@$(SPARE_MAKE) layout-views
+	@$(PYTHON) scripts/compare_views.py --lef $(SPARE_FLOW)/views/$(DESIGN).lef $(METAL_FLOW)/views/$(DESIGN).lef \
+	    $(foreach corner,ss ff,--liberty $(SPARE_FLOW)/views/$(DESIGN)_$(corner).lib $(METAL_FLOW)/views/$(DESIGN)_$(corner).lib) \
+	    > $(METAL)/views_compare.txt || { cat $(METAL)/views_compare.txt; exit 1; }
+	@cat $(METAL)/views_compare.txt
+
+# The ECO layout's picture, with the cells that the ECO rewired in a colour
+# of their own
+$(METAL_FLOW)/final/layout.png: $(METAL_FINAL_DEF) flow/config.tcl flow/picture.py $(METAL_SIGNOFF)
+	@$(PYTHON) flow/picture.py --def $(METAL_FINAL_DEF) --width $(PICTURE_WIDTH) --out $@ \
+	    --highlight $(METAL_USED) \
+	    $(addprefix --lef ,$(call kit_files,kit_lefs)) > $(METAL_FLOW)/final/picture.log 2>&1 \
+	    || { rm -f $@; tail -5 $(METAL_FLOW)/final/picture.log; exit 1; }
+	@cat $(METAL_FLOW)/final/picture.log
+
+metal-picture: $(METAL_FLOW)/final/layout.png
+
+# ------------------------------------------------------------------------------
+# CI
+# ------------------------------------------------------------------------------
+
+# The lock, the patched design and its bench, and the patched unit bench of
+# the registers
+metal-ci: metal-unit
+	signoff run $(METAL_SIGNOFF) -j 8 --out $(BUILD)/signoff/metal_function --only lock,design,bench
+
+metal-unit: $(METAL_DESIGN)
+	$(MAKE) --no-print-directory -C $(METAL_SRC) -f $(CURDIR)/tests/unit/interface/unit.mk unit-interface \
+	    BUILD=$(abspath $(METAL)) SIM="$(SIM)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" \
+	    UNIT_INTERFACE_BENCHES=csr_tb UNIT_INTERFACE_EXTRA=
