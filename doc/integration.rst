@@ -529,6 +529,15 @@ Power, IR drop                listed below
 Software                      none
 ============================= ==================================================
 
+The Liberty models of release 2.1 have no timing arcs on ``scan_in[2]``,
+so the top gets no setup or hold check on that port from them. Its chain
+starts at a spare flop, whose cluster gate has its functional enable tied
+low, so the flop has no clock in the functional mode. In shift the gate is
+open, but the sign-off timer still leaves the flop without a clock
+("Release 2.1: spare cells and leakage recovery", section 2.1). This is a
+limitation of release 2.1. Release 2.2 removes it by tying each cluster
+gate's enable high, so that every spare flop is clocked in both modes.
+
 The clock and power figures of release 2.1 are listed below, from its
 sign-off, its clock and power checks and its Liberty models.
 

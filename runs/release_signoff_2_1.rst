@@ -121,7 +121,10 @@ The rows whose reason starts with 'tool:' were tried again with signoff
 2.1 still finds the 68 chain inputs behind the spare flops unconstrained in
 ``func`` and ``shift``, on the placed layout in CI's ``--early`` run and on
 the final layout in both clean runs. The shift check stands in for them as
-before.
+before. The ``func`` rows were later found to be the design's miss, not the
+command's: the spare gates' enables are tied low, so no timer finds a
+launching clock there. Only the ``shift`` rows remain a fault of the sign-off
+timer ("Release 2.1: spare cells and leakage recovery", section 2.1).
 
 5 Not run
 =========

@@ -69,15 +69,102 @@ against the synthesized netlist, 69 spare flops, which hold their state in
 every functional cycle, were undecided.
 
 Sign-off's constrained check fails on the 68 chain inputs that follow a spare
-flop. In ``func`` the spare gates are closed by design. In ``shift`` the
-sign-off timer takes the gate's clock output for a constant 0 although
-``scan_en`` holds its test enable at 1 (the timer of the flow passes the
-clock there). The rows are listed as tool faults in ``signoff/pending``, and
-``make spare-check-shift`` times every path out of and into the spare flops
-in shift mode on the final layout instead::
+flop, in both modes. In ``func`` the spare flops have no clock, because each
+cluster's gate has its functional enable on the cluster's TIELO and
+``scan_en`` is held at 0. This is the design's miss. In ``shift`` the gate is
+open, but the sign-off timer still holds its clock output at 0 (section 2.1).
+The ``func`` rows are listed in ``signoff/pending`` as the design's, to be
+closed in release 2.2, and the ``shift`` rows as a fault of the timer. In
+place of the ``shift`` rows, ``make spare-check-shift`` times every path out
+of and into the spare flops in shift mode on the final layout::
 
     SHIFT PASS: 174 spare flops, 0 unclocked; 174 paths out, setup 9717.5 ps at SS, hold 10.7 ps at FF;
       174 paths in, setup 5742.6 ps, hold 13.7 ps; 0 report lines of unconstrained endpoints
+
+2.1 Spare flop clocks in the sign-off timer
+-------------------------------------------
+
+Each cluster's gate (``spare_c<N>_gate``, ICGx1) takes its functional enable
+ENA from the cluster's TIELO, its test enable SE from ``scan_en`` and its
+clock from the miss or lanes branch. Its output GCLK clocks the cluster's two
+spare flops through one clock buffer. By the cell's Liberty statetable the
+internal latch follows ENA or SE while CLK is low, and GCLK is CLK and that
+latch, so the gate passes its clock whenever SE is 1.
+
+The values that the sign-off timer gives these pins were read on the final
+layout. ``signoff run signoff/sddmm_engine_1200_spare.toml -j 4 --only
+constrained`` wrote its timer scripts to ``build/signoff/spare_constrained``,
+and the two at SS (``timing/func/SS/sta.tcl`` and ``timing/shift/SS/sta.tcl``)
+were run as written in ``openroad``, each followed in the same session by
+queries on cluster 0. The chain input behind ``spare_c00_flop1`` is
+``u_lane_issue.g_slot[6].id[17]$_SDFF_PP0_/SI``. The values that
+``report_constant PIN`` gave are listed below. None of these pins carries a
+case value in either mode.
+
+============================== ======== ========
+Pin                            func     shift
+============================== ======== ========
+``spare_c00_gate/ENA``         0        0
+``spare_c00_gate/SE``          0        1
+``spare_c00_gate/CLK``         X        X
+``spare_c00_gate/GCLK``        0        0
+``clkbuf_0_spare_c00_clock/Y`` 0        0
+``spare_c00_flop1/CLK``        0        0
+============================== ======== ========
+
+In shift the session printed::
+
+    % report_constant spare_c00_gate/SE
+    SE 1
+    % report_constant spare_c00_gate/GCLK
+    GCLK 0
+    % report_edges -from spare_c00_gate/CLK -to spare_c00_gate/GCLK
+    CLK -> GCLK combinational
+      Disabled by constant
+      ^ -> ^ 0.03:0.04
+      v -> v 0.03:0.04
+    CLK -> GCLK combinational
+      Disabled by constant
+      Condition: !ENA*!SE
+      v -> v 0.03:0.04
+    CLK -> GCLK combinational
+      Disabled by constant
+      v -> v 0.03:0.04
+    % report_checks -through spare_c00_gate/GCLK -path_delay max -format end
+    No paths found.
+    % check_setup -verbose -unconstrained_endpoints
+    Warning: There are 174 unconstrained endpoints.
+
+The clock property (``get_property PIN clocks``) of ``spare_c00_gate/CLK``
+holds ``clk``, and that of ``spare_c00_flop1/CLK`` is empty, in both modes.
+The 174 unconstrained endpoints are the same in both modes. They are the SI
+pins that a spare flop drives: those of the 68 chain flops that the check
+lists (the same 68 names) and those of 106 spare flops. The script's own
+facts list all 174 spare flop clock pins as tied and unclocked in both modes.
+
+The 0 comes from the timer's constant propagation, not from case analysis,
+since the only case value in either mode is the one on ``scan_en``. The timer reads no logic
+function for GCLK, because the Liberty gives it only a state function, and
+it then takes the output of such a clock gate as 0 whenever the enable pin is
+0, without reading the test pin. The spare flops' clock pins are already in
+the script's list of tied pins, which it makes before the constraints are
+read, while ``scan_en`` is still free. In ``func`` that value agrees with the
+cell, and the miss is the design's. In ``shift`` it contradicts the cell's
+function with SE at 1, so the ``shift`` rows are a fault of the timer.
+
+The same sessions then held ENA at 1 by ``set_case_analysis``, as release
+2.2 ties it. The results are listed below.
+
+====== ======== ============================= ==============================
+Mode   GCLK     Clock at                      Setup slack to the chain
+                ``spare_c00_flop1/CLK``       input, SS
+====== ======== ============================= ==============================
+func   X        ``clk``                       0.56 ns
+shift  X        ``clk``                       9.72 ns
+====== ======== ============================= ==============================
+
+Only cluster 0 was queried pin by pin. The other 86 clusters rest on the
+script's list of tied clock pins and on the unconstrained endpoints above.
 
 3 Leakage
 =========
@@ -238,8 +325,11 @@ spare-check-shift-fault``). The LEF abstract equals 2.0's line for line
 ==================
 
 - Register skew 61 ps against 53 ps, listed for 2.0 and 2.1.
-- Sign-off's constrained check on the 68 chain inputs behind the spare flops,
-  listed as a tool fault with the shift check standing in.
+- Sign-off's constrained check on the 68 chain inputs behind the spare flops.
+  In ``func`` it is the design's miss, which release 2.2 closes by moving
+  each cluster gate's enable to the cluster's TIEHI. In ``shift`` it is a
+  fault of the sign-off timer (section 2.1), with the shift check standing
+  in.
 - Mutants 24 of 30, as in 2.0 (same RTL and testbench).
 - The control units' flavours are those that this layout's flow gives them,
   not 2.0's cell for cell, since the cells are placed anew. The recovery check

@@ -145,13 +145,16 @@ Open:
   2.1 brings it to 10.4%.
 - Release 2.1 register skew: 61 ps at SS against 53 ps, on the pair that sets
   2.0's figure.
-- Release 2.1 constrained check: sign-off's timer takes a spare flop gate,
-  whose enable is tied low, for a constant 0 in `shift` as well, so the 68
-  chain inputs behind the spare flops are timed in no mode. The rows are
-  marked as a fault of the sign-off command, and `make spare-check-shift`
-  times those paths in shift mode with the layout's timer instead. The rows
-  gave the same result when tried again in the clean runs of `75d7d66` and
-  `ce18714`, as did the 1.x mutant rows.
+- Release 2.1 constrained check: the 68 chain inputs behind the spare flops
+  are timed in no mode. In `func` this is the design's miss, since each spare
+  gate's enable is tied low, and release 2.2 closes it by tying the enables
+  high. In `shift` the sign-off timer takes the gate's clock output for a
+  constant 0 although its test enable is 1, so those rows stay marked as a
+  fault of the sign-off command ("Release 2.1: spare cells and leakage
+  recovery", section 2.1), and `make spare-check-shift` times the paths in
+  shift mode with the layout's timer instead. The rows gave the same result
+  when tried again in the clean runs of `75d7d66` and `ce18714`, as did the
+  1.x mutant rows.
 - The flow's own timing reports of 2.1 after the recovery show `scan_en` to
   the test enables at up to -28.8 ps, because the flow times `scan_en` as a
   functional input. Sign-off holds it constant in both modes, and the scan
