@@ -11,7 +11,8 @@ METAL_SIGNOFF  := signoff/$(DESIGN)_1200_metal.toml
 METAL_NAME     := $(DESIGN)_1200-metal
 
 METAL_BASE_ODB  := $(SPARE_FLOW)/final/$(DESIGN).odb
-METAL_SYNTH     := $(METAL_FLOW)/synth/$(DESIGN).v
+METAL_SYNTH_FLOW := $(METAL)/synthesis
+METAL_SYNTH     := $(METAL_SYNTH_FLOW)/synth/$(DESIGN).v
 METAL_REFERENCE := $(METAL_FLOW)/reference/$(DESIGN).v
 METAL_PATCH_ODB := $(METAL_FLOW)/patch/$(DESIGN).odb
 METAL_ROUTE_DEF := $(METAL_FLOW)/route/$(DESIGN).def
@@ -25,7 +26,6 @@ METAL_ROUTE_LAYERS := M2,M3,M4,M5
 .PHONY: metal-source metal-synth metal-reference metal-layout metal-final metal-views metal-ci metal-unit
 
 metal-source: $(METAL_DESIGN)
-metal-synth: $(METAL_SYNTH)
 metal-reference: $(METAL_REFERENCE)
 metal-layout: $(METAL_FINAL)
 metal-final: $(METAL_GDS)
@@ -82,7 +82,7 @@ $(METAL_FLOW)/splice/inputs.sha256: $(METAL_ROUTE_DEF)
 $(METAL_FLOW)/final/inputs.sha256: $(METAL_SPLICED)
 $(METAL_FLOW)/gds/inputs.sha256: $(METAL_FINAL_DEF)
 $(METAL_FLOW)/views/inputs.sha256: $(METAL_FINAL)
-$(METAL_FLOW)/reference/inputs.sha256: $(METAL_SYNTH) $(METAL_FINAL_DEF)
+$(METAL_FLOW)/reference/inputs.sha256: metal-synth $(METAL_FINAL_DEF)
 
 # ------------------------------------------------------------------------------
 # Layout ECO
@@ -133,13 +133,27 @@ $(METAL_GDS): $(METAL_FLOW)/gds/inputs.sha256
 
 # The patched RTL's synthesis, then the spare cells that the ECO left unused,
 # wired as in the layout with each cluster gate's enable on its TIEHI, so
-# that every register of the layout has its counterpart.
-$(METAL_SYNTH): $(METAL_DESIGN)
-	@$(METAL_ENV) $(MAKE) --no-print-directory FLOW=$(METAL_FLOW) DESIGN_JSON=$(METAL_DESIGN) synth
+# that every register of the layout has its counterpart. Synthesis runs in a
+# flow folder of its own, apart from the ECO's stages.
+metal-synth: $(METAL_DESIGN)
+	@$(METAL_ENV) $(MAKE) --no-print-directory FLOW=$(METAL_SYNTH_FLOW) DESIGN_JSON=$(METAL_DESIGN) synth
 
 $(METAL_REFERENCE): $(METAL_FLOW)/reference/inputs.sha256
 	@$(PYTHON) metal/reference.py --synth $(METAL_SYNTH) --layout $(METAL_FLOW)/final/$(DESIGN).v \
 	    --settings metal/settings.tcl --out $@ || { rm -f $@; exit 1; }
+
+# The ECO's routed netlist against the patched RTL, by the proof that the
+# released flow runs on its placed netlist. The proof reads the synthesis
+# stages as hints, so the netlist is copied beside them.
+.PHONY: metal-equiv metal-equiv-run
+metal-equiv: $(METAL_GDS) metal-synth
+	@$(METAL_ENV) $(MAKE) --no-print-directory DESIGN_JSON=$(METAL_DESIGN) metal-equiv-run
+
+metal-equiv-run:
+	@mkdir -p $(METAL_SYNTH_FLOW)/routed
+	@cp $(METAL_FLOW)/final/$(DESIGN).v $(METAL_SYNTH_FLOW)/routed/$(DESIGN).v
+	@echo "equivalence: ECO netlist against the patched RTL, log in $(METAL_SYNTH_FLOW)/equiv"
+	$(call run_equivalence,$(METAL_SYNTH_FLOW),routed/$(DESIGN).v)
 
 # ------------------------------------------------------------------------------
 # Views of release 2.2
@@ -178,7 +192,7 @@ $(filter-out %.gds,$(METAL_VIEWS)) &: $(METAL_FLOW)/views/inputs.sha256
 # cells the ECO keeps.
 METAL_USED   := spare_c04_flop0 spare_c04_oai spare_c04_inv0 spare_c04_buffer
 METAL_CHECKS := scan xprop power utilization clocks vt spares recovery leakage
-METAL_VARS    = FLOW=$(METAL_FLOW) DESIGN_JSON=$(METAL_DESIGN) CHECKS=$(METAL)/checks CHECK_FLOW=$(METAL_FLOW) \
+METAL_VARS    = DESIGN_JSON=$(METAL_DESIGN) CHECKS=$(METAL)/checks CHECK_FLOW=$(METAL_FLOW) \
                 CHECK_DESIGN=$(METAL_DESIGN) CHECK_FIRST=$(SPARE_FLOW)/floorplan/$(DESIGN).def \
                 CHECK_SYNTH=$(METAL_SYNTH) RECOVER_BEFORE=$(SPARE_FLOW)/recover/before.def \
                 CLOCK_SKEW_MAX=clk=$(GRADE_SKEW_MAX) CLOCK_LEAD_MAX=clk=463 CLOCK_PORT_SKEW_MAX="clk=41 reg_clk=500" \
@@ -190,7 +204,7 @@ METAL_SIGNOFF_OUT ?= $(BUILD)/signoff_metal
 
 .PHONY: signoff-metal metal-own-checks metal-check-faults metal-check-floorplan metal-compare metal-picture
 
-metal-own-checks: $(METAL_GDS) $(METAL_DESIGN) $(METAL_SYNTH)
+metal-own-checks: $(METAL_GDS) $(METAL_DESIGN) metal-synth
 	@$(METAL_MAKE) own-checks
 
 # The floorplan of 2.1, which the ECO keeps, against the ECO layout
@@ -217,8 +231,9 @@ signoff-metal: $(METAL_GDS) $(METAL_VIEWS) $(METAL_REFERENCE) $(METAL_DESIGN)
 	-signoff run $(METAL_SIGNOFF) --out $(METAL_SIGNOFF_OUT) -j $(SIGNOFF_CORES); echo $$? > $(METAL_SIGNOFF_OUT).exit
 	-$(MAKE) --no-print-directory metal-own-checks; echo $$? > $(METAL_SIGNOFF_OUT).checks
 	-$(MAKE) --no-print-directory metal-check-floorplan; echo $$? > $(METAL_SIGNOFF_OUT).floorplan
-	-$(MAKE) --no-print-directory metal-check-faults; echo $$? > $(METAL_SIGNOFF_OUT).faults
-	@test "$$(cat $(METAL_SIGNOFF_OUT).exit) $$(cat $(METAL_SIGNOFF_OUT).checks) $$(cat $(METAL_SIGNOFF_OUT).floorplan) $$(cat $(METAL_SIGNOFF_OUT).faults)" = "0 0 0 0"
+	-$(MAKE) --no-print-directory metal-equiv; echo $$? > $(METAL_SIGNOFF_OUT).equiv
+	-$(MAKE) --no-print-directory metal-check-faults metal-fill-error-fault; echo $$? > $(METAL_SIGNOFF_OUT).faults
+	@test "$$(cat $(addprefix $(METAL_SIGNOFF_OUT).,exit checks floorplan equiv faults))" = "$$(printf '0\n0\n0\n0\n0')"
 
 # The 2.2 views against those of 2.1: the LEF line by line, and the Liberty
 # arcs that moved by 1 ps or more at each corner
@@ -253,3 +268,31 @@ metal-unit: $(METAL_DESIGN)
 	$(MAKE) --no-print-directory -C $(METAL_SRC) -f $(CURDIR)/tests/unit/interface/unit.mk unit-interface \
 	    BUILD=$(abspath $(METAL)) SIM="$(SIM)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)" \
 	    UNIT_INTERFACE_BENCHES=csr_tb UNIT_INTERFACE_EXTRA=
+
+# ------------------------------------------------------------------------------
+# FILL_ERROR faults
+# ------------------------------------------------------------------------------
+
+# Each case is a patch over the 2.2 copy, built into a copy of its own. The
+# errors run of the damaged bench must fail with the message on the case's
+# first line, and a case whose copy or bench cannot be built fails too.
+METAL_FAULTS      := $(METAL)/faults
+METAL_FAULT_CASES := fill_error_cluster_clock.patch fill_error_status_zero.patch
+METAL_PERIOD_NS    = $(shell $(PYTHON) -c "import json; print(json.load(open('$(METAL_DESIGN)'))['clocks'][0]['period_ns'])")
+
+.PHONY: metal-fill-error-fault
+
+metal-fill-error-fault: $(METAL_DESIGN)
+	@set -e; for case in $(METAL_FAULT_CASES); do \
+	  name=$${case%.patch}; copy=$(abspath $(METAL_FAULTS))/$$name; log=$$copy/errors.log; \
+	  expect=$$(sed -n '1s/^# expect: //p' tests/cases/$$case); \
+	  test -n "$$expect" || { echo "$$name: no expected message"; exit 1; }; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -a $(METAL_SRC) $$copy/src; \
+	  patch -d $$copy/src -p1 --quiet --no-backup-if-mismatch < tests/cases/$$case; \
+	  $(MAKE) --no-print-directory -s -C $$copy/src -f tb/tb.mk $$copy/tb/bench \
+	      BUILD=$$copy SIM="$(SIM)" PYTHON="$(PYTHON)"; \
+	  $$copy/tb/bench +test=errors +period_ns=$(METAL_PERIOD_NS) > $$log 2>&1 < /dev/null || true; \
+	  if grep -q '^BENCH PASS' $$log; then echo "$$name: passed a damaged copy, see $$log"; exit 1; fi; \
+	  grep -qF -- "BENCH FAIL: $$expect" $$log || { echo "$$name: no '$$expect', see $$log"; exit 1; }; \
+	  echo "$$name: detected ($$(grep -m1 -o 'BENCH FAIL: .*' $$log))"; \
+	done
