@@ -144,16 +144,31 @@ $(METAL_REFERENCE): $(METAL_FLOW)/reference/inputs.sha256
 
 # The ECO's routed netlist against the patched RTL, by the proof that the
 # released flow runs on its placed netlist. The proof reads the synthesis
-# stages as hints, so the netlist is copied beside them.
-.PHONY: metal-equiv metal-equiv-run
+# stages as hints, so the netlist is copied beside them. As an own check it
+# prints one verdict line, and a proof that ends without an answer fails.
+.PHONY: metal-equiv metal-equiv-run check-equiv
+EQUIV_NETLIST ?= $(METAL_FLOW)/final/$(DESIGN).v
+
 metal-equiv: $(METAL_GDS) metal-synth
-	@$(METAL_ENV) $(MAKE) --no-print-directory DESIGN_JSON=$(METAL_DESIGN) metal-equiv-run
+	@$(MAKE) --no-print-directory check-equiv CHECKS=$(METAL)/checks
 
 metal-equiv-run:
 	@mkdir -p $(METAL_SYNTH_FLOW)/routed
-	@cp $(METAL_FLOW)/final/$(DESIGN).v $(METAL_SYNTH_FLOW)/routed/$(DESIGN).v
-	@echo "equivalence: ECO netlist against the patched RTL, log in $(METAL_SYNTH_FLOW)/equiv"
+	@cp $(EQUIV_NETLIST) $(METAL_SYNTH_FLOW)/routed/$(DESIGN).v
 	$(call run_equivalence,$(METAL_SYNTH_FLOW),routed/$(DESIGN).v)
+
+check-equiv:
+	@mkdir -p $(CHECKS)
+	@rm -f $(METAL_SYNTH_FLOW)/equiv/eqcheck.txt
+	@$(METAL_ENV) $(MAKE) --no-print-directory DESIGN_JSON=$(METAL_DESIGN) metal-equiv-run > $(CHECKS)/equiv.log 2>&1; \
+	    status=$$?; verdict=$$(grep -o 'Verdict: [A-Z-]* ([a-z]* [0-9])' $(METAL_SYNTH_FLOW)/equiv/eqcheck.txt 2>/dev/null | tail -1); \
+	    if [ $$status -eq 0 ] && [ -n "$$verdict" ]; then \
+	        echo "EQUIV PASS: routed ECO netlist equal to the patched RTL ($$verdict)"; \
+	    elif [ -n "$$verdict" ]; then \
+	        echo "EQUIV FAIL: routed ECO netlist against the patched RTL: $$verdict, $(METAL_SYNTH_FLOW)/equiv/eqcheck.txt"; \
+	    else \
+	        echo "EQUIV FAIL: cannot run: no verdict, $(CHECKS)/equiv.log"; \
+	    fi > $(CHECKS)/equiv.txt; cat $(CHECKS)/equiv.txt; grep -q '^EQUIV PASS' $(CHECKS)/equiv.txt
 
 # ------------------------------------------------------------------------------
 # Views of release 2.2
@@ -186,19 +201,21 @@ $(filter-out %.gds,$(METAL_VIEWS)) &: $(METAL_FLOW)/views/inputs.sha256
 # ------------------------------------------------------------------------------
 
 # The own checks of release 2.1 on the ECO layout, with its clock targets.
-# The spare flops are clocked now, so no clock pin is closed, and the spare
-# check takes the gates' enables on TIEHI and the cells that the ECO used.
+# The spare flops are clocked now, behind gates with their enables tied
+# high, which the layout's timer passes no edge through, so the clock check
+# leaves them out and sign-off's clock check times them. The spare check
+# takes the gates' enables on TIEHI and the cells that the ECO used.
 # The recovery check compares with 2.1's database before its recovery, whose
 # cells the ECO keeps.
 METAL_USED   := spare_c04_flop0 spare_c04_oai spare_c04_inv0 spare_c04_buffer
-METAL_CHECKS := scan xprop power utilization clocks vt spares recovery leakage
+METAL_CHECKS := scan xprop power utilization clocks vt spares recovery leakage equiv
 METAL_VARS    = DESIGN_JSON=$(METAL_DESIGN) CHECKS=$(METAL)/checks CHECK_FLOW=$(METAL_FLOW) \
                 CHECK_DESIGN=$(METAL_DESIGN) CHECK_FIRST=$(SPARE_FLOW)/floorplan/$(DESIGN).def \
                 CHECK_SYNTH=$(METAL_SYNTH) RECOVER_BEFORE=$(SPARE_FLOW)/recover/before.def \
                 CLOCK_SKEW_MAX=clk=$(GRADE_SKEW_MAX) CLOCK_LEAD_MAX=clk=463 CLOCK_PORT_SKEW_MAX="clk=41 reg_clk=500" \
                 CLOCK_MACRO_OFFSET_MAX=u_tag_lookup.u_tag.u_macro:u_miss_ctrl.*=$(GRADE_TAG_OFFSET_MAX) \
                 OWN_CHECKS_NAME=$(METAL_NAME) OWN_CHECKS="$(METAL_CHECKS)" VT_MAX_SHARE=$(SPARE_SLVT_MAX) \
-                SPARES_ARGS="--gate-enable high --used $(METAL_USED)"
+                CLOCK_TIED_SINKS='spare_c*_flop*/CLK' SPARES_ARGS="--gate-enable high --used $(METAL_USED)"
 METAL_MAKE    = $(METAL_ENV) $(MAKE) --no-print-directory $(METAL_VARS)
 METAL_SIGNOFF_OUT ?= $(BUILD)/signoff_metal
 
@@ -207,16 +224,30 @@ METAL_SIGNOFF_OUT ?= $(BUILD)/signoff_metal
 metal-own-checks: $(METAL_GDS) $(METAL_DESIGN) metal-synth
 	@$(METAL_MAKE) own-checks
 
-# The floorplan of 2.1, which the ECO keeps, against the ECO layout
-metal-check-floorplan: $(METAL_GDS)
-	@$(PYTHON) scripts/check_floorplan.py --config flow/config.tcl --floorplan $(SPARE_FLOW)/floorplan/$(DESIGN).def \
-	    --limits signoff/$(DESIGN)_1200.limits.toml --def $(METAL_FINAL_DEF)
+# The ECO keeps 2.1's base layers (sign-off's frozen check), so the
+# floorplan judged is 2.1's, on its placed layout.
+metal-check-floorplan: metal-base
+	@$(METAL_ENV) $(PYTHON) scripts/check_floorplan.py --config flow/config.tcl \
+	    --floorplan $(SPARE_FLOW)/floorplan/$(DESIGN).def --limits signoff/$(DESIGN)_1200.limits.toml \
+	    --def $(SPARE_FLOW)/place/$(DESIGN).def
 
 metal-check-faults:
 	@$(METAL_MAKE) check-faults check-spare-faults
 	@mkdir -p $(METAL)/checks/faults
 	@sed -f tests/cases/spares_gate_enable_low.sed $(METAL_FLOW)/final/$(DESIGN).v > $(METAL)/checks/faults/spares_enable_low.v
 	@$(METAL_MAKE) --no-print-directory metal-spares-fault
+	@$(MAKE) --no-print-directory metal-equiv-fault
+
+# A missing netlist must fail the equivalence check.
+.PHONY: metal-equiv-fault
+metal-equiv-fault:
+	@mkdir -p $(METAL)/checks/faults
+	@if $(MAKE) --no-print-directory check-equiv CHECKS=$(METAL)/checks/faults/equiv \
+	        EQUIV_NETLIST=$(METAL)/checks/faults/missing.v > $(METAL)/checks/faults/equiv_missing.txt 2>&1; then \
+	    echo "equiv_missing: passed a missing netlist"; exit 1; fi
+	@grep -q 'EQUIV FAIL: cannot run' $(METAL)/checks/faults/equiv/equiv.txt \
+	    || { echo "equiv_missing: no 'EQUIV FAIL: cannot run'"; exit 1; }
+	@echo "equiv_missing: detected (EQUIV FAIL: cannot run)"
 
 # A 2.1 gate enable left on TIELO must fail the 2.2 spare check.
 .PHONY: metal-spares-fault
@@ -231,9 +262,8 @@ signoff-metal: $(METAL_GDS) $(METAL_VIEWS) $(METAL_REFERENCE) $(METAL_DESIGN)
 	-signoff run $(METAL_SIGNOFF) --out $(METAL_SIGNOFF_OUT) -j $(SIGNOFF_CORES); echo $$? > $(METAL_SIGNOFF_OUT).exit
 	-$(MAKE) --no-print-directory metal-own-checks; echo $$? > $(METAL_SIGNOFF_OUT).checks
 	-$(MAKE) --no-print-directory metal-check-floorplan; echo $$? > $(METAL_SIGNOFF_OUT).floorplan
-	-$(MAKE) --no-print-directory metal-equiv; echo $$? > $(METAL_SIGNOFF_OUT).equiv
 	-$(MAKE) --no-print-directory metal-check-faults metal-fill-error-fault; echo $$? > $(METAL_SIGNOFF_OUT).faults
-	@test "$$(cat $(addprefix $(METAL_SIGNOFF_OUT).,exit checks floorplan equiv faults))" = "$$(printf '0\n0\n0\n0\n0')"
+	@test "$$(cat $(addprefix $(METAL_SIGNOFF_OUT).,exit checks floorplan faults))" = "$$(printf '0\n0\n0\n0')"
 
 # The 2.2 views against those of 2.1: the LEF line by line, and the Liberty
 # arcs that moved by 1 ps or more at each corner
@@ -296,3 +326,14 @@ metal-fill-error-fault: $(METAL_DESIGN)
 	  grep -qF -- "BENCH FAIL: $$expect" $$log || { echo "$$name: no '$$expect', see $$log"; exit 1; }; \
 	  echo "$$name: detected ($$(grep -m1 -o 'BENCH FAIL: .*' $$log))"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Power datasheet
+# ------------------------------------------------------------------------------
+
+# Release 2.2's power datasheet, from the results of its last power check
+.PHONY: metal-power-table
+metal-power-table:
+	$(PYTHON) scripts/power_table.py --results $(METAL)/checks/power/results.json --out doc/power_1200_metal.rst \
+	    --title "sddmm_engine release 2.2: Power" --check metal-own-checks --table-target metal-power-table \
+	    --sram fakeram_256x128=3.40 fakeregfile_64x64=1.70 fakeram7_64x28=1.14 --sram-period 0.833

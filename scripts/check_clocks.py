@@ -153,10 +153,13 @@ def short(name):
     return name.replace("\\", "")
 
 
-def figures_of(name, clock, skews, port_skew_max, closed=()):
+def matches(sink, patterns):
+    return any(fnmatch.fnmatchcase(short(sink["pin"]), pattern) for pattern in patterns)
+
+
+def figures_of(name, clock, skews, port_skew_max, closed=(), tied_open=()):
     """Register skew, port register offsets and root gate leads of one clock."""
-    sinks = [sink for sink in clock["sinks"] if not any(fnmatch.fnmatchcase(short(sink["pin"]), pattern)
-                                                         for pattern in closed)]
+    sinks = [sink for sink in clock["sinks"] if not matches(sink, closed) and not matches(sink, tied_open)]
     if not sinks:
         raise CheckError(f"every sink of {name} lies behind a closed gate")
     registers = [sink for sink in sinks if sink["kind"] == "register"]
@@ -166,7 +169,8 @@ def figures_of(name, clock, skews, port_skew_max, closed=()):
     if name in port_skew_max and not ports:
         raise CheckError(f"no port registers found on {name}")
 
-    figures = {"closed": len(clock["sinks"]) - len(sinks), "sinks": len(sinks), "early": min(sink["early"] for sink in sinks),
+    tied = sum(1 for sink in clock["sinks"] if matches(sink, tied_open) and not matches(sink, closed))
+    figures = {"closed": len(clock["sinks"]) - len(sinks) - tied, "tied_open": tied, "sinks": len(sinks), "early": min(sink["early"] for sink in sinks),
                "late": max(sink["late"] for sink in sinks), "skew": skews[name], "ports": len(ports),
                "untimed": [sink["pin"] for sink in sinks if sink["late"] <= 0.0], "gates": []}
 
@@ -216,6 +220,9 @@ def main():
                         help="MACRO:REGISTERS=PS, macro clock pin after the registers' mean arrival (glob patterns)")
     parser.add_argument("--closed", nargs="*", default=[],
                         help="clock pins, as patterns, behind gates that the mode holds closed")
+    parser.add_argument("--tied-open", nargs="*", default=[],
+                        help="clock pins, as patterns, behind gates whose enable is tied high, which this timer "
+                             "passes no edge through")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--reports", help="judge the reports in this folder, a subfolder a corner, instead of running")
@@ -240,7 +247,8 @@ def main():
             if report["corner"] != corner:
                 raise CheckError(f"the {corner} report was made at {report['corner']}")
             skews = read_skew(os.path.join(folder, corner, "skew.txt"))
-            corners[corner] = (report, {name: figures_of(name, clock, skews, port_skew_max, args.closed)
+            corners[corner] = (report, {name: figures_of(name, clock, skews, port_skew_max, args.closed,
+                                                                  args.tied_open)
                                         for name, clock in report["clocks"].items() if clock["sinks"]})
     except (OSError, ValueError, IndexError, ZeroDivisionError, CheckError) as error:
         print(f"CLOCKS FAIL: cannot run: {error}")
@@ -274,6 +282,8 @@ def main():
             part = f"{name} register skew {skew:.0f} ps"
             if figures["closed"]:
                 part += f" ({figures['closed']} sinks behind closed gates left out)"
+            if figures["tied_open"]:
+                part += f" ({figures['tied_open']} sinks behind gates tied open left out)"
             leads = [gate for gate in figures["gates"] if gate["leaves"]]
             if name in lead_max:
                 if not figures["gates"]:

@@ -62,6 +62,9 @@ CLOCK_MACRO_OFFSET_MAX :=
 # Clock pins behind gates that the functional mode holds closed, which
 # receive no edge there
 CLOCK_CLOSED_SINKS :=
+# Clock pins behind gates whose enable is tied high, through which the
+# layout's timer passes no edge. Sign-off's clock check times them.
+CLOCK_TIED_SINKS :=
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -85,7 +88,8 @@ CHECK_POWER = $(PYTHON) scripts/check_power.py --design $(CHECK_DESIGN) --config
 CHECK_CLOCKS = $(PYTHON) scripts/check_clocks.py --tcl scripts/clock_report.tcl --skew-max $(CLOCK_SKEW_MAX) \
               --lead-max $(CLOCK_LEAD_MAX) --port-skew-max $(CLOCK_PORT_SKEW_MAX) \
               $(if $(CLOCK_MACRO_OFFSET_MAX),--macro-offset-max $(CLOCK_MACRO_OFFSET_MAX)) \
-              $(if $(CLOCK_CLOSED_SINKS),--closed '$(CLOCK_CLOSED_SINKS)')
+              $(if $(CLOCK_CLOSED_SINKS),--closed '$(CLOCK_CLOSED_SINKS)') \
+              $(if $(CLOCK_TIED_SINKS),--tied-open '$(CLOCK_TIED_SINKS)')
 CHECK_UTIL  = $(PYTHON) scripts/check_utilization.py --config $(CHECK_CONFIG) --netlist $(CHECK_SYNTH)
 CHECK_VT    = $(PYTHON) scripts/check_vt.py --config $(CHECK_CONFIG) $(if $(VT_MAX_SHARE),--max-share $(VT_MAX_SHARE))
 
