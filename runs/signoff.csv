@@ -65,6 +65,28 @@ sddmm_engine_1200,setup_slack_ns,0.029664
 sddmm_engine_1200,synth_cells,27593
 sddmm_engine_1200,timed_endpoints,30788
 sddmm_engine_1200,wire_length_um,194491
+sddmm_engine_1200-metal,bench_cycles,23103
+sddmm_engine_1200-metal,bench_cycles_per_edge,8
+sddmm_engine_1200-metal,bench_full_end_ns,18139.8
+sddmm_engine_1200-metal,bench_full_start_ns,2999.22
+sddmm_engine_1200-metal,bench_idle_end_ns,3512.34
+sddmm_engine_1200-metal,bench_idle_start_ns,1846.35
+sddmm_engine_1200-metal,bench_partial_cycles_per_edge,32
+sddmm_engine_1200-metal,bench_partial_end_ns,9014.31
+sddmm_engine_1200-metal,bench_partial_start_ns,2190.37
+sddmm_engine_1200-metal,cell_area_um2,5687.63
+sddmm_engine_1200-metal,core_area_um2,19861.6
+sddmm_engine_1200-metal,die_area_um2,20483.7
+sddmm_engine_1200-metal,excepted_endpoints,1368
+sddmm_engine_1200-metal,exceptions,14
+sddmm_engine_1200-metal,hold_slack_ns,0.00487
+sddmm_engine_1200-metal,max_delays_ns,0.833
+sddmm_engine_1200-metal,period_ns,0.833
+sddmm_engine_1200-metal,power_mw,39.1914
+sddmm_engine_1200-metal,setup_slack_ns,0.018571
+sddmm_engine_1200-metal,synth_cells,28826
+sddmm_engine_1200-metal,timed_endpoints,31138
+sddmm_engine_1200-metal,wire_length_um,207216
 sddmm_engine_1200-spare,bench_cycles,22911
 sddmm_engine_1200-spare,bench_cycles_per_edge,8
 sddmm_engine_1200-spare,bench_full_end_ns,18139.8
