@@ -13,7 +13,7 @@ register port on its own 100 MHz clock holds configuration and counters.
 
 ![Placed cells by unit, with the six macros](doc/layout.png)
 
-**Status: not signed off.** Four releases build from this checkout. Release
+**Status: not signed off.** Five releases build from this checkout. Release
 1.0 is the layout of commit `9ba1ce3`. Release 1.1 adds the BUSY_CYCLES
 counter as a functional ECO on that routed layout (`eco/`, "BUSY_CYCLES ECO
 of release 1.1"). Release 2.0 is a faster grade of 1.1 at 1.2 GHz (833 ps)
@@ -22,15 +22,21 @@ on the same die and pins, with its own RTL rewrites, synthesis and layout
 `doc/layout_1200.png`). Release 2.1 is a base-layer revision of 2.0 with 87
 spare cell clusters for metal-only fixes and a leakage recovery stage
 (`grade/spare.mk`, "Release 2.1: spare cells and leakage recovery", picture
-`doc/layout_1200_spare.png`). Each has its own sign-off configuration
-(`signoff/sddmm_engine.toml`, `signoff/sddmm_engine_eco.toml`,
-`signoff/sddmm_engine_1200.toml`, `signoff/sddmm_engine_1200_spare.toml`).
-All four end in SIGNOFF OPEN with only the mutant check open, and 2.1 also
-its constrained check on the chain inputs behind the spare flops, on
-pending rows (see Open). Every project check passes on 1.0 and 1.1. On 2.0
-and 2.1 the clock check misses its derived register skew target and is
-listed as open, and every other project check passes. "Release Notes" gives
-all four releases.
+`doc/layout_1200_spare.png`). Release 2.2 is a metal-only ECO on 2.1's routed
+layout: a sticky STATUS[3] FILL_ERROR flag built from spare cells, and every
+spare flop clocked in both modes (`metal/`, `eco/fill_error.patch`, "Release
+2.2: metal-only ECO on release 2.1", picture `doc/layout_1200_metal.png`).
+Each has its own sign-off configuration (`signoff/sddmm_engine.toml`,
+`signoff/sddmm_engine_eco.toml`, `signoff/sddmm_engine_1200.toml`,
+`signoff/sddmm_engine_1200_spare.toml`,
+`signoff/sddmm_engine_1200_metal.toml`). All five end in SIGNOFF OPEN with
+the mutant check open on pending rows, and 2.1 also its constrained check on
+the chain inputs behind the spare flops, which 2.2 closes (see Open). Every
+project check passes on 1.0 and 1.1. On 2.0, 2.1 and 2.2 the clock check
+misses its derived register skew target and is listed as open, and on 2.2
+the equivalence job on the routed netlist ends without an answer and is
+listed too. Every other project check passes. "Release Notes" gives all
+five releases.
 
 ## Targets and results
 
@@ -53,40 +59,47 @@ signoff/sddmm_engine_1200_spare.toml --record` and `make spare-own-checks`
 `runs/spare_signoff_report.txt`). The clean `make signoff` of `75d7d66`, and
 again of `ce18714`, rebuilt all four layouts byte for byte as commits
 `1e6a3a6` and `81dce7a` build them, and exited 0 ("Sign-off of releases 1.0
-to 2.1 from a clean checkout"). Power ratios are judged at TT, with SS and
+to 2.1 from a clean checkout"). The 2.2 figures come from its layout built
+from the scripts of commit `a7dff3d` on 2.1's final database, its full
+`signoff run signoff/sddmm_engine_1200_metal.toml --record` and `make
+metal-own-checks` ("Release 2.2: metal-only ECO on release 2.1",
+`runs/metal_signoff_report.txt`). Power ratios are judged at TT, with SS and
 FF in brackets.
 
-| Target | Limit | 1.0 (`9ba1ce3`) | 1.1 ECO (`1dfed3d`) | 2.0 grade (`97035f0`) | 2.1 spares (`81dce7a`) | Run |
-|---|---|---|---|---|---|---|
-| `clk` period at SS | 943 ps (1.x), 833 ps (2.0) | 943 ps | 943 ps | 833 ps | 833 ps | constraints |
-| Setup slack at SS, `func` | >= 0 ps | +48.7 ps | +45.5 ps | +29.7 ps | +18.6 ps | full sign-off, slack |
-| Setup slack at SS, `shift` | >= 0 ps | +188 ps | +195 ps | +152 ps | +145 ps | full sign-off, slack |
-| Hold slack, every corner | >= 0 ps | +6.9 ps (FF) | +6.9 ps (FF) | +7.7 ps (FF) | +7.2 ps (FF) | full sign-off, slack |
-| Sustained rate on hits | <= 8.0 cycles per edge | 8.000 | 8.000 | 8.000 | 8.000 | testbench `+test=workload` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed) | SIGNOFF OPEN (29 passed, frozen included) | SIGNOFF OPEN (29 passed, frozen outline and pins and record included) | SIGNOFF OPEN (28 passed, frozen and record included; 27 in the `--record` run) | full sign-off |
-| Mutants, full draw | 26 of 30 caught | 25 of 30 | 25 of 30 | 24 of 30 | 24 of 30 | full sign-off; "Mutant survivors of the frozen RTL", "Closure of the 833 ps grade (2.0)", section 6 |
-| Mutants, control draw | 14 of 20 caught | 18 of 20 | 18 of 20 | 18 of 20 | 18 of 20 | full sign-off |
-| Coverage | 90% of lines and branches | 100% lines, 99.75% branches | pass | 100% lines, 100% branches | 100% lines, 100% branches | full sign-off |
-| Proofs of the RTL rewrites | every rewritten unit equal to 1.1 | | | 7 of 7 | 2.0's RTL | `make grade-proofs` |
-| Placed cells | about 34,000 | 33,508 (27,048 synthesized) | 33,742 (27,520 synthesized) | 34,164 (27,593 synthesized) | 36,586 (28,820 in the reference netlist with spares) | final layout |
-| Outline | about 1.4:1, 54% start | core 166.8 x 119.1 um, 54.0% | the same | the same, 54.3% start | the same, 55.2% start | `make check-utilization` |
-| Die area | 20,000 to 21,000 um2 | 20,484 um2 | 20,484 um2 | 20,484 um2 | 20,484 um2 | full sign-off, goals |
-| Outline, pins, pin order of 1.0 | unchanged | | unchanged | unchanged | unchanged | full sign-off, frozen |
-| SLVT share of cells | <= 25% | 4.1% | 4.1% | 12.3% | 2.4% | `make check-vt` |
-| Idle / full-load cell power | <= 12% at TT | 9.1% (SS 11.1%, FF 8.9%) | 9.0% (SS 11.1%, FF 8.9%) | 9.0% (SS 12.3%, FF 8.7%) | 8.7% (SS 10.4%, FF 8.6%) | `make check-power`; "sddmm_engine: Power", "sddmm_engine 833 ps grade: Power", "sddmm_engine release 2.1: Power" |
-| Partial / full-load cell power | <= 40% at TT | 34.2% (SS 35.4%, FF 34.2%) | 34.6% (SS 35.7%, FF 34.6%) | 33.9% (SS 35.7%, FF 33.8%) | 34.5% (SS 35.5%, FF 34.5%) | `make check-power` |
-| Static IR drop per rail | <= 3% | 2.16% VDD, 2.08% VSS | 2.16% VDD, 2.08% VSS | 2.43% VDD, 2.34% VSS | 2.44% VDD, 2.34% VSS | full sign-off, ir |
-| Register skew, `clk` | <= 90 ps (1.x), 53 ps (2.0) | 61 ps (SS), 33 ps (FF) | 61 ps (SS), 33 ps (FF) | 60 ps (SS, missed), 32 ps (FF) | 61 ps (SS, missed), 40 ps (FF) | `make check-clocks` |
-| Tag macro after the miss entries | <= 53 ps (2.0) | | | +25 ps (SS) | +22 ps (SS) | `make grade-check-clocks` |
-| Root gate lead, `clk` | <= 570 ps (1.x), 463 ps (2.0) | 120 to 250 ps | 120 to 250 ps | 220 to 253 ps (SS) | 121 to 263 ps (SS) | `make check-clocks` |
-| Port register offset, `clk` | <= 47 ps (1.x), 41 ps (2.0) | 13 ps (SS) | 12 ps (SS) | 10 ps (SS) | 15 ps (SS) | `make check-clocks` |
-| Cell leakage, full load, SS | <= 0.35 mW (2.1) | | | 0.407 mW | 0.190 mW | `make spare-check-leakage` |
-| Spare clusters within reach of every placed cell | 12.5 um, 8.8 um in the control strip (2.1) | | | | 87 clusters, 1,227 cells, farthest cell 11.8 / 8.4 um | `make spare-check-spares` |
-| Control units, clock tree and spares unswapped by the recovery | none swapped (2.1) | | | | none (3,639 swaps elsewhere) | `make spare-check-recovery` |
-| DRC, LVS | clean | pass, pass | pass, pass | pass, pass | pass, pass | full sign-off |
-| ECO cells added / removed | <= 472 / 64 | | 289 / 55 | | | full sign-off, frozen |
-| ECO cells resized / moved | 0 / 0 | | 0 / 0 | | | full sign-off, frozen |
-| ECO nets rerouted | <= 1,416 | | 572 | | | full sign-off, frozen |
+| Target | Limit | 1.0 (`9ba1ce3`) | 1.1 ECO (`1dfed3d`) | 2.0 grade (`97035f0`) | 2.1 spares (`81dce7a`) | 2.2 metal (`a7dff3d`) | Run |
+|---|---|---|---|---|---|---|---|
+| `clk` period at SS | 943 ps (1.x), 833 ps (2.0) | 943 ps | 943 ps | 833 ps | 833 ps | 833 ps | constraints |
+| Setup slack at SS, `func` | >= 0 ps | +48.7 ps | +45.5 ps | +29.7 ps | +18.6 ps | +18.6 ps | full sign-off, slack |
+| Setup slack at SS, `shift` | >= 0 ps | +188 ps | +195 ps | +152 ps | +145 ps | +145 ps | full sign-off, slack |
+| Hold slack, every corner | >= 0 ps | +6.9 ps (FF) | +6.9 ps (FF) | +7.7 ps (FF) | +7.2 ps (FF) | +4.9 ps (FF) | full sign-off, slack |
+| Sustained rate on hits | <= 8.0 cycles per edge | 8.000 | 8.000 | 8.000 | 8.000 | 8.000 | testbench `+test=workload` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed) | SIGNOFF OPEN (29 passed, frozen included) | SIGNOFF OPEN (29 passed, frozen outline and pins and record included) | SIGNOFF OPEN (28 passed, frozen and record included; 27 in the `--record` run) | SIGNOFF OPEN (28 passed, frozen, goals and record included) | full sign-off |
+| Mutants, full draw | 26 of 30 caught | 25 of 30 | 25 of 30 | 24 of 30 | 24 of 30 | 25 of 30 | full sign-off; "Mutant survivors of the frozen RTL", "Closure of the 833 ps grade (2.0)", section 6 |
+| Mutants, control draw | 14 of 20 caught | 18 of 20 | 18 of 20 | 18 of 20 | 18 of 20 | 18 of 20 | full sign-off |
+| Coverage | 90% of lines and branches | 100% lines, 99.75% branches | pass | 100% lines, 100% branches | 100% lines, 100% branches | 100% lines, 99.8% branches | full sign-off |
+| Proofs of the RTL rewrites | every rewritten unit equal to 1.1 | | | 7 of 7 | 2.0's RTL | 2.0's RTL | `make grade-proofs` |
+| Placed cells | about 34,000 | 33,508 (27,048 synthesized) | 33,742 (27,520 synthesized) | 34,164 (27,593 synthesized) | 36,586 (28,820 in the reference netlist with spares) | 36,586 (2.1's cells, 4 spares used) | final layout |
+| Outline | about 1.4:1, 54% start | core 166.8 x 119.1 um, 54.0% | the same | the same, 54.3% start | the same, 55.2% start | 2.1's | `make check-utilization` |
+| Die area | 20,000 to 21,000 um2 | 20,484 um2 | 20,484 um2 | 20,484 um2 | 20,484 um2 | 20,484 um2 | full sign-off, goals |
+| Outline, pins, pin order of 1.0 | unchanged | | unchanged | unchanged | unchanged | unchanged | full sign-off, frozen |
+| SLVT share of cells | <= 25% | 4.1% | 4.1% | 12.3% | 2.4% | 2.4% | `make check-vt` |
+| Idle / full-load cell power | <= 12% at TT | 9.1% (SS 11.1%, FF 8.9%) | 9.0% (SS 11.1%, FF 8.9%) | 9.0% (SS 12.3%, FF 8.7%) | 8.7% (SS 10.4%, FF 8.6%) | 8.0% (SS 9.5%, FF 7.9%) | `make check-power`; "sddmm_engine: Power", "sddmm_engine 833 ps grade: Power", "sddmm_engine release 2.1: Power", "sddmm_engine release 2.2: Power" |
+| Partial / full-load cell power | <= 40% at TT | 34.2% (SS 35.4%, FF 34.2%) | 34.6% (SS 35.7%, FF 34.6%) | 33.9% (SS 35.7%, FF 33.8%) | 34.5% (SS 35.5%, FF 34.5%) | 33.1% (SS 34.0%, FF 33.1%) | `make check-power` |
+| Static IR drop per rail | <= 3% | 2.16% VDD, 2.08% VSS | 2.16% VDD, 2.08% VSS | 2.43% VDD, 2.34% VSS | 2.44% VDD, 2.34% VSS | 2.43% VDD, 2.34% VSS | full sign-off, ir |
+| Register skew, `clk` | <= 90 ps (1.x), 53 ps (2.0) | 61 ps (SS), 33 ps (FF) | 61 ps (SS), 33 ps (FF) | 60 ps (SS, missed), 32 ps (FF) | 61 ps (SS, missed), 40 ps (FF) | 61 ps (SS, missed), 40 ps (FF) | `make check-clocks` |
+| Tag macro after the miss entries | <= 53 ps (2.0) | | | +25 ps (SS) | +22 ps (SS) | +22 ps (SS) | `make grade-check-clocks` |
+| Root gate lead, `clk` | <= 570 ps (1.x), 463 ps (2.0) | 120 to 250 ps | 120 to 250 ps | 220 to 253 ps (SS) | 121 to 263 ps (SS) | 121 to 254 ps (SS) | `make check-clocks` |
+| Port register offset, `clk` | <= 47 ps (1.x), 41 ps (2.0) | 13 ps (SS) | 12 ps (SS) | 10 ps (SS) | 15 ps (SS) | 15 ps (SS) | `make check-clocks` |
+| Cell leakage, full load, SS | <= 0.35 mW (2.1) | | | 0.407 mW | 0.190 mW | 0.186 mW | `make spare-check-leakage` |
+| Spare clusters within reach of every placed cell | 12.5 um, 8.8 um in the control strip (2.1) | | | | 87 clusters, 1,227 cells, farthest cell 11.8 / 8.4 um | 87 clusters, 4 cells used, farthest cell 11.8 / 8.4 um | `make spare-check-spares` |
+| Control units, clock tree and spares unswapped by the recovery | none swapped (2.1) | | | | none (3,639 swaps elsewhere) | none (2.1's swaps kept) | `make spare-check-recovery` |
+| DRC, LVS | clean | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | full sign-off |
+| ECO cells added / removed | <= 472 / 64 | | 289 / 55 | | | 0 / 0 | full sign-off, frozen |
+| ECO cells resized / moved | 0 / 0 | | 0 / 0 | | | 0 / 0 | full sign-off, frozen |
+| ECO nets rerouted | <= 1,416 | | 572 | | | 183 (at most 184) | full sign-off, frozen |
+| Constrained check, `func` and `shift` | pass | pass | pass | pass | 68 chain inputs behind spare flops open | pass | full sign-off, constrained |
+| Layers M6 to M9 and their vias | unchanged (2.2) | | | | | unchanged | full sign-off, frozen |
+| FILL_ERROR cleared by a FILL_ERRORS write at idle | STATUS[3] equal to FILL_ERRORS != 0 (2.2) | | | | | pass on the RTL copy, the reference and the routed netlist | testbench `+test=errors`, gate simulation |
 
 ## Status
 
@@ -115,10 +128,22 @@ Closed:
   sets them. Leakage at SS full load 0.190 mW, idle ratio 10.4% at SS. The
   die, pins, pin order and LEF abstract are those of 2.0. The plan's review
   findings GS-01 to GS-04 are answered in "Design Review Findings".
+- Release 2.2: STATUS[3] FILL_ERROR, set by a counted fill failure and
+  cleared by a FILL_ERRORS write or reset, on a spare flop of cluster 4
+  clocked by the FILL_ERRORS counter's gate, with a spare OAI21 and inverter
+  into read data bit 3 and a spare buffer for hold. Every cluster gate's
+  enable moved to its TIEHI, so all spare flops are clocked in both modes,
+  sign-off's constrained check passes in `func` and `shift`, and the Liberty
+  models gain the `scan_in[2]` arcs. No cell is added, removed, moved or
+  resized; 183 nets are rerouted on M2 to M5, and M6 to M9 with their vias
+  are unchanged (sign-off's frozen check). The LEF abstract is 2.1's byte
+  for byte. The plan's review findings ME-01 to ME-03 are answered in
+  "Design Review Findings".
 - The grade's mutation survivors 8 and 10 run through the sequential
   equivalence job against the unmutated units (`make
   grade-survivor-proofs`, "Closure of the 833 ps grade (2.0)", section 6).
-- Every project check on 1.0 and 1.1, and on 2.0 and 2.1 all but the clock check:
+- Every project check on 1.0 and 1.1, on 2.0 and 2.1 all but the clock
+  check, and on 2.2 all but the clock check and the routed equivalence job:
   scan shift, unknown outputs after reset, power ratios at TT (reported at SS
   and FF too), utilization, clock figures and the SLVT share.
 - FF views of the RVT XOR2 and XNOR2 cells, which draw STA-1111 where a
@@ -127,7 +152,8 @@ Closed:
 
 Open:
 - Mutants, full draw: 25 of 30 caught against 26 in 1.0 and 1.1, 24 of 30
-  in 2.0 and 2.1 (`signoff/pending`). Each survivor keeps a clock gate open, reloads a
+  in 2.0 and 2.1, 25 of 30 in 2.2, whose testbench copy catches survivor 8
+  with a `score_data` hold check (`signoff/pending`). Each survivor keeps a clock gate open, reloads a
   register that nothing reads or, for the grade's new survivor 8, changes
   `score_data` only while `score_valid` is low. A lockstep simulation of the
   1.x survivors found no difference at a valid output ("Mutant survivors of
@@ -143,8 +169,14 @@ Open:
   (2.0)", section 4).
 - Release 2.0 idle ratio at SS is 12.3%, above the 12% judged at TT; release
   2.1 brings it to 10.4%.
-- Release 2.1 register skew: 61 ps at SS against 53 ps, on the pair that sets
-  2.0's figure.
+- Release 2.1 and 2.2 register skew: 61 ps at SS against 53 ps, on the pair
+  that sets 2.0's figure. 2.2 keeps 2.1's clock tree.
+- Release 2.2 equivalence job: on the routed netlist against the patched RTL
+  it ends INCONCLUSIVE (exit 2), with the spare flops and gates as registers
+  without partner, in five variants. The same job proves 2.1's routed netlist
+  and the patched synthesis, and sign-off's equiv check (against the
+  reference with the unused spares) and rtl check pass on 2.2 ("Release 2.2:
+  metal-only ECO on release 2.1").
 - Release 2.1 constrained check: the 68 chain inputs behind the spare flops
   are timed in no mode. In `func` this is the design's miss, since each spare
   gate's enable is tied low, and release 2.2 closes it by tying the enables
@@ -162,7 +194,9 @@ Open:
   and leakage recovery").
 - SRAM timing, power and IR figures are estimates, because the macros' views
   are typical only.
-- Hold margin at FF is +6.9 ps in 1.x, +7.7 ps in 2.0 and +7.2 ps in 2.1.
+- Hold margin at FF is +6.9 ps in 1.x, +7.7 ps in 2.0, +7.2 ps in 2.1 and
+  +4.9 ps in 2.2, where the FILL_ERROR flop's scan output reaches the next
+  spare flop through one spare buffer.
 
 The planned size was corrected from about 50,000 to about 34,000 placed cells
 at eight lanes, the most the statement allows. Nothing is padded and no
@@ -186,19 +220,23 @@ its floorplan check and `signoff run --early` on its placed DEF. For 2.1 it
 runs the flow through global placement with the spare clusters, the
 equivalence of the placed netlist with the RTL, the floorplan check,
 `signoff run --early` and the spare check with its fault cases on the placed
-layout. The grade's and 2.1's mutant and coverage checks, and 2.1's
-recovery, leakage and shift checks, which need the routed layout, run in
-`make signoff`.
+layout. For 2.2 it runs the patched register unit bench and `signoff run
+signoff/sddmm_engine_1200_metal.toml --only lock,design,bench` on the patched
+copy. The grade's, 2.1's and 2.2's mutant and coverage checks, 2.1's
+recovery, leakage and shift checks and the 2.2 layout ECO, which need the
+routed layouts, run in `make signoff`.
 
-`make signoff` rebuilds the four releases from a clean checkout to GDS and
+`make signoff` rebuilds the five releases from a clean checkout to GDS and
 the hand-off views, and runs each sign-off and each set of the project's own
 checks with their fault cases, the grade's proofs, lockstep benches and
-survivor proofs, and 2.1's view comparison, in two lanes once 1.0 stands.
-`make views` builds the hand-off views of all four (1.1 in
-`build/eco/flow/views/`, 2.0 in `build/grade/flow/views/`, 2.1 in
-`build/spare/flow/views/`), `make eco-compare`, `make grade-compare` and
-`make spare-compare` compare them, `make power-table`, `make
-grade-power-table` and `make spare-power-table` write the power datasheets,
+survivor proofs, the FILL_ERROR fault cases, and 2.1's and 2.2's view
+comparisons, in two lanes once 1.0, 2.1 and the 2.2 ECO stand. `make views`
+builds the hand-off views of 1.0 to 2.1 (1.1 in `build/eco/flow/views/`, 2.0
+in `build/grade/flow/views/`, 2.1 in `build/spare/flow/views/`) and `make
+metal-views` those of 2.2 (`build/metal/flow/views/`), `make eco-compare`,
+`make grade-compare`, `make spare-compare` and `make metal-compare` compare
+them, `make power-table`, `make grade-power-table`, `make spare-power-table`
+and `make metal-power-table` write the power datasheets,
 `make grade-paths` and `make spare-paths` list the worst paths by group,
 `make grade-leakage-table` and `make spare-leakage-table` class the leakage and `make model` runs the two Murphi protocol models
 (Debian package rumur), outside CI.
@@ -227,7 +265,9 @@ variable is unset).
 | `doc/power.rst` | power datasheet of 1.0 at idle, partial and full load (generated) |
 | `doc/power_1200.rst` | power datasheet of the 2.0 grade (generated) |
 | `doc/power_1200_spare.rst` | power datasheet of release 2.1 (generated) |
-| `doc/release_notes.rst` | releases 1.0, 1.1, 2.0 and 2.1: commits, verdicts, frozen figures, changed views, open items |
-| `eco/` | the 1.1 ECO: patch, scripts and make include |
+| `doc/power_1200_metal.rst` | power datasheet of release 2.2 (generated) |
+| `doc/release_notes.rst` | releases 1.0 to 2.2: commits, verdicts, frozen figures, changed views, open items |
+| `eco/` | the 1.1 ECO: patch, scripts and make include; the 2.2 FILL_ERROR patch |
+| `metal/` | the 2.2 metal ECO: settings, patch, route, splice, final and reference scripts, make include |
 | `grade/` | the 2.0 grade: RTL rewrites and make include (settings in `flow/grade_1200.tcl`); release 2.1's make include (settings in `flow/grade_1200_spare.tcl`) |
 | `runs/` | run table and a record of each run that decided something |
