@@ -331,6 +331,21 @@ metal-fill-error-fault: $(METAL_DESIGN)
 # Power datasheet
 # ------------------------------------------------------------------------------
 
+# Power of the spare flops' clock path (flops, cluster gates, the tree
+# buffers behind the gates and the spare clock buffers) in each window of the
+# last power check, at TT
+METAL_POWER := $(METAL)/checks/power
+.PHONY: metal-spare-clock-power
+metal-spare-clock-power:
+	@mkdir -p $(METAL)/checks/spare_clock_power
+	@CHECK_OUT=$(abspath $(METAL))/checks/spare_clock_power CHECK_CORNER=TT \
+	    CHECK_NETLIST=$(abspath $(METAL_POWER))/netlist.v CHECK_SPEF=$(abspath $(METAL_FLOW))/final/$(DESIGN).spef \
+	    CHECK_WINDOWS="$(foreach window,full partial idle,$(window) $(abspath $(METAL_POWER))/$(window).vcd)" \
+	    openroad -no_init -exit scripts/spare_clock_power.tcl > $(METAL)/checks/spare_clock_power/log.txt 2>&1 \
+	    || { tail -5 $(METAL)/checks/spare_clock_power/log.txt; exit 1; }
+	@$(PYTHON) scripts/spare_clock_power.py --reports $(METAL)/checks/spare_clock_power \
+	    --full-mw $$($(PYTHON) -c "import json; print(json.load(open('$(METAL_POWER)/results.json'))['power']['TT']['full']['standard_mw'])")
+
 # Release 2.2's power datasheet, from the results of its last power check
 .PHONY: metal-power-table
 metal-power-table:
