@@ -14,7 +14,8 @@ statement of work and the plan. A second review of the plan later worked four
 more cases through it. The plan of the 833 ps grade had a review of its own
 (section 4), and its RTL rewrites were worked through, before they were
 taken, by reviewers who saw only the statement of work, the plans and the
-RTL (section 5). Each finding below gives the failing case, its
+RTL (section 5). The plans of releases 2.1 and 2.2 were reviewed in the
+same way (sections 6 and 7). Each finding below gives the failing case, its
 severity, the fix and the test or run that covers it. Run names are the
 testbench's plusargs ("Verification"). Every cover named here has
 run and passes, except where ``signoff/pending`` lists a
@@ -204,3 +205,43 @@ GS-03   moderate   300 to 400 spare cells can not put a cluster     The grid is 
 GS-04   moderate   The spare mix lacks the clock gate and clock     Each control-strip cluster holds a spare       ``check-spares``: the mix of every cluster,
                    buffer that the 1.1 ECO needed                   ICGx1 and a BUFx16f on its gated clock         and a fault case that resizes a spare
 ======= ========== ================================================ ============================================== ==============================================
+
+
+7 Review of release 2.2
+=======================
+
+The findings on the plan of release 2.2 (a metal-only ECO on release 2.1
+that adds STATUS.FILL_ERROR and clocks every spare flop) are listed below,
+with the release's answer and the check that covers each. Figures are those
+of release 2.2's layout ("Release 2.2: metal-only ECO on release 2.1").
+
+======= ========== ================================================ ============================================== ==============================================
+ID      Severity   Failing case                                     Answer in release 2.2                          Covered by
+======= ========== ================================================ ============================================== ==============================================
+ME-01   serious    A FILL_ERROR flop on its spare cluster's clock   The flop (``spare_c04_flop0``) is clocked by   The ``errors`` run, which clears FILL_ERRORS
+                   misses a clearing write made at idle, when the   the FILL_ERRORS counter's gate                 at idle after draining and reads STATUS, on
+                   miss branch is closed. STATUS then reads 0x8     (``u_csr.g_counter[5].u_gate``), whose         the RTL and in sign-off's gate-level runs of
+                   with FILL_ERRORS at 0, which the RTL             enable covers the event, the clear and reset   the routed netlist. ``make
+                   testbench cannot see                             and which is open in ``shift``. Sign-off's     metal-fill-error-fault``: the copy with the
+                                                                    clock tree comparison excepts that one flop    flag on the miss branch clock fails that run
+ME-02   serious    The ECO route rips up the whole wire of every    Every net whose pins change is checked for     Sign-off's frozen check (layers M6 to M9 and
+                   changed net, and 2.1 routed signals and clocks   shapes on M6 to M9 before the route, and the   V5 to V8 unchanged, ``nets_rerouted`` 183
+                   up to M7. Tapping such a net moves shapes on     patch fails on one. Only those nets are        against 184); the splice's layer check
+                   the frozen layers                                routed, on M2 to M5, with every other wire
+                                                                    held. The counter gate's clock is tapped
+                                                                    ahead of its tree buffer, since the leaf net
+                                                                    reaches M6. The bound counts the 174 re-tied
+                                                                    tie nets
+ME-03   moderate   2.1's equivalence reference has every spare      The reference is the patched RTL's synthesis   Sign-off's equiv check of 2.2 (6 of 6) and its
+                   gate's enable tied low, so the newly clocked     plus the 1,223 spare cells left unused, wired  rtl check against the patched RTL (7 of 7).
+                   spare flops, the FILL_ERROR flop and the read    as in the layout with each cluster gate's      The own proof of the routed netlist against
+                   path all differ, and a plain synthesized         enable on its TIEHI (``make                    the patched RTL is inconclusive and listed
+                   netlist left 69 spare flops undecided            metal-reference``)                             as open
+======= ========== ================================================ ============================================== ==============================================
+
+The review also worked through hold at FF on the newly clocked scan paths,
+setup of the new gates at 833 ps, both power ratios with the added clock
+pins and the constrained check with the gates' enables at 1, and found them
+sound. Hold on the FILL_ERROR flop's own scan path, whose clock the ECO
+moves, was not among them. It failed in the layout tool (-9.1 ps at FF) and
+was repaired with the cluster's spare buffer.

@@ -380,7 +380,7 @@ Netlists                      new counter, its clock gate and buffer, rebuilt
                               read path, 55 gates of the old one removed
 Liberty, SS and FF            ``clk`` clock tree path +8.9 ps and minimum period
                               +8.8 ps at SS, ``reg_rdata`` clock to output up
-                              to +7.4 ps (release notes, section 3.2)
+                              to +7.4 ps (release notes, section 4.2)
 SPEF                          new extraction of the ECO layout
 SDC, both modes               same constraints, with another reference register
                               at the mean clock arrival
@@ -388,7 +388,7 @@ Scan chains                   chain 0 holds 925 flops (32 more), the others as
                               in 1.0, so shift patterns change
 Software                      BUSY_CYCLES can be read and cleared at 0x0E
 Power                         full-load and partial-load power rise by the new
-                              counter (release notes, section 3.3)
+                              counter (release notes, section 4.3)
 ============================= ==================================================
 
 The clock tree, the placement of every 1.0 cell, the supply grid and the
@@ -489,7 +489,7 @@ Item                          What changed in 2.0
 ============================= ==================================================
 GDS, netlists, SPEF           a new synthesis, placement, clock tree and route
                               inside the same outline and pins
-Liberty, SS and FF            every arc, at 833 ps (release notes, section 2.2)
+Liberty, SS and FF            every arc, at 833 ps (release notes, section 3.2)
 SDC, both modes               the period of 833 ps and the reset and crossing
                               bounds of one period
 Scan chains                   8 chains of 897 or 898 flops on ``clk`` and one
@@ -558,6 +558,76 @@ Drop left to the top, VDD and VSS 0.56%, 0.66%          0.57%, 0.66%
 
 The power datasheet of release 2.1 is "sddmm_engine release 2.1: Power",
 with the SRAM figures of section 10.3 as estimates. A metal-only fix that
-uses the spares (release notes, section 1.1) changes the netlist and SPEF
+uses the spares (release notes, section 2.1) changes the netlist and SPEF
 and may change the scan chains, but not the LEF or the base layers.
 
+12 Release 2.2, metal-only ECO
+==============================
+
+Release 2.2 replaces 2.1 on the chip without a change to the top's
+floorplan or routing to the block. It keeps every cell of 2.1 and re-cuts
+only the masks M1 to M5 and V1 to V4, and its LEF abstract is byte for byte
+2.1's. The port budgets, reset bounds and constraints are 2.0's (section
+10.1). ``make metal-views`` writes its views to ``build/metal/flow/views/``
+with the same names as before. The chip team must take the items below
+again.
+
+============================= ==================================================
+Item                          What changed in 2.2
+============================= ==================================================
+GDS                           the wires and vias of 183 nets on M1 to M5, inside
+                              the same outline; base layers and M6 to M9 as 2.1
+Netlists                      four spare cells of cluster 4 wired as STATUS[3],
+                              and the enables of the 87 spare cluster gates on
+                              TIEHI; no cell added, removed or resized
+SPEF                          new extraction of the ECO layout
+Liberty, SS and FF            setup and hold arcs on ``scan_in[2]``, which 2.1
+                              lacked; the shortest ``clk`` tree path 9.65 ps
+                              shorter at SS; the minimum period unchanged
+                              (release notes, section 1.5)
+SDC, both modes               same constraints and values; the port delays
+                              name another reference register, the one whose
+                              clock now arrives at the mean
+Scan chains                   the same 8 chains of 919 or 920 flops on ``clk``
+                              and one of 76 on ``reg_clk``, in the same order.
+                              The spare flops now capture in capture cycles,
+                              so the test patterns must be generated again
+                              from the 2.2 netlist
+Software                      STATUS[3] FILL_ERROR (interface specification,
+                              section 6); earlier releases read 0 there
+Power                         clock power at full and partial load (below)
+============================= ==================================================
+
+A driver can poll STATUS alone to notice a failed fill. FILL_ERROR is set
+with the FILL_ERRORS count and cleared by a write to FILL_ERRORS, so it
+equals (FILL_ERRORS != 0) at every read until the counter wraps. The
+interface specification now also states that ``score_data`` keeps the last
+score while ``score_valid`` is 0, which the hardware of earlier releases
+already does.
+
+The die, core, signal pins, pin order, supply pins, clock tree cells and
+places, supply grid and the placement of every cell are 2.1's. The clock
+and power figures of release 2.2 are listed below, from its sign-off, its
+power check and the reports of its clock check with the spare flops left
+out ("Release 2.2: metal-only ECO on release 2.1", section 7).
+
+================================= ===================== ====================
+Figure                            Release 2.2           Release 2.1
+================================= ===================== ====================
+``clk`` mean arrival at SS / FF   270.5 / 157.7 ps      270.4 / 157.7 ps
+Port register spread at SS / FF   15.0 / 10.3 ps        15.1 / 10.3 ps
+Cell power at full load, TT       16.412 mW             15.026 mW
+Idle / full load, TT              8.0%                  8.7%
+Idle / full load, SS              9.5%                  10.4%
+Cell leakage at full load, SS     0.186 mW              0.190 mW
+Power of one copy, full load      39.19 mW (1.91 W/mm2) 38.07 mW (1.86 W/mm2)
+Power of 32 copies, full load     1.25 W                1.22 W
+Static IR drop, VDD and VSS       2.43%, 2.34%          2.44%, 2.34%
+Drop left to the top, VDD and VSS 0.57%, 0.66%          0.56%, 0.66%
+================================= ===================== ====================
+
+The power datasheet of release 2.2 is "sddmm_engine release 2.2: Power",
+with the SRAM figures of section 10.3 as estimates. Full-load power rises
+by about 1.1 mW in sign-off because the spare flops and their cluster gates
+now switch with the miss and lanes branches. The spare cells left for a
+later metal-only fix are 1,223 of 1,227 (release notes, section 1.4).

@@ -6,7 +6,188 @@
 sddmm_engine: Release Notes
 =============================
 
-1 Release 2.1
+1 Release 2.2
+=============
+
+Release 2.2 is a metal-only revision of release 2.1. Every cell of 2.1, its
+master and its place, fill included, is kept, and only metal and via layers
+change. It adds the sticky flag STATUS[3] FILL_ERROR, so that software can
+notice a failed fill by polling STATUS, and it gives every spare flop a
+running clock in both modes. It replaces 2.1 on the chip as it stands. make
+builds it from 2.1's final database in ``build/metal`` (``make metal-final
+metal-views``), and leaves the sources and layout scripts of 1.0 to 2.1 as
+they were. No clean ``make signoff`` has yet been run with it. Its record is
+"Release 2.2: metal-only ECO on release 2.1", and the findings of its review
+are in "Design Review Findings", section 7. The picture
+``doc/layout_1200_metal.png`` shows the four spare cells that FILL_ERROR
+uses in yellow. The release is summarized below.
+
+=============================== ==============================================
+Item                            Value
+=============================== ==============================================
+Version                         2.2, metal-only ECO on 2.1
+Start                           2.1's final database (DEF SHA-256 prefix
+                                47bf00f8a0fa5caf)
+Layout                          ``make signoff-metal``, layout built from
+                                commit 8962a1f with the ECO scripts of
+                                commit c7fb7c1
+Sign-off verdict                SIGNOFF OPEN, 28 checks pass, mutants open
+                                (run with ``--record`` on the same layout).
+                                ``make signoff-metal`` gave the same figures
+                                and FAIL, on mutants, then not listed, and on
+                                the record check
+Release bars (``--release``)    not run, because the verdict is not PASS
+Own checks                      scan, X, power, utilization, Vt, spares,
+                                recovery and leakage pass; open: register
+                                skew 61 ps against 53 ps and the own
+                                equivalence proof (inconclusive). The
+                                floorplan check was given the final DEF,
+                                counted its fill (91.9%) and failed; it now
+                                reads 2.1's placed layout and was not run
+                                again
+Signed off                      no
+=============================== ==============================================
+
+1.1 Masks
+---------
+
+A metal-only revision re-cuts only the masks whose shapes change. The 183
+nets that the ECO changed were routed on M2 to M5 with every other wire
+held, so the masks below change or stay. Sign-off's frozen check confirms
+the unchanged layers one by one against 2.1's final DEF.
+
+============================== ==============================================
+Masks                          Release 2.2
+============================== ==============================================
+Base layers, every cell        unchanged
+M1 to M5, V1 to V4             re-cut (M1 for the via landings of the pins)
+M6 to M9, V5 to V8             unchanged
+============================== ==============================================
+
+1.2 FILL_ERROR
+--------------
+
+The new bit is listed below. The patched interface specification, section 6,
+gives it with the other fields of STATUS.
+
+========== ========== ===== ==================================================
+Bit        Name       Reset Behaviour
+========== ========== ===== ==================================================
+STATUS[3]  FILL_ERROR 0     Set in the cycle in which FILL_ERRORS counts a
+                            failed burst, cleared by a write to FILL_ERRORS.
+                            A failed burst in the cycle of that write is lost
+                            for both, so FILL_ERROR equals (FILL_ERRORS != 0)
+                            at every read until the counter wraps
+========== ========== ===== ==================================================
+
+The flag is a spare SDFHx1 of cluster 4 with an OAI21 and an inverter of
+the same cluster in the read path of bit 3. The flop is clocked by the
+FILL_ERRORS counter's clock gate, not by its cluster's branch. The spare
+clusters hang on the miss and lanes root gates, which are closed at idle,
+and a flag on that clock would miss a clearing write made at idle. A spare
+BUFx2 of the cluster keeps hold at FF on the scan path that follows the
+flop. A compute reset clears the flag, and a register reset alone leaves it.
+
+1.3 Spare flop clocking
+-----------------------
+
+Each of the 87 cluster gates now takes its functional enable from its
+cluster's TIEHI, where 2.1 tied it low. Every spare flop is therefore
+clocked in ``func`` and ``shift``, so the 68 chain inputs behind them are
+timed in both modes and a later fix that uses a spare flop in the miss or
+lane domain finds a clock in place. The spare clock gates of the 48
+control-strip clusters keep their enables on TIELO and stay free. The cost
+is clock power at full and partial load (section 1.6). At idle the
+branches are closed.
+
+1.4 Spares used and left
+------------------------
+
+The spares after the ECO are listed below.
+
+============================== ==============================================
+Spares                         Release 2.2
+============================== ==============================================
+Used                           4, all in cluster 4: ``spare_c04_flop0``
+                               (FILL_ERROR), ``spare_c04_oai``,
+                               ``spare_c04_inv0``, ``spare_c04_buffer``
+Left                           1,223 of 1,227, among them 173 spare flops
+                               (clocked), 48 spare ICGx1 and 48 BUFx16f
+Cluster gates                  87, enables on TIEHI
+============================== ==============================================
+
+1.5 Views
+---------
+
+The LEF abstract is byte for byte 2.1's. The Liberty models moved as listed
+below, and the minimum period of ``clk`` is unchanged (817.9 ps at SS,
+509.5 ps at FF).
+
+========================================== =========== =========== ==========
+Arc                                        2.1         2.2         Change
+========================================== =========== =========== ==========
+``clk`` shortest clock tree path, rise, SS 265.85 ps   256.20 ps   -9.65 ps
+``clk`` shortest clock tree path, fall, SS 278.82 ps   275.39 ps   -3.43 ps
+``clk`` minimum pulse width, fall, SS      126.88 ps   129.05 ps   +2.17 ps
+``clk`` to ``scan_out[3]``, rise, SS                               +1.10 ps
+``clk`` shortest clock tree path, fall, FF 173.69 ps   171.42 ps   -2.38 ps
+``clk`` shortest clock tree path, rise, FF 151.45 ps   149.33 ps   -2.22 ps
+``scan_in[2]`` setup and hold, SS and FF   none        present
+========================================== =========== =========== ==========
+
+At SS 5 tables of 1,589 arcs moved by 1 ps or more, and 2 at FF (``make
+metal-compare``). Every other arc is 2.1's within 1 ps.
+
+1.6 Timing and checks
+---------------------
+
+The figures of release 2.2 are listed below beside 2.1's, each from the full
+sign-off and the own checks of its layout.
+
+================================= ============= ===============
+Figure                            2.1           2.2
+================================= ============= ===============
+setup, func, SS                   +18.6 ps      +18.6 ps
+setup, shift, SS                  +145.4 ps     +145.4 ps
+hold, func and shift, FF          +7.2 ps       +4.87 ps
+constrained check, both modes     68 chain      pass (19 of 19)
+                                  inputs open
+IR drop VDD / VSS                 2.44 / 2.34%  2.43 / 2.34%
+full-load cell power, TT          15.026 mW     16.412 mW
+idle / full, TT / SS / FF         8.7 / 10.4 /  8.0 / 9.5 /
+                                  8.6%          7.9%
+partial / full, TT / SS / FF      34.5 / 35.5 / 33.1 / 34.0 /
+                                  34.5%         33.1%
+cell leakage, full load, SS       0.190 mW      0.186 mW
+register skew, SS                 61 ps         61 ps
+cells added, removed, moved,      none          0, 0, 0, 0
+resized
+nets rerouted                     none          183 (bound 184)
+spare cells free                  1,227         1,223
+================================= ============= ===============
+
+1.7 Open
+--------
+
+The items below stay open in ``signoff/pending``.
+
+=============================== ==============================================
+Item                            Figure and cause
+=============================== ==============================================
+Mutants, full draw              25 of 30 caught, 26 needed. The added
+                                ``score_data`` hold check catches survivor 8;
+                                survivors 10, 14, 16, 18 and 21 are in units
+                                that the ECO leaves as released and changed
+                                no valid output in lockstep runs
+Own equivalence proof           the routed netlist against the patched RTL is
+                                inconclusive; sign-off's equiv and rtl checks
+                                pass, the rtl check with 53 multiplier points
+                                on random cycles
+Register skew                   61 ps at SS against the derived 53 ps, as 2.1
+SRAM figures                    estimates, from typical views
+=============================== ==============================================
+
+2 Release 2.1
 =============
 
 Release 2.1 is a base-layer revision of release 2.0: the same RTL, function
@@ -39,7 +220,7 @@ Own checks                      open: register skew 61 ps against the derived
 Signed off                      no
 =============================== ==============================================
 
-1.1 Spare cells
+2.1 Spare cells
 ---------------
 
 The layout holds 87 spare clusters, 1,227 cells in all (185 um2), placed
@@ -68,7 +249,7 @@ length in the test program updated. The spare cells are held against
 sizing, buffering and removal by the flow, and the spare check lists their
 names, masters and places.
 
-1.2 Leakage recovery
+2.2 Leakage recovery
 --------------------
 
 After the routed ECO a scripted stage swaps cells to a higher threshold of
@@ -82,7 +263,7 @@ the spares keep the flavours that the flow gives them. Shift timing is
 checked after the stage. Leakage of the standard cells at SS fell from
 0.407 to 0.190 mW at full load and from 0.522 to 0.249 mW at idle.
 
-1.3 Views
+2.3 Views
 ---------
 
 The LEF abstract equals 2.0's line for line (``make spare-compare``). The
@@ -102,7 +283,7 @@ At SS 3,099 tables of 1,591 arcs moved by 1 ps or more, and 2,841 at FF,
 most of them port arcs by a few picoseconds. ``build/spare/views_compare.txt``
 lists every moved table.
 
-1.4 Timing and checks
+2.4 Timing and checks
 ---------------------
 
 The figures of release 2.1 are listed below beside 2.0's, each from the full
@@ -127,7 +308,7 @@ placed standard cells             34,164        36,586
 spare cells                       none          1,227 in 87 clusters
 ================================= ============= ===============
 
-1.5 Open
+2.5 Open
 --------
 
 The items below stay open in ``signoff/pending``.
@@ -144,7 +325,7 @@ Register skew                   61 ps at SS against the derived 53 ps
 SRAM figures                    estimates, from typical views
 =============================== ==============================================
 
-2 Release 2.0
+3 Release 2.0
 =============
 
 Release 2.0 is a faster grade of release 1.1: the same function, BUSY_CYCLES
@@ -173,7 +354,7 @@ Proofs of the rewrites          7 of 7 units equal to 1.1, 7 fault cases fail
 Signed off                      no
 =============================== ==============================================
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Seven units were rewritten at fixed latency, each proved equal to its 1.1
@@ -206,7 +387,7 @@ paths of the lane, tree, tag and port groups are SLVT. The constraints are
 those of 1.x with the compute period of 833 ps in both modes, so the reset
 and crossing bounds in ``shift`` are 833 ps too.
 
-2.2 Views
+3.2 Views
 ---------
 
 The LEF abstract equals that of 1.0 and 1.1 line for line (``make
@@ -230,7 +411,7 @@ At SS 3,134 tables of 1,591 arcs moved by 1 ps or more. The setup arcs of
 the rewritten ports and the output arcs, whose cells are now stronger, moved
 most. ``build/grade/views_compare.txt`` lists every moved table.
 
-2.3 Timing and checks
+3.3 Timing and checks
 ---------------------
 
 The figures of the grade are listed below beside 1.1's, each from the full
@@ -255,7 +436,7 @@ scan chains                       925, 893 x 6, 897 and 898 x
 placed standard cells             33,742        34,164
 ================================= ============= ============
 
-2.4 Open
+3.4 Open
 --------
 
 The items below stay open in ``signoff/pending``.
@@ -282,7 +463,7 @@ Idle ratio at SS                12.3%, above the 12% judged at TT
 Hold at FF                      +7.7 ps
 =============================== ==============================================
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 adds the BUSY_CYCLES counter (index 0x0E, RO/C), which counts the
@@ -316,7 +497,7 @@ Clean ``make signoff``          commit 1f3d6dd, exit 0 in 72 min 51 s, both
 Signed off                      no
 =============================== ==============================================
 
-3.1 Frozen figures
+4.1 Frozen figures
 ------------------
 
 The ECO's sign-off configuration (``signoff/sddmm_engine_eco.toml``) holds
@@ -336,7 +517,7 @@ cells_moved     0       0     none
 nets_rerouted   572     1,416 nets of the new cells and their neighbours
 =============== ======= ===== ================================================
 
-3.2 Views
+4.2 Views
 ---------
 
 The LEF abstract of 1.1 equals that of 1.0 byte for byte, so the outline,
@@ -367,7 +548,7 @@ buffer), and the minimum period by the new increment path, which still meets
 of 1.0. Their arcs moved with the coupling of the new counter's wires, which
 run beside the register port's flops in the south-west corner.
 
-3.3 Timing and checks
+4.3 Timing and checks
 ---------------------
 
 The figures of both releases are listed below, each from the full sign-off
@@ -389,7 +570,7 @@ scan chains                       893 x 7, 894 925, 893 x 6,
 placed standard cells             33,508       33,742
 ================================= ============ ============
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 hands the sddmm_engine hard macro to chip integration. The
@@ -416,7 +597,7 @@ cells, SPEF for each corner and the SDC of both modes. "Integration Notes"
 says what each holds and leaves out, and the power datasheet
 "sddmm_engine: Power" gives the power at idle, partial and full load.
 
-4.1 Open
+5.1 Open
 --------
 
 The block is not signed off. The items below stay open in
@@ -444,7 +625,7 @@ The SRAM timing, power and IR figures are estimates, because the macros'
 views are typical only. The SRAMs have no layout in the kit, so the GDS holds
 them as empty cells that stand for their LEF.
 
-4.2 Changes since the last full sign-off
+5.2 Changes since the last full sign-off
 ----------------------------------------
 
 The changes below came after the full sign-off of commit 4fc7fe1.

@@ -60,3 +60,9 @@ spare_judge_recover_power,groute,20.7,,7.4,,,35677,,repairer's power recovery wi
 spare_judge_swap,groute,13.5,,7.4,,,35678,,scripted like-footprint swap stage: 0.175 mW; taken
 spare_recovered,signoff,18.6,,7.2,14,0,36586,5688,full sign-off --record of 2.1; 27 passed; open mutants and constrained (tool); leakage 0.190 mW at SS full load
 release_2_1,signoff,18.6,,7.2,14,0,36586,5688,clean make signoff of 75d7d66 (54 min 24 s) and ce18714 (61 min 42 s); exit 0: 1.0 OPEN 28; 1.1 OPEN 29; 2.0 OPEN 29; 2.1 OPEN 28; all layouts byte-identical to builds of 1e6a3a6 and 81dce7a
+metal_hold_trial,final,,,-9.1,,,36586,,first 2.2 layout: FILL_ERROR flop's QN straight to the next spare flop's SI with its clock 44 ps earlier; layout tool's hold at FF; spare BUFx2 put between them
+metal_pin_order,final,,,,,,36586,,first 2.2 views: LEF equal to 2.1's but for the order of the VDD and VSS pins; the splice now puts them last
+metal_1200,route,,,,,0,36586,,183 changed nets routed on M2 to M5 around 37427 held nets (680044 shapes); 0 violations
+metal_1200,final,-28.8,-4501.9,5.0,,0,36586,5688,layout tool's view with scan_en free as in 2.1; spare BUFx2 on the FILL_ERROR scan path; extracted
+metal_1200,signoff,18.6,,4.9,,0,36586,5688,make signoff-metal of the layout built from 8962a1f; SIGNOFF FAIL with 28 passed; failed: mutants 25 of 30 and record (run without --record); constrained 19 of 19; nets_rerouted 183 of 184
+metal_1200_record,signoff,18.6,,4.9,,0,36586,5688,signoff run --record on the same 2.2 layout with the pending rows of a7dff3d; SIGNOFF OPEN with 28 passed; mutants open (25 of 30)
