@@ -396,18 +396,36 @@ Run of the equivalence job                                      Result
 =============================================================== ===============
 routed 2.2 netlist, patched synthesis as hints                  INCONCLUSIVE
 routed 2.2 netlist, 2.1's synthesis as hints                    INCONCLUSIVE
-FILL_ERROR flop renamed to its RTL register's synthesized name  INCONCLUSIVE
+no hints                                                        INCONCLUSIVE
+mode settled in place of replace                                INCONCLUSIVE
+clock gates taken as enables                                    INCONCLUSIVE
+FILL_ERROR flop renamed to its synthesized name, patched hints  INCONCLUSIVE
+FILL_ERROR flop renamed to its RTL name, 2.1's hints            INCONCLUSIVE
 gate enables back on TIELO                                      INCONCLUSIVE
 resets named (mode replace, four reset cycles)                  no answer in 15 min
+routed 2.2 netlist against the reference netlist as golden      INCONCLUSIVE
 own check of ``make signoff-metal``                             INCONCLUSIVE
 2.1's routed netlist against 2.1's RTL                          EQUIVALENT
 patched synthesis against the patched RTL                       EQUIVALENT
+reference netlist (with the clocked spares) against the         EQUIVALENT
+patched RTL
+routed 2.2 netlist with the FILL_ERROR edits undone, spare      EQUIVALENT
+enables kept on TIEHI, against 2.1's RTL with 2.1's hints
 =============================================================== ===============
 
-The two controls pass, so the job handles a routed netlist with spare cells
-and the patched RTL each on its own. The run with the enables back on TIELO stays inconclusive as well, so the cause is
-not the newly clocked spare flops alone, and it was not found. The own check
-is listed in ``signoff/pending``.
+The controls pass, so the job handles the routed netlist with every spare
+flop clocked, and the patched RTL with its new register, each on its own.
+Only the combination fails: the new register and its read path in a netlist
+whose names come from 2.1's synthesis. The job pairs registers through the
+synthesis stages that it takes as hints. 2.1's stages start from the
+unpatched RTL, while the patched synthesis numbers its nets anew (its
+FILL_ERROR flop drives ``_06749_``, which is the compute reset flop's output
+in the routed netlist), so neither set leads from the patched RTL to the
+routed names, and without hints no relation is found. This is an inference
+from the runs above, not a finding of the tool. The own check is listed in
+``signoff/pending``, and the function of the ECO rests on sign-off's equiv
+and rtl checks, its gate-level runs of the testbench on the routed netlist
+and the last control above.
 
 9 Not done or open
 ==================
