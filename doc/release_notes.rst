@@ -16,7 +16,10 @@ notice a failed fill by polling STATUS, and it gives every spare flop a
 running clock in both modes. It replaces 2.1 on the chip as it stands. make
 builds it from 2.1's final database in ``build/metal`` (``make metal-final
 metal-views``), and leaves the sources and layout scripts of 1.0 to 2.1 as
-they were. No clean ``make signoff`` has yet been run with it. Its record is
+they were. The clean ``make signoff`` of commit 01a4fe3 built all five
+releases, 1.0 to 2.1 byte for byte as before and 2.2 byte for byte as its
+record's build, and exited 0 ("Sign-off of releases 1.0 to 2.2 from a clean
+checkout"). Its record is
 "Release 2.2: metal-only ECO on release 2.1", and the findings of its review
 are in "Design Review Findings", section 7. The picture
 ``doc/layout_1200_metal.png`` shows the four spare cells that FILL_ERROR

@@ -446,3 +446,7 @@ and the last control above.
 - Wrap of FILL_ERRORS at 2^32, after which FILL_ERROR stays 1 with the
   counter at 0, is not simulated.
 - SRAM figures are estimates, from typical views.
+
+The clean ``make signoff`` of commit 01a4fe3 rebuilt this layout byte for
+byte and gave the same verdict, figures and own check lines ("Sign-off of
+releases 1.0 to 2.2 from a clean checkout").

@@ -66,3 +66,4 @@ metal_1200,route,,,,,0,36586,,183 changed nets routed on M2 to M5 around 37427 h
 metal_1200,final,-28.8,-4501.9,5.0,,0,36586,5688,layout tool's view with scan_en free as in 2.1; spare BUFx2 on the FILL_ERROR scan path; extracted
 metal_1200,signoff,18.6,,4.9,,0,36586,5688,make signoff-metal of the layout built from 8962a1f; SIGNOFF FAIL with 28 passed; failed: mutants 25 of 30 and record (run without --record); constrained 19 of 19; nets_rerouted 183 of 184
 metal_1200_record,signoff,18.6,,4.9,,0,36586,5688,signoff run --record on the same 2.2 layout with the pending rows of a7dff3d; SIGNOFF OPEN with 28 passed; mutants open (25 of 30)
+release_2_2,signoff,18.6,,4.9,,0,36586,5688,clean make signoff of 01a4fe3 (66 min 11 s); exit 0: 1.0 OPEN 27; 1.1 OPEN 28; 2.0 OPEN 28; 2.1 OPEN 27; 2.2 OPEN 28 (lock not applicable in the clone); 1.0 to 2.1 byte-identical to the earlier clean runs and 2.2 to its record build

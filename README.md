@@ -63,7 +63,10 @@ to 2.1 from a clean checkout"). The 2.2 figures come from its layout built
 from the scripts of commit `a7dff3d` on 2.1's final database, its full
 `signoff run signoff/sddmm_engine_1200_metal.toml --record` and `make
 metal-own-checks` ("Release 2.2: metal-only ECO on release 2.1",
-`runs/metal_signoff_report.txt`). Power ratios are judged at TT, with SS and
+`runs/metal_signoff_report.txt`). The clean `make signoff` of `01a4fe3`
+rebuilt all five layouts, 1.0 to 2.1 byte for byte as before and 2.2 as its
+record's build, and exited 0 in 66 minutes ("Sign-off of releases 1.0 to
+2.2 from a clean checkout"). Power ratios are judged at TT, with SS and
 FF in brackets.
 
 | Target | Limit | 1.0 (`9ba1ce3`) | 1.1 ECO (`1dfed3d`) | 2.0 grade (`97035f0`) | 2.1 spares (`81dce7a`) | 2.2 metal (`a7dff3d`) | Run |
