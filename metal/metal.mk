@@ -64,7 +64,7 @@ metal_final_inputs  = $(METAL_SPLICED) $(SDC_FILES) flow/config.tcl flow/setup.t
 metal_gds_inputs    = $(METAL_FINAL_DEF) flow/config.tcl flow/stream_gds.py
 metal_views_inputs  = $(METAL_FINAL) $(METAL_FLOW)/final/$(DESIGN).spef $(SDC_FILES) constraints/shift.sdc \
                       flow/config.tcl flow/views.tcl
-metal_reference_inputs = $(METAL_SYNTH) $(METAL_FINAL_DEF) metal/settings.tcl metal/reference.py
+metal_reference_inputs = $(METAL_SYNTH) $(SPARE_FLOW)/final/$(DESIGN).v metal/settings.tcl metal/reference.py
 
 # 2.1's layout is brought up to date first, by its own stamps.
 .PHONY: metal-base
@@ -82,7 +82,7 @@ $(METAL_FLOW)/splice/inputs.sha256: $(METAL_ROUTE_DEF)
 $(METAL_FLOW)/final/inputs.sha256: $(METAL_SPLICED)
 $(METAL_FLOW)/gds/inputs.sha256: $(METAL_FINAL_DEF)
 $(METAL_FLOW)/views/inputs.sha256: $(METAL_FINAL)
-$(METAL_FLOW)/reference/inputs.sha256: metal-synth $(METAL_FINAL_DEF)
+$(METAL_FLOW)/reference/inputs.sha256: metal-synth metal-base
 
 # ------------------------------------------------------------------------------
 # Layout ECO
@@ -131,15 +131,16 @@ $(METAL_GDS): $(METAL_FLOW)/gds/inputs.sha256
 # Equivalence reference
 # ------------------------------------------------------------------------------
 
-# The patched RTL's synthesis, then the spare cells that the ECO left unused,
-# wired as in the layout with each cluster gate's enable on its TIEHI, so
-# that every register of the layout has its counterpart. Synthesis runs in a
+# The patched RTL's synthesis, then the spare cells that the ECO leaves
+# unused, wired as in 2.1's layout but with each cluster gate's enable on its
+# TIEHI, so that every register of the ECO layout has its counterpart. It
+# reads nothing of the ECO's layout, so it stands before the ECO runs. Synthesis runs in a
 # flow folder of its own, apart from the ECO's stages.
 metal-synth: $(METAL_DESIGN)
 	@$(METAL_ENV) $(MAKE) --no-print-directory FLOW=$(METAL_SYNTH_FLOW) DESIGN_JSON=$(METAL_DESIGN) synth
 
 $(METAL_REFERENCE): $(METAL_FLOW)/reference/inputs.sha256
-	@$(PYTHON) metal/reference.py --synth $(METAL_SYNTH) --layout $(METAL_FLOW)/final/$(DESIGN).v \
+	@$(PYTHON) metal/reference.py --synth $(METAL_SYNTH) --layout $(SPARE_FLOW)/final/$(DESIGN).v \
 	    --settings metal/settings.tcl --out $@ || { rm -f $@; exit 1; }
 
 # The ECO's routed netlist against the patched RTL, by the proof that the

@@ -31,7 +31,7 @@ def used_cells(settings):
 def main():
     parser = argparse.ArgumentParser(description="Add the unused spare cells to the synthesized netlist.")
     parser.add_argument("--synth", required=True, help="synthesized netlist of the patched RTL")
-    parser.add_argument("--layout", required=True, help="final netlist of the ECO layout")
+    parser.add_argument("--layout", required=True, help="final netlist of the layout that the ECO starts from")
     parser.add_argument("--settings", required=True, help="ECO settings that name the cells used")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -66,7 +66,9 @@ def main():
         for pin, net in sorted(pins.items()):
             if not net:
                 continue
-            if re.fullmatch(rf"{cluster}_(low|high)", net):
+            if pin == "ENA" and match.group(2) == "gate":
+                mapped = f"{cluster}_high"
+            elif re.fullmatch(rf"{cluster}_(low|high)", net):
                 mapped = net
             elif pin == "SE":
                 mapped = "scan_en"
