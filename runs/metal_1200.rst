@@ -378,9 +378,12 @@ missing netlist included) was detected.
 
 The equivalence reference of sign-off (``files.synth``, ``make
 metal-reference``) is the patched RTL's synthesis (27,609 cells) plus the
-1,223 spare cells that the ECO left unused, wired as in the layout with each
-cluster gate's enable on its TIEHI, the cluster clocks on the root gates'
-outputs and the SI pins on TIELO (``metal/reference.py``). Sign-off's equiv
+1,223 spare cells that the ECO leaves unused, wired as in 2.1's layout
+netlist but with each cluster gate's enable on its TIEHI, the cluster
+clocks on the root gates' outputs and the SI pins on TIELO
+(``metal/reference.py``). It reads nothing of the ECO's layout, so it is
+written before the ECO. From commit ed8c30d it is taken from 2.1's netlist;
+before, from the ECO's, with a file identical byte for byte. Sign-off's equiv
 check passed against it (6 of 6, 7,449 registers). Its rtl check, the routed
 netlist against the patched RTL, passed 7 of 7. 53 of its 22,764 compare
 points (multiplier stage-1 products) rest on 64 random runs of 20,000 cycles
