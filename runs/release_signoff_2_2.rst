@@ -101,4 +101,6 @@ setup and hold arcs present only in 2.2.
 =========
 
 The release bars (``signoff run --release``) were not run, because no
-verdict is PASS.
+verdict is PASS. ``bash .ci/run`` ran on its own clean clones of a7dff3d
+(511 s) and d5d0722 (514 s), each with an empty home folder and an emptied
+environment, and passed both times.
