@@ -25,3 +25,8 @@ metal_final_run := placement power_grid clocked timed routed route_violations
 run_metal = printf 'check_run {%s}\nsource metal/%s.tcl\n' '$(metal_$(1)_run)' $(1) > $(2)/$(1)/$(1).run.tcl && \
             laypnr --no-guess --allow $(LAYOUT_ALLOW) --run-record $(2)/$(1)/$(1).run.json \
             -exit $(2)/$(1)/$(1).run.tcl > $(2)/$(1)/$(1).log 2>&1
+
+# The equivalence run's log in flow folder $(1), and its verdict line as a
+# shell expression, empty when the run wrote none
+equiv_log     = $(1)/equiv/eqcheck.txt
+equiv_verdict = $$(grep -o 'Verdict: [A-Z-]* ([a-z]* [0-9])' $(call equiv_log,$(1)) 2>/dev/null | tail -1)
