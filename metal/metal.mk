@@ -160,13 +160,13 @@ metal-equiv-run:
 
 check-equiv:
 	@mkdir -p $(CHECKS)
-	@rm -f $(METAL_SYNTH_FLOW)/equiv/eqcheck.txt
+	@rm -f $(call equiv_log,$(METAL_SYNTH_FLOW))
 	@$(METAL_ENV) $(MAKE) --no-print-directory DESIGN_JSON=$(METAL_DESIGN) metal-equiv-run > $(CHECKS)/equiv.log 2>&1; \
-	    status=$$?; verdict=$$(grep -o 'Verdict: [A-Z-]* ([a-z]* [0-9])' $(METAL_SYNTH_FLOW)/equiv/eqcheck.txt 2>/dev/null | tail -1); \
+	    status=$$?; verdict=$(call equiv_verdict,$(METAL_SYNTH_FLOW)); \
 	    if [ $$status -eq 0 ] && [ -n "$$verdict" ]; then \
 	        echo "EQUIV PASS: routed ECO netlist equal to the patched RTL ($$verdict)"; \
 	    elif [ -n "$$verdict" ]; then \
-	        echo "EQUIV FAIL: routed ECO netlist against the patched RTL: $$verdict, $(METAL_SYNTH_FLOW)/equiv/eqcheck.txt"; \
+	        echo "EQUIV FAIL: routed ECO netlist against the patched RTL: $$verdict, $(call equiv_log,$(METAL_SYNTH_FLOW))"; \
 	    else \
 	        echo "EQUIV FAIL: cannot run: no verdict, $(CHECKS)/equiv.log"; \
 	    fi > $(CHECKS)/equiv.txt; cat $(CHECKS)/equiv.txt; grep -q '^EQUIV PASS' $(CHECKS)/equiv.txt
