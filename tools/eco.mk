@@ -26,7 +26,9 @@ run_metal = printf 'check_run {%s}\nsource metal/%s.tcl\n' '$(metal_$(1)_run)' $
             laypnr --no-guess --allow $(LAYOUT_ALLOW) --run-record $(2)/$(1)/$(1).run.json \
             -exit $(2)/$(1)/$(1).run.tcl > $(2)/$(1)/$(1).log 2>&1
 
-# The equivalence run's log in flow folder $(1), and its verdict line as a
-# shell expression, empty when the run wrote none
+# The equivalence run's log in flow folder $(1), and its verdict in the
+# project's words as a shell expression, empty when the run wrote none
 equiv_log     = $(1)/equiv/eqcheck.txt
-equiv_verdict = $$(grep -o 'Verdict: [A-Z-]* ([a-z]* [0-9])' $(call equiv_log,$(1)) 2>/dev/null | tail -1)
+equiv_verdict = $$(grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(call equiv_log,$(1)) 2>/dev/null | tail -1 | \
+                sed -e 's/Verdict: EQUIVALENT/proved equal/' -e 's/Verdict: NOT-EQUIVALENT/differs/' \
+                    -e 's/Verdict: [A-Z-]*/no answer/')
