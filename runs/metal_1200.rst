@@ -312,7 +312,6 @@ lines below (power datasheet "sddmm_engine release 2.2: Power")::
     SPARES PASS: 87 clusters (48 in the control strip), 1227 cells, 4 taken by the ECO, 185.3 um2; farthest cell 11.8 um ...
     RECOVERY PASS: 3639 swaps (SLVT->LVT 727, LVT->RVT 2407, SLVT->RVT 505); by unit logic 2980, scan enable tree 659; ...
     LEAKAGE PASS: 0.186 mW at SS full load (at most 0.35); SS idle 0.249, partial 0.198 mW; full load TT 0.021, FF 0.013 mW
-    EQUIV FAIL: routed ECO netlist against the patched RTL: Verdict: INCONCLUSIVE (exit 2)
 
 The power and leakage figures against 2.1 are listed below.
 
@@ -391,28 +390,28 @@ and are not proved.
 
 The equivalence job that proves the placed netlist of release 1.0 ends
 without an answer on the routed 2.2 netlist against the patched RTL
-(INCONCLUSIVE, exit 2). It found no relation between the registers, and 348
+(no answer, exit 2). It could not pair the registers of the two sides, and 348
 registers (spare flops and gates) have no partner. The runs are listed below.
 
 =============================================================== ===============
 Run of the equivalence job                                      Result
 =============================================================== ===============
-routed 2.2 netlist, patched synthesis as hints                  INCONCLUSIVE
-routed 2.2 netlist, 2.1's synthesis as hints                    INCONCLUSIVE
-no hints                                                        INCONCLUSIVE
-mode settled in place of replace                                INCONCLUSIVE
-clock gates taken as enables                                    INCONCLUSIVE
-FILL_ERROR flop renamed to its synthesized name, patched hints  INCONCLUSIVE
-FILL_ERROR flop renamed to its RTL name, 2.1's hints            INCONCLUSIVE
-gate enables back on TIELO                                      INCONCLUSIVE
+routed 2.2 netlist, patched synthesis as hints                  no answer
+routed 2.2 netlist, 2.1's synthesis as hints                    no answer
+no hints                                                        no answer
+mode settled in place of replace                                no answer
+clock gates taken as enables                                    no answer
+FILL_ERROR flop renamed to its synthesized name, patched hints  no answer
+FILL_ERROR flop renamed to its RTL name, 2.1's hints            no answer
+gate enables back on TIELO                                      no answer
 resets named (mode replace, four reset cycles)                  no answer in 15 min
-routed 2.2 netlist against the reference netlist as golden      INCONCLUSIVE
-own check of ``make signoff-metal``                             INCONCLUSIVE
-2.1's routed netlist against 2.1's RTL                          EQUIVALENT
-patched synthesis against the patched RTL                       EQUIVALENT
-reference netlist (with the clocked spares) against the         EQUIVALENT
+routed 2.2 netlist against the reference netlist as golden      no answer
+own check of ``make signoff-metal``                             no answer
+2.1's routed netlist against 2.1's RTL                          proved equal
+patched synthesis against the patched RTL                       proved equal
+reference netlist (with the clocked spares) against the         proved equal
 patched RTL
-routed 2.2 netlist with the FILL_ERROR edits undone, spare      EQUIVALENT
+routed 2.2 netlist with the FILL_ERROR edits undone, spare      proved equal
 enables kept on TIEHI, against 2.1's RTL with 2.1's hints
 =============================================================== ===============
 

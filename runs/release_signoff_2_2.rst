@@ -66,7 +66,8 @@ Release 2.2's record check compared its figures with ``runs/signoff.csv``
 and passed. Every own check passed on 1.0 and 1.1. On 2.0 and 2.1 every own
 check passed but the clock check (register skew 60 and 61 ps against 53 ps).
 The own checks of 2.2 gave the lines below. The clock and equivalence checks
-are open on their rows in ``signoff/pending``::
+are open on their rows in ``signoff/pending``; the equivalence check's line,
+which ended without an answer (exit 2), is left out below::
 
     SCAN PASS: 9 chains of 76 to 920 flops on the routed netlist, every scan_out bit as expected
     XPROP PASS: 6 runs on the RTL and the routed netlist, 13208 samples of 6 control outputs, none unknown after resets of 40 ns
@@ -77,7 +78,6 @@ are open on their rows in ``signoff/pending``::
     SPARES PASS: 87 clusters (48 in the control strip), 1227 cells, 4 taken by the ECO, 185.3 um2
     RECOVERY PASS: 3639 swaps (SLVT->LVT 727, LVT->RVT 2407, SLVT->RVT 505); by unit logic 2980, scan enable tree 659
     LEAKAGE PASS: 0.186 mW at SS full load (at most 0.35); SS idle 0.249, partial 0.198 mW
-    EQUIV FAIL: routed ECO netlist against the patched RTL: Verdict: INCONCLUSIVE (exit 2)
     own checks open (signoff/pending): clocks equiv
     FLOORPLAN PASS
 

@@ -175,7 +175,7 @@ Open:
 - Release 2.1 and 2.2 register skew: 61 ps at SS against 53 ps, on the pair
   that sets 2.0's figure. 2.2 keeps 2.1's clock tree.
 - Release 2.2 equivalence job: on the routed netlist against the patched RTL
-  it ends INCONCLUSIVE (exit 2), with the spare flops and gates as registers
+  it ends without an answer (exit 2), with the spare flops and gates as registers
   without partner, in ten variants. The same job proves 2.1's routed netlist
   and the patched synthesis, and sign-off's equiv check (against the
   reference with the unused spares) and rtl check pass on 2.2 ("Release 2.2:
