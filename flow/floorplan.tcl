@@ -151,17 +151,16 @@ foreach pass {trial final} {
     set bank_y [expr {double([[$inst getBBox] yMin]) / $dbu}]
 
     # Tag and replay macros, placed from the core's lower left corner below
-    # the banks
-    foreach cell [list $tag_cell $replay_cell] place [list $tag_place $replay_place] {
-        lassign $place macro_x macro_y orient
-        if {[llength [macros_of $cell]] != 1} {
-            error "[llength [macros_of $cell]] instances of $cell, one planned"
+    # the banks. A place is given for each instance, in name order.
+    foreach cell [list $tag_cell $replay_cell] places [list $tag_place $replay_place] {
+        if {[llength [macros_of $cell]] != [llength $places] / 3} {
+            error "[llength [macros_of $cell]] instances of $cell, [expr {[llength $places] / 3}] planned"
         }
         set height [expr {double([[[ord::get_db] findMaster $cell] getHeight]) / $dbu}]
-        if {$core_bottom + $macro_y + $height + 2 * $macro_halo > $bank_y} {
-            error "$cell does not fit below the banks, whose lower edge is at [format %.2f $bank_y] um"
-        }
-        foreach name [macros_of $cell] {
+        foreach name [macros_of $cell] {macro_x macro_y orient} $places {
+            if {$core_bottom + $macro_y + $height + 2 * $macro_halo > $bank_y} {
+                error "$cell does not fit below the banks, whose lower edge is at [format %.2f $bank_y] um"
+            }
             [$block findInst $name] setPlacementStatus PLACED
             place_macro -macro_name $name -location [list [expr {$core_left + $macro_x}] [expr {$core_bottom + $macro_y}]] \
                 -orientation $orient
@@ -278,7 +277,13 @@ if {[info exists outline_def]} {
     copy_released_pins $outline_def
 } else {
     set_io_pin_constraint -pin_names [ports_matching $pins_north_axi] -region top:$channels_west-$channels_east
-    set_io_pin_constraint -pin_names [ports_matching $pins_north_src] -region top:[expr {$bank_east + $macro_halo}]-$die_width
+    # The source row pins take the strip east of the banks, or a stretch of
+    # the north edge of the given width where that strip is too narrow.
+    set source_from [expr {$bank_east + $macro_halo}]
+    if {[info exists src_pin_width]} {
+        set source_from [expr {$die_width - $src_pin_width}]
+    }
+    set_io_pin_constraint -pin_names [ports_matching $pins_north_src] -region top:$source_from-$die_width
     set_io_pin_constraint -pin_names [ports_matching $pins_west] -region left:0-$edge_top
     set_io_pin_constraint -pin_names [ports_matching $pins_east] -region right:*
     set_io_pin_constraint -pin_names [ports_matching $pins_south $clock_pins] -region bottom:*

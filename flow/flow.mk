@@ -221,6 +221,7 @@ equiv: $(PLACE_NETLIST)
 
 FLOORPLAN_LIMITS ?= signoff/sddmm_engine.limits.toml
 CHECK_FLOORPLAN   = $(PYTHON) scripts/check_floorplan.py --config flow/config.tcl --floorplan $(FLOORPLAN_DEF) \
+                    $(if $(FLOORPLAN_DIE_GOAL),--die-goal $(FLOORPLAN_DIE_GOAL)) \
                     --limits $(FLOORPLAN_LIMITS)
 
 check-floorplan: $(PLACE_DEF)

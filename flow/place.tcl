@@ -102,32 +102,57 @@ foreach inst [$block getInsts] {
 }
 set lanes [array size lane_cells]
 
-# Lane column east of the banks' halo, one strip a lane, lane 0 at the south
+# Lane column east of the banks' halo, one strip a lane, lane 0 at the south.
+# A layout with a band under the banks (lane_band) stands the lanes side by
+# side in it instead, lane 0 at the west, each with its input registers at
+# the north end, where the lane word bus comes in.
 set bank_east [$core xMin]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $bank_cell} {
         set bank_east [expr {max($bank_east, [[$inst getBBox] xMax])}]
     }
 }
-lassign $lane_column width bottom height
-set column_west [expr {$bank_east + round($macro_halo * $dbu)}]
-set column_east [expr {$column_west + round($width * $dbu)}]
-set column_bottom [expr {[$core yMin] + round($bottom * $dbu)}]
-set pitch [expr {round($height * $dbu / $lanes)}]
-set column_top [expr {$column_bottom + $lanes * $pitch}]
+if {[info exists lane_band]} {
+    lassign $lane_band west bottom width height
+    set band_west [expr {[$core xMin] + round($west * $dbu)}]
+    set band_bottom [expr {[$core yMin] + round($bottom * $dbu)}]
+    set band_top [expr {$band_bottom + round($height * $dbu)}]
+    set pitch [expr {round($width * $dbu / $lanes)}]
+    set band_east [expr {$band_west + $lanes * $pitch}]
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set strip_west [expr {$band_west + $lane * $pitch}]
+        set lane_box($lane) [list $strip_west $band_bottom [expr {$strip_west + $pitch}] $band_top]
+        set input_box($lane) [list $strip_west [expr {$band_top - round($lane_input_width * $dbu)}] \
+            [expr {$strip_west + $pitch}] $band_top]
+    }
+    set tree_boxes [list $band_east [$core yMin] [$core xMax] $band_top]
+} else {
+    lassign $lane_column width bottom height
+    set column_west [expr {$bank_east + round($macro_halo * $dbu)}]
+    set column_east [expr {$column_west + round($width * $dbu)}]
+    set column_bottom [expr {[$core yMin] + round($bottom * $dbu)}]
+    set pitch [expr {round($height * $dbu / $lanes)}]
+    set column_top [expr {$column_bottom + $lanes * $pitch}]
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set strip_bottom [expr {$column_bottom + $lane * $pitch}]
+        set lane_box($lane) [list $column_west $strip_bottom $column_east [expr {$strip_bottom + $pitch}]]
+        set input_box($lane) [list $column_west $strip_bottom [expr {$column_west + round($lane_input_width * $dbu)}] \
+            [expr {$strip_bottom + $pitch}]]
+    }
+
+    # The tree and the score FIFO take the room east of the column and below it
+    set tree_boxes [list $column_east [$core yMin] [$core xMax] $column_top \
+        $column_west [$core yMin] $column_east $column_bottom]
+}
 
 set guides {}
 set count 0
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set cells [concat $lane_cells($lane) [fanin_logic $lane_cells($lane)] $lane_inputs($lane)]
-    set strip_bottom [expr {$column_bottom + $lane * $pitch}]
-    lappend guides [guide_region lane$lane [list $column_west $strip_bottom $column_east [expr {$strip_bottom + $pitch}]] $cells]
+    lappend guides [guide_region lane$lane $lane_box($lane) $cells]
     incr count [llength $cells]
 }
 
-# The tree and the score FIFO take the room east of the column and below it
-set tree_boxes [list $column_east [$core yMin] [$core xMax] $column_top \
-    $column_west [$core yMin] $column_east $column_bottom]
 set cells [concat $tree_cells [fanin_logic $tree_cells]]
 lappend guides [guide_region tree $tree_boxes $cells]
 puts "lane guides: $lanes lanes of $count cells in all, adder tree and score FIFO of [llength $cells] cells"
@@ -143,10 +168,7 @@ remove_guides $guides
 
 set guides {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-    set strip_bottom [expr {$column_bottom + $lane * $pitch}]
-    set box [list $column_west $strip_bottom [expr {$column_west + round($lane_input_width * $dbu)}] \
-        [expr {$strip_bottom + $pitch}]]
-    lappend guides [guide_region inputs$lane $box $lane_inputs($lane)]
+    lappend guides [guide_region inputs$lane $input_box($lane) $lane_inputs($lane)]
 }
 global_placement -timing_driven -density $place_density -incremental
 remove_guides $guides

@@ -112,7 +112,15 @@ foreach {name master lows highs} $spare_logic {
 for {set index 0} {$index < $spare_flops} {incr index} {
     lappend cluster_cells [list flop$index ${spare_flop}_ASAP7_75t_R D {} SE {} CLK]
 }
-lappend cluster_cells [list gate ${spare_gate}_ASAP7_75t_R ENA {} SE CLK {}]
+
+# The flops' gate has its enable tied low unless the release ties it high
+# (spare_gate_enable high), which lets the spare flops take the clock
+# without a metal change.
+if {[info exists spare_gate_enable] && $spare_gate_enable eq "high"} {
+    lappend cluster_cells [list gate ${spare_gate}_ASAP7_75t_R {} ENA SE CLK {}]
+} else {
+    lappend cluster_cells [list gate ${spare_gate}_ASAP7_75t_R ENA {} SE CLK {}]
+}
 set control_cells [list \
     [list icg ${spare_gate}_ASAP7_75t_R ENA {} SE CLK {}] \
     [list clock_buffer $spare_clock_buffer {} {} {} {} A]]

@@ -352,10 +352,10 @@ def check_macros(report, config, cells, core, macros):
 
     for key in ("tag", "replay"):
         cell = config[f"{key}_cell"]
-        orient = config[f"{key}_place"][2]
-        found = [name for name, m in macros.items() if m["master"] == cell]
-        report.check("macros", len(found) == 1, f"one {key} macro of {cell}")
-        for name in found:
+        orients = config[f"{key}_place"][2::3]
+        found = sorted((name for name, m in macros.items() if m["master"] == cell), key=natural)
+        report.check("macros", len(found) == len(orients), f"{len(found)} {key} macros of {cell} ({len(orients)} planned)")
+        for name, orient in zip(found, orients):
             macro = macros[name]
             box = box_of(macro, cells)
             report.check("orientation", macro["orient"] == DEF_ORIENT[orient],
@@ -415,11 +415,15 @@ def check_pins(report, layout, config, cells, macros, banks):
         pin_edges.append(box[2] if pin_side(cells[macros[bank]["master"]], macros[bank]["orient"]) == "east" else box[0])
     width = die[2] - die[0]
     stretch = [float(value) * width for value in config["clock_stretch"]]
+    source_from, source_label = bank_east + halo, "east of the banks"
+    if "src_pin_width" in config:
+        source_from = die[2] - number(config, "src_pin_width")
+        source_label = f"within {number(config, 'src_pin_width'):g} um of the north-east corner"
 
     groups = [
         ("pins_north_axi", "AXI", "north", lambda x, y: min(pin_edges) - 1e-6 <= x <= max(pin_edges) + 1e-6,
          "between the bank channels"),
-        ("pins_north_src", "source row", "north", lambda x, y: x >= bank_east + halo - 1e-6, "east of the banks"),
+        ("pins_north_src", "source row", "north", lambda x, y: x >= source_from - 1e-6, source_label),
         ("pins_west", "edge stream", "west", lambda x, y: y <= bank_bottom - halo + 1e-6, "below the banks"),
         ("pins_east", "score stream", "east", lambda x, y: True, ""),
         ("clock_pins", "clock and reset", "south", lambda x, y: stretch[0] - 1e-6 <= x <= stretch[1] + 1e-6,
@@ -632,6 +636,8 @@ def main():
     parser.add_argument("--config", required=True, help="flow settings (flow/config.tcl)")
     parser.add_argument("--floorplan", required=True, help="floorplan DEF, for the starting utilization")
     parser.add_argument("--limits", required=True, help="specification limits, for the die area goal")
+    parser.add_argument("--die-goal", metavar="MIN:MAX",
+                        help="die area goal in um2, for a derivative whose limits do not hold one yet")
     args = parser.parse_args()
 
     try:
@@ -645,7 +651,12 @@ def main():
         layout = read_def(args.def_file)
         first = read_def(args.floorplan)
         first_area = standard_cell_area(first, cells)
-        die_goal = read_die_goal(args.limits)
+        if args.die_goal:
+            die_goal = tuple(float(value) for value in args.die_goal.split(":"))
+            if len(die_goal) != 2:
+                raise InputError(f"--die-goal {args.die_goal}: not MIN:MAX")
+        else:
+            die_goal = read_die_goal(args.limits)
         unknown = {c["master"] for c in layout.components.values()} - set(cells)
         if unknown:
             raise InputError(f"cells without a LEF view: {', '.join(sorted(unknown)[:5])}")

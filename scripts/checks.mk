@@ -59,6 +59,8 @@ CLOCK_LEAD_MAX      := clk=570
 CLOCK_PORT_SKEW_MAX := clk=47 reg_clk=500
 # A grade may bound a macro's clock against a group of registers
 CLOCK_MACRO_OFFSET_MAX :=
+# The case that clocks a bounded macro late
+CLOCK_MACRO_CASE ?= clocks_tag_macro_late.awk
 # Clock pins behind gates that the functional mode holds closed, which
 # receive no edge there
 CLOCK_CLOSED_SINKS :=
@@ -214,7 +216,7 @@ check-faults:
 	$(call clock_fault,clocks_late_launch.awk,skew.txt)
 	$(call clock_fault,clocks_port_register_early.awk,clocks.txt)
 	$(call clock_fault,clocks_enable_lost.awk,clocks.txt)
-	$(if $(CLOCK_MACRO_OFFSET_MAX),$(call clock_fault,clocks_tag_macro_late.awk,clocks.txt))
+	$(if $(CLOCK_MACRO_OFFSET_MAX),$(call clock_fault,$(CLOCK_MACRO_CASE),clocks.txt))
 	@sed -f tests/cases/vt_all_slvt.sed $(CHECK_DEF) > $(FAULTS)/vt.def
 	$(call case_fault,vt_all_slvt.sed,$(CHECK_VT) --def $(FAULTS)/vt.def)
 	$(call expect_fault,scan_missing,SCAN FAIL: cannot run,$(CHECK_SCAN) --netlist $(missing).v --out $(missing))

@@ -18,6 +18,9 @@ VT_MAX_SHARE   ?=
 # Gate enable tie and cells taken, for a layout after a metal ECO
 SPARES_ARGS    ?=
 
+# The case that moves every gate enable to the other tie
+SPARES_ENABLE_CASE ?= spares_gate_enable_high.sed
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -72,18 +75,18 @@ check-spares-faults:
 	@mkdir -p $(FAULTS)
 	@awk -f tests/cases/spares_flop_unchained.awk $(CHECK_NETLIST) > $(FAULTS)/spares_unchained.v
 	$(call case_fault,spares_flop_unchained.awk,$(CHECK_SPARES) --def $(CHECK_DEF) \
-	    --netlist $(FAULTS)/spares_unchained.v)
-	@sed -f tests/cases/spares_gate_enable_high.sed $(CHECK_NETLIST) > $(FAULTS)/spares_enable_high.v
-	$(call case_fault,spares_gate_enable_high.sed,$(CHECK_SPARES) --def $(CHECK_DEF) \
-	    --netlist $(FAULTS)/spares_enable_high.v)
+	    --netlist $(FAULTS)/spares_unchained.v $(SPARES_ARGS))
+	@sed -f tests/cases/$(SPARES_ENABLE_CASE) $(CHECK_NETLIST) > $(FAULTS)/spares_enable_moved.v
+	$(call case_fault,$(SPARES_ENABLE_CASE),$(CHECK_SPARES) --def $(CHECK_DEF) \
+	    --netlist $(FAULTS)/spares_enable_moved.v $(SPARES_ARGS))
 	@sed -f tests/cases/spares_cluster_removed.sed $(CHECK_DEF) > $(FAULTS)/spares_removed.def
 	$(call case_fault,spares_cluster_removed.sed,$(CHECK_SPARES) --def $(FAULTS)/spares_removed.def \
-	    --netlist $(CHECK_NETLIST))
+	    --netlist $(CHECK_NETLIST) $(SPARES_ARGS))
 	@sed -f tests/cases/spares_resized.sed $(CHECK_DEF) > $(FAULTS)/spares_resized.def
 	$(call case_fault,spares_resized.sed,$(CHECK_SPARES) --def $(FAULTS)/spares_resized.def \
-	    --netlist $(CHECK_NETLIST))
+	    --netlist $(CHECK_NETLIST) $(SPARES_ARGS))
 	@sed -f tests/cases/spares_placed.sed $(CHECK_DEF) > $(FAULTS)/spares_placed.def
 	$(call case_fault,spares_placed.sed,$(CHECK_SPARES) --def $(FAULTS)/spares_placed.def \
-	    --netlist $(CHECK_NETLIST))
+	    --netlist $(CHECK_NETLIST) $(SPARES_ARGS))
 	$(call expect_fault,spares_missing,SPARES FAIL: cannot run,$(CHECK_SPARES) --def $(missing).def \
 	    --netlist $(CHECK_NETLIST))
