@@ -6,6 +6,42 @@
 sddmm_engine: Release Notes
 =============================
 
+Five releases of the sddmm_engine hard macro build from this checkout, each
+with its own sign-off configuration and layout picture, as listed below.
+
+======= ================================================== ========================================= ==============================
+Release Content                                            Sign-off configuration                    Picture
+======= ================================================== ========================================= ==============================
+1.0     the specification's design, layout of commit       ``signoff/sddmm_engine.toml``             ``doc/layout.png``
+        9ba1ce3
+1.1     the BUSY_CYCLES counter as a functional ECO on the ``signoff/sddmm_engine_eco.toml``         ``doc/layout_eco.png``
+        routed layout of 1.0 (``eco/``)
+2.0     a faster grade of 1.1 at 1.2 GHz (833 ps) on the   ``signoff/sddmm_engine_1200.toml``        ``doc/layout_1200.png``
+        same die and pins, with its own RTL rewrites,
+        synthesis and layout (``grade/``)
+2.1     a base-layer revision of 2.0 with 87 spare cell    ``signoff/sddmm_engine_1200_spare.toml``  ``doc/layout_1200_spare.png``
+        clusters for metal-only fixes and a leakage
+        recovery stage (``grade/spare.mk``)
+2.2     a metal-only ECO on the routed layout of 2.1, with ``signoff/sddmm_engine_1200_metal.toml``  ``doc/layout_1200_metal.png``
+        a sticky STATUS[3] FILL_ERROR flag built from
+        spare cells and every spare flop clocked in both
+        modes (``metal/``, ``eco/fill_error.patch``)
+======= ================================================== ========================================= ==============================
+
+None of them is signed off. All five end in SIGNOFF OPEN with the mutant
+check open on their rows in ``signoff/pending``. Release 2.1 also leaves its
+constrained check open on the chain inputs behind the spare flops, which 2.2
+closes. Every project check passes on 1.0 and 1.1. On 2.0, 2.1 and 2.2 the
+clock check misses its derived register skew target, and on 2.2 the
+equivalence job on the routed netlist ends without an answer. Each release's
+open items are listed in its own section, and section 6 compares the figures
+of all five.
+
+Release 3.0, a 256-line cache derivative on a larger die, is in development.
+Its plan is "sddmm_engine release 3.0: Design Specification of the 256-line
+derivative". So far the repository holds only its sign-off limits, and no
+layout or sign-off run of it has been recorded.
+
 1 Release 2.2
 =============
 
@@ -147,32 +183,32 @@ metal-compare``). Every other arc is 2.1's within 1 ps.
 The figures of release 2.2 are listed below beside 2.1's, each from the full
 sign-off and the own checks of its layout.
 
-================================= ============= ===============
-Figure                            2.1           2.2
-================================= ============= ===============
-setup, func, SS                   +18.6 ps      +18.6 ps
-setup, shift, SS                  +145.4 ps     +145.4 ps
-hold, func and shift, FF          +7.2 ps       +4.87 ps
-constrained check, both modes     68 chain      pass (19 of 19)
-                                  inputs open
-IR drop VDD / VSS                 2.44 / 2.34%  2.43 / 2.34%
-full-load cell power, TT          15.026 mW     16.412 mW
-idle / full, TT / SS / FF         8.7 / 10.4 /  8.0 / 9.5 /
-                                  8.6%          7.9%
-partial / full, TT / SS / FF      34.5 / 35.5 / 33.1 / 34.0 /
-                                  34.5%         33.1%
-cell leakage, full load, SS       0.190 mW      0.186 mW
-register skew, SS                 61 ps         61 ps
-cells added, removed, moved,      none          0, 0, 0, 0
-resized
-nets rerouted                     none          183 (bound 184)
-spare cells free                  1,227         1,223
-================================= ============= ===============
+===================================== ============= ===============
+Figure                                2.1           2.2
+===================================== ============= ===============
+setup, func, SS                       +18.6 ps      +18.6 ps
+setup, shift, SS                      +145.4 ps     +145.4 ps
+hold, func and shift, FF              +7.2 ps       +4.87 ps
+constrained check, both modes         68 chain      pass (19 of 19)
+                                      inputs open
+IR drop VDD / VSS                     2.44 / 2.34%  2.43 / 2.34%
+full-load cell power, TT              15.026 mW     16.412 mW
+idle / full, TT / SS / FF             8.7 / 10.4 /  8.0 / 9.5 /
+                                      8.6%          7.9%
+partial / full, TT / SS / FF          34.5 / 35.5 / 33.1 / 34.0 /
+                                      34.5%         33.1%
+cell leakage, full load, SS           0.190 mW      0.186 mW
+register skew, SS                     61 ps         61 ps
+cells added, removed, moved, resized  none          0, 0, 0, 0
+nets rerouted                         none          183 (bound 184)
+spare cells free                      1,227         1,223
+===================================== ============= ===============
 
 1.7 Open
 --------
 
-The items below stay open in ``signoff/pending``.
+The items below stay open. The mutants, the equivalence proof and the
+register skew are misses that stand in ``signoff/pending``.
 
 =============================== ==============================================
 Item                            Figure and cause
@@ -188,6 +224,9 @@ Own equivalence proof           the routed netlist against the patched RTL is
                                 on random cycles
 Register skew                   61 ps at SS against the derived 53 ps, as 2.1
 SRAM figures                    estimates, from typical views
+Hold at FF                      +4.9 ps, where the FILL_ERROR flop's scan
+                                output reaches the next spare flop through one
+                                spare buffer
 =============================== ==============================================
 
 2 Release 2.1
@@ -314,18 +353,35 @@ spare cells                       none          1,227 in 87 clusters
 2.5 Open
 --------
 
-The items below stay open in ``signoff/pending``.
+The items below stay open. The mutants, the constrained check and the
+register skew are misses that stand in ``signoff/pending``.
 
 =============================== ==============================================
 Item                            Figure and cause
 =============================== ==============================================
 Mutants, full draw              24 of 30 caught, 26 needed, as in 2.0
-Constrained, chain inputs       68 SI pins behind spare flops are timed in no
-behind spare flops              mode by sign-off, whose timer takes the spare
-                                gate's output for a constant in ``shift``;
-                                ``make spare-check-shift`` stands in
-Register skew                   61 ps at SS against the derived 53 ps
+Constrained check               68 SI pins behind spare flops are timed in no
+                                mode by sign-off. In ``func`` this is the
+                                design's miss, since each spare gate's enable
+                                is tied low, and 2.2 closes it by tying the
+                                enables high. In ``shift`` the timer takes the
+                                spare gate's output for a constant 0 although
+                                its test enable is 1, so those rows are marked
+                                as a fault of the sign-off command, and ``make
+                                spare-check-shift`` times the paths with the
+                                layout's timer instead. The rows gave the same
+                                result in the clean runs of 75d7d66 and
+                                ce18714, as did the 1.x mutant rows
+Register skew                   61 ps at SS against the derived 53 ps, on the
+                                pair that sets 2.0's figure
+Flow timing of ``scan_en``      the flow's own timing reports after the
+                                recovery show ``scan_en`` to the test enables
+                                at up to -28.8 ps, because the flow times
+                                ``scan_en`` as a functional input. Sign-off
+                                holds it constant in both modes, and the scan
+                                enable tree was taken to RVT for that reason
 SRAM figures                    estimates, from typical views
+Hold at FF                      +7.2 ps
 =============================== ==============================================
 
 3 Release 2.0
@@ -365,22 +421,21 @@ unit by sequential equivalence (``make grade-proofs``), as in "Dr. RTL:
 Autonomous Agentic RTL Optimization through Tool-Grounded
 Self-Improvement", sections 2 and 4. The changes are listed below.
 
-=============== ==============================================================
-Unit            Change
-=============== ==============================================================
-tag_lookup      only the macro word compared in the decision cycle, the hold
-                and write compares registered a cycle ahead, every
-                hit-dependent term built for both outcomes and selected last
-score_output    slot logic and output gate enable selected last by
-                ``score_ready``, which stays unregistered
-miss_ctrl       AR load and address gate enable selected last by
-                ``axi_arready``
-fill_path,      next states of the R, edge and source inputs built for both
-edge_input,     values of the port and selected last
-src_buffer
-csr             event counters count while their gate is open, so that
-                ``edge_valid`` stays out of the incrementer
-=============== ==============================================================
+================================= ============================================================
+Unit                              Change
+================================= ============================================================
+tag_lookup                        only the macro word compared in the decision cycle, the hold
+                                  and write compares registered a cycle ahead, every
+                                  hit-dependent term built for both outcomes and selected last
+score_output                      slot logic and output gate enable selected last by
+                                  ``score_ready``, which stays unregistered
+miss_ctrl                         AR load and address gate enable selected last by
+                                  ``axi_arready``
+fill_path, edge_input, src_buffer next states of the R, edge and source inputs built for both
+                                  values of the port and selected last
+csr                               event counters count while their gate is open, so that
+                                  ``edge_valid`` stays out of the incrementer
+================================= ============================================================
 
 Synthesis at 833 ps reads all three threshold flavours and gives LVT and
 SLVT cells to the cones that the paths name, so the library order is
@@ -442,7 +497,8 @@ placed standard cells             33,742        34,164
 3.4 Open
 --------
 
-The items below stay open in ``signoff/pending``.
+The items below stay open. The mutants and the register skew are misses
+that stand in ``signoff/pending``.
 
 =============================== ==============================================
 Item                            Figure and cause
@@ -456,13 +512,16 @@ Mutants, full draw              24 of 30 caught, 26 needed. Survivors 14, 16,
                                 survivor 8 changes ``score_data`` only while
                                 ``score_valid`` is low. Both were run through
                                 the sequential equivalence job ("Closure of
-                                the 833 ps grade", section 6).
+                                the 833 ps grade", section 6). The testbench
+                                is locked for the grade, so no test can be
+                                added.
 Register skew                   60 ps at SS against the derived 53 ps, between
                                 a fill data register and bank 0's clock. Three
                                 layouts were tried and the best is kept. Setup
                                 and hold are met on every path.
 SRAM figures                    estimates, from typical views
-Idle ratio at SS                12.3%, above the 12% judged at TT
+Idle ratio at SS                12.3%, above the 12% judged at TT. Release
+                                2.1 brings it to 10.4%
 Hold at FF                      +7.7 ps
 =============================== ==============================================
 
@@ -617,16 +676,17 @@ Mutants, full draw              25 of 30 caught, 26 needed, in both releases
                                 valid output. Sign-off's proofs of 8 and 16
                                 found outputs that differ, and the others
                                 were not decided. Its proofs and its analysis
-                                of SRAM pins stop at fixed CPU limits that
-                                ``patience`` does not raise, and the rows are
-                                marked as a fault of the command (Mutant
-                                survivors of the frozen RTL, sections 2 and
-                                3).
+                                of SRAM pins stop at fixed CPU limits (20 s
+                                and 14 s) that ``patience`` does not raise,
+                                and the rows are marked as a fault of the
+                                command (Mutant survivors of the frozen RTL,
+                                sections 2 and 3).
 =============================== ==============================================
 
 The SRAM timing, power and IR figures are estimates, because the macros'
 views are typical only. The SRAMs have no layout in the kit, so the GDS holds
-them as empty cells that stand for their LEF.
+them as empty cells that stand for their LEF. Hold margin at FF is +6.9 ps
+in both releases.
 
 5.2 Changes since the last full sign-off
 ----------------------------------------
@@ -646,3 +706,292 @@ The changes below came after the full sign-off of commit 4fc7fe1.
   power datasheet.
 - ``make views`` builds every hand-off view, and the integration notes cover
   the placement of 32 copies.
+
+6 Results of every release
+==========================
+
+6.1 Sources of the figures
+--------------------------
+
+The 1.0 figures come from the layout of commit 9ba1ce3, its full ``signoff
+run`` (``runs/signoff_report.txt``, ``runs/signoff.csv``) and its ``make
+own-checks`` (``runs/own_checks_report.txt``). The 1.1 figures come from the
+ECO layout of commit 1dfed3d, its full sign-off and ``make eco-own-checks``
+("BUSY_CYCLES ECO of release 1.1"). The 2.0 figures come from the grade's
+layout built from commit 97035f0, its full ``signoff run
+signoff/sddmm_engine_1200.toml --record`` and ``make grade-own-checks``
+("Closure of the 833 ps grade (2.0)", ``runs/grade_signoff_report.txt``).
+The 2.1 figures come from its layout built from the scripts of commit
+81dce7a, its full ``signoff run signoff/sddmm_engine_1200_spare.toml
+--record`` and ``make spare-own-checks`` ("Release 2.1: spare cells and
+leakage recovery", ``runs/spare_signoff_report.txt``). The 2.2 figures come
+from its layout built from the scripts of commit a7dff3d on 2.1's final
+database, its full ``signoff run signoff/sddmm_engine_1200_metal.toml
+--record`` and ``make metal-own-checks`` ("Release 2.2: metal-only ECO on
+release 2.1", ``runs/metal_signoff_report.txt``).
+
+Each layout was rebuilt by the clean ``make signoff`` runs listed below, and
+1.0 and 1.1 were also rebuilt byte for byte by the flow of the grade's
+commits.
+
+================ ============================================ ============ ==============================================
+Clean run        Layouts rebuilt                              Exit         Record
+================ ============================================ ============ ==============================================
+1f3d6dd          1.0 and 1.1, byte for byte                   0            "Sign-off of releases 1.0 and 1.1 from a clean
+                                                                           checkout"
+1e6a3a6          1.0, 1.1 and 2.0, byte for byte              0            "Sign-off of releases 1.0, 1.1 and 2.0 from a
+                                                                           clean checkout"
+75d7d66, ce18714 1.0 to 2.1, byte for byte as commits 1e6a3a6 0            "Sign-off of releases 1.0 to 2.1 from a clean
+                 and 81dce7a build them                                    checkout"
+01a4fe3          1.0 to 2.1 byte for byte as before, and 2.2  0, in 66     "Sign-off of releases 1.0 to 2.2 from a clean
+                 as its record's build                        minutes      checkout"
+================ ============================================ ============ ==============================================
+
+6.2 Targets and results
+-----------------------
+
+The targets are set against each release's figures below. A limit marked
+1.x or 2.0 applies to that line, and one marked 2.1 or 2.2 to that release
+alone. Power ratios are judged at TT, with SS and FF in brackets.
+
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Target                   | Limit            | 1.0            | 1.1 ECO        | 2.0 grade      | 2.1 spares       | 2.2 metal        | Run                      |
+|                          |                  | (``9ba1ce3``)  | (``1dfed3d``)  | (``97035f0``)  | (``81dce7a``)    | (``a7dff3d``)    |                          |
++==========================+==================+================+================+================+==================+==================+==========================+
+| ``clk`` period at SS     | 943 ps (1.x),    | 943 ps         | 943 ps         | 833 ps         | 833 ps           | 833 ps           | constraints              |
+|                          | 833 ps (2.0)     |                |                |                |                  |                  |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Setup slack at SS,       | >= 0 ps          | +48.7 ps       | +45.5 ps       | +29.7 ps       | +18.6 ps         | +18.6 ps         | full sign-off, slack     |
+| ``func``                 |                  |                |                |                |                  |                  |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Setup slack at SS,       | >= 0 ps          | +188 ps        | +195 ps        | +152 ps        | +145 ps          | +145 ps          | full sign-off, slack     |
+| ``shift``                |                  |                |                |                |                  |                  |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Hold slack, every corner | >= 0 ps          | +6.9 ps (FF)   | +6.9 ps (FF)   | +7.7 ps (FF)   | +7.2 ps (FF)     | +4.9 ps (FF)     | full sign-off, slack     |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Sustained rate on hits   | <= 8.0 cycles    | 8.000          | 8.000          | 8.000          | 8.000            | 8.000            | testbench                |
+|                          | per edge         |                |                |                |                  |                  | ``+test=workload``       |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Sign-off                 | SIGNOFF PASS     | SIGNOFF OPEN   | SIGNOFF OPEN   | SIGNOFF OPEN   | SIGNOFF OPEN (28 | SIGNOFF OPEN (28 | full sign-off            |
+|                          |                  | (28 passed)    | (29 passed,    | (29 passed,    | passed, frozen   | passed, frozen,  |                          |
+|                          |                  |                | frozen         | frozen outline | and record       | goals and record |                          |
+|                          |                  |                | included)      | and pins and   | included; 27 in  | included)        |                          |
+|                          |                  |                |                | record         | the ``--record`` |                  |                          |
+|                          |                  |                |                | included)      | run)             |                  |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Mutants, full draw       | 26 of 30 caught  | 25 of 30       | 25 of 30       | 24 of 30       | 24 of 30         | 25 of 30         | full sign-off; "Mutant   |
+|                          |                  |                |                |                |                  |                  | survivors of the frozen  |
+|                          |                  |                |                |                |                  |                  | RTL", "Closure of the    |
+|                          |                  |                |                |                |                  |                  | 833 ps grade (2.0)",     |
+|                          |                  |                |                |                |                  |                  | section 6                |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Mutants, control draw    | 14 of 20 caught  | 18 of 20       | 18 of 20       | 18 of 20       | 18 of 20         | 18 of 20         | full sign-off            |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Coverage                 | 90% of lines and | 100% lines,    | pass           | 100% lines,    | 100% lines, 100% | 100% lines,      | full sign-off            |
+|                          | branches         | 99.75%         |                | 100% branches  | branches         | 99.8% branches   |                          |
+|                          |                  | branches       |                |                |                  |                  |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Proofs of the RTL        | every rewritten  |                |                | 7 of 7         | 2.0's RTL        | 2.0's RTL        | ``make grade-proofs``    |
+| rewrites                 | unit equal to    |                |                |                |                  |                  |                          |
+|                          | 1.1              |                |                |                |                  |                  |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Placed cells             | about 34,000     | 33,508 (27,048 | 33,742 (27,520 | 34,164 (27,593 | 36,586 (28,820   | 36,586 (2.1's    | final layout             |
+|                          |                  | synthesized)   | synthesized)   | synthesized)   | in the reference | cells, 4 spares  |                          |
+|                          |                  |                |                |                | netlist with     | used)            |                          |
+|                          |                  |                |                |                | spares)          |                  |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Outline                  | about 1.4:1, 54% | core 166.8 x   | the same       | the same,      | the same, 55.2%  | 2.1's            | ``make                   |
+|                          | start            | 119.1 um,      |                | 54.3% start    | start            |                  | check-utilization``      |
+|                          |                  | 54.0%          |                |                |                  |                  |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Die area                 | 20,000 to 21,000 | 20,484 um2     | 20,484 um2     | 20,484 um2     | 20,484 um2       | 20,484 um2       | full sign-off, goals     |
+|                          | um2              |                |                |                |                  |                  |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Outline, pins, pin order | unchanged        |                | unchanged      | unchanged      | unchanged        | unchanged        | full sign-off, frozen    |
+| of 1.0                   |                  |                |                |                |                  |                  |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| SLVT share of cells      | <= 25%           | 4.1%           | 4.1%           | 12.3%          | 2.4%             | 2.4%             | ``make check-vt``        |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Idle / full-load cell    | <= 12% at TT     | 9.1% (SS       | 9.0% (SS       | 9.0% (SS       | 8.7% (SS 10.4%,  | 8.0% (SS 9.5%,   | ``make check-power``;    |
+| power                    |                  | 11.1%, FF      | 11.1%, FF      | 12.3%, FF      | FF 8.6%)         | FF 7.9%)         | "sddmm_engine: Power",   |
+|                          |                  | 8.9%)          | 8.9%)          | 8.7%)          |                  |                  | "sddmm_engine 833 ps     |
+|                          |                  |                |                |                |                  |                  | grade: Power",           |
+|                          |                  |                |                |                |                  |                  | "sddmm_engine release    |
+|                          |                  |                |                |                |                  |                  | 2.1: Power",             |
+|                          |                  |                |                |                |                  |                  | "sddmm_engine release    |
+|                          |                  |                |                |                |                  |                  | 2.2: Power"              |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Partial / full-load cell | <= 40% at TT     | 34.2% (SS      | 34.6% (SS      | 33.9% (SS      | 34.5% (SS 35.5%, | 33.1% (SS 34.0%, | ``make check-power``     |
+| power                    |                  | 35.4%, FF      | 35.7%, FF      | 35.7%, FF      | FF 34.5%)        | FF 33.1%)        |                          |
+|                          |                  | 34.2%)         | 34.6%)         | 33.8%)         |                  |                  |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Static IR drop per rail  | <= 3%            | 2.16% VDD,     | 2.16% VDD,     | 2.43% VDD,     | 2.44% VDD, 2.34% | 2.43% VDD, 2.34% | full sign-off, ir        |
+|                          |                  | 2.08% VSS      | 2.08% VSS      | 2.34% VSS      | VSS              | VSS              |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Register skew, ``clk``   | <= 90 ps (1.x),  | 61 ps (SS), 33 | 61 ps (SS), 33 | 60 ps (SS,     | 61 ps (SS,       | 61 ps (SS,       | ``make check-clocks``    |
+|                          | 53 ps (2.0)      | ps (FF)        | ps (FF)        | missed), 32 ps | missed), 40 ps   | missed), 40 ps   |                          |
+|                          |                  |                |                | (FF)           | (FF)             | (FF)             |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Tag macro after the miss | <= 53 ps (2.0)   |                |                | +25 ps (SS)    | +22 ps (SS)      | +22 ps (SS)      | ``make                   |
+| entries                  |                  |                |                |                |                  |                  | grade-check-clocks``     |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Root gate lead, ``clk``  | <= 570 ps (1.x), | 120 to 250 ps  | 120 to 250 ps  | 220 to 253 ps  | 121 to 263 ps    | 121 to 254 ps    | ``make check-clocks``    |
+|                          | 463 ps (2.0)     |                |                | (SS)           | (SS)             | (SS)             |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Port register offset,    | <= 47 ps (1.x),  | 13 ps (SS)     | 12 ps (SS)     | 10 ps (SS)     | 15 ps (SS)       | 15 ps (SS)       | ``make check-clocks``    |
+| ``clk``                  | 41 ps (2.0)      |                |                |                |                  |                  |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Cell leakage, full load, | <= 0.35 mW (2.1) |                |                | 0.407 mW       | 0.190 mW         | 0.186 mW         | ``make                   |
+| SS                       |                  |                |                |                |                  |                  | spare-check-leakage``    |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Spare clusters within    | 12.5 um, 8.8 um  |                |                |                | 87 clusters,     | 87 clusters, 4   | ``make                   |
+| reach of every placed    | in the control   |                |                |                | 1,227 cells,     | cells used,      | spare-check-spares``     |
+| cell                     | strip (2.1)      |                |                |                | farthest cell    | farthest cell    |                          |
+|                          |                  |                |                |                | 11.8 / 8.4 um    | 11.8 / 8.4 um    |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Control units, clock     | none swapped     |                |                |                | none (3,639      | none (2.1's      | ``make                   |
+| tree and spares          | (2.1)            |                |                |                | swaps elsewhere) | swaps kept)      | spare-check-recovery``   |
+| unswapped by the         |                  |                |                |                |                  |                  |                          |
+| recovery                 |                  |                |                |                |                  |                  |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| DRC, LVS                 | clean            | pass, pass     | pass, pass     | pass, pass     | pass, pass       | pass, pass       | full sign-off            |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| ECO cells added /        | <= 472 / 64      |                | 289 / 55       |                |                  | 0 / 0            | full sign-off, frozen    |
+| removed                  |                  |                |                |                |                  |                  |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| ECO cells resized /      | 0 / 0            |                | 0 / 0          |                |                  | 0 / 0            | full sign-off, frozen    |
+| moved                    |                  |                |                |                |                  |                  |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| ECO nets rerouted        | <= 1,416         |                | 572            |                |                  | 183 (at most     | full sign-off, frozen    |
+|                          |                  |                |                |                |                  | 184)             |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Constrained check,       | pass             | pass           | pass           | pass           | 68 chain inputs  | pass             | full sign-off,           |
+| ``func`` and ``shift``   |                  |                |                |                | behind spare     |                  | constrained              |
+|                          |                  |                |                |                | flops open       |                  |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| Layers M6 to M9 and      | unchanged (2.2)  |                |                |                |                  | unchanged        | full sign-off, frozen    |
+| their vias               |                  |                |                |                |                  |                  |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+| FILL_ERROR cleared by a  | STATUS[3] equal  |                |                |                |                  | pass on the RTL  | testbench                |
+| FILL_ERRORS write at     | to FILL_ERRORS   |                |                |                |                  | copy, the        | ``+test=errors``, gate   |
+| idle                     | != 0 (2.2)       |                |                |                |                  | reference and    | simulation               |
+|                          |                  |                |                |                |                  | the routed       |                          |
+|                          |                  |                |                |                |                  | netlist          |                          |
++--------------------------+------------------+----------------+----------------+----------------+------------------+------------------+--------------------------+
+
+6.3 Closed work
+---------------
+
+The work below is closed.
+
+- RTL, testbench (12 runs), protocol models and the reference model.
+- Layout to GDS and the hand-off views (``make views``, ``make
+  metal-views``) of every release, with setup and hold met in ``func`` and
+  ``shift`` at every corner, no router or DRC violation and LVS clean.
+- Release 1.1. BUSY_CYCLES is at register index 0x0E, made as a scripted ECO
+  on the routed 1.0 database. Placement, clock tree, pins and outline of 1.0
+  are kept but for the new cells, the LEF abstract is unchanged, and the 1.0
+  sources and scripts are as released.
+- Release 2.0. The 1.1 function runs at 833 ps on the released die and pins,
+  with an unchanged LEF abstract. Seven units are rewritten at fixed latency
+  (``grade/rewrites.patch``), each proved equal to its 1.1 unit by sequential
+  equivalence and run in lockstep with it, a fill completing or failing at
+  every offset against an edge in lookup included. The locked 1.1 testbench
+  passes unchanged at 833 ps. The plan's review findings GR-01 to GR-05 and
+  the reviews of the rewrites are answered in "Design Review Findings". The
+  flow scripts that the grade shares take its settings only from the
+  environment, and 1.0 and 1.1 rebuilt byte for byte with them.
+- Release 2.1. The 87 spare clusters (1,227 cells) lie within 12.5 um of
+  every placed cell and 8.8 um in the control strip, clocked behind their own
+  gates and in the scan chains. The leakage recovery by like-footprint Vt
+  swaps leaves the control units, the clock tree and the spares as the flow
+  sets them. Leakage at SS full load is 0.190 mW and the idle ratio 10.4% at
+  SS. The die, pins, pin order and LEF abstract are those of 2.0. The plan's
+  review findings GS-01 to GS-04 are answered in "Design Review Findings".
+- Release 2.2. STATUS[3] FILL_ERROR is set by a counted fill failure and
+  cleared by a FILL_ERRORS write or reset. It sits on a spare flop of cluster
+  4 clocked by the FILL_ERRORS counter's gate, with a spare OAI21 and
+  inverter into read data bit 3 and a spare buffer for hold. Every cluster
+  gate's enable moved to its TIEHI, so all spare flops are clocked in both
+  modes, sign-off's constrained check passes in ``func`` and ``shift``, and
+  the Liberty models gain the ``scan_in[2]`` arcs. No cell is added,
+  removed, moved or resized. 183 nets are rerouted on M2 to M5, and M6 to M9
+  with their vias are unchanged (sign-off's frozen check). The LEF abstract
+  is 2.1's byte for byte. The plan's review findings ME-01 to ME-03 are
+  answered in "Design Review Findings".
+- The grade's mutation survivors 8 and 10 were run through the sequential
+  equivalence job against the unmutated units (``make
+  grade-survivor-proofs``, "Closure of the 833 ps grade (2.0)", section 6).
+- Every project check passes on 1.0 and 1.1, all but the clock check on 2.0
+  and 2.1, and all but the clock check and the routed equivalence job on
+  2.2. They cover scan shift, unknown outputs after reset, power ratios at TT
+  (reported at SS and FF too), utilization, clock figures and the SLVT share.
+- FF views of the RVT XOR2 and XNOR2 cells draw STA-1111 where a session
+  reads TT first ("FF timing and power of the RVT XOR2 cells"). Sign-off
+  reads FF alone and times every arc.
+
+The planned size was corrected from about 50,000 to about 34,000 placed cells
+at eight lanes, the most the statement allows. Nothing is padded and no
+function is cut ("Lane count from the cell count"). RTL freeze of 1.x stands
+at commit 4fc7fe1, and the RTL of 1.x and the testbench are locked.
+
+6.4 Checks by release
+---------------------
+
+``make ci`` runs the reference model's tests, ``signoff run --only
+lock,design,bench,mutants,coverage``, the flow through global placement with
+its end checks, the equivalence of the placed netlist with the RTL, the
+floorplan check with its fault cases and ``signoff run --early`` on the
+placed DEF. It adds the checks of each later release listed below.
+
+======= ======================================================================
+Release Checks in ``make ci``
+======= ======================================================================
+1.1     the patched register unit bench, and ``signoff run
+        signoff/sddmm_engine_eco.toml --only lock,design,bench`` on the
+        patched copy
+2.0     the proofs of the rewrites and the lockstep benches, each with its
+        fault cases, ``signoff run signoff/sddmm_engine_1200.toml --only
+        lock,design,bench``, the grade's flow through global placement, the
+        equivalence of its placed netlist with its RTL, its floorplan check
+        and ``signoff run --early`` on its placed DEF
+2.1     the flow through global placement with the spare clusters, the
+        equivalence of the placed netlist with the RTL, the floorplan check,
+        ``signoff run --early`` and the spare check with its fault cases on
+        the placed layout
+2.2     the patched register unit bench, and ``signoff run
+        signoff/sddmm_engine_1200_metal.toml --only lock,design,bench`` on
+        the patched copy
+======= ======================================================================
+
+The grade's, 2.1's and 2.2's mutant and coverage checks, 2.1's recovery,
+leakage and shift checks and the 2.2 layout ECO need the routed layouts, so
+they run in ``make signoff``. That target rebuilds the five releases from a
+clean checkout to GDS and the hand-off views. It runs each sign-off and each
+set of the project's own checks with their fault cases, the grade's proofs,
+lockstep benches and survivor proofs, the FILL_ERROR fault cases, and 2.1's
+and 2.2's view comparisons, in two lanes once 1.0, 2.1 and the 2.2 ECO
+stand.
+
+The targets below run outside CI.
+
+============================ ================================================
+Result                       Targets
+============================ ================================================
+Hand-off views of 1.0 to 2.1 ``make views`` (1.1 in ``build/eco/flow/views/``,
+                             2.0 in ``build/grade/flow/views/``, 2.1 in
+                             ``build/spare/flow/views/``)
+Hand-off views of 2.2        ``make metal-views``
+                             (``build/metal/flow/views/``)
+View comparisons             ``make eco-compare``, ``make grade-compare``,
+                             ``make spare-compare`` and ``make
+                             metal-compare``
+Power datasheets             ``make power-table``, ``make
+                             grade-power-table``, ``make spare-power-table``
+                             and ``make metal-power-table``
+Worst paths by group         ``make grade-paths`` and ``make spare-paths``
+Leakage by class             ``make grade-leakage-table`` and ``make
+                             spare-leakage-table``
+Protocol models              ``make model`` (the two Murphi models, Debian
+                             package rumur)
+============================ ================================================
