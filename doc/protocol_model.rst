@@ -408,3 +408,100 @@ replay as busy (Design Review Findings, DR-04).
 Expected: Z stalls until P has read word 7, then takes P's way. P is scored
 from X's row. The fault shows only with a fast read slave, so the test
 returns every burst one to three cycles after its AR.
+
+7 The 256-line derivative
+=========================
+
+7.1 Behaviour
+-------------
+
+Release 3.0 reads a bank only for even lane words and takes each odd word
+from the half register ("Design Specification of the 256-line derivative",
+section 3). The lookup model covers it with the constant ``HALF_REGISTER``.
+With it set, a fill write delays only an even word, and the last word reads
+no bank. An edge's use of its line ends when the last word is issued, which
+frees the line and counts the edge off its miss entry, so both rules follow
+one event as the specification requires. With the constant clear the model
+is the released one, and ``make model`` gives the figures of section 5.2.
+
+The sizes are those of section 3.2. Two words per edge are the fewest at
+which the last word reads no bank. The derivative's two tag macros appear as
+the model's one, because a tag write occupies both for a cycle and the
+forwarding compares the whole set, which is what the model's macro does.
+
+7.2 Results
+-----------
+
+``make model-lines`` builds the variant from ``murphi/lookup.m`` by checked
+sed edits, runs it, and runs a second variant that must fail. In that variant
+(``RELEASE_AT_READ``) the miss entry is freed only at a bank read of the last
+word, as in the releases. The last run was made on a shared machine with the
+verifier held to four threads (``--threads 4`` added to ``LOOKUP_FLAGS``),
+and the whole target took 4 min 23 s. The released ``make model`` was run again
+in the same way after the constants were added. Every model and variant gave
+the states of section 5.2, the lookup model 11,583,361 states and 69,040,994
+rules fired in 246 s, and the whole target took 7 min 31 s.
+
+=================== ============ ============= ======== ==============
+Model               States       Rules fired   Time     Result
+=================== ============ ============= ======== ==============
+lookup_lines        11,553,921   68,834,722    255 s    no error
+=================== ============ ============= ======== ==============
+
+The variant is listed below.
+
+========================= ============================== ================================ ========== ========
+Variant                   Restored rule                  Fault found                      States     Trace
+========================= ============================== ================================ ========== ========
+lookup_lines_bank_release entry freed at a bank read of  parked counts match the queue    55,451     8 cycles
+                          the last word                  (invariant)
+========================= ============================== ================================ ========== ========
+
+7.3 Counterexample
+------------------
+
+The trace below was found by ``lookup_lines_bank_release``. Edges A to E go
+to one destination X, and the read slave returns the burst in the cycle after
+its AR. D and E take no part in the fault.
+
+====== ================================= ======================================
+Cycle  Stimulus                          Engine
+====== ================================= ======================================
+1      edge A                            A enters L1
+2      edge B                            A reads the tag macro
+3      edge C                            A misses and allocates entry 0, B
+                                         moves to L2
+4      ``arready`` = 1                   AR for X. B merges with entry 0, C
+                                         waits in L1 for the tag write
+5      R beat for X, OKAY, last, edge D  fill complete, C moves to L2
+6      edge E                            C hits, A is taken for replay
+7                                        A reads the bank for word 0
+8                                        A's word 1 is issued from the half
+                                         register and A is scored, but no bank
+                                         read frees A from entry 0, so the
+                                         entry counts two parked edges where B
+                                         alone is left
+====== ================================= ======================================
+
+With this rule no entry is ever freed. After eight misses every entry is
+held, the lookup stalls and ``edge_ready`` stays low. The testbench copy's
+``entry_release`` run sends rounds of eight misses, each after the last has
+finished, and checks that every round is fetched and that MISS_HELD falls
+once its edges are scored.
+
+7.4 Left out
+------------
+
+Besides what section 3.3 leaves out, the derivative run leaves out the
+following.
+
+- The half register's contents. An odd word takes the data that the even
+  word before it read, and the line stays busy until the odd word is issued,
+  so a fill of that line is already an error of the model.
+- Lane words 2 to 5, so a fill that delays an even read after an odd word of
+  the same edge is not modelled. The ``fill_collision`` run covers it.
+- The leaf gate of the valid and LRU bits. The model writes those bits in
+  every cycle that changes them, and the ``merge_after_allocate`` run covers
+  the gate's enable.
+- The bank of a line. The model's two sets stand for two banks, so a fill
+  delays only reads of its own set.

@@ -29,6 +29,15 @@ const
   -- with FILL_ERROR from a burst that was requested before it arrived.
   MATCH_FAILED  : false;
 
+  -- Set to true for the 256-line derivative. Even words read the bank and
+  -- odd words take the upper half of that read from the half register, so
+  -- the last word reads no bank and a fill never delays it.
+  HALF_REGISTER : false;
+
+  -- Set to true to free a miss entry only at a bank read of the last word,
+  -- as the releases do. With the half register that read never comes.
+  RELEASE_AT_READ : false;
+
 -- ------------------------------------------------------------------------------
 -- Types
 -- ------------------------------------------------------------------------------
@@ -360,6 +369,8 @@ ruleset offer: Offer; arready: boolean; response: Response; flush: boolean do
     l1_takes        : boolean;
 
     -- lane issue
+    reads_bank      : boolean;
+    blocked         : boolean;
     finishing       : boolean;
     lane_free       : boolean;
     pop_hit         : boolean;
@@ -542,10 +553,14 @@ ruleset offer: Offer; arready: boolean; response: Response; flush: boolean do
     -- ==========================================================================
 
     finishing := false;
+    reads_bank := false;
+    blocked := false;
     if lane_valid then
       -- A fill write wins the bank and the read becomes a bubble.
-      if !(fill & fill_set = set_of(lane_dest)) then
-        if !lane_error then
+      reads_bank := !HALF_REGISTER | lane_word % 2 = 0;
+      blocked := reads_bank & fill & fill_set = set_of(lane_dest);
+      if !blocked then
+        if reads_bank & !lane_error then
           assert line[set_of(lane_dest)][lane_way].owner = lane_dest
                  & line[set_of(lane_dest)][lane_way].beats = BEATS
                  "edge read a line that does not hold its destination";
@@ -556,9 +571,11 @@ ruleset offer: Offer; arready: boolean; response: Response; flush: boolean do
             assert complete(lane_entry) "replay ran before its fill completed";
             assert lane_error = (entry[lane_entry].state = FAILED)
                    "fill error flag mismatch";
-            entry_next[lane_entry].parked := entry_next[lane_entry].parked - 1;
-            if entry_next[lane_entry].parked = 0 then
-              free_entry(entry_next[lane_entry]);
+            if reads_bank | !RELEASE_AT_READ then
+              entry_next[lane_entry].parked := entry_next[lane_entry].parked - 1;
+              if entry_next[lane_entry].parked = 0 then
+                free_entry(entry_next[lane_entry]);
+              end;
             end;
           end;
           if lane_error then
@@ -577,7 +594,7 @@ ruleset offer: Offer; arready: boolean; response: Response; flush: boolean do
     -- ==========================================================================
 
     -- lane
-    if lane_valid & !finishing & !(fill & fill_set = set_of(lane_dest)) then
+    if lane_valid & !finishing & !blocked then
       lane_word := lane_word + 1;
     end;
     if finishing then clear_lane(); end;

@@ -15,7 +15,7 @@ LOOKUP_FLAGS   := --deadlock-detection stuttering --pack-state off
 # the same shortest trace on every run.
 VARIANT_FLAGS  := --threads 1
 
-.PHONY: model model-tools
+.PHONY: model model-lines model-tools
 .PRECIOUS: $(MURPHI_BUILD)/%.c $(MURPHI_BUILD)/%.bin
 
 model: $(MURPHI_BUILD)/messages.log \
@@ -24,6 +24,9 @@ model: $(MURPHI_BUILD)/messages.log \
        $(MURPHI_BUILD)/lookup_match_failed.trace \
        $(MURPHI_BUILD)/lookup_plan_gate.trace \
        $(MURPHI_BUILD)/lookup_plan_gate_stall.trace
+
+model-lines: $(MURPHI_BUILD)/lookup_lines.log \
+             $(MURPHI_BUILD)/lookup_lines_bank_release.trace
 
 model-tools:
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
@@ -59,6 +62,22 @@ $(MURPHI_BUILD)/lookup_plan_gate_stall.m: murphi/lookup.m | $(MURPHI_BUILD)
 	grep -q '^  ARREADY_GATED *: true;' $@
 
 # ------------------------------------------------------------------------------
+# 256-line derivative
+# ------------------------------------------------------------------------------
+
+$(MURPHI_BUILD)/lookup_lines.m: murphi/lookup.m | $(MURPHI_BUILD)
+	sed -e 's/^\(  HALF_REGISTER *:\) false;/\1 true;/' $< > $@
+	grep -q '^  HALF_REGISTER *: true;' $@
+
+# The release waits for a bank read of the last word, which the half
+# register never makes.
+$(MURPHI_BUILD)/lookup_lines_bank_release.m: murphi/lookup.m | $(MURPHI_BUILD)
+	sed -e 's/^\(  HALF_REGISTER *:\) false;/\1 true;/' \
+	    -e 's/^\(  RELEASE_AT_READ *:\) false;/\1 true;/' $< > $@
+	grep -q '^  HALF_REGISTER *: true;' $@
+	grep -q '^  RELEASE_AT_READ *: true;' $@
+
+# ------------------------------------------------------------------------------
 # Verifiers
 # ------------------------------------------------------------------------------
 
@@ -69,6 +88,10 @@ $(MURPHI_BUILD)/messages_%.c: $(MURPHI_BUILD)/messages_%.m | model-tools
 	$(RUMUR) --quiet $(MESSAGES_FLAGS) $(VARIANT_FLAGS) --output $@ $<
 
 $(MURPHI_BUILD)/lookup.c: murphi/lookup.m | model-tools $(MURPHI_BUILD)
+	$(RUMUR) --quiet $(LOOKUP_FLAGS) --output $@ $<
+
+# The derivative's full run searches on every thread, like the released model.
+$(MURPHI_BUILD)/lookup_lines.c: $(MURPHI_BUILD)/lookup_lines.m | model-tools
 	$(RUMUR) --quiet $(LOOKUP_FLAGS) --output $@ $<
 
 $(MURPHI_BUILD)/lookup_%.c: $(MURPHI_BUILD)/lookup_%.m | model-tools
@@ -93,6 +116,7 @@ $(MURPHI_BUILD)/messages_match_failed.trace: FAULT := FILL_ERROR from a burst re
 $(MURPHI_BUILD)/lookup_match_failed.trace:   FAULT := FILL_ERROR from a burst requested before
 $(MURPHI_BUILD)/lookup_plan_gate.trace:      FAULT := AR handshake while the miss gate is closed
 $(MURPHI_BUILD)/lookup_plan_gate_stall.trace: FAULT := parked edges name a live entry
+$(MURPHI_BUILD)/lookup_lines_bank_release.trace: FAULT := parked counts match the queue
 
 $(MURPHI_BUILD)/%.trace: $(MURPHI_BUILD)/%.bin
 	! $< > $@.run 2>&1
