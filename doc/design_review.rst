@@ -14,11 +14,11 @@ statement of work and the plan. A second review of the plan later worked four
 more cases through it. The plan of the 833 ps grade had a review of its own
 (section 4), and its RTL rewrites were worked through, before they were
 taken, by reviewers who saw only the statement of work, the plans and the
-RTL (section 5). The plans of releases 2.1 and 2.2 were reviewed in the
-same way (sections 6 and 7). Each finding below gives the failing case, its
+RTL (section 5). The plans of releases 2.1, 2.2 and 3.0 were reviewed in
+the same way (sections 6 to 8). Each finding below gives the failing case, its
 severity, the fix and the test or run that covers it. Run names are the
-testbench's plusargs ("Verification"). Every cover named here has
-run and passes, except where ``signoff/pending`` lists a
+testbench's plusargs ("Verification"). Every cover named in sections 2 to 7
+has run and passes, except where ``signoff/pending`` lists a
 miss.
 
 2 First review
@@ -245,3 +245,57 @@ pins and the constrained check with the gates' enables at 1, and found them
 sound. Hold on the FILL_ERROR flop's own scan path, whose clock the ECO
 moves, was not among them. It failed in the layout tool (-9.1 ps at FF) and
 was repaired with the cluster's spare buffer.
+
+
+8 Review of the 256-line derivative
+===================================
+
+The findings on the plan of release 3.0 (a cache of 256 lines, "Design
+Specification of the 256-line derivative") are listed below, with the fix
+taken into that specification and the test or run that covers each.
+
+======= ========== ================================================ ============================================== ==============================================
+ID      Severity   Failing case                                     Fix                                            Covered by
+======= ========== ================================================ ============================================== ==============================================
+DV-01   moderate   Destinations 5, 133 and 261 share set 5. The     The claim holds for at most two rows in a set. ``set_conflict`` (three rows of one set taken
+                   first source evicts row 5 for 261, and every     Beyond two the released LRU rule applies, as   by several sources in turn, MISSES and AR
+                   later source misses on all three, 3k bursts for  the specification now states                   requests counted against the LRU rule)
+                   k sources with 256 lines in the cache. The plan
+                   claimed one fetch per row for up to 256 rows
+DV-02   serious    Word 7 comes from the half register and reads no One event ends an edge's use of a line, for    The pipeline model's derivative run (``make
+                   bank, so the released rule that frees a miss     the busy line and for the entry alike: the     model-lines``), whose variant with the
+                   entry at the bank read of word 7 never fires.    issue of its lane word 7, the cycle after the  released rule fails, and ``entry_release``
+                   After eight misses every entry is held, the      granted read of bank word 3                    (eight misses that all finish, then eight
+                   lookup stalls and ``edge_ready`` stays low                                                      more)
+DV-03   moderate   The banks reach 147 + 2c um for a channel width  Trial global routes at 20 and 24 um come       The trial global routes at 20 and 24 um in the
+                   c. At 20 um the north-east strip is 21 um, at 24 before the outline is recorded at RTL freeze.  run record "Release 3.0: floorplan and trial
+                   um it is 13 um, and at the releases' pin density The top of the east channel is the skid        routes"
+                   (27 um) 6 um, which leaves no site for the       buffer's fallback site, about 60 um from its
+                   source-row skid buffer. The plan chose c after   farthest pin
+                   the outline was recorded
+DV-04   moderate   The 256-bit bank select and the half register    Both sit just south of each mouth, outside its The placed timing of the bank read and half
+                   (about 640 cells) were placed at the channel     blockage, and the bank read budget counts that register paths and the congestion map at
+                   mouths, inside their soft blockages.             wire (596 ps of 870)                           global route, in the same record
+                   Dropping the blockage puts about 1,000 input
+                   pins at the exit of the most congested nets
+DV-05   serious    The valid and LRU leaf gate did not open for an  The gate opens for every event that writes a   ``merge_after_allocate`` (an allocation, then
+                   allocation's victim clear. The victim way stays  valid or LRU bit, the victim clear and tag     an edge to the same destination in the next
+                   valid while the forwarded tag word already holds write included, and stays open in reset        cycle, which must merge)
+                   the new tag, so the next edge to that
+                   destination hits the evicted row and is scored
+                   wrongly with no flag
+======= ========== ================================================ ============================================== ==============================================
+
+The pipeline model's derivative run has been made and passes, and its
+variant fails as it must ("Protocol Models", section 7). The testbench runs
+and the layout figures come with the derivative's build and stay open until
+they pass.
+
+The review also worked through the following and found them sound: the macro
+sizes, pins and timing, 11,582 um2 of macros and the core of about 208 x
+149 um with its band of about 63 um south of the banks, the 567 north-edge
+pins on M5, the budgets of the changed paths, the macro powers (27.5 against
+14.5 mW), the mapping of lane words to bank words, forwarding across both tag
+macros on the full set, one bubble for each allocation, the retry of an even
+read lost to a fill, failed fills, the flush, and the reset and scan
+behaviour of the new gates.
