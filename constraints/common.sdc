@@ -17,6 +17,6 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
 # The SRAM macros have typical views only, so their delays carry 10% each way.
-set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28 */fakeregfile_64x64}]
+set typical_only [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late  1.10 -cell_delay $typical_only

@@ -60,6 +60,7 @@ proc leaf_nets {net} {
 # that clocks nothing else keeps its pin, since the builder balances that
 # gate's branch against the registers.
 set sram_clocks {}
+set sram_drivers {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -72,6 +73,7 @@ foreach inst [$block getInsts] {
         set lib_pin [lindex [get_lib_pins */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]] 0]
         if {[get_property $lib_pin is_clock] && [llength [leaf_nets $net]]} {
             dict lappend sram_clocks [list [$inst getName] [$net getName]] $iterm
+            dict set sram_drivers [list [$inst getName] [$net getName]] [driver_iterm $net]
             $iterm disconnect
         }
     }
@@ -94,13 +96,15 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buf -max_ske
 
 # An SRAM clock pin loads as much as 50 register clock pins. Each SRAM gets a
 # leaf buffer of its own beside its pins, fed from the net above the leaf
-# buffer nearest to them, so it arrives with the registers.
+# buffer nearest to them, so it arrives with the registers. The branch is
+# found from its driver, since the tree builder may rename a net that it
+# buffers.
 set dbu [$block getDbUnitsPerMicron]
 dict for {key iterms} $sram_clocks {
     lassign $key inst_name net_name
     lassign [pin_center [lindex $iterms 0]] pin_x pin_y
     set best ""
-    foreach leaf [leaf_nets [$block findNet $net_name]] {
+    foreach leaf [leaf_nets [[dict get $sram_drivers $key] getNet]] {
         set driver [driver_iterm $leaf]
         lassign [pin_center $driver] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -109,7 +113,14 @@ dict for {key iterms} $sram_clocks {
             set best_distance $distance
         }
     }
-    set feed [[[$best getInst] findITerm A] getNet]
+    # A gate whose branch the builder left without buffers feeds the SRAM
+    # from its own output.
+    set input [[$best getInst] findITerm A]
+    if {$input eq "NULL"} {
+        set feed [$best getNet]
+    } else {
+        set feed [$input getNet]
+    }
     set pins {}
     foreach iterm $iterms {
         $iterm connect $feed

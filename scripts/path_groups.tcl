@@ -52,7 +52,7 @@ set groups [list \
     "Multiplier stage 1 onwards"  [list -from [get_cells $lanes.u_mul.stage1_*] -to [get_cells $lanes.*]] \
     "Products to tree"            [list -from [get_cells $lanes.*] -to [get_cells u_lane_array.u_tree.*]] \
     "Inside the tree"             [list -from [get_cells u_lane_array.u_tree.*] -to [get_cells u_lane_array.u_tree.*]] \
-    "From the tag macro"          [list -from [get_cells u_tag_lookup.u_tag.u_macro]] \
+    "From the tag macros"         [list -from [get_cells u_tag_lookup.u_tag*.u_macro]] \
     "Lookup and miss control"     [list -from [get_cells {u_tag_lookup.* u_miss_ctrl.* u_replay_queue.*}] -to [get_cells {u_tag_lookup.* u_miss_ctrl.* u_replay_queue.* u_edge_input.* u_lane_issue.*}]] \
     "Bank reads"                  [list -from [get_cells u_bank_array.u_bank*.u_macro]] \
     "Root gate enables"           [list -to [get_pins -hierarchical u_clock_root.*/ENA]] \
@@ -61,6 +61,12 @@ set groups [list \
     "Input ports"                 [list -from [all_inputs]] \
     "Output ports"                [list -to [all_outputs]] \
 ]
+
+# The 256-line derivative's half register
+set half [get_cells -quiet u_bank_array.half_word*]
+if {[llength $half]} {
+    lappend groups "Half register" [list -from $half]
+}
 
 # ------------------------------------------------------------------------------
 # Report
