@@ -9,7 +9,7 @@ PYTHON  ?= python3
 
 .PHONY: all test ci ci-signoff ci-early model-test unit clean signoff
 
-all: final eco-final grade-final spare-final metal-final
+all: final eco-final grade-final spare-final metal-final lines-final
 
 include tools/tools.mk
 include tools/after.mk
@@ -25,6 +25,7 @@ include grade/survivors.mk
 include grade/spare.mk
 include scripts/spare_checks.mk
 include metal/metal.mk
+include lines/lines.mk
 include scripts/leakage.mk
 include tests/unit/control/unit.mk
 include tests/unit/datapath/unit.mk
@@ -51,24 +52,37 @@ EARLY_OUT ?= $(BUILD)/signoff/early
 ci-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF) -j 8 --out $(EARLY_OUT) --early $(PLACE_DEF)
 
-# The test command of the README.
-test: model-test ci-signoff place equiv check-floorplan check-floorplan-faults ci-early eco-ci grade-ci spare-ci \
-      metal-ci
+# The test command of the README. The derivative's part shares no build
+# with the releases', so the two run side by side, each in order.
+RELEASE_TESTS := model-test ci-signoff place equiv check-floorplan check-floorplan-faults ci-early eco-ci grade-ci \
+                 spare-ci metal-ci
+
+.PHONY: test-releases test-parts
+
+test:
+	@$(MAKE) --no-print-directory -j 2 test-parts
+
+test-parts: test-releases lines-ci
+
+test-releases:
+	@$(MAKE) --no-print-directory -j 1 $(RELEASE_TESTS)
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Release 1.0, the 1.1 ECO on its layout, the 833 ps grade, release 2.1 and
-# the 2.2 metal ECO on 2.1's layout, each with the command and the own
-# checks, then the grade's survivor proofs and each release's views against
-# those it replaces. Once 1.0's layout and views, 2.1's layout and views and
-# the 2.2 layout stand, which later parts read, two lanes run side by side.
-# Each part runs whatever the others give.
+# Release 1.0, the 1.1 ECO on its layout, the 833 ps grade, release 2.1,
+# the 2.2 metal ECO on 2.1's layout and the 3.0 derivative, each with the
+# command and the own checks, then the grade's survivor proofs and each
+# release's views against those it replaces. Once 1.0's layout and views,
+# 2.1's layout and views and the 2.2 layout stand, which later parts read,
+# the lanes run side by side. The derivative reads no other layout, so its
+# lane builds its own. Each part runs whatever the others give.
 SIGNOFF_LANE_1 := signoff-base signoff-eco signoff-metal metal-compare
 SIGNOFF_LANE_2 := signoff-grade grade-survivor-proofs signoff-spare spare-compare
+SIGNOFF_LANE_3 := signoff-lines
 
-.PHONY: signoff-lane-1 signoff-lane-2 signoff-layouts
+.PHONY: signoff-lane-1 signoff-lane-2 signoff-lane-3 signoff-layouts
 
 # 2.1's layout is finished before the ECO starts from it.
 signoff-layouts: spare-views
@@ -80,11 +94,17 @@ signoff-lane-1 signoff-lane-2: signoff-lane-%: $(FINAL_GDS) $(VIEWS) $(ECO_DESIG
 	    echo "$$part $$?" >> $(BUILD)/signoff_parts.status; \
 	done
 
+signoff-lane-3:
+	@for part in $(SIGNOFF_LANE_3); do \
+	    $(MAKE) -j 1 --no-print-directory $$part > $(BUILD)/signoff_$$part.log 2>&1; \
+	    echo "$$part $$?" >> $(BUILD)/signoff_parts.status; \
+	done
+
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff_parts.status
-	-@$(MAKE) --no-print-directory -j 2 signoff-lane-1 signoff-lane-2
+	-@$(MAKE) --no-print-directory -j 3 signoff-lane-1 signoff-lane-2 signoff-lane-3
 	@cat $(BUILD)/signoff_parts.status
-	@test $$(wc -l < $(BUILD)/signoff_parts.status) -eq $(words $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2))
+	@test $$(wc -l < $(BUILD)/signoff_parts.status) -eq $(words $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2) $(SIGNOFF_LANE_3))
 	@! grep -qv ' 0$$' $(BUILD)/signoff_parts.status
 
 views: eco-views grade-views spare-views

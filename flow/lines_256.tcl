@@ -1,0 +1,68 @@
+# ==============================================================================
+# lines_256.tcl        flow settings of the 256-line derivative, by stage
+# ==============================================================================
+
+# Read over flow/config.tcl. Plain 'set' lines only, because the floorplan
+# check reads them too.
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+set sram_cells           {fakeram7_256x256 fakeram7_64x28 fakeregfile_64x64}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The die is sized anew from the cells at 54% and 1.4:1. The channel width
+# between the banks of a pair was chosen by trial global routes ("Design
+# Specification of the 256-line derivative", section 5.2).
+set bank_cell            fakeram7_256x256
+set channel_width        20.0
+
+# Both tag macros side by side in the south-west, pins facing each other
+# across a channel wide enough for tapped rows, so that the compare between
+# them is equally far from both. The replay queue stands east of them.
+set tag_place            {2.0 20.0 MY 34.63 20.0 R0}
+set replay_place         {54.0 0.0 R0}
+
+# The source row pins spread over 44 um of the north edge from the
+# north-east corner, at the released pin pitch, over the strip and bank 3.
+set src_pin_width        44.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# The lanes' registers stand side by side along the top of the band under
+# the banks, between the two channel mouths, given from the core's lower
+# left as west, bottom, width and height (um). The multipliers, the adder
+# tree and the score FIFO take the band under them and east of them.
+set lane_band            {50.0 48.0 120.0 12.0}
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Radii from the 64 ps that a one-gate fix may cost at 943 ps ("Design
+# Specification of the 256-line derivative", section 8). The control strip
+# is the south-west group, the south edge under the lanes and the channel
+# between banks 0 and 1, as boxes from the core's lower left (um).
+set spare_radius         18.0
+set spare_control_radius 12.7
+set spare_control_boxes  {0.0 0.0 60.0 63.0 60.0 0.0 130.0 20.0 33.25 63.0 57.25 149.0}
+set spare_pitch_share    1.0
+set spare_sample_step    1.0
+
+# Ten cells a cluster, RVT, each with the inputs it ties low and high, then
+# the flops' own clock gate, and in the control strip a spare clock gate and
+# clock buffer. The flops' gate has its enable tied high from the start.
+set spare_logic          {inv0 INVx1 A {} inv1 INVx1 A {} nand NAND2x1 {A B} {} nor NOR2x1 {} {A B} aoi AOI21x1 {A1 A2 B} {} oai OAI21x1 {} {A1 A2 B} xor XOR2x2 {A B} {} buffer BUFx2 A {}}
+set spare_flops          2
+set spare_flop           SDFHx1
+set spare_gate           ICGx1
+set spare_gate_enable    high
+set spare_clock_buffer   BUFx16f_ASAP7_75t_R
+set spare_control_branch u_clock_root.u_miss_gate.u_cell
+set spare_other_branch   u_clock_root.u_lanes_gate.u_cell
