@@ -125,7 +125,13 @@ if {[info exists lane_band]} {
         set input_box($lane) [list $strip_west [expr {$band_top - round($lane_input_width * $dbu)}] \
             [expr {$strip_west + $pitch}] $band_top]
     }
-    set tree_boxes [list $band_east [$core yMin] [$core xMax] $band_top]
+
+    # The tree and the score FIFO take the box that tree_band gives
+    set tree_boxes {}
+    foreach {x1 y1 x2 y2} $tree_band {
+        lappend tree_boxes [expr {[$core xMin] + round($x1 * $dbu)}] [expr {[$core yMin] + round($y1 * $dbu)}] \
+            [expr {[$core xMin] + round($x2 * $dbu)}] [expr {[$core yMin] + round($y2 * $dbu)}]
+    }
 } else {
     lassign $lane_column width bottom height
     set column_west [expr {$bank_east + round($macro_halo * $dbu)}]
@@ -157,6 +163,63 @@ set cells [concat $tree_cells [fanin_logic $tree_cells]]
 lappend guides [guide_region tree $tree_boxes $cells]
 puts "lane guides: $lanes lanes of $count cells in all, adder tree and score FIFO of [llength $cells] cells"
 
+# Further units held where the floorplan puts them (unit_guides), each given
+# as a name, the instance patterns of its registers and boxes from the
+# core's lower left (um). The registers and the logic that feeds them are
+# guided as the lanes are.
+if {[info exists unit_guides]} {
+    foreach guide $unit_guides {
+        lassign $guide name patterns boxes
+        set cells {}
+        foreach inst [$block getInsts] {
+            if {[info exists guided([$inst getName])] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set plain [string map {\\ {}} [$inst getName]]
+            foreach pattern $patterns {
+                if {[string match $pattern $plain]} {
+                    lappend cells $inst
+                    set guided([$inst getName]) 1
+                    break
+                }
+            }
+        }
+        set cells [concat $cells [fanin_logic $cells]]
+        set region_boxes {}
+        if {[lindex $boxes 0] eq "mouths"} {
+            # A strip of the given depth under each bank channel's mouth,
+            # below its soft blockage and as wide as the channel with its
+            # halos
+            set depth [expr {round([lindex $boxes 1] * $dbu)}]
+            set halo [expr {round($macro_halo * $dbu)}]
+            set banks {}
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] getName] eq $bank_cell} {
+                    lappend banks [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin] [$inst getOrient]]
+                }
+            }
+            set banks [lsort -integer -index 0 $banks]
+            foreach west [lrange $banks 0 end-1] east [lrange $banks 1 end] {
+                if {[lindex $west 3] ne "MY"} {
+                    continue
+                }
+                set top [expr {min([lindex $west 2], [lindex $east 2]) - round($mouth_depth * $dbu)}]
+                lappend region_boxes [expr {[lindex $west 1] - $halo}] [expr {$top - $depth}] \
+                    [expr {[lindex $east 0] + $halo}] $top
+            }
+        } else {
+            foreach {x1 y1 x2 y2} $boxes {
+                lappend region_boxes [expr {[$core xMin] + round($x1 * $dbu)}] [expr {[$core yMin] + round($y1 * $dbu)}] \
+                    [expr {[$core xMin] + round($x2 * $dbu)}] [expr {[$core yMin] + round($y2 * $dbu)}]
+            }
+        }
+        lappend guides [guide_region $name $region_boxes $cells]
+        set unit_cells($name) $cells
+        set unit_boxes($name) $region_boxes
+        puts "unit guide $name: [llength $cells] cells"
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
@@ -169,6 +232,14 @@ remove_guides $guides
 set guides {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
     lappend guides [guide_region inputs$lane $input_box($lane) $lane_inputs($lane)]
+}
+
+# Units named in held_guides stay in their boxes to the end, as the lane
+# inputs do, so that timing cannot draw them into a channel.
+if {[info exists held_guides]} {
+    foreach name $held_guides {
+        lappend guides [guide_region held_$name $unit_boxes($name) $unit_cells($name)]
+    }
 }
 global_placement -timing_driven -density $place_density -incremental
 remove_guides $guides
