@@ -35,11 +35,23 @@ set src_pin_width        44.0
 # Placement
 # ------------------------------------------------------------------------------
 
-# The lanes' registers stand side by side along the top of the band under
-# the banks, between the two channel mouths, given from the core's lower
-# left as west, bottom, width and height (um). The multipliers, the adder
-# tree and the score FIFO take the band under them and east of them.
-set lane_band            {50.0 48.0 120.0 12.0}
+# The lanes' registers stand side by side in the band under the banks,
+# between the two channel mouths, given from the core's lower left as west,
+# bottom, width and height (um). The multipliers, the adder tree and the
+# score FIFO take the strip under them, which runs east to the score pins
+# and stays clear of the clock root.
+set lane_band            {50.0 38.0 110.0 12.0}
+set tree_band            {50.0 6.0 207.9 30.0}
+
+# The bank select and the half register stand just south of each channel's
+# mouth, below its soft blockage (a strip 10 um deep), the row registers at
+# the east end of the band beside the lanes, and the lookup, miss entries,
+# edge input and replay queue in the south-west by the tag macros. Each
+# guide is a name, register patterns and boxes from the core's lower left
+# (um) or the mouths' strips.
+# The select and half register stay there through the timing-driven pass.
+set held_guides          {select}
+set unit_guides          {{select {u_bank_array.*} {mouths 10.0}} {rows {u_src_buffer.*} {166.0 30.0 207.9 62.0}} {lookup {u_tag_lookup.* u_miss_ctrl.* u_edge_input.* u_replay_queue.*} {0.0 0.0 48.0 62.0}}}
 
 # ------------------------------------------------------------------------------
 # Spare cells
