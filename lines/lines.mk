@@ -36,7 +36,7 @@ $(LINES_DESIGN): $(LINES)/source.sha256
 	    patch -d $(LINES_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	@patch -d $(LINES_SRC) -p1 --quiet --no-backup-if-mismatch --remove-empty-files < $(LINES_PATCH)
-	@$(PYTHON) scripts/eco_design.py --copy $(LINES_SRC) --out $@
+	@$(PYTHON) scripts/eco_design.py --copy $(LINES_SRC) --out $@ --own-data
 
 # The patch is written from a working copy of the sources beside an
 # unchanged copy of release 2.2's (make lines-patch LINES_BASE=... LINES_WORK=...).
