@@ -257,16 +257,16 @@ taken into that specification and the test or run that covers each.
 ======= ========== ================================================ ============================================== ==============================================
 ID      Severity   Failing case                                     Fix                                            Covered by
 ======= ========== ================================================ ============================================== ==============================================
-DV-01   moderate   Destinations 5, 133 and 261 share set 5. The     The claim holds for at most two rows in a set. ``set_conflict`` (three rows of one set taken
-                   first source evicts row 5 for 261, and every     Beyond two the released LRU rule applies, as   by several sources in turn, MISSES and AR
-                   later source misses on all three, 3k bursts for  the specification now states                   requests counted against the LRU rule)
-                   k sources with 256 lines in the cache. The plan
+DV-01   moderate   Destinations 5, 133 and 261 share set 5. The     The claim holds for at most two rows in a set. The ``set_conflict`` test in the directed
+                   first source evicts row 5 for 261, and every     Beyond two the released LRU rule applies, as   run (three rows of one set taken by several
+                   later source misses on all three, 3k bursts for  the specification now states                   sources in turn, MISSES and AR requests
+                   k sources with 256 lines in the cache. The plan                                                 counted against the LRU rule)
                    claimed one fetch per row for up to 256 rows
 DV-02   serious    Word 7 comes from the half register and reads no One event ends an edge's use of a line, for    The pipeline model's derivative run (``make
                    bank, so the released rule that frees a miss     the busy line and for the entry alike: the     model-lines``), whose variant with the
-                   entry at the bank read of word 7 never fires.    issue of its lane word 7, the cycle after the  released rule fails, and ``entry_release``
-                   After eight misses every entry is held, the      granted read of bank word 3                    (eight misses that all finish, then eight
-                   lookup stalls and ``edge_ready`` stays low                                                      more)
+                   entry at the bank read of word 7 never fires.    issue of its lane word 7, the cycle after the  released rule fails, and the ``entry_release``
+                   After eight misses every entry is held, the      granted read of bank word 3                    test in the layers run (eight misses that all
+                   lookup stalls and ``edge_ready`` stays low                                                      finish, then eight more)
 DV-03   moderate   The banks reach 147 + 2c um for a channel width  Trial global routes at 20 and 24 um come       The trial global routes at 20 and 24 um in the
                    c. At 20 um the north-east strip is 21 um, at 24 before the outline is recorded at RTL freeze.  run record "Release 3.0: floorplan and trial
                    um it is 13 um, and at the releases' pin density The top of the east channel is the skid        routes"
@@ -278,18 +278,23 @@ DV-04   moderate   The 256-bit bank select and the half register    Both sit jus
                    mouths, inside their soft blockages.             wire (596 ps of 870)                           global route, in the same record
                    Dropping the blockage puts about 1,000 input
                    pins at the exit of the most congested nets
-DV-05   serious    The valid and LRU leaf gate did not open for an  The gate opens for every event that writes a   ``merge_after_allocate`` (an allocation, then
-                   allocation's victim clear. The victim way stays  valid or LRU bit, the victim clear and tag     an edge to the same destination in the next
-                   valid while the forwarded tag word already holds write included, and stays open in reset        cycle, which must merge)
+DV-05   serious    The valid and LRU leaf gate did not open for an  The gate opens for every event that writes a   The ``merge_after_allocate`` test in the
+                   allocation's victim clear. The victim way stays  valid or LRU bit, the victim clear and tag     directed run (an allocation, then an edge to
+                   valid while the forwarded tag word already holds write included, and stays open in reset        the same destination in the next cycle, which
+                                                                                                                   must merge)
                    the new tag, so the next edge to that
                    destination hits the evicted row and is scored
                    wrongly with no flag
 ======= ========== ================================================ ============================================== ==============================================
 
 The pipeline model's derivative run has been made and passes, and its
-variant fails as it must ("Protocol Models", section 7). The testbench runs
-and the layout figures come with the derivative's build and stay open until
-they pass.
+variant fails as it must ("Protocol Models", section 7). The derivative's
+testbench holds its nine tests inside four of the twelve released runs
+(directed, errors, layers and compute_reset), and every run passes on the
+derivative's RTL. Each of the tests for DV-01, DV-02 and DV-05 was seen to
+fail on a copy of the RTL with the fault that it covers. The trial routes
+and placed timing of DV-03 and DV-04 are in "Release 3.0: floorplan and
+trial routes".
 
 The review also worked through the following and found them sound: the macro
 sizes, pins and timing, 11,582 um2 of macros and the core of about 208 x

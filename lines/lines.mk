@@ -12,7 +12,7 @@ LINES_SIGNOFF   := signoff/$(DESIGN)_256_lines.toml
 LINES_LIMITS    := signoff/$(DESIGN)_256_lines.limits.toml
 LINES_NAME      := $(DESIGN)_256_lines
 
-.PHONY: lines-source lines-patch lines-ci lines-unit signoff-lines lines-paths lines-trial lines-power-table
+.PHONY: lines-source lines-patch lines-cases lines-ci lines-unit signoff-lines lines-paths lines-trial lines-power-table
 
 lines-source: $(LINES_DESIGN)
 
@@ -36,7 +36,7 @@ $(LINES_DESIGN): $(LINES)/source.sha256
 	    patch -d $(LINES_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	@patch -d $(LINES_SRC) -p1 --quiet --no-backup-if-mismatch --remove-empty-files < $(LINES_PATCH)
-	@$(PYTHON) scripts/eco_design.py --copy $(LINES_SRC) --out $@ --own-data
+	@$(PYTHON) scripts/eco_design.py --copy $(LINES_SRC) --out $@
 
 # The patch is written from a working copy of the sources beside an
 # unchanged copy of release 2.2's (make lines-patch LINES_BASE=... LINES_WORK=...).
@@ -51,6 +51,17 @@ lines-patch:
 	        -e 's#^--- [^/]+/([^\t]+)\t.*#--- a/\1#' -e 's#^\+\+\+ [^/]+/([^\t]+)\t.*#+++ b/\1#' \
 	    > $(CURDIR)/$(LINES_PATCH); test $$? -le 1
 	@echo "$$(grep -c '^diff ' $(LINES_PATCH)) files in $(LINES_PATCH)"
+
+# The derivative's own data sets stand in tests/cases/lines of the checkout,
+# where its bench reads them from the project's root as the released bench
+# reads tests/cases/bench. They are written by the copy's generator.
+lines-cases: $(LINES_DESIGN)
+	@cd $(LINES_SRC) && $(PYTHON) tb/gen_cases.py
+	@for file in $(LINES_SRC)/tests/cases/bench/*.hex; do \
+	    cmp -s $$file tests/cases/bench/$$(basename $$file) || { echo "lines-cases: $$file differs from the released set"; exit 1; }; \
+	done
+	@mkdir -p tests/cases/lines && cp $(LINES_SRC)/tests/cases/lines/*.hex tests/cases/lines/
+	@echo "lines-cases: $$(ls tests/cases/lines | wc -l) data sets in tests/cases/lines"
 
 # ------------------------------------------------------------------------------
 # Flow

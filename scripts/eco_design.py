@@ -15,8 +15,6 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
                         help="a clock's period and target in ns, for a speed grade")
-    parser.add_argument("--own-data", action="store_true",
-                        help="the bench reads the copy's data sets, for a copy that adds its own")
     args = parser.parse_args()
 
     with open(os.path.join(args.copy, "design.json")) as handle:
@@ -32,8 +30,6 @@ def main():
     bench = design["bench"]
     bench["files"] = [moved(path) for path in bench["files"]]
     bench["inc"] = [moved(path) for path in bench["inc"]]
-    if args.own_data:
-        bench["data"] = [moved(path) for path in bench["data"]]
 
     for setting in args.period:
         port, _, value = setting.partition("=")
@@ -45,7 +41,6 @@ def main():
 
     missing = [path for path in design["files"] + bench["files"] + [design["spec"], design["model"]]
                if not os.path.isfile(path)]
-    missing += [path for path in bench["data"] if args.own_data and not os.path.isdir(path)]
     if missing:
         print(f"eco_design: missing in the copy: {' '.join(missing)}", file=sys.stderr)
         return 1
