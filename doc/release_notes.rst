@@ -39,8 +39,8 @@ of all five.
 
 Release 3.0, a 256-line cache derivative on a larger die, is in development.
 Its plan is "sddmm_engine release 3.0: Design Specification of the 256-line
-derivative". So far the repository holds only its sign-off limits, and no
-layout or sign-off run of it has been recorded.
+derivative". Its RTL is frozen and its first full pass is signed off by the
+command, with one own check open. Section 7 gives its state.
 
 1 Release 2.2
 =============
@@ -971,7 +971,8 @@ clean checkout to GDS and the hand-off views. It runs each sign-off and each
 set of the project's own checks with their fault cases, the grade's proofs,
 lockstep benches and survivor proofs, the FILL_ERROR fault cases, and 2.1's
 and 2.2's view comparisons, in two lanes once 1.0, 2.1 and the 2.2 ECO
-stand.
+stand. A third lane builds the 3.0 derivative from its RTL to GDS and runs
+its sign-off, own checks and fault cases.
 
 The targets below run outside CI.
 
@@ -995,3 +996,81 @@ Leakage by class             ``make grade-leakage-table`` and ``make
 Protocol models              ``make model`` (the two Murphi models, Debian
                              package rumur)
 ============================ ================================================
+
+7 Release 3.0 in development
+============================
+
+Release 3.0 is the engine with a two-way cache of 256 lines (32 KB) on four
+256x256 banks and two 64x28 tag macros, at the specification's 943 ps, on a
+die of its own ("Design Specification of the 256-line derivative"). It is
+built from release 2.2's patched source and one derivative patch
+(``lines/derivative.patch``) by ``lines/lines.mk``, with the settings of
+``flow/lines_256.tcl`` and the sign-off configuration
+``signoff/sddmm_engine_256_lines.toml``.
+
+7.1 RTL freeze
+--------------
+
+The derivative's RTL is frozen at commit 00a949c, the RTL part of
+``lines/derivative.patch`` in that commit. Its last change moved the tag
+macro select flop to ``clk`` after the first pass's clock slew miss
+("Release 3.0: first full pass", section 2). A later RTL change needs a
+reason from a report, a review or a failing test.
+
+7.2 First floorplan
+-------------------
+
+The outline figures at RTL freeze, from which the die goal is to be locked,
+are listed below ("Release 3.0: floorplan and trial routes", section 1).
+
+==================================== =======================
+Figure                               Value
+==================================== =======================
+Core                                 207.954 x 148.500 um, 30,881 um2
+Die                                  210.114 x 150.660 um, 31,655.8 um2
+Standard cells with scan flops       4,996.1 um2
+Taps                                 98.2 um2
+Macros                               11,581.6 um2
+Start utilization                    54.0% (54.5% with spares)
+Aspect                               1.400
+Channel width                        20 um, by trial global routes
+                                     (3 and 26 gcell edges over the
+                                     derated capacity at 20 and 24 um)
+==================================== =======================
+
+7.3 First full pass
+-------------------
+
+The figures of the first full pass on the frozen RTL (commit 00a949c,
+``signoff run --record`` and ``make lines-own-checks``) are listed below.
+
+================================ ============================================
+Figure                           Value
+================================ ============================================
+Sign-off                         SIGNOFF PASS, 28 passed
+Setup at SS, func / shift        +51.2 ps / +257.8 ps, no negative slack
+Hold at FF, both modes           +6.8 ps
+Global route overflow            4 gcell edges over the derated capacity
+Route violations, DRC            0, pass (judged rules)
+IR drop VDD / VSS                2.81% / 2.77% (estimate)
+Idle / partial at TT             6.1% / 31.3% of 14.810 mW
+SLVT share                       5.4%
+Cells, final with spares         39,856 (synthesis 29,022)
+Mutants                          26 of 30, control 19 of 20
+Coverage                         pass
+Sustained rate on hits           8.000 cycles per edge
+Register skew at SS              76 ps against 64 ps (open)
+================================ ============================================
+
+7.4 Open
+--------
+
+- Register skew 76 ps at SS against the derived 64 ps (own check clocks,
+  listed in ``signoff/pending``). Every path meets setup and hold.
+- The outline goal is not yet locked. The floorplan check holds the die to
+  the plan's estimate of 30,000 to 34,000 um2 until it is.
+- The four mutant survivors are those of release 2.2 in unchanged units and
+  were not run in lockstep again on the derivative.
+- SRAM timing, power and IR figures are estimates.
+- Closure, hand-off views and the release follow in the next work.
+

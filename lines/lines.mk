@@ -68,8 +68,8 @@ lines-cases: $(LINES_DESIGN)
 # ------------------------------------------------------------------------------
 
 # The released flow in the derivative's folder with its own settings, die
-# and checks' targets. Clock targets at 943 ps (release 3.0 specification,
-# section 8): the miss path's 806 ps of logic leave 64 ps of the 870 for
+# and checks' targets. Clock targets at 943 ps ("Design Specification of the
+# 256-line derivative", section 4): the miss path's 806 ps of logic leave 64 ps of the 870 for
 # register skew and for the tag macros' clock after the miss entries, the
 # enable logic's 300 ps leave a root gate lead of 570 ps, and a port register
 # keeps within 5% of the period. The die is judged against the plan's figure

@@ -25,21 +25,24 @@ take 4,244.6 um2 before the scan swap.
 
 The counts at each point of the flow are listed below beside release 2.2,
 whose RTL the derivative starts from, and the plan's estimate ("Design
-Specification of the 256-line derivative", section 7). Placed cells are
-standard cells after global placement and repair, spares included and taps
-left out. Final cells are those of the routed layout on the same terms.
+Specification of the 256-line derivative", section 7). The derivative is
+given at its first synthesis and with the frozen RTL of commit 00a949c, whose
+only change moves one flop to another clock ("Release 3.0: first full pass",
+section 2). Placed cells are standard cells after global placement and
+repair, spares included and taps left out. Final cells are those of the
+routed layout on the same terms.
 
-=============================== ============= ============= ============
-Figure                          Release 2.2   Derivative    Plan
-=============================== ============= ============= ============
-Synthesized cells               27,609        28,975
-Registers                       7,269         7,595
-Placed cells with spares                      32,985
-Final cells, spares left out    35,359        39,032
-Spare cells                     1,227         1,003         about 2,000
-Final cells with spares         36,586        40,035        about 37,000
-Taps                            3,078         3,367
-=============================== ============= ============= ============
+=============================== ============= ============= ============= ============
+Figure                          Release 2.2   First         Frozen RTL    Plan
+=============================== ============= ============= ============= ============
+Synthesized cells               27,609        28,975        29,022
+Registers                       7,269         7,595         7,595
+Placed cells with spares                      32,985        33,017
+Final cells, spares left out    35,359        39,032        38,853
+Spare cells                     1,227         1,003         1,003         about 2,000
+Final cells with spares         36,586        40,035        39,856        about 37,000
+Taps                            3,078         3,367         3,367
+=============================== ============= ============= ============= ============
 
 Release 2.2's synthesized count is that of its own synthesis at 833 ps, and
 its final counts are release 2.1's layout, which the metal ECO kept. The
@@ -51,8 +54,8 @@ The final count is 8% over the plan's estimate of about 37,000, for two
 reasons. The plan started from release 1.0's 34,000 cells, but the
 derivative carries the grade's rewrites and the 2.2 counters, whose layout
 has 35,359 cells without spares. And the larger die takes more buffers:
-9,157 against 6,749 in release 2.1, since the bank read bus and the row
-registers span about 55% more area. The spare clusters are fewer than the
+9,157 against 6,749 in release 2.1 (first layout), since the bank read bus
+and the row registers span about 55% more area. The spare clusters are fewer than the
 plan's figure, because the radius derived for 943 ps is 18 um against the
 grade's 12.5 um, so 71 clusters cover the larger core. The count stands far
 below the locked ceiling of 76,000, and eight lanes stay.

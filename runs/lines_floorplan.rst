@@ -13,12 +13,14 @@ The derivative's floorplan is sized from its own cells, as release 1.0's was
 ("Outline at 54% of the floorplan's cells"). The scan flops are swapped in
 first, a trial core counts the taps, and the final core takes standard
 cells, scan flops, taps and the seven macros at 54% and 1.4:1. The floorplan
-log of ``make lines-floorplan`` (commit 10a2d59 and later, whose outline is
-unchanged) gives::
+log of ``make lines-floorplan`` on the frozen RTL (commit 00a949c) gives::
 
-    trial core 207.414 x 147.960 um, 3355 taps (0.32%)
-    final core 207.900 x 148.500 um, 3367 taps (0.32%)
-    core 207.900 x 148.500 um, aspect 1.400, die 31647.6 um2, cells 4991.7 um2 with scan flops, taps 98.2 um2, macros 11581.6 um2, start 54.0%
+    trial core 207.468 x 147.960 um, 3355 taps (0.32%)
+    final core 207.954 x 148.500 um, 3367 taps (0.32%)
+    core 207.954 x 148.500 um, aspect 1.400, die 31655.8 um2, cells 4996.1 um2 with scan flops, taps 98.2 um2, macros 11581.6 um2, start 54.0%
+
+The trial routes of section 2 ran on the RTL before its last change (commits
+d7ccf38 to f57efb1), whose core was 207.900 um wide, 0.054 um less.
 
 The figures that the outline goal is locked from are listed below. The die
 is the core with a margin of 1.08 um on each side. The spare clusters are
@@ -27,11 +29,11 @@ added after the outline is fixed, which brings the start to 54.5%.
 ==================================== =======================
 Figure                               First floorplan
 ==================================== =======================
-Core width x height                  207.900 x 148.500 um
-Core area                            30,873 um2
-Die width x height                   210.060 x 150.660 um
-Die area                             31,647.6 um2
-Standard cells with scan flops       4,991.7 um2
+Core width x height                  207.954 x 148.500 um
+Core area                            30,881 um2
+Die width x height                   210.114 x 150.660 um
+Die area                             31,655.8 um2
+Standard cells with scan flops       4,996.1 um2
 Taps                                 98.2 um2 (3,367)
 Macros (four 256x256, two 64x28,     11,581.6 um2
 one 64x64 queue)
@@ -65,6 +67,7 @@ Lanes guided alone           20 um     22        +40.6 ps   +8.7 ps
 Lanes guided alone           24 um     30        +39.0 ps   +9.0 ps
 Guides of section 3          20 um     3         +39.7 ps   +5.5 ps
 Guides of section 3          24 um     26        +42.0 ps   +7.9 ps
+Frozen RTL, guides           20 um     4         +40.9 ps   +5.8 ps
 ============================ ========= ========= ========== =============
 
 Every listed edge is horizontal congestion. At 20 um the edges lie on the
@@ -76,7 +79,7 @@ north-east corner, where the source row pins come down between bank 3 and
 the core's edge, and the rest sit at bank 2's pin edge. The wider channel
 buys no relief at the pin edges, which carry the same pins, and takes the
 strip that the source row logic needs, so 20 um was kept. The guided run at
-20 um is the layout of section 4.
+20 um, rebuilt on the frozen RTL (last row), is the layout of section 4.
 
 3 Placement by the data flow
 ============================
@@ -99,8 +102,9 @@ south-west corner by the tag macros. The lanes' registers take the top of
 the band between the two mouths, and the multipliers, tree and score FIFO
 the strip under them, clear of the clock root.
 
-The unit medians in the final layouts show the change (um from the die's
-lower left).
+The unit medians of the registers in the final layouts built from commits
+10a2d59 (lanes guided alone) and d7ccf38 (guides of section 3) show the
+change, in um from the die's lower left.
 
 ============================== ======================== ========================
 Unit registers                 Lanes guided alone       Guides of section 3
@@ -116,23 +120,24 @@ Score FIFO                     x 116, y 21              x 189, y 27
 =================================
 
 The worst setup paths at placement by group (``make lines-paths
-PATH_STAGE=place``, ideal clocks, the macros' clock to output at 316 ps, 5%
-OCV and the specification's uncertainty) cover DV-04. The bank reads end at
-the half register with 256.1 ps to spare, and the half register reaches the
-lane registers with 612.7 ps, against the 596 ps and 250 ps budgeted.
+PATH_STAGE=place`` on the frozen RTL, ideal clocks, the macros' clock to
+output at 316 ps, 5% OCV and the specification's uncertainty) cover DV-04.
+The bank reads end at the half register with 247.0 ps to spare, and the half
+register reaches the lane registers with 583.2 ps, against the 596 ps and
+250 ps budgeted.
 
 ================================ ========== ==========
 Group                            Worst      20th
 ================================ ========== ==========
-Lane inputs to multipliers       +20.6 ps   +76.2 ps
-From the tag macros              +63.7 ps   +129.0 ps
-Bank reads                       +256.1 ps  +329.7 ps
-Half register                    +612.7 ps  +644.1 ps
-Lane issue and row select        +144.5 ps  +172.7 ps
-Score output                     +40.8 ps   +63.6 ps
+Lane inputs to multipliers       +19.4 ps   +81.5 ps
+From the tag macros              +63.5 ps   +146.3 ps
+Bank reads                       +247.0 ps  +304.1 ps
+Half register                    +583.2 ps  +645.0 ps
+Lane issue and row select        +112.9 ps  +147.5 ps
+Score output                     +65.9 ps   +81.6 ps
 ================================ ========== ==========
 
-The placed worst slack of the whole design is +20.6 ps, and +39.7 ps after
+The placed worst slack of the whole design is +19.4 ps, and +40.9 ps after
 global route with the tree built, well within 5% of the period. No path
 called for an RTL change.
 

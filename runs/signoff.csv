@@ -109,3 +109,41 @@ sddmm_engine_1200-spare,setup_slack_ns,0.018571
 sddmm_engine_1200-spare,synth_cells,28820
 sddmm_engine_1200-spare,timed_endpoints,30652
 sddmm_engine_1200-spare,wire_length_um,207189
+sddmm_engine_256_lines,bench_cycles,22878
+sddmm_engine_256_lines,bench_cycles_per_edge,8
+sddmm_engine_256_lines,bench_entry_release_rounds,6
+sddmm_engine_256_lines,bench_fill_collision_cycles_covered,8
+sddmm_engine_256_lines,bench_fill_collision_cycles_delayed,4
+sddmm_engine_256_lines,bench_flush_misses,256
+sddmm_engine_256_lines,bench_full_end_ns,20445.7
+sddmm_engine_256_lines,bench_full_start_ns,3305.69
+sddmm_engine_256_lines,bench_idle_end_ns,3854.51
+sddmm_engine_256_lines,bench_idle_start_ns,1968.51
+sddmm_engine_256_lines,bench_line_reset_compute_cycles,8
+sddmm_engine_256_lines,bench_line_reset_register_cycles,8
+sddmm_engine_256_lines,bench_merge_after_allocate_back_to_back,16
+sddmm_engine_256_lines,bench_merge_after_allocate_sets,16
+sddmm_engine_256_lines,bench_partial_cycles_per_edge,32
+sddmm_engine_256_lines,bench_partial_end_ns,10083
+sddmm_engine_256_lines,bench_partial_start_ns,2357.97
+sddmm_engine_256_lines,bench_second_pass_cycles_per_edge,8.069
+sddmm_engine_256_lines,bench_second_pass_hits,481
+sddmm_engine_256_lines,bench_set_conflict_back_to_back_bursts,18
+sddmm_engine_256_lines,bench_set_conflict_back_to_back_runs,6
+sddmm_engine_256_lines,bench_set_conflict_bursts,59
+sddmm_engine_256_lines,bench_set_halves_groups,8
+sddmm_engine_256_lines,bench_set_halves_groups_back_to_back,8
+sddmm_engine_256_lines,bench_ways_busy_waits,3
+sddmm_engine_256_lines,cell_area_um2,6053.06
+sddmm_engine_256_lines,core_area_um2,30881.2
+sddmm_engine_256_lines,die_area_um2,31655.8
+sddmm_engine_256_lines,excepted_endpoints,1368
+sddmm_engine_256_lines,exceptions,14
+sddmm_engine_256_lines,hold_slack_ns,0.006803
+sddmm_engine_256_lines,max_delays_ns,0.943
+sddmm_engine_256_lines,period_ns,0.943
+sddmm_engine_256_lines,power_mw,51.1953
+sddmm_engine_256_lines,setup_slack_ns,0.051154
+sddmm_engine_256_lines,synth_cells,30018
+sddmm_engine_256_lines,timed_endpoints,33470
+sddmm_engine_256_lines,wire_length_um,329590

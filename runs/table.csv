@@ -67,3 +67,10 @@ metal_1200,final,-28.8,-4501.9,5.0,,0,36586,5688,layout tool's view with scan_en
 metal_1200,signoff,18.6,,4.9,,0,36586,5688,make signoff-metal of the layout built from 8962a1f; SIGNOFF FAIL with 28 passed; failed: mutants 25 of 30 and record (run without --record); constrained 19 of 19; nets_rerouted 183 of 184
 metal_1200_record,signoff,18.6,,4.9,,0,36586,5688,signoff run --record on the same 2.2 layout with the pending rows of a7dff3d; SIGNOFF OPEN with 28 passed; mutants open (25 of 30)
 release_2_2,signoff,18.6,,4.9,,0,36586,5688,clean make signoff of 01a4fe3 (66 min 11 s); exit 0: 1.0 OPEN 27; 1.1 OPEN 28; 2.0 OPEN 28; 2.1 OPEN 27; 2.2 OPEN 28 (lock not applicable in the clone); 1.0 to 2.1 byte-identical to the earlier clean runs and 2.2 to its record build
+lines_first_synthesis,synth,,,,,,28975,4245,make lines-synth of 10a2d59 (256-line derivative); 7595 registers; synthesis estimate +2 ps at 943 ps
+lines_trial_20_lanes,groute,40.6,0.0,8.7,22,,,,derivative at a 20 um channel with the lanes guided alone (10a2d59); route 0 violations; final +46.4 ps setup; +9.9 ps hold
+lines_trial_24_lanes,groute,39.0,0.0,9.0,30,,,,derivative at a 24 um channel with the lanes guided alone (make lines-trial CHANNEL=24 of 10a2d59)
+lines_trial_20_guided,groute,39.7,0.0,5.5,3,,,,derivative at 20 um with the select; row and lookup guides (d7ccf38); kept
+lines_trial_24_guided,groute,42.0,0.0,7.9,26,,,,derivative at 24 um with the same guides (make lines-trial CHANNEL=24 of d7ccf38); 22 of 26 edges in the 13 um north-east strip
+lines_first_pass,signoff,46.8,0.0,7.5,3,0,,,full signoff run of the f57efb1 layout; SIGNOFF FAIL with 27 passed; failed: clocks (92.2 ps slew at the tag select flop) and record
+lines_second_pass,signoff,51.2,0.0,6.8,4,0,39856,6053,signoff run --record of the 00a949c layout (frozen RTL); SIGNOFF PASS with 28 passed; own checks: clocks open (register skew 76 ps against 64 ps); mutants 26 of 30

@@ -18,9 +18,10 @@ CORNER_CONDITIONS = {"TT": "0.70 V, 25 C", "SS": "0.63 V, 100 C", "FF": "0.77 V,
 
 # SRAM power in mW when accessed in every cycle of 943 ps, by cell, unless
 # the command line gives a grade's figures
-SRAM_EVERY_CYCLE_MW = {"fakeram_256x128": 3.0, "fakeregfile_64x64": 1.5, "fakeram7_64x28": 1.0}
+SRAM_EVERY_CYCLE_MW = {"fakeram_256x128": 3.0, "fakeram7_256x256": 6.0, "fakeregfile_64x64": 1.5, "fakeram7_64x28": 1.0}
 SRAM_FIGURE_PERIOD_NS = 0.943
-SRAM_NAMES = {"fakeram_256x128": "data bank", "fakeregfile_64x64": "replay queue", "fakeram7_64x28": "tag macro"}
+SRAM_NAMES = {"fakeram_256x128": "data bank", "fakeram7_256x256": "data bank", "fakeregfile_64x64": "replay queue",
+              "fakeram7_64x28": "tag macro"}
 
 
 class TableError(Exception):

@@ -72,7 +72,7 @@ each miss stands in `signoff/pending` with its figure. Open items:
 - Hold margin at FF is +6.9 ps in 1.x, +7.7 ps in 2.0, +7.2 ps in 2.1 and +4.9 ps in 2.2.
 - SRAM timing, power and IR figures are estimates, because the macros' views are typical only.
 - The planned size of about 50,000 placed cells was corrected to about 34,000 at eight lanes, the most the statement allows ("Lane count from the cell count").
-- Release 3.0, a 256-line cache derivative on a larger die, is in development. Its plan is "sddmm_engine release 3.0: Design Specification of the 256-line derivative", and its state is given in the release notes.
+- Release 3.0, a 256-line cache derivative on a larger die, is in development ("sddmm_engine release 3.0: Design Specification of the 256-line derivative"). Its RTL is frozen at commit `00a949c`, and its first full pass of that commit gives SIGNOFF PASS (28 passed, setup +51.2 ps at SS, hold +6.8 ps at FF, mutants 26 of 30) with one own check open: register skew 76 ps at SS against the derived 64 ps ("Release 3.0: first full pass"). Its outline goal is not yet locked. The release notes, section 7, give its state.
 
 ## Test command
 
@@ -80,9 +80,10 @@ each miss stands in `signoff/pending` with its figure. Open items:
 It runs the reference model's tests, sign-off's lock, design, bench, mutant
 and coverage checks, the flow through global placement with its end checks,
 the equivalence of the placed netlist with the RTL, the floorplan check and
-`signoff run --early` on the placed DEF, and the checks of releases 1.1 to
-2.2 that need no routed layout. `make signoff` rebuilds every release from a
-clean checkout to GDS and the hand-off views and runs each sign-off and the
+`signoff run --early` on the placed DEF, the checks of releases 1.1 to 2.2
+that need no routed layout, and the same lane for the 3.0 derivative beside
+them. `make signoff` rebuilds every release and the derivative from a clean
+checkout to GDS and the hand-off views and runs each sign-off and the
 project's own checks. `make views` and `make metal-views` build the hand-off
 views, and `make model` runs the Murphi protocol models outside CI.
 
@@ -104,16 +105,19 @@ The documents in `doc/` are listed below.
 | Document | Contents |
 |---|---|
 | Design Specification | units, clocks, clock tree targets, floorplan, budgets |
+| Design Specification of the 256-line derivative | release 3.0's memories, changes, floorplan, budgets |
 | Interface Specification | ports, formats, registers, arithmetic, resets |
 | Design Review Findings | review findings and what covers each |
 | Protocol Models | the Murphi models and the rules they settled |
 | Verification | the testbench, its runs and checks |
 | Integration Notes | views, pins, power, clocks, reset order, scan chains |
-| Power | power datasheets of 1.0, the 833 ps grade, 2.1 and 2.2 (generated) |
+| Power | power datasheets of 1.0, the 833 ps grade, 2.1, 2.2 and the 3.0 derivative (generated) |
 | Release Notes | every release with its commits, verdicts, figures and open items |
 
 `runs/` holds the run table and a record of each run that decided something,
 such as "Lane count from the cell count", "Mutant survivors of the frozen
 RTL", "BUSY_CYCLES ECO of release 1.1", "Closure of the 833 ps grade (2.0)",
 "Release 2.1: spare cells and leakage recovery", "Release 2.2: metal-only ECO
-on release 2.1" and "Sign-off of releases 1.0 to 2.2 from a clean checkout".
+on release 2.1", "Sign-off of releases 1.0 to 2.2 from a clean checkout",
+"Release 3.0: first synthesis", "Release 3.0: floorplan and trial routes"
+and "Release 3.0: first full pass".
