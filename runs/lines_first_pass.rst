@@ -139,6 +139,15 @@ Spares                    pass   71 clusters, farthest cell 17.4 um outside the
                                  control strip (18.0) and 12.1 um inside (12.7)
 ========================= ====== =====================================================
 
+Every fault case of these checks was detected (``make lines-check-faults
+lines-check-spares-faults``, 27 cases). The released case that takes spare
+cluster 41 out expects a cell beyond every cluster's reach, which the
+derivative's overlapping clusters never leave, so it failed on the first try
+with the check reporting the gap in the cluster numbering instead. The
+derivative has its own case, which expects that report. No derivative case
+takes out enough clusters to leave a cell out of reach, so the radius part
+of the spare check was not seen to fail on this layout.
+
 The clock miss stands in ``signoff/pending`` with its figure. The skew lies
 between the lookup's valid and LRU branch and the miss entries, which the
 tree builder balances only coarsely across gated branches. Every path meets

@@ -18,8 +18,10 @@ VT_MAX_SHARE   ?=
 # Gate enable tie and cells taken, for a layout after a metal ECO
 SPARES_ARGS    ?=
 
-# The case that moves every gate enable to the other tie
-SPARES_ENABLE_CASE ?= spares_gate_enable_high.sed
+# The case that moves every gate enable to the other tie, and the one that
+# takes a cluster out
+SPARES_ENABLE_CASE  ?= spares_gate_enable_high.sed
+SPARES_REMOVED_CASE ?= spares_cluster_removed.sed
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -79,8 +81,8 @@ check-spares-faults:
 	@sed -f tests/cases/$(SPARES_ENABLE_CASE) $(CHECK_NETLIST) > $(FAULTS)/spares_enable_moved.v
 	$(call case_fault,$(SPARES_ENABLE_CASE),$(CHECK_SPARES) --def $(CHECK_DEF) \
 	    --netlist $(FAULTS)/spares_enable_moved.v $(SPARES_ARGS))
-	@sed -f tests/cases/spares_cluster_removed.sed $(CHECK_DEF) > $(FAULTS)/spares_removed.def
-	$(call case_fault,spares_cluster_removed.sed,$(CHECK_SPARES) --def $(FAULTS)/spares_removed.def \
+	@sed -f tests/cases/$(SPARES_REMOVED_CASE) $(CHECK_DEF) > $(FAULTS)/spares_removed.def
+	$(call case_fault,$(SPARES_REMOVED_CASE),$(CHECK_SPARES) --def $(FAULTS)/spares_removed.def \
 	    --netlist $(CHECK_NETLIST) $(SPARES_ARGS))
 	@sed -f tests/cases/spares_resized.sed $(CHECK_DEF) > $(FAULTS)/spares_resized.def
 	$(call case_fault,spares_resized.sed,$(CHECK_SPARES) --def $(FAULTS)/spares_resized.def \
