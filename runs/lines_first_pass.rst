@@ -140,7 +140,7 @@ Spares                    pass   71 clusters, farthest cell 17.4 um outside the
 ========================= ====== =====================================================
 
 Every fault case of these checks was detected (``make lines-check-faults
-lines-check-spares-faults``, 27 cases). The released case that takes spare
+lines-check-spares-faults``, 25 cases). The released case that takes spare
 cluster 41 out expects a cell beyond every cluster's reach, which the
 derivative's overlapping clusters never leave, so it failed on the first try
 with the check reporting the gap in the cluster numbering instead. The
