@@ -85,7 +85,7 @@ LINES_VARS = FLOW=$(LINES_FLOW) DESIGN_JSON=$(LINES_DESIGN) SIGNOFF=$(LINES_SIGN
              CLOCK_SKEW_MAX=clk=$(LINES_SKEW_MAX) CLOCK_LEAD_MAX=clk=570 CLOCK_PORT_SKEW_MAX="clk=47 reg_clk=500" \
              CLOCK_MACRO_OFFSET_MAX="u_tag_lookup.u_tag0.u_macro:u_miss_ctrl.*=$(LINES_SKEW_MAX) \
                                      u_tag_lookup.u_tag1.u_macro:u_miss_ctrl.*=$(LINES_SKEW_MAX)" \
-             CLOCK_TIED_SINKS='spare_c*_flop*/CLK' SPARES_ARGS="--gate-enable high" \
+             CLOCK_TIED_SINKS='spare_c*_flop*/CLK' SPARES_ARGS="--gate-enable high" SPARES_FAULT_ARGS="--gate-enable high" \
              SPARES_ENABLE_CASE=spares_gate_enable_low.sed SPARES_REMOVED_CASE=lines_spares_cluster_removed.sed \
              CLOCK_MACRO_CASE=lines_clocks_tag_macro_late.awk \
              OWN_CHECKS_NAME=$(LINES_NAME) OWN_CHECKS="$(OWN_CHECKS) spares" \

@@ -15,8 +15,11 @@ LEAKAGE_CORNER := SS
 # SLVT share that check-vt takes over slvt_max_share when given
 VT_MAX_SHARE   ?=
 
-# Gate enable tie and cells taken, for a layout after a metal ECO
-SPARES_ARGS    ?=
+# Gate enable tie and cells taken, for a layout after a metal ECO, and the
+# arguments that the spare fault cases add, for a layout built with its gate
+# enables tied high
+SPARES_ARGS        ?=
+SPARES_FAULT_ARGS  ?=
 
 # The case that moves every gate enable to the other tie, and the one that
 # takes a cluster out
@@ -77,18 +80,18 @@ check-spares-faults:
 	@mkdir -p $(FAULTS)
 	@awk -f tests/cases/spares_flop_unchained.awk $(CHECK_NETLIST) > $(FAULTS)/spares_unchained.v
 	$(call case_fault,spares_flop_unchained.awk,$(CHECK_SPARES) --def $(CHECK_DEF) \
-	    --netlist $(FAULTS)/spares_unchained.v $(SPARES_ARGS))
+	    --netlist $(FAULTS)/spares_unchained.v $(SPARES_FAULT_ARGS))
 	@sed -f tests/cases/$(SPARES_ENABLE_CASE) $(CHECK_NETLIST) > $(FAULTS)/spares_enable_moved.v
 	$(call case_fault,$(SPARES_ENABLE_CASE),$(CHECK_SPARES) --def $(CHECK_DEF) \
-	    --netlist $(FAULTS)/spares_enable_moved.v $(SPARES_ARGS))
+	    --netlist $(FAULTS)/spares_enable_moved.v $(SPARES_FAULT_ARGS))
 	@sed -f tests/cases/$(SPARES_REMOVED_CASE) $(CHECK_DEF) > $(FAULTS)/spares_removed.def
 	$(call case_fault,$(SPARES_REMOVED_CASE),$(CHECK_SPARES) --def $(FAULTS)/spares_removed.def \
-	    --netlist $(CHECK_NETLIST) $(SPARES_ARGS))
+	    --netlist $(CHECK_NETLIST) $(SPARES_FAULT_ARGS))
 	@sed -f tests/cases/spares_resized.sed $(CHECK_DEF) > $(FAULTS)/spares_resized.def
 	$(call case_fault,spares_resized.sed,$(CHECK_SPARES) --def $(FAULTS)/spares_resized.def \
-	    --netlist $(CHECK_NETLIST) $(SPARES_ARGS))
+	    --netlist $(CHECK_NETLIST) $(SPARES_FAULT_ARGS))
 	@sed -f tests/cases/spares_placed.sed $(CHECK_DEF) > $(FAULTS)/spares_placed.def
 	$(call case_fault,spares_placed.sed,$(CHECK_SPARES) --def $(FAULTS)/spares_placed.def \
-	    --netlist $(CHECK_NETLIST) $(SPARES_ARGS))
+	    --netlist $(CHECK_NETLIST) $(SPARES_FAULT_ARGS))
 	$(call expect_fault,spares_missing,SPARES FAIL: cannot run,$(CHECK_SPARES) --def $(missing).def \
 	    --netlist $(CHECK_NETLIST))
