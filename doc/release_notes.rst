@@ -1073,4 +1073,9 @@ Register skew at SS              76 ps against 64 ps (open)
   were not run in lockstep again on the derivative.
 - SRAM timing, power and IR figures are estimates.
 - Closure, hand-off views and the release follow in the next work.
+- No single clean ``make signoff`` has yet run the five releases and the
+  derivative together at one commit ("Sign-off of releases 1.0 to 2.2 and
+  the derivative from clean checkouts"). The derivative's own clean run of
+  commit 8bca348 gave SIGNOFF PASS with a layout identical to the working
+  build's.
 

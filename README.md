@@ -119,5 +119,6 @@ such as "Lane count from the cell count", "Mutant survivors of the frozen
 RTL", "BUSY_CYCLES ECO of release 1.1", "Closure of the 833 ps grade (2.0)",
 "Release 2.1: spare cells and leakage recovery", "Release 2.2: metal-only ECO
 on release 2.1", "Sign-off of releases 1.0 to 2.2 from a clean checkout",
-"Release 3.0: first synthesis", "Release 3.0: floorplan and trial routes"
-and "Release 3.0: first full pass".
+"Release 3.0: first synthesis", "Release 3.0: floorplan and trial routes",
+"Release 3.0: first full pass" and "Sign-off of releases 1.0 to 2.2 and the
+derivative from clean checkouts".
