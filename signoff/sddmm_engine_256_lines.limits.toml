@@ -106,3 +106,11 @@ output_pct = [0, 40]
 [[goal]]
 figure = "bench_cycles_per_edge"
 max    = 8.0
+
+# Outline fixed at RTL freeze: standard cells at the floorplan (scan flops and
+# taps included) and the seven SRAMs fill 54% of a core of 1.4:1, which with
+# its margin gives a die of about 31,700 um2.
+[[goal]]
+figure = "die_area_um2"
+min    = 31000
+max    = 32300
