@@ -72,13 +72,12 @@ lines-cases: $(LINES_DESIGN)
 # 256-line derivative", section 4): the miss path's 806 ps of logic leave 64 ps of the 870 for
 # register skew and for the tag macros' clock after the miss entries, the
 # enable logic's 300 ps leave a root gate lead of 570 ps, and a port register
-# keeps within 5% of the period. The die is judged against the plan's figure
-# until the outline goal is locked.
+# keeps within 5% of the period. The floorplan check holds the die to the
+# outline goal of the derivative's limits.
 LINES_SKEW_MAX       ?= 64
-LINES_DIE_ESTIMATE   ?= 30000:34000
 LINES_ENV  = FLOW_SETTINGS=$(LINES_SETTINGS)
 LINES_VARS = FLOW=$(LINES_FLOW) DESIGN_JSON=$(LINES_DESIGN) SIGNOFF=$(LINES_SIGNOFF) \
-             FLOORPLAN_LIMITS=$(LINES_LIMITS) FLOORPLAN_DIE_GOAL=$(LINES_DIE_ESTIMATE) \
+             FLOORPLAN_LIMITS=$(LINES_LIMITS) \
              FLOORPLAN_CASES="$(LINES_FLOORPLAN_CASES)" EARLY_OUT=$(BUILD)/signoff/lines_early \
              SIGNOFF_OUT=$(BUILD)/signoff_lines CHECKS=$(LINES)/checks CHECK_FLOW=$(LINES_FLOW) \
              CHECK_DESIGN=$(LINES_DESIGN) SRAM_MODELS="$(LINES_MODELS)" \
@@ -93,9 +92,10 @@ LINES_VARS = FLOW=$(LINES_FLOW) DESIGN_JSON=$(LINES_DESIGN) SIGNOFF=$(LINES_SIGN
 LINES_MAKE = $(LINES_ENV) $(MAKE) --no-print-directory $(LINES_VARS)
 LINES_MODELS = $(sort $(wildcard $(LINES_SRC)/rtl/models/*.sv))
 
-# The released bank case names the releases' bank macro.
+# The released bank case names the releases' bank macro. The wide die lies
+# above the outline goal, which the released cases never reach.
 LINES_FLOORPLAN_CASES = $(filter-out %bank_turned.sed,$(wildcard tests/cases/floorplan_*.sed)) \
-                        tests/cases/lines_floorplan_bank_turned.sed
+                        tests/cases/lines_floorplan_bank_turned.sed tests/cases/lines_floorplan_die_wide.sed
 
 LINES_STEPS := synth floorplan place cts groute route eco final layout-views picture equiv check-floorplan \
                check-floorplan-faults ci-early own-checks check-faults signoff-base check-clocks check-power \
