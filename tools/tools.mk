@@ -15,6 +15,10 @@ LAYOUT_VERSION    = $(shell laypnr --version)
 SIM            ?= poppy verilate
 FOUR_STATE_SIM ?= poppy sim
 
+# A run that starts as sign-off's mutant check starts it: seed 1, every
+# variable and unknown at ones
+SIM_RUN_START  ?= +verilator+seed+1 +verilator+rand+reset+1
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
