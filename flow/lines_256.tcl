@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # Read over flow/config.tcl. Plain 'set' lines only, because the floorplan
-# check reads them too.
+# check reads them too. A list may run over several lines in braces.
 
 # ------------------------------------------------------------------------------
 # Kit
@@ -51,7 +51,11 @@ set tree_band            {50.0 6.0 207.9 30.0}
 # (um) or the mouths' strips.
 # The select and half register stay there through the timing-driven pass.
 set held_guides          {select}
-set unit_guides          {{select {u_bank_array.*} {mouths 10.0}} {rows {u_src_buffer.*} {166.0 30.0 207.9 62.0}} {lookup {u_tag_lookup.* u_miss_ctrl.* u_edge_input.* u_replay_queue.*} {0.0 0.0 48.0 62.0}}}
+set unit_guides          {
+    {select {u_bank_array.*}                                                {mouths 10.0}}
+    {rows   {u_src_buffer.*}                                                {166.0 30.0 207.9 62.0}}
+    {lookup {u_tag_lookup.* u_miss_ctrl.* u_edge_input.* u_replay_queue.*} {0.0 0.0 48.0 62.0}}
+}
 
 # ------------------------------------------------------------------------------
 # Spare cells

@@ -33,7 +33,13 @@ def read_config(path):
     if settings:
         with open(settings) as handle:
             text += "\n" + handle.read()
+    lines = []
     for line in text.splitlines():
+        if lines and lines[-1].count("{") > lines[-1].count("}"):
+            lines[-1] += " " + line.strip()
+        else:
+            lines.append(line)
+    for line in lines:
         match = re.match(r"^set\s+(\w+)\s+(.*?)\s*$", line)
         if not match:
             continue
