@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/setup.tcl
+source flow/clock_balance.tcl
 
 read_db [stage_file place odb]
 set_wire_values
@@ -19,14 +20,6 @@ proc pin_center {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc driver_iterm {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
 
 # Nets of the tree below a net, through its buffers, that drive register
 # clock pins. Clock gates end the search, since their registers are gated.
@@ -133,6 +126,240 @@ dict for {key iterms} $sram_clocks {
 }
 
 detailed_placement
+
+# ------------------------------------------------------------------------------
+# Gated branches
+# ------------------------------------------------------------------------------
+
+# The tree builder clocks a gate at its own leaf level, as if the gate's
+# branch took little time, so the registers of a gate with a deep branch
+# arrive late. A gate whose registers arrive gate_lead_min (ps) or more after
+# the clock's mean at the slow corner is clocked from the net higher up its
+# own path whose arrival best takes that back, never past another gate, and
+# gets a clock buffer in front where that goes too far. A gate whose
+# registers arrive as much before the mean gets the buffer alone. Gates fed
+# from the root and spare gates stay as built.
+# A change put back: the gate's clock pin onto its net again, and any
+# buffer in front of it removed
+proc undo_gate_change {gate net buffer} {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    if {$buffer ne ""} {
+        set buffer_net [[$buffer findITerm Y] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm Y] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffer_net
+    }
+    $clock_pin connect $net
+}
+
+# The clock's mean arrival, and the largest offset of a gated branch's mean
+# from it
+proc clock_state {registers gates} {
+    set arrivals [lmap iterm $registers {clock_arrival $iterm}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set worst 0.0
+    foreach gate $gates {
+        set worst [expr {max($worst, abs([branch_excess $gate $mean]))}]
+    }
+    list $mean $worst
+}
+
+proc gate_change {gate net buffered} {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    if {!$buffered} {
+        return ""
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [pin_center [driver_iterm $net]] x y
+    set buffer [insert_buffer -buffer_cell [lindex $::clock_buffers 0] -load_pins [get_pins [$gate getName]/CLK] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name gate_lead_buffer -net_name gate_lead]
+    [ord::get_db_block] findInst [get_full_name $buffer]
+}
+
+if {[info exists gate_lead_min]} {
+    estimate_parasitics -placement
+
+    # Registers and gates of clk, spare gates left out
+    set registers {}
+    set gates {}
+    set queue [list [[$block findBTerm clk] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        if {$current eq "NULL"} {
+            continue
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^BUF} $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+                if {![string match spare_* [$inst getName]] && [llength [gated_registers [[$inst findITerm GCLK] getNet]]]} {
+                    lappend gates $inst
+                }
+            } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+                lappend registers $iterm
+            }
+        }
+    }
+    lassign [clock_state $registers $gates] clock_mean penalty
+    set first_mean $clock_mean
+    set first_penalty $penalty
+
+    # Each gate off the mean tries its foreseen best choices: its own net or
+    # one higher up its path, with or without a buffer beside that net's driver,
+    # so that the long wire hangs on the buffer. A change loads the
+    # nets above it and moves other gates, so a choice is kept only if the
+    # largest offset of any gate does not grow, and the gates are judged again
+    # in each of gate_lead_rounds rounds.
+    # Gate sizes first, which load nothing above a gate, where a gate is
+    # gate_lead_min off (a larger gate loads scan_en more)
+    set resized_gates 0
+    foreach gate $gates {
+        set excess [branch_excess $gate $clock_mean]
+        if {abs($excess) < $gate_lead_min} {
+            continue
+        }
+        set home [$gate getMaster]
+        set best [list $home [expr {abs($excess)}]]
+        foreach size $gate_sizes {
+            set master [[ord::get_db] findMaster $size]
+            if {$master eq "NULL"} {
+                error "gate size $size: no such cell"
+            }
+            $gate swapMaster $master
+            lassign [clock_state $registers $gates] mean measured
+            set own [expr {abs([branch_excess $gate $mean])}]
+            if {$own < [lindex $best 1] - 1.0 && $measured <= $penalty + 0.5} {
+                set best [list $master $own]
+            }
+        }
+        $gate swapMaster [lindex $best 0]
+        if {[lindex $best 0] ne $home} {
+            incr resized_gates
+            lassign [clock_state $registers $gates] clock_mean penalty
+        }
+    }
+
+    set changes {}
+    for {set round 0} {$round < $gate_lead_rounds} {incr round} {
+        set candidates {}
+        foreach gate $gates {
+            set excess [branch_excess $gate $clock_mean]
+            set driver [driver_iterm [[$gate findITerm CLK] getNet]]
+            if {abs($excess) > $gate_lead_min && [is_tree_buffer $driver]
+                && [is_tree_buffer [driver_iterm [[[$driver getInst] findITerm A] getNet]]]} {
+                lappend candidates [list $gate $excess]
+            }
+        }
+        set changed 0
+        foreach candidate [lsort -real -decreasing -index 1 [lmap c $candidates {lset c 1 [expr {abs([lindex $c 1])}]}]] {
+            set gate [lindex $candidate 0]
+            set clock_pin [$gate findITerm CLK]
+            set home [$clock_pin getNet]
+            set excess [branch_excess $gate $clock_mean]
+            set driver [driver_iterm $home]
+            set choices [list [list $home 1 [expr {abs($excess + $gate_lead_buffer)}]]]
+            set start [clock_arrival $driver]
+            while {$excess > 0} {
+                set net [[[$driver getInst] findITerm A] getNet]
+                set driver [driver_iterm $net]
+                if {![is_tree_buffer $driver]} {
+                    break
+                }
+                set residual [expr {$excess - ($start - [clock_arrival $driver])}]
+                lappend choices [list $net 0 [expr {abs($residual)}]] [list $net 1 [expr {abs($residual + $gate_lead_buffer)}]]
+            }
+            set best ""
+            set best_own [expr {abs($excess) - $gate_lead_min / 2}]
+            foreach choice [lrange [lsort -real -index 2 $choices] 0 [expr {$gate_lead_tries - 1}]] {
+                lassign $choice net buffered
+                set buffer [gate_change $gate $net $buffered]
+                estimate_parasitics -placement
+                lassign [clock_state $registers $gates] mean measured
+                set own [expr {abs([branch_excess $gate $mean])}]
+                undo_gate_change $gate $home $buffer
+                if {$own < $best_own && $measured <= $penalty + 0.5} {
+                    set best [list $net $buffered]
+                    set best_own $own
+                }
+            }
+            if {$best eq ""} {
+                estimate_parasitics -placement
+                continue
+            }
+            gate_change $gate {*}$best
+            estimate_parasitics -placement
+            lassign [clock_state $registers $gates] clock_mean penalty
+            lappend changes [list $gate $excess {*}$best [branch_excess $gate $clock_mean]]
+            incr changed
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    # Then the size of the buffer that a branch starts with, for gates still
+    # leaf_size_min off. A root gate keeps its branch's first buffer, which
+    # sets the port budgets' mean.
+    foreach gate $gates {
+        set excess [branch_excess $gate $clock_mean]
+        set driver [driver_iterm [[$gate findITerm CLK] getNet]]
+        set loads [lsearch -all -inline -not [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? [$iterm getInst] : ""}}] {}]
+        if {abs($excess) < $leaf_size_min || ![is_tree_buffer $driver]
+            || ![is_tree_buffer [driver_iterm [[[$driver getInst] findITerm A] getNet]]]
+            || [llength $loads] != 1 || ![regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
+            continue
+        }
+        set inst [lindex $loads 0]
+        set home [$inst getMaster]
+        set best [list $home [expr {abs($excess)}]]
+        foreach size $leaf_sizes {
+            $inst swapMaster [[ord::get_db] findMaster $size]
+            lassign [clock_state $registers $gates] mean measured
+            set own [expr {abs([branch_excess $gate $mean])}]
+            if {$own < [lindex $best 1] - 1.0 && $measured <= $penalty + 0.5} {
+                set best [list [$inst getMaster] $own]
+            }
+        }
+        $inst swapMaster [lindex $best 0]
+        if {[lindex $best 0] ne $home} {
+            incr resized_gates
+            lassign [clock_state $registers $gates] clock_mean penalty
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [clock_state $registers $gates] clock_mean penalty
+
+    puts [format "gated branches: %d cells of %d gates resized, %d changed, mean %.1f to %.1f ps, largest offset %.1f to %.1f ps" \
+        $resized_gates [llength $gates] [llength $changes] $first_mean $clock_mean $first_penalty $penalty]
+    foreach change $changes {
+        lassign $change gate excess net buffered measured
+        puts [format "gated branch %s: %+.1f ps, from %s%s, %+.1f ps" [$gate getName] $excess [$net getName] \
+            [expr {$buffered ? " with a buffer" : ""}] $measured]
+    }
+}
+
+# Each leaf buffer whose registers still arrive leaf_size_min (ps) or more
+# off the clock's mean takes the size that brings them nearest to it. A size
+# moves a leaf by a few picoseconds, where a gate's change moves it by a
+# buffer's delay.
+if {[info exists leaf_sizes]} {
+    set resized [size_leaves $leaf_sizes $leaf_size_min]
+    detailed_placement
+    estimate_parasitics -placement
+    puts "leaf buffers: $resized"
+}
 
 # ------------------------------------------------------------------------------
 # Repair

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/setup.tcl
+source flow/clock_balance.tcl
 
 read_db [stage_file route odb]
 set_wire_values
@@ -38,6 +39,14 @@ proc net_pins {} {
 
 set before [net_pins]
 global_route -start_incremental
+
+# Leaf buffers off the clock's mean after extraction take another size, where
+# the settings ask for it, because the estimates that placed the tree miss
+# the long clock wires by 10 ps and more.
+if {[info exists leaf_trim_min]} {
+    puts "eco clock leaves: [size_leaves $leaf_sizes $leaf_trim_min]"
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

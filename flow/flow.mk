@@ -52,10 +52,12 @@ floorplan_inputs = $(SYNTH_NETLIST) $(SDC_FILES) flow/config.tcl flow/setup.tcl 
                    flow/pdn.tcl flow/scan_swap.tcl $(FLOW_OUTLINE_DEF) $(call after_scripts,floorplan)
 place_inputs     = $(FLOORPLAN_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/place.tcl \
                    flow/clock_root.tcl flow/scan_stitch.tcl
-cts_inputs       = $(PLACE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/cts.tcl $(call after_scripts,cts)
+cts_inputs       = $(PLACE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl \
+                   $(call after_scripts,cts)
 groute_inputs    = $(CTS_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/groute.tcl
 route_inputs     = $(GROUTE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/route.tcl
-eco_inputs       = $(ROUTE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/eco.tcl $(call after_scripts,eco)
+eco_inputs       = $(ROUTE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/eco.tcl flow/clock_balance.tcl \
+                   $(call after_scripts,eco)
 final_inputs     = $(ECO_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/final.tcl
 gds_inputs       = $(FINAL_DEF) flow/config.tcl flow/stream_gds.py
 views_inputs     = $(FINAL_ODB) $(FLOW)/final/$(DESIGN).spef $(SDC_FILES) constraints/shift.sdc flow/config.tcl \

@@ -58,6 +58,29 @@ set unit_guides          {
 }
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The builder clocks a gate at its leaf level whatever its branch costs, which
+# left the valid and LRU bits 20 ps after the clock's mean and 76 ps of
+# register skew against the 64 ps that the miss path leaves ("Design
+# Specification of the 256-line derivative", section 4). Gates more than
+# 5 ps off the mean at the slow corner take another size, then a net higher
+# up their path or a buffer in front (taken as 17 ps), trying the six
+# foreseen best in up to three rounds, and the first buffer of a branch
+# still 3 ps off takes another size. Leaf buffers 3 ps or more off the mean
+# then take the size that brings their registers nearest to it, and again
+# in the ECO step, from the extracted wires.
+set gate_lead_min        5.0
+set gate_sizes           {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set gate_lead_buffer     17.0
+set gate_lead_tries      6
+set gate_lead_rounds     3
+set leaf_size_min        3.0
+set leaf_trim_min        3.0
+set leaf_sizes           {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
 
