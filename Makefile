@@ -26,12 +26,14 @@ include grade/spare.mk
 include scripts/spare_checks.mk
 include metal/metal.mk
 include lines/lines.mk
+include lines/views.mk
 include scripts/leakage.mk
 include tests/unit/control/unit.mk
 include tests/unit/datapath/unit.mk
 include tests/unit/interface/unit.mk
 include tests/unit/control/lookup_lockstep.mk
 include tests/unit/interface/ports_lockstep.mk
+include tests/unit/lines/survivors.mk
 
 # ------------------------------------------------------------------------------
 # Tests
