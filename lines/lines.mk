@@ -12,7 +12,8 @@ LINES_SIGNOFF   := signoff/$(DESIGN)_256_lines.toml
 LINES_LIMITS    := signoff/$(DESIGN)_256_lines.limits.toml
 LINES_NAME      := $(DESIGN)_256_lines
 
-.PHONY: lines-source lines-patch lines-cases lines-ci lines-unit signoff-lines lines-paths lines-trial lines-power-table
+.PHONY: lines-source lines-patch lines-cases lines-ci lines-unit signoff-lines lines-paths lines-trial lines-power-table \
+        lines-clock-branches
 
 lines-source: $(LINES_DESIGN)
 
@@ -85,7 +86,7 @@ LINES_VARS = FLOW=$(LINES_FLOW) DESIGN_JSON=$(LINES_DESIGN) SIGNOFF=$(LINES_SIGN
              CLOCK_MACRO_OFFSET_MAX="u_tag_lookup.u_tag0.u_macro:u_miss_ctrl.*=$(LINES_SKEW_MAX) \
                                      u_tag_lookup.u_tag1.u_macro:u_miss_ctrl.*=$(LINES_SKEW_MAX)" \
              CLOCK_TIED_SINKS='spare_c*_flop*/CLK' SPARES_ARGS="--gate-enable high" SPARES_FAULT_ARGS="--gate-enable high" \
-             SPARES_ENABLE_CASE=spares_gate_enable_low.sed SPARES_REMOVED_CASE=lines_spares_cluster_removed.sed \
+             SPARES_ENABLE_CASE=spares_gate_enable_low.sed SPARES_REMOVED_CASE=lines_spares_cluster_removed.sed SPARES_REACH_CASE=lines_spares_north_removed.sed \
              CLOCK_MACRO_CASE=lines_clocks_tag_macro_late.awk \
              OWN_CHECKS_NAME=$(LINES_NAME) OWN_CHECKS="$(OWN_CHECKS) spares" \
              FLOORPLAN_AFTER=spares CTS_AFTER=spares_hold
@@ -139,6 +140,28 @@ lines-paths:
 	@$(PYTHON) scripts/path_table.py $(LINES_FLOW)/paths/$(PATH_STAGE)$(if $(PATH_IDEAL),_ideal)$(if $(PATH_SCAN_HELD),_held).tsv
 
 # ------------------------------------------------------------------------------
+# Clock paths
+# ------------------------------------------------------------------------------
+
+# The clock path of each register of the pair that set the register skew
+# before the gated branches were balanced, and the valid and LRU leaf gate
+# against its registers, at each corner of the final layout
+LINES_BRANCH_REGISTERS = u_tag_lookup.line_valid\[98\]$$_SDFFE_PP0P_ u_miss_ctrl.parked$$_SDFF_PP0_
+LINES_BRANCH_GATES     = u_tag_lookup.u_line_state_gate.u_cell
+
+lines-clock-branches:
+	@mkdir -p $(LINES)/checks/branches
+	@for corner in SS FF; do \
+	    export $(LINES_ENV) CHECK_CORNER=$$corner CHECK_DEF=$(LINES_FLOW)/final/$(DESIGN).def \
+	        CHECK_SPEF=$(LINES_FLOW)/final/$(DESIGN).spef BRANCH_REGISTERS='$(LINES_BRANCH_REGISTERS)' \
+	        BRANCH_GATES='$(LINES_BRANCH_GATES)'; \
+	    $(call run_timing_check,scripts/clock_branches.tcl) > $(LINES)/checks/branches/$$corner.log 2>&1 \
+	        || { tail -5 $(LINES)/checks/branches/$$corner.log; exit 1; }; \
+	    grep -v '^\[\|^read \|^generated-by\|^$$' $(LINES)/checks/branches/$$corner.log \
+	        | tee $(LINES)/checks/branches/$$corner.txt; \
+	done
+
+# ------------------------------------------------------------------------------
 # CI and sign-off
 # ------------------------------------------------------------------------------
 
@@ -150,11 +173,15 @@ lines-ci: $(LINES_DESIGN)
 	@$(LINES_MAKE) -j 1 place equiv check-floorplan check-floorplan-faults ci-early
 
 # The sign-off command and the own checks on the final layout, then every
-# own check's fault cases. Each runs whatever the others give.
+# own check's fault cases, then the hand-off views' check and the mutant
+# survivors' lockstep runs. Each runs whatever the others give.
 signoff-lines: $(LINES_DESIGN)
 	-@$(LINES_MAKE) signoff-base; echo $$? > $(BUILD)/signoff_lines.status
 	-@$(LINES_MAKE) check-faults check-spares-faults; echo $$? > $(BUILD)/lines_faults.status
-	@test "$$(cat $(BUILD)/signoff_lines.status) $$(cat $(BUILD)/lines_faults.status)" = "0 0"
+	-@$(MAKE) --no-print-directory lines-check-views lines-check-views-faults lines-survivors lines-survivors-control; \
+	    echo $$? > $(BUILD)/lines_views.status
+	@test "$$(cat $(BUILD)/signoff_lines.status) $$(cat $(BUILD)/lines_faults.status) $$(cat $(BUILD)/lines_views.status)" \
+	    = "0 0 0"
 
 # The derivative's power datasheet, from the results of its last power check
 lines-power-table:

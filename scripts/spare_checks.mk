@@ -26,6 +26,10 @@ SPARES_FAULT_ARGS  ?=
 SPARES_ENABLE_CASE  ?= spares_gate_enable_high.sed
 SPARES_REMOVED_CASE ?= spares_cluster_removed.sed
 
+# A layout whose clusters overlap keeps every cell in reach when one cluster
+# goes, so it names a case that takes out a whole region's clusters.
+SPARES_REACH_CASE   ?=
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -87,6 +91,11 @@ check-spares-faults:
 	@sed -f tests/cases/$(SPARES_REMOVED_CASE) $(CHECK_DEF) > $(FAULTS)/spares_removed.def
 	$(call case_fault,$(SPARES_REMOVED_CASE),$(CHECK_SPARES) --def $(FAULTS)/spares_removed.def \
 	    --netlist $(CHECK_NETLIST) $(SPARES_FAULT_ARGS))
+ifneq ($(SPARES_REACH_CASE),)
+	@sed -f tests/cases/$(SPARES_REACH_CASE) $(CHECK_DEF) > $(FAULTS)/spares_reach.def
+	$(call case_fault,$(SPARES_REACH_CASE),$(CHECK_SPARES) --def $(FAULTS)/spares_reach.def \
+	    --netlist $(CHECK_NETLIST) $(SPARES_FAULT_ARGS))
+endif
 	@sed -f tests/cases/spares_resized.sed $(CHECK_DEF) > $(FAULTS)/spares_resized.def
 	$(call case_fault,spares_resized.sed,$(CHECK_SPARES) --def $(FAULTS)/spares_resized.def \
 	    --netlist $(CHECK_NETLIST) $(SPARES_FAULT_ARGS))
