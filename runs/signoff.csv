@@ -134,16 +134,16 @@ sddmm_engine_256_lines,bench_set_conflict_bursts,59
 sddmm_engine_256_lines,bench_set_halves_groups,8
 sddmm_engine_256_lines,bench_set_halves_groups_back_to_back,8
 sddmm_engine_256_lines,bench_ways_busy_waits,3
-sddmm_engine_256_lines,cell_area_um2,6053.06
+sddmm_engine_256_lines,cell_area_um2,6041.33
 sddmm_engine_256_lines,core_area_um2,30881.2
 sddmm_engine_256_lines,die_area_um2,31655.8
 sddmm_engine_256_lines,excepted_endpoints,1368
 sddmm_engine_256_lines,exceptions,14
-sddmm_engine_256_lines,hold_slack_ns,0.006803
+sddmm_engine_256_lines,hold_slack_ns,0.006168
 sddmm_engine_256_lines,max_delays_ns,0.943
 sddmm_engine_256_lines,period_ns,0.943
-sddmm_engine_256_lines,power_mw,51.1953
-sddmm_engine_256_lines,setup_slack_ns,0.051154
+sddmm_engine_256_lines,power_mw,51.2672
+sddmm_engine_256_lines,setup_slack_ns,0.07644
 sddmm_engine_256_lines,synth_cells,30018
 sddmm_engine_256_lines,timed_endpoints,33470
-sddmm_engine_256_lines,wire_length_um,329590
+sddmm_engine_256_lines,wire_length_um,333835
