@@ -74,3 +74,6 @@ lines_trial_20_guided,groute,39.7,0.0,5.5,3,,,,derivative at 20 um with the sele
 lines_trial_24_guided,groute,42.0,0.0,7.9,26,,,,derivative at 24 um with the same guides (make lines-trial CHANNEL=24 of d7ccf38); 22 of 26 edges in the 13 um north-east strip
 lines_first_pass,signoff,46.8,0.0,7.5,3,0,,,full signoff run of the f57efb1 layout; SIGNOFF FAIL with 27 passed; failed: clocks (92.2 ps slew at the tag select flop) and record
 lines_second_pass,signoff,51.2,0.0,6.8,4,0,39856,6053,signoff run --record of the 00a949c layout (frozen RTL); SIGNOFF PASS with 28 passed; own checks: clocks open (register skew 76 ps against 64 ps); mutants 26 of 30
+lines_skew_attempt1,final,51.0,0.0,6.8,4,,,,derivative with gated branches balanced at the clock step (working copy before 7dd6166); signoff --only slack; register skew 64.8 ps at SS against 64
+lines_skew_attempt2,final,65.7,0.0,6.9,3,,,,attempt 1 with branch first-buffer sizes and ECO leaf sizing (working copy); register skew 61.4 ps; reg_clk leaves sized by mistake
+lines_skew_attempt3,signoff,76.4,0.0,6.2,1,0,39812,6041,7dd6166 (layout unchanged at d9da2f9); signoff run --record: SIGNOFF PASS with 28 passed; register skew 61.3 ps at SS and 40.7 ps at FF against 64; own checks pass
