@@ -631,3 +631,217 @@ with the SRAM figures of section 10.3 as estimates. Full-load power rises
 by about 1.1 mW in sign-off because the spare flops and their cluster gates
 now switch with the miss and lanes branches. The spare cells left for a
 later metal-only fix are 1,223 of 1,227 (release notes, section 1.4).
+
+13 Release 3.0, the 256-line derivative
+=======================================
+
+Release 3.0 is the engine with a two-way cache of 256 lines, twice that of
+the releases, at the specification's 943 ps ("sddmm_engine release 3.0:
+Design Specification of the 256-line derivative"). Its ports, registers,
+resets and scan chains keep the names and behaviour of release 2.2, but its
+die is larger and every signal pin stands elsewhere, so release 3.0 is not a
+drop-in replacement for any release. The top's floorplan, routing and
+supply connections to each copy must be made again. The port budgets and
+reset bounds are those of section 4.2, at 943 ps.
+
+13.1 Outline and pins
+---------------------
+
+The rules of section 2.1 apply, so a copy may be mirrored but not turned by
+90 degrees. The outline is listed below against that of the releases.
+
+================================ ======================== ========================
+Figure                           Release 3.0              Releases 1.0 to 2.2
+================================ ======================== ========================
+Outline                          210.114 x 150.660 um     168.966 x 121.23 um
+Area                             31,655.8 um2             20,484 um2
+Core                             207.954 x 148.500 um     166.806 x 119.07 um
+================================ ======================== ========================
+
+The signal pins keep the sides of the design specification, section 6.3,
+and the shape, layers, tracks and spacing of section 2.2 (M5 on the north
+and south edges, M4 on the east and west edges). Every group has moved, as
+listed below in distances along the edge from the lower left corner.
+
+========================== ===== ===== ===== ==================== ====================
+Pins                       Count Edge  Layer Release 3.0 (um)     Releases (um)
+========================== ===== ===== ===== ==================== ====================
+AXI read (``axi_*``)       309   north M5    x = 34.38 to 63.95   x = 17.87 to 67.50
+Source rows (``src_*``)    258   north M5    x = 166.19 to 207.66 x = 112.04 to 154.19
+Edge stream (``edge_*``)   66    west  M4    y = 29.68 to 44.27   y = 13.55 to 33.23
+Score stream (``score_*``) 66    east  M4    y = 14.70 to 30.54   y = 4.33 to 17.48
+Register port (``reg_*``)  75    south M5    x = 25.16 to 46.09   x = 22.48 to 43.31
+clk and rst_n              2     south M5    x = 84.11 to 84.20   x = 67.60 to 67.69
+scan_in[0] to scan_in[2]   3     south M5    x = 0.78 to 0.97     x = 0.78 to 1.55,
+                                                                  all nine
+scan_in[3] to scan_in[8]   6     south M5    x = 208.43 to 209.29
+scan_en                    1     south M5    x = 115.88           x = 8.36
+scan_out[0] to scan_out[8] 9     south M5    x = 93.80 to 94.96   x = 73.93 to 79.60
+========================== ===== ===== ===== ==================== ====================
+
+The source row pins now fill the north-east 44 um of the north edge, and
+the scan inputs are split between the two southern corners.
+
+13.2 Supply pins and IR drop
+----------------------------
+
+``VDD`` and ``VSS`` are M9 block pins made of the straps of the mesh, as in
+section 3.1. The mesh keeps the pattern of the releases, with a 24 um pitch
+for each net's M9 straps, so the wider die has nine straps of each net
+instead of seven. The top must lay its M9 straps over them. They are listed
+below, with k from 0 to 8.
+
+========= ======== ========== ============================ ==================
+Net       Straps   Width      x (um)                       y (um)
+========= ======== ========== ============================ ==================
+VSS       9        1.6 um     6.28 + 24 k to 7.88 + 24 k   1.071 to 149.589
+VDD       9        1.6 um     8.88 + 24 k to 10.48 + 24 k  1.071 to 149.589
+========= ======== ========== ============================ ==================
+
+The static drop was analysed by sign-off as in section 3.2, with each rail
+fed at its M9 straps and the SRAMs at the estimated powers of section 13.3.
+The figures, from the recorded sign-off of the layout of commit d9da2f9, are
+listed below.
+
+================================== ==================================================
+Figure                             Value
+================================== ==================================================
+Power of one copy at full load     51.3 mW, 1.62 W per mm2
+Power of 32 copies at full load    1.64 W
+VDD drop in the block              2.81%
+VSS drop in the block              2.77%
+VDD drop left to the top           0.19%
+VSS drop left to the top           0.23%
+================================== ==================================================
+
+13.3 Macros
+-----------
+
+The seven SRAM macros are listed below with the power of an access in every
+cycle of 943 ps, which the power datasheet "sddmm_engine release 3.0:
+Power" (section 3) and the IR analysis take from the design specification
+of the derivative (section 2). These powers are estimates, because the kit's
+SRAM views are typical only.
+
+================== ===== ==================================== ============ ========
+Macro              Count Instances                            Size (um)    mW each
+================== ===== ==================================== ============ ========
+fakeram7_256x256   4     ``u_bank_array.u_bank0.u_macro`` to  33.25 x 84.0 6.00
+                         ``u_bank_array.u_bank3.u_macro``
+fakeram7_64x28     2     ``u_tag_lookup.u_tag0.u_macro``,     14.63 x 6.0  1.00
+                         ``u_tag_lookup.u_tag1.u_macro``
+fakeregfile_64x64  1     ``u_replay_queue.u_replay.u_macro``  8.36 x 28.0  1.50
+================== ===== ==================================== ============ ========
+
+13.4 Clocks, resets and scan
+----------------------------
+
+The clocks, modes and resets are those of sections 4.1 and 5, and each
+reset's minimum length is 40 ns (interface specification, section 8.3).
+The clock figures of the final layout of commit d9da2f9 are listed below,
+from the project's clock check with extracted parasitics and from the
+Liberty models. Register skew, without the setup uncertainty, is bounded at
+64 ps by the derivative's design specification (section 4), and the port
+registers at 5% of the period (47 ps) from the mean arrival. The tag macro
+rows give each macro's clock pin against the mean of the miss entries'
+registers. The 142 spare flops are left out, because the timer passes no
+clock edge through their cluster gates, whose enables are tied high.
+
+======================================= ===================== ==================
+Figure                                  clk                   reg_clk
+======================================= ===================== ==================
+Mean arrival at SS                      276.0 ps              85.0 ps
+Mean arrival at FF                      160.7 ps              51.0 ps
+Arrival range at SS                     239.5 to 309.9 ps     75.8 to 94.1 ps
+Arrival range at FF                     137.9 to 182.8 ps     46.0 to 56.2 ps
+Register skew at SS (bound 64 ps)       61.3 ps               6.8 ps
+Register skew at FF                     40.7 ps               4.4 ps
+Port register offset at SS              +6.6 ps               -1.7 ps
+Port register offset at FF              +8.8 ps               +1.0 ps
+Tag macros at SS (bound 64 ps)          +33.9 and +34.2 ps
+Tag macros at FF                        +20.1 and +20.7 ps
+Minimum period in the SS model          875.5 ps              663.8 ps
+Minimum period in the FF model          565.2 ps              341.2 ps
+======================================= ===================== ==================
+
+The nine chains keep the ports and clocks of section 7, with the lengths
+listed below from the routed netlist. The test patterns must be generated
+again from the 3.0 netlist.
+
+========= ========= ========== ===================================
+Chain     Clock     Flops      Data from scan_in to scan_out
+========= ========= ========== ===================================
+0 to 6    clk       956 each   not inverted
+7         clk       957        inverted
+8         reg_clk   76         not inverted
+========= ========= ========== ===================================
+
+13.5 Cache at the ports and registers
+-------------------------------------
+
+The register map and the programming of section 6 are those of release 2.2,
+with BUSY_CYCLES at 0x0E and STATUS[3] FILL_ERROR. The cache behind the AXI
+port is given in the derivative's copy of the interface specification,
+section 7.1, which ``make lines-source`` writes. It differs from the
+releases' as listed below.
+
+================================ ========================== ========================
+Item                             Release 3.0                Releases 1.0 to 2.2
+================================ ========================== ========================
+Lines                            256 of 128 bytes (32 KB)   128 of 128 bytes (16 KB)
+Sets                             128 of two ways            64 of two ways
+Set of destination d             ``d[6:0]``                 ``d[5:0]``
+Tag of destination d             ``d[19:7]``                ``d[19:6]``
+Tag macros                       two, ``u_tag1`` for        one
+                                 ``d[6]`` = 1
+Valid bits cleared by a flush    256                        128
+================================ ========================== ========================
+
+A layer whose destinations fall at most two to a set fetches each row once
+between flushes, up to 256 rows. A third destination of one set replaces
+one of the other two under the released LRU rule, so a set shared by three
+rows and visited by k sources in turn can cost up to 3k bursts (design
+specification of the derivative, section 1). The bench figures recorded by
+the sign-off of the layout of commit d9da2f9 show this. After 256 destinations two to a set were fetched once, 481
+further edges to them all hit with no burst, at 8.069 cycles per edge.
+After a flush of the full cache, the same rows cost 256 bursts, one each.
+
+A flush clears all 256 valid bits together, in the ``clk`` cycle in which it
+completes, as the releases clear their 128. It still waits for every score
+to leave and every miss entry to be freed, and one with no traffic finishes
+within a few ``clk`` cycles (interface specification, section 7.2).
+
+13.6 Views
+----------
+
+``make lines-views`` builds the views of section 8.1 from the derivative's
+final database into ``build/lines/flow/views/`` under the releases' names.
+The GDS holds the SRAMs as empty cells named ``fakeram7_256x256``,
+``fakeram7_64x28`` and ``fakeregfile_64x64``, which the top's GDS merge must
+supply or treat as black boxes.
+
+``make lines-check-views`` compares the LEF's pins and obstructions with the
+final DEF and the netlist's instances and nets with the DEF's cells and nets.
+It requires setup and hold arcs on every data and scan input in both
+Liberty models and a clock-to-output arc on every output. The resets have
+setup arcs only, because they are asserted asynchronously and the
+functional constraints cut their hold. ``scan_en`` has no arc, because the
+models hold it at 0 (section 8.1). Release 2.1's models lacked the arcs of
+``scan_in[2]`` (section 11), whereas the derivative's have setup and hold on
+all nine scan inputs. The results on the final layout of commit d9da2f9 are
+listed below.
+
+================================ ===============================================
+Check                            Result
+================================ ===============================================
+LEF outline and pins             210.114 x 150.66 um, 797 pins and 813 pin
+                                 rectangles identical to the DEF's
+LEF obstructions                 the whole outline on M1 to M9 and on the six
+                                 threshold implant layers
+Liberty inputs, SS and FF        639, of which 636 with setup and hold,
+                                 ``rst_n`` and ``reg_rst_n`` with setup only,
+                                 ``scan_en`` with none
+Liberty outputs, SS and FF       154 of 154 with a clock-to-output arc
+Netlist                          795 ports, 39,819 instances and 41,604 nets,
+                                 equal to the DEF's
+================================ ===============================================

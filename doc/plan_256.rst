@@ -136,7 +136,11 @@ evicted row and be scored wrongly with no flag.
 The clock tree targets are derived as in "Design Specification", section
 5.1. The miss path's 806 ps (section 6) leaves a register skew of 64 ps, and
 the root gate lead of 570 ps and the port register bound of 5% of the period
-stay as released.
+stay as released. The valid and LRU gate's branch is two buffer levels deep
+below the gate, which the tree builder does not balance against the miss
+entries by itself, so the clock step balances gated branches and leaf
+buffers against the clock's mean ("Release 3.0: register skew of the
+256-line derivative").
 
 5 Floorplan
 ===========
