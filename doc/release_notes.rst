@@ -6,7 +6,7 @@
 sddmm_engine: Release Notes
 =============================
 
-Five releases of the sddmm_engine hard macro build from this checkout, each
+Six releases of the sddmm_engine hard macro build from this checkout, each
 with its own sign-off configuration and layout picture, as listed below.
 
 ======= ================================================== ========================================= ==============================
@@ -26,21 +26,19 @@ Release Content                                            Sign-off configuratio
         a sticky STATUS[3] FILL_ERROR flag built from
         spare cells and every spare flop clocked in both
         modes (``metal/``, ``eco/fill_error.patch``)
+3.0     a derivative with a 256-line cache on a die of its ``signoff/sddmm_engine_256_lines.toml``   ``doc/layout_256_lines.png``
+        own, at 943 ps (``lines/``)
 ======= ================================================== ========================================= ==============================
 
-None of them is signed off. All five end in SIGNOFF OPEN with the mutant
-check open on their rows in ``signoff/pending``. Release 2.1 also leaves its
-constrained check open on the chain inputs behind the spare flops, which 2.2
-closes. Every project check passes on 1.0 and 1.1. On 2.0, 2.1 and 2.2 the
-clock check misses its derived register skew target, and on 2.2 the
-equivalence job on the routed netlist ends without an answer. Each release's
-open items are listed in its own section, and section 6 compares the figures
-of all five.
-
-Release 3.0, a 256-line cache derivative on a larger die, is in development.
-Its plan is "sddmm_engine release 3.0: Design Specification of the 256-line
-derivative". Its RTL is frozen and its first full pass is signed off by the
-command, with one own check open. Section 7 gives its state.
+Release 3.0 is signed off, with SIGNOFF PASS and every project check
+passing (section 7). Releases 1.0 to 2.2 are not. All five end in SIGNOFF
+OPEN with the mutant check open on their rows in ``signoff/pending``.
+Release 2.1 also leaves its constrained check open on the chain inputs
+behind the spare flops, which 2.2 closes. Every project check passes on 1.0
+and 1.1. On 2.0, 2.1 and 2.2 the clock check misses its derived register
+skew target, and on 2.2 the equivalence job on the routed netlist ends
+without an answer. Each release's open items are listed in its own section,
+and section 6 compares the figures of the first five.
 
 1 Release 2.2
 =============
@@ -997,8 +995,8 @@ Protocol models              ``make model`` (the two Murphi models, Debian
                              package rumur)
 ============================ ================================================
 
-7 Release 3.0 in development
-============================
+7 Release 3.0
+=============
 
 Release 3.0 is the engine with a two-way cache of 256 lines (32 KB) on four
 256x256 banks and two 64x28 tag macros, at the specification's 943 ps, on a
@@ -1006,7 +1004,10 @@ die of its own ("Design Specification of the 256-line derivative"). It is
 built from release 2.2's patched source and one derivative patch
 (``lines/derivative.patch``) by ``lines/lines.mk``, with the settings of
 ``flow/lines_256.tcl`` and the sign-off configuration
-``signoff/sddmm_engine_256_lines.toml``.
+``signoff/sddmm_engine_256_lines.toml``. Release 3.0 is declared at commit
+8228d2e, whose clean ``make signoff`` gave SIGNOFF PASS for it
+(section 7.7). It is not a drop-in replacement for the releases
+(integration notes, section 13).
 
 7.1 RTL freeze
 --------------
@@ -1020,8 +1021,10 @@ reason from a report, a review or a failing test.
 7.2 First floorplan
 -------------------
 
-The outline figures at RTL freeze, from which the die goal is to be locked,
-are listed below ("Release 3.0: floorplan and trial routes", section 1).
+The outline figures at RTL freeze are listed below ("Release 3.0:
+floorplan and trial routes", section 1). The specification's limits now hold
+the die to 31,000 to 32,300 um2, taken from this floorplan, and the
+floorplan check judges it there (a case with a die of 32,392 um2 fails).
 
 ==================================== =======================
 Figure                               Value
@@ -1062,20 +1065,85 @@ Sustained rate on hits           8.000 cycles per edge
 Register skew at SS              76 ps against 64 ps (open)
 ================================ ============================================
 
-7.4 Open
+7.4 Register skew
+-----------------
+
+The tree builder clocked the valid and LRU leaf gate at its leaf level as if
+its branch cost little, so its 384 registers arrived 20 ps after the clock's
+mean and the register skew at SS was 76 ps against the 64 ps bound. The
+clock step now balances gated branches and leaf buffers against the clock's
+mean, and the ECO step sizes leaf buffers again from the extracted wires.
+Three layouts were tried. The third, commit 7dd6166, gives 61 ps at SS and
+41 ps at FF ("Release 3.0: register skew of the 256-line derivative"). The
+releases' layouts are unchanged by it.
+
+7.5 Views
+---------
+
+``make lines-views`` writes the GDS, LEF abstract, Liberty at SS and FF,
+netlists, SPEF and SDC of each mode from the final layout, and ``make
+lines-check-views`` checks them against the final DEF. The LEF's 797 pins
+and 813 rectangles match the DEF, its obstructions cover the outline on M1
+to M9, both Liberty models have setup and hold arcs on all nine
+``scan_in`` and every other data input (the resets setup only, ``scan_en``
+held at 0), and the netlist's 39,819 cells and 41,604 nets equal the DEF's.
+Four fault cases fail the check as expected.
+
+7.6 Checks added
+----------------
+
+- A spare reach case takes out the seven clusters of the north row and
+  fails the radius check (cells beyond 18.0 um of every cluster), with the
+  numbering whole.
+- The four mutant survivors (13, 15, 17, 20) ran in lockstep with the
+  unmutated derivative through all twelve bench runs (``make
+  lines-survivors``). None changed a valid output. Their other differences
+  are in ``score_data`` while ``rst_n`` is low, as between two unmutated
+  engines. A caught control mutant showed 37 valid-output differences.
+
+7.7 Sign-off
+------------
+
+The figures of release 3.0 are listed below, from the layout of commit
+d9da2f9 (``signoff run --record``, ``make lines-own-checks``), which the
+clean run of commit 8228d2e rebuilt byte for byte ("Sign-off of every
+release and release 3.0 from one clean checkout").
+
+================================ ============================================
+Figure                           Value
+================================ ============================================
+Sign-off                         SIGNOFF PASS, 28 passed (clean run too)
+Setup at SS, func / shift        +76.4 ps / +277.1 ps
+Hold at FF / SS, both modes      +6.2 ps / +27.2 ps
+Global route overflow            1 gcell edge over the derated capacity
+Route violations, DRC, LVS       0, pass, pass
+Die, utilization                 31,655.8 um2 (goal 31,000 to 32,300), 57.4%
+Cells                            39,812 placed with 1,003 spares, 30,018
+                                 synthesized (sign-off's count)
+IR drop VDD / VSS                2.81% / 2.77% (estimate)
+Cell power at full load, TT      14.889 mW (cells; 51.3 mW with the SRAM estimates)
+Idle / partial at TT             6.2% / 31.5% (SS 8.9% / 33.1%, FF 6.1% / 31.4%)
+SLVT share                       6.2%
+Mutants                          26 of 30, control 19 of 20
+Coverage                         100% of lines, 99.77% of branches
+Sustained rate on hits           8.000 cycles per edge
+Register skew at SS / FF         61 ps / 41 ps against 64 ps
+================================ ============================================
+
+7.8 Open
 --------
 
-- Register skew 76 ps at SS against the derived 64 ps (own check clocks,
-  listed in ``signoff/pending``). Every path meets setup and hold.
-- The outline goal is not yet locked. The floorplan check holds the die to
-  the plan's estimate of 30,000 to 34,000 um2 until it is.
-- The four mutant survivors are those of release 2.2 in unchanged units and
-  were not run in lockstep again on the derivative.
-- SRAM timing, power and IR figures are estimates.
-- Closure, hand-off views and the release follow in the next work.
-- No single clean ``make signoff`` has yet run the five releases and the
-  derivative together at one commit ("Sign-off of releases 1.0 to 2.2 and
-  the derivative from clean checkouts"). The derivative's own clean run of
-  commit 8bca348 gave SIGNOFF PASS with a layout identical to the working
-  build's.
-
+- SRAM timing, power and IR figures are estimates, because the macros'
+  views are typical only.
+- The four mutant survivors are not proved equivalent. The lockstep runs
+  started from all ones only, and did not repeat 2.2's compute reset sweep
+  and fill stress.
+- The errors run's random part asks for one failed burst in 20 where the
+  releases asked for ten failed bursts, a weaker floor in absolute terms,
+  because the 256-line cache fetches about half as often (the derivative's
+  testbench, errors test).
+- The clock step's balancing was judged on this layout only, and its
+  estimate missed the miss branch's long wires by up to 15 ps, which the
+  ECO step's sizing takes back.
+- ``scan_en`` has no arc in the functional timing models, as in the
+  releases.

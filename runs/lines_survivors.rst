@@ -43,8 +43,9 @@ engines ran the same way as a baseline.
 2 Results
 =========
 
-The results on the frozen RTL (run on the working build of commit 7dd6166,
-and again in the clean ``make signoff``) are listed below.
+The results on the frozen RTL are listed below. The working build of commit
+7dd6166 and the clean ``make signoff`` of commit 8228d2e gave the same
+counts.
 
 ========== ============ ================== ================= ==============
 Survivor   Runs passed  Valid differences  Other differences Other in reset

@@ -77,3 +77,4 @@ lines_second_pass,signoff,51.2,0.0,6.8,4,0,39856,6053,signoff run --record of th
 lines_skew_attempt1,final,51.0,0.0,6.8,4,,,,derivative with gated branches balanced at the clock step (working copy before 7dd6166); signoff --only slack; register skew 64.8 ps at SS against 64
 lines_skew_attempt2,final,65.7,0.0,6.9,3,,,,attempt 1 with branch first-buffer sizes and ECO leaf sizing (working copy); register skew 61.4 ps; reg_clk leaves sized by mistake
 lines_skew_attempt3,signoff,76.4,0.0,6.2,1,0,39812,6041,7dd6166 (layout unchanged at d9da2f9); signoff run --record: SIGNOFF PASS with 28 passed; register skew 61.3 ps at SS and 40.7 ps at FF against 64; own checks pass
+release_3_0_clean,signoff,76.4,0.0,6.2,1,0,39812,6041,clean make signoff of 8228d2e (91 min 53 s; exit 0): 1.0 to 2.2 OPEN as listed and byte-identical; 3.0 SIGNOFF PASS with 28 passed and every own check passing; release 3.0 declared
