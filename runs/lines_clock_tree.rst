@@ -2,9 +2,9 @@
 .. lines_clock_tree.rst        register skew closure of the derivative
 .. ============================================================================
 
-====================================================
+=====================================================
 Release 3.0: register skew of the 256-line derivative
-====================================================
+=====================================================
 
 1 Cause
 =======

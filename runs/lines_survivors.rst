@@ -2,9 +2,9 @@
 .. lines_survivors.rst        derivative's mutant survivors in lockstep
 .. ============================================================================
 
-=================================================
+==============================================
 Release 3.0: mutant survivors in lockstep runs
-=================================================
+==============================================
 
 1 Runs
 ======

@@ -2,9 +2,9 @@
 .. release_3_0.rst        clean sign-off of every release and of 3.0
 .. ============================================================================
 
-==============================================================
+=================================================================
 Sign-off of every release and release 3.0 from one clean checkout
-==============================================================
+=================================================================
 
 1 Run
 =====

@@ -112,5 +112,5 @@ RTL", "BUSY_CYCLES ECO of release 1.1", "Closure of the 833 ps grade (2.0)",
 on release 2.1", "Sign-off of releases 1.0 to 2.2 from a clean checkout",
 "Release 3.0: first synthesis", "Release 3.0: floorplan and trial routes",
 "Release 3.0: first full pass", "Release 3.0: register skew of the 256-line
-derivative" and "Sign-off of every release and release 3.0 from one clean
+derivative", "Release 3.0: mutant survivors in lockstep runs" and "Sign-off of every release and release 3.0 from one clean
 checkout".
