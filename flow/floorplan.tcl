@@ -92,6 +92,11 @@ foreach pass {trial final} {
         lassign [released_die $outline_def] die_width die_height
         set core_width [expr {$die_width - 2 * $core_margin}]
         set core_height [expr {$die_height - 2 * $core_margin}]
+    } elseif {[info exists core_rows]} {
+        # An outline recorded in whole rows and sites (a compact die) is
+        # kept as it stands, whatever the cells fill.
+        set core_height [expr {$core_rows * $row_height}]
+        set core_width [expr {$core_sites * $site_width}]
     } else {
         set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
         set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
@@ -207,6 +212,15 @@ foreach inst [$block getInsts] {
 foreach channel $channels {
     lassign $channel x1 x2
     create_blockage -soft -region [list $x1 [expr {$bank_y - $mouth_depth}] $x2 [expr {$bank_y + $mouth_depth}]]
+}
+
+# Further soft blockages from the core's lower left (um), where a settings
+# file gives them
+if {[info exists soft_blockages]} {
+    foreach {x1 y1 x2 y2} $soft_blockages {
+        create_blockage -soft -region [list [expr {$core_left + $x1}] [expr {$core_bottom + $y1}] \
+            [expr {$core_left + $x2}] [expr {$core_bottom + $y2}]]
+    }
 }
 
 # ------------------------------------------------------------------------------

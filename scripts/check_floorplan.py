@@ -247,7 +247,9 @@ def read_die_goal(path):
         limits = tomllib.load(handle)
     for goal in limits.get("goal", []):
         if goal.get("figure") == "die_area_um2":
-            return goal["min"], goal["max"]
+            if "max" not in goal:
+                raise InputError(f"{path}: the goal on die_area_um2 has no max")
+            return goal.get("min", 0.0), goal["max"]
     raise InputError(f"{path}: no goal on die_area_um2")
 
 
@@ -300,14 +302,14 @@ def check_outline(report, layout, config, first_area, die_goal, cells, macros):
     report.check("outline", abs(width / height - aspect) <= ASPECT_SLACK * aspect,
                  f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (target {aspect})")
     die_area = (die[2] - die[0]) * (die[3] - die[1])
-    report.check("outline", die_goal[0] <= die_area <= die_goal[1],
-                 f"die {die_area:.0f} um2 (goal {die_goal[0]:.0f} to {die_goal[1]:.0f})")
+    goal = f"{die_goal[0]:.0f} to {die_goal[1]:.0f}" if die_goal[0] > 0 else f"at most {die_goal[1]:.0f}"
+    report.check("outline", die_goal[0] <= die_area <= die_goal[1], f"die {die_area:.0f} um2 (goal {goal})")
 
     macro_area = sum(cells[m["master"]].width * cells[m["master"]].height for m in macros.values())
     start = (first_area + macro_area) / (width * height)
     target = number(config, "utilization")
     report.check("utilization", abs(start - target) <= AREA_SLACK,
-                 f"starting {100 * start:.1f}% of the core with scan flops and taps (target {100 * target:.0f}%)")
+                 f"starting {100 * start:.1f}% of the core with scan flops and taps (target {100 * target:g}%)")
 
     placed_area = sum(cells[c["master"]].width * cells[c["master"]].height
                       for c in layout.components.values() if c["master"] in cells)

@@ -75,11 +75,11 @@ def main():
     faults = []
     state = "pass" if abs(start - target) <= AREA_SLACK else "FAIL"
     print(f"{state}  floorplan {100 * start:.1f}% of {core:.0f} um2 by {first['cells']} cells and macros, "
-          f"taps {100 * first['taps'] / core:.1f}% (target {100 * target:.0f}%, within {100 * AREA_SLACK:.1f} points)")
+          f"taps {100 * first['taps'] / core:.1f}% (target {100 * target:g}%, within {100 * AREA_SLACK:.1f} points)")
     if synthesized is not None:
         print(f"      synthesized cells and macros {100 * synthesized:.1f}%, before taps and scan flops")
     if state == "FAIL":
-        faults.append(f"floorplan {100 * start:.1f}%, target {100 * target:.0f}%")
+        faults.append(f"floorplan {100 * start:.1f}%, target {100 * target:g}%")
     state = "pass" if final <= ceiling and abs(final_core - core) < 1.0 else "FAIL"
     print(f"{state}  {args.final_label} {100 * final:.1f}% of {final_core:.0f} um2 by {last['cells']} cells and macros "
           f"(at most {100 * ceiling:.0f}%)")

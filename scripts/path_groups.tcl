@@ -59,6 +59,8 @@ set groups [list \
     "Lane issue and row select"   [list -from [get_cells u_lane_issue.*] -to [get_cells u_lane_array.*]] \
     "Score output"                [list -to [get_cells u_score_output.*]] \
     "Input ports"                 [list -from [all_inputs]] \
+    "Source row inputs"           [list -from [get_ports src_*]] \
+    "AXI inputs"                  [list -from [get_ports axi_*]] \
     "Output ports"                [list -to [all_outputs]] \
 ]
 
