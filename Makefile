@@ -27,6 +27,7 @@ include scripts/spare_checks.mk
 include metal/metal.mk
 include lines/lines.mk
 include lines/views.mk
+include compact/compact.mk
 include scripts/leakage.mk
 include tests/unit/control/unit.mk
 include tests/unit/datapath/unit.mk
@@ -54,17 +55,19 @@ EARLY_OUT ?= $(BUILD)/signoff/early
 ci-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF) -j 8 --out $(EARLY_OUT) --early $(PLACE_DEF)
 
-# The test command of the README. The derivative's part shares no build
-# with the releases', so the two run side by side, each in order.
+# The test command of the README. The derivatives' parts share no build
+# with the releases', so the three run side by side, each in order. The
+# compact part reads the 256-line derivative's sources, which make builds
+# once for both.
 RELEASE_TESTS := model-test ci-signoff place equiv check-floorplan check-floorplan-faults ci-early eco-ci grade-ci \
                  spare-ci metal-ci
 
 .PHONY: test-releases test-parts
 
 test:
-	@$(MAKE) --no-print-directory -j 2 test-parts
+	@$(MAKE) --no-print-directory -j 3 test-parts
 
-test-parts: test-releases lines-ci
+test-parts: test-releases lines-ci compact-ci
 
 test-releases:
 	@$(MAKE) --no-print-directory -j 1 $(RELEASE_TESTS)

@@ -27,7 +27,7 @@ FINAL_GDS      := $(FLOW)/final/$(DESIGN).gds
 VIEWS          := $(addprefix $(FLOW)/views/$(DESIGN),.gds .lef _ss.lib _ff.lib .v _physical.v _ss.spef _ff.spef \
                   _func.sdc _shift.sdc)
 
-.PHONY: floorplan equiv check-floorplan check-floorplan-faults flow-force
+.PHONY: floorplan equiv equiv-routed check-floorplan check-floorplan-faults flow-force
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
@@ -216,6 +216,16 @@ views: layout-views
 equiv: $(PLACE_NETLIST)
 	@echo "equivalence: placed netlist against the RTL, log in $(FLOW)/equiv"
 	$(call run_equivalence,$(FLOW),place/$(DESIGN).v)
+
+# The routed netlist, in a folder of its own with the synthesis hints, so
+# that the placed netlist's proof is kept.
+ROUTED_EQUIV := $(FLOW)/routed_equiv
+
+equiv-routed: $(FINAL_DEF)
+	@echo "equivalence: routed netlist against the RTL, log in $(ROUTED_EQUIV)/equiv"
+	@rm -rf $(ROUTED_EQUIV) && mkdir -p $(ROUTED_EQUIV)/final $(ROUTED_EQUIV)/synth
+	@cp $(FLOW)/final/$(DESIGN).v $(ROUTED_EQUIV)/final/ && cp -r $(FLOW)/synth/stages $(ROUTED_EQUIV)/synth/
+	$(call run_equivalence,$(ROUTED_EQUIV),final/$(DESIGN).v)
 
 # ------------------------------------------------------------------------------
 # Floorplan check
