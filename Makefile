@@ -28,6 +28,7 @@ include metal/metal.mk
 include lines/lines.mk
 include lines/views.mk
 include compact/compact.mk
+include compact/views.mk
 include scripts/leakage.mk
 include tests/unit/control/unit.mk
 include tests/unit/datapath/unit.mk

@@ -6,7 +6,7 @@ LINES_VIEWS        = $(LINES_FLOW)/views/$(DESIGN)
 LINES_VIEWS_DEF    = $(LINES_FLOW)/final/$(DESIGN).def
 LINES_VIEWS_OUT    = $(LINES)/checks/views
 LINES_VIEWS_FILES  = $(addprefix $(LINES_VIEWS),.lef _ss.lib _ff.lib .v) $(LINES_VIEWS_DEF)
-LINES_VIEWS_CASES  = $(wildcard tests/cases/views_*.sed tests/cases/views_*.awk)
+LINES_VIEWS_CASES  = $(filter-out tests/cases/views_shift_%,$(wildcard tests/cases/views_*.sed tests/cases/views_*.awk))
 
 .PHONY: lines-check-views lines-check-views-faults
 

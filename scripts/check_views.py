@@ -392,6 +392,7 @@ class Group:
         self.kind = kind
         self.args = args
         self.attributes = {}
+        self.complex = defaultdict(list)
         self.groups = []
 
     def children(self, kind):
@@ -449,8 +450,10 @@ def read_liberty(path):
                 stack[-1].groups.append(group)
                 stack.append(group)
                 index += 1
-            elif index < len(tokens) and tokens[index] == ";":
-                index += 1
+            else:
+                stack[-1].complex[word].append(args)
+                if index < len(tokens) and tokens[index] == ";":
+                    index += 1
         else:
             raise InputError(f"{path}: cannot read '{word} {following}'")
     if len(stack) != 1:
@@ -493,7 +496,8 @@ def liberty_pins(library, cell):
             for name in group.args:
                 for bit in bits(name, library):
                     pins[bit] = {"direction": group.attributes.get("direction"),
-                                 "clock": group.attributes.get("clock") == "true", "arcs": timing_arcs(group)}
+                                 "clock": group.attributes.get("clock") == "true", "arcs": timing_arcs(group),
+                                 "timings": group.children("timing")}
         elif group.kind in ("bus", "bundle"):
             shared = timing_arcs(group)
             members = []
@@ -503,10 +507,12 @@ def liberty_pins(library, cell):
                         members.append(bit)
                         pins[bit] = {"direction": pin.attributes.get("direction", group.attributes.get("direction")),
                                      "clock": pin.attributes.get("clock") == "true",
-                                     "arcs": shared + timing_arcs(pin)}
+                                     "arcs": shared + timing_arcs(pin),
+                                     "timings": group.children("timing") + pin.children("timing")}
             if group.kind == "bus" and not members:
                 for bit in bits(group.args[0], library, group.attributes.get("bus_type")):
-                    pins[bit] = {"direction": group.attributes.get("direction"), "clock": False, "arcs": shared}
+                    pins[bit] = {"direction": group.attributes.get("direction"), "clock": False, "arcs": shared,
+                                 "timings": group.children("timing")}
     return pins
 
 
@@ -871,6 +877,100 @@ def check_liberty(report, layout, library, design, clocks, setup_only, unchecked
                  f"clock edge ({counts['clock to output']} arcs)" + misses(outputs))
 
 
+# ------------------------------------------------------------------------------
+# Shift models
+# ------------------------------------------------------------------------------
+
+def design_pins(library, design):
+    cells = [cell for cell in library.children("cell") if cell.args[:1] == [design]]
+    return liberty_pins(library, cells[0]) if len(cells) == 1 else None
+
+
+def arc_clocks(pins, name, clocks, kinds):
+    if name not in pins:
+        return []
+    return sorted({clock for clock, kind in pins[name]["arcs"] if clock in clocks and kind in kinds})
+
+
+def scan_ports(layout, prefix):
+    return sorted((name for name in signal_pins(layout) if name.startswith(prefix + "[")), key=natural)
+
+
+# Largest clock to output delay of a pin over its delay tables, None without one
+def output_delay(pin, clocks):
+    values = []
+    for timing in pin["timings"]:
+        related = set(timing.attributes.get("related_pin", "").split())
+        if timing.attributes.get("timing_type") not in OUTPUT_TYPES or not related & clocks:
+            continue
+        for table in timing.groups:
+            if table.kind in ("cell_rise", "cell_fall"):
+                for row in table.complex.get("values", []):
+                    values += [float(value) for text in row for value in text.split(",")]
+    return max(values) if values else None
+
+
+def check_shift(report, layout, library, design, clocks):
+    label = library.args[0] if library.args else "library"
+    report.check("shift", label.endswith("_shift"), f"{label}: named as a model of the shift mode")
+    pins = design_pins(library, design)
+    if pins is None:
+        return
+
+    # scan_en switches the scan flops and clock gates between shift and
+    # capture, so the chip times it as data in this mode.
+    setup = arc_clocks(pins, "scan_en", clocks, SETUP_TYPES)
+    hold = arc_clocks(pins, "scan_en", clocks, HOLD_TYPES)
+    report.check("shift", bool(setup) and setup == hold, f"{label}: scan_en with setup and hold from the same "
+                 f"clocks (setup from {' '.join(setup) or 'none'}, hold from {' '.join(hold) or 'none'})")
+
+    outputs = scan_ports(layout, "scan_out")
+    bare = [name for name in outputs if not arc_clocks(pins, name, clocks, OUTPUT_TYPES)]
+    report.check("shift", bool(outputs) and not bare, f"{label}: {len(outputs)} scan outputs, each with an arc "
+                 "from a clock edge" + misses(bare))
+
+    inputs = scan_ports(layout, "scan_in")
+    chains = sorted({name[name.index("[") + 1:-1] for name in inputs + outputs}, key=natural)
+    split = []
+    shifting = defaultdict(int)
+    for chain in chains:
+        capture = arc_clocks(pins, f"scan_in[{chain}]", clocks, SETUP_TYPES)
+        launch = arc_clocks(pins, f"scan_out[{chain}]", clocks, OUTPUT_TYPES)
+        if len(capture) == 1 and capture == launch:
+            shifting[capture[0]] += 1
+        else:
+            split.append(f"chain {chain} (scan_in on {' '.join(capture) or 'none'}, "
+                         f"scan_out on {' '.join(launch) or 'none'})")
+    report.check("shift", bool(chains) and not split, f"{label}: {len(chains)} chains, each in and out on one "
+                 f"clock ({', '.join(f'{clock} {count}' for clock, count in sorted(shifting.items())) or 'none'})"
+                 + misses(split))
+
+
+# A model written from a session that also held the slow corner carries the
+# slow delays, which hide hold misses at the fast corner.
+def check_corners(report, layout, slow, fast, design, clocks):
+    labels = [library.args[0] if library.args else "library" for library in (slow, fast)]
+    units = [library.attributes.get("time_unit", "1ns") for library in (slow, fast)]
+    pins = [design_pins(library, design) for library in (slow, fast)]
+    if None in pins:
+        return
+    report.check("shift", units[0] == units[1], f"{labels[1]}: time unit {units[1]}, {labels[0]} {units[0]}")
+    unit = units[0].lstrip("1")
+
+    def shown(value):
+        return "none" if value is None else f"{value:g} {unit}"
+
+    outputs = scan_ports(layout, "scan_out")
+    delays = [{name: output_delay(found[name], clocks) if name in found else None for name in outputs}
+              for found in pins]
+    slower = [f"{name} ({shown(delays[1][name])}, slow {shown(delays[0][name])})" for name in outputs
+              if None in (delays[0][name], delays[1][name]) or delays[1][name] >= delays[0][name]]
+    largest = [max((value for value in found.values() if value is not None), default=None) for found in delays]
+    report.check("shift", bool(outputs) and not slower, f"{labels[1]}: {len(outputs)} scan outputs faster than in "
+                 f"{labels[0]} (largest clock to output {shown(largest[1])} against {shown(largest[0])})"
+                 + (f"; not faster: {first(slower)}" if slower else ""))
+
+
 def check_netlist(report, layout, netlist, physical):
     report.check("netlist", netlist.module == layout.design, f"module {netlist.module}, DEF design {layout.design}")
 
@@ -961,12 +1061,15 @@ def main():
                         help="input whose model may lack hold arcs")
     parser.add_argument("--unchecked", nargs=2, action="append", default=[], metavar=("PORT", "REASON"),
                         help="port whose model may lack setup and hold arcs")
+    parser.add_argument("--shift-liberty", nargs=2, metavar=("SLOW", "FAST"),
+                        help="timing models of the shift mode, held to the --setup-only waivers and no --unchecked")
     args = parser.parse_args()
 
     try:
         layout = read_def(args.def_file)
         lef = LefReader(args.lef).read()
         libraries = [read_liberty(path) for path in args.liberty]
+        shift = [read_liberty(path) for path in args.shift_liberty or []]
         netlist = VerilogReader(args.netlist).read(layout.design)
         ports = signal_pins(layout)
         setup_only = waivers(args.setup_only, ports, "--setup-only")
@@ -974,10 +1077,17 @@ def main():
         unknown = [clock for clock in args.clocks if clock not in ports]
         if unknown:
             raise InputError(f"clocks without a DEF pin: {' '.join(unknown)}")
+        if shift and "scan_en" not in ports:
+            raise InputError("no DEF pin scan_en for the shift models")
         report = Report()
         check_lef(report, layout, lef, layout.design)
         for library in libraries:
             check_liberty(report, layout, library, layout.design, set(args.clocks), setup_only, unchecked)
+        for library in shift:
+            check_liberty(report, layout, library, layout.design, set(args.clocks), setup_only, {})
+            check_shift(report, layout, library, layout.design, set(args.clocks))
+        if shift:
+            check_corners(report, layout, *shift, layout.design, set(args.clocks))
         check_netlist(report, layout, netlist, args.physical)
     except (OSError, ValueError, KeyError, IndexError, InputError) as error:
         print(f"check_views: cannot run: {error}")
