@@ -29,6 +29,7 @@ include lines/lines.mk
 include lines/views.mk
 include compact/compact.mk
 include compact/views.mk
+include compact/ir.mk
 include scripts/leakage.mk
 include tests/unit/control/unit.mk
 include tests/unit/datapath/unit.mk
