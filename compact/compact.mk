@@ -79,7 +79,7 @@ COMPACT_VARS = FLOW=$(COMPACT_FLOW) DESIGN_JSON=$(COMPACT_DESIGN) SIGNOFF=$(COMP
                CLOCK_MACRO_OFFSET_MAX="u_tag_lookup.u_tag0.u_macro:u_miss_ctrl.*=$(COMPACT_SKEW_MAX) \
                                        u_tag_lookup.u_tag1.u_macro:u_miss_ctrl.*=$(COMPACT_SKEW_MAX)" \
                CLOCK_TIED_SINKS='spare_c*_flop*/CLK' SPARES_ARGS="--gate-enable high" SPARES_FAULT_ARGS="--gate-enable high" \
-               SPARES_ENABLE_CASE=spares_gate_enable_low.sed SPARES_REMOVED_CASE=lines_spares_cluster_removed.sed \
+               SPARES_ENABLE_CASE=spares_gate_enable_low.sed SPARES_REMOVED_CASE=compact_spares_cluster_removed.sed \
                SPARES_REACH_CASE=$(COMPACT_REACH_CASE) \
                CLOCK_MACRO_CASE=lines_clocks_tag_macro_late.awk \
                OWN_CHECKS_NAME=$(COMPACT_NAME) OWN_CHECKS="$(OWN_CHECKS) spares" \

@@ -41,6 +41,18 @@ set replay_place         {54.0 0.0 R0}
 set src_pin_width        64.0
 
 # ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# The worst drop lies at the tag macros, whose current reaches M8 through
+# two via stacks of each net, so they get M5 straps of their own at 2.7 um.
+# The M9 straps stand at half the released pitch ("Release 4.0: power grid
+# of the compact derivative").
+set m9_strap             {1.6 1.0 12.0 6.0}
+set tag_m5_strap         {0.12 0.072 2.7 0.5}
+set tag_grid_halo        0.1
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 

@@ -42,7 +42,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut
 # The SRAMs' supply pins run across them on M4. The core's M5 straps pass
 # over them at a pitch under the narrowest SRAM's width, so each pin meets
 # straps of both nets and joins the mesh through them.
-define_pdn_grid -name sram -macro -cells $sram_cells -halo [list $macro_halo $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M5}
+if {![info exists tag_m5_strap]} {
+    define_pdn_grid -name sram -macro -cells $sram_cells -halo [list $macro_halo $macro_halo]
+    add_pdn_connect -grid sram -layers {M4 M5}
+} else {
+    define_pdn_grid -name sram -macro -cells [lsearch -all -inline -not -exact $sram_cells $tag_cell] \
+        -halo [list $macro_halo $macro_halo]
+    add_pdn_connect -grid sram -layers {M4 M5}
+
+    # Tag macros: 1 mW on 14.6 x 6 um, which two straps of each net at the
+    # core's pitch feed through one via stack each. Straps of their own at a
+    # finer pitch share the current. The grid's halo stays small, because at
+    # the macro halo the rail beside the macros lost its vias.
+    define_pdn_grid -name tag -macro -cells $tag_cell -halo [list $tag_grid_halo $tag_grid_halo]
+    lassign $tag_m5_strap width spacing pitch offset
+    add_pdn_stripe -grid tag -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+    add_pdn_connect -grid tag -layers {M4 M5}
+    add_pdn_connect -grid tag -layers {M5 M8} -cut_pitch $m5_m8_cut -max_rows $m5_m8_rows
+}
 
 pdngen
