@@ -79,15 +79,16 @@ test-releases:
 # ------------------------------------------------------------------------------
 
 # Release 1.0, the 1.1 ECO on its layout, the 833 ps grade, release 2.1,
-# the 2.2 metal ECO on 2.1's layout and the 3.0 derivative, each with the
-# command and the own checks, then the grade's survivor proofs and each
-# release's views against those it replaces. Once 1.0's layout and views,
-# 2.1's layout and views and the 2.2 layout stand, which later parts read,
-# the lanes run side by side. The derivative reads no other layout, so its
-# lane builds its own. Each part runs whatever the others give.
+# the 2.2 metal ECO on 2.1's layout, the 3.0 derivative and its 4.0 compact
+# outline, each with the command and the own checks, then the grade's
+# survivor proofs and each release's views against those it replaces. Once
+# 1.0's layout and views, 2.1's layout and views and the 2.2 layout stand,
+# which later parts read, the lanes run side by side. The derivatives read
+# no other layout, so their lane builds its own. Each part runs whatever the
+# others give.
 SIGNOFF_LANE_1 := signoff-base signoff-eco signoff-metal metal-compare
 SIGNOFF_LANE_2 := signoff-grade grade-survivor-proofs signoff-spare spare-compare
-SIGNOFF_LANE_3 := signoff-lines
+SIGNOFF_LANE_3 := signoff-lines signoff-compact
 
 .PHONY: signoff-lane-1 signoff-lane-2 signoff-lane-3 signoff-layouts
 

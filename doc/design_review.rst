@@ -304,3 +304,43 @@ pins on M5, the budgets of the changed paths, the macro powers (27.5 against
 macros on the full set, one bubble for each allocation, the retry of an even
 read lost to a fill, failed fills, the flush, and the reset and scan
 behaviour of the new gates.
+
+9 Review of the compact outline
+===============================
+
+The findings on the plan of release 4.0 (release 3.0 on a die of at most
+26,900 um2, "Design Specification of the compact derivative") are listed
+below, with the fix taken into that specification and the test or run that
+covers each.
+
+======= ========== ================================================ ============================================== ==============================================
+ID      Severity   Failing case                                     Fix                                            Covered by
+======= ========== ================================================ ============================================== ==============================================
+CP-01   serious    The specification sizes the outline at 54%       The release states its start as a departure    The floorplan check's cases
+                   starting utilization, which with release 3.0's   from 54%, fixes it at 66.2% from the recorded  ``compact_floorplan_start_high`` (start about
+                   cells and macros gives 3.0's own core, so no     outline (498 rows by 3,486 sites, 26,013 um2)  69%) and ``compact_floorplan_die_over``
+                   smaller die can keep it. The plan let the check  and holds both checks to that figure within    (26,914 um2), each seen to fail, in
+                   take its target from the outline it judges,      1.5 points. The core is sized in whole rows    ``make compact-check-floorplan-faults``
+                   which passes any outline, and its sample die     and sites within the goal
+                   was 26,905 um2, over the goal
+CP-02   moderate   The flow caps final utilization at 70%. With     The trials at about 26,000 um2 count the final The trial table and full passes in "Release
+                   3.0's final 17,726 um2 of cells and macros, a    estimate (floorplan cells plus 900 um2). The   4.0: trial outlines of the compact
+                   core under about 25,320 um2 cannot hold the      498-row outline estimated 69.7% and ended at   derivative", and the placed and final caps of
+                   final layout, so a trial chosen at global route  69.6% in its full pass                         the floorplan and utilization checks
+                   could fail only on the final layout
+CP-03   moderate   The banks span 187 um with 20 um channels, so    The strip is blocked. The source row pins may  The trial global routes' overflow and the
+                   the north-east strip (1.2 to 4.3 um) is under    spread 64 um from the north-east corner and    placed and routed timing of ``src_*``, in the
+                   the 14 um row minimum and the source-row skid    the placer puts them over the channel between  same record
+                   buffer has no site there. Narrower channels of   banks 2 and 3. The skid buffer stands at the
+                   16 to 19 um still leave the strip under 14 um    top of the band under bank 3
+CP-04   moderate   The compact CI lane left out the equivalence     The lane runs the placed-netlist equivalence,  The CI log of ``make compact-ci``, and the
+                   proof of the placed netlist, although scan is    the floorplan check's fault cases and the      routed-netlist proof of ``make
+                   stitched in the new placement's order and        source comparison with its fault case          compact-equiv-routed`` in the compact sign-off
+                   repair buffers follow the new wires, so a wrong                                                 lane
+                   stitch or tie would land unproven
+======= ========== ================================================ ============================================== ==============================================
+
+The review also found these sound: release 3.0's sources read byte for byte
+(``make compact-sources``, with a changed-file case seen to fail), the macros
+and their estimated powers, and the clock tree, whose register skew bound is
+derived again from the miss path on the compact floorplan.
