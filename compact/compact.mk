@@ -11,8 +11,7 @@ COMPACT_SIGNOFF  := signoff/$(DESIGN)_256_compact.toml
 COMPACT_LIMITS   := signoff/$(DESIGN)_256_compact.limits.toml
 COMPACT_NAME     := $(DESIGN)_256_compact
 
-.PHONY: compact-source compact-sources compact-sources-faults compact-ci signoff-compact compact-trial compact-paths compact-power-table \
-        compact-clock-branches
+.PHONY: compact-source compact-sources compact-sources-faults compact-ci signoff-compact compact-trial compact-paths compact-power-table
 
 compact-source: $(COMPACT_DESIGN)
 
@@ -166,3 +165,10 @@ signoff-compact: $(COMPACT_DESIGN)
 	    echo $$? > $(BUILD)/compact_views.status
 	@cd $(BUILD) && test "$$(cat compact_sources.status signoff_compact.status compact_faults.status compact_views.status)" \
 	    = "$$(printf '0\n0\n0\n0')"
+
+# The compact derivative's power datasheet, from the results of its last
+# power check
+compact-power-table:
+	$(PYTHON) scripts/power_table.py --results $(COMPACT)/checks/power/results.json --out doc/power_256_compact.rst \
+	    --title "sddmm_engine release 4.0: Power" --check compact-check-power --table-target compact-power-table \
+	    --sram fakeram7_256x256=6.00 fakeregfile_64x64=1.50 fakeram7_64x28=1.00 --sram-period 0.943
