@@ -845,3 +845,157 @@ Liberty outputs, SS and FF       154 of 154 with a clock-to-output arc
 Netlist                          795 ports, 39,819 instances and 41,604 nets,
                                  equal to the DEF's
 ================================ ===============================================
+
+14 Release 4.0, the compact outline
+===================================
+
+Release 4.0 is release 3.0 on a die 17.8% smaller ("sddmm_engine release
+4.0: Design Specification of the compact derivative"). Its function, ports,
+registers, resets, scan chains and clocks are those of section 13, and the
+port budgets and reset bounds are those of section 4.2, at 943 ps. Its die,
+pin positions, grid and views are its own, so it is not a drop-in
+replacement for release 3.0. The top's floorplan, routing and supply
+connections must be made for it.
+
+14.1 Outline and pins
+---------------------
+
+The rules of section 2.1 apply. The outline is listed below against that of
+release 3.0. The cells start at 66.2% of the core instead of the
+specification's 54%, because the die was shrunk around release 3.0's cells
+and macros to save area on each of the accelerator's 32 copies.
+
+================================ ======================== ========================
+Figure                           Release 4.0              Release 3.0
+================================ ======================== ========================
+Outline                          190.404 x 136.620 um     210.114 x 150.660 um
+Area                             26,013.0 um2             31,655.8 um2
+Core                             188.244 x 134.460 um     207.954 x 148.500 um
+================================ ======================== ========================
+
+The signal pins keep the sides, layers, shapes and order of section 13.1.
+Their positions along each edge, from the lower left corner, are listed
+below.
+
+========================== ===== ===== ===== ==================== ====================
+Pins                       Count Edge  Layer Release 4.0 (um)     Release 3.0 (um)
+========================== ===== ===== ===== ==================== ====================
+AXI read (``axi_*``)       309   north M5    x = 34.38 to 63.95   x = 34.38 to 63.95
+Source rows (``src_*``)    258   north M5    x = 126.44 to 152.94 x = 166.19 to 207.66
+Edge stream (``edge_*``)   66    west  M4    y = 14.70 to 41.10   y = 29.68 to 44.27
+Score stream (``score_*``) 66    east  M4    y = 12.49 to 27.47   y = 14.70 to 30.54
+Register port (``reg_*``)  75    south M5    x = 21.23 to 41.39   x = 25.16 to 46.09
+clk and rst_n              2     south M5    x = 76.24 to 76.81   x = 84.11 to 84.20
+scan_in[0] to scan_in[8]   9     south M5    x = 0.78 to 1.55     x = 0.78 to 0.97 and
+                                                                  208.43 to 209.29
+scan_en                    1     south M5    x = 98.22            x = 115.88
+scan_out[0] to scan_out[8] 9     south M5    x = 76.33 to 77.29   x = 93.80 to 94.96
+========================== ===== ===== ===== ==================== ====================
+
+The source row pins stand over the channel between banks 2 and 3, where
+every layer is free, because the banks now reach the north-east corner.
+
+14.2 Supply pins and IR drop
+----------------------------
+
+``VDD`` and ``VSS`` are M9 block pins made of the straps of the mesh. The
+compact grid sets them at a 12 um pitch, half that of release 3.0, and gives
+the tag macros M5 straps of their own. The top must lay its M9 straps over
+them. They are listed below.
+
+========= ======== ========== ============================ ==================
+Net       Straps   Width      x (um)                       y (um)
+========= ======== ========== ============================ ==================
+VSS       16       1.6 um     6.28 + 12 k to 7.88 + 12 k,  1.071 to 135.549
+                              k from 0 to 15
+VDD       15       1.6 um     8.88 + 12 k to 10.48 + 12 k, 1.071 to 135.549
+                              k from 0 to 14
+========= ======== ========== ============================ ==================
+
+The static drop, analysed by sign-off with each rail fed at its M9 straps
+and the SRAMs at the estimated powers of section 13.3, is listed below from
+the recorded sign-off of the layout of commit ec83853.
+
+================================== ==================================================
+Figure                             Value
+================================== ==================================================
+Power of one copy at full load     50.9 mW, 1.96 W per mm2
+Power of 32 copies at full load    1.63 W
+VDD drop in the block              1.68%
+VSS drop in the block              1.64%
+VDD drop left to the top           1.32%
+VSS drop left to the top           1.36%
+================================== ==================================================
+
+The macros, their instances and their estimated powers are those of section
+13.3. The power datasheet of this layout is "sddmm_engine release 4.0:
+Power".
+
+14.3 Clocks and scan
+--------------------
+
+The clock figures of the final layout of commit ec83853 are listed below,
+from the project's clock check with extracted parasitics. The register skew
+bound stays 64 ps, because the miss path leaves 85 ps with ideal clocks on
+this floorplan (design specification of the compact derivative, section 4).
+
+======================================= ===================== ==================
+Figure                                  clk                   reg_clk
+======================================= ===================== ==================
+Mean arrival of port registers at SS    269.6 ps              90.2 ps
+Mean arrival of port registers at FF    156.4 ps              54.8 ps
+Arrival range at SS                     233.4 to 301.5 ps     80.8 to 99.2 ps
+Arrival range at FF                     134.5 to 177.1 ps     48.5 to 60.6 ps
+Register skew at SS (bound 64 ps)       59.1 ps               7.0 ps
+Register skew at FF                     38.6 ps               4.9 ps
+Port register offset at SS              -7.7 ps               -1.7 ps
+Port register offset at FF              +7.7 ps               -2.2 ps
+Tag macros at SS (bound 64 ps)          +24 ps each
+Tag macros at FF                        +13 ps each
+======================================= ===================== ==================
+
+The nine chains keep the ports and clocks of section 7, with the lengths
+listed below from the routed netlist. The test patterns must be generated
+from the 4.0 netlist.
+
+========= ========= ========== ===================================
+Chain     Clock     Flops      Data from scan_in to scan_out
+========= ========= ========== ===================================
+0 to 6    clk       950 each   not inverted
+7         clk       951        inverted
+8         reg_clk   76         not inverted
+========= ========= ========== ===================================
+
+14.4 Views
+----------
+
+``make compact-views`` builds the views of section 13.6 from the compact
+final database into ``build/compact/flow/views/``, and ``make
+compact-shift-models`` adds Liberty models of the shift mode at SS and FF
+(``sddmm_engine_ss_shift.lib`` and ``sddmm_engine_ff_shift.lib``), each
+written in a session that holds only its corner. The functional models hold
+``scan_en`` at 0 and give it no arc, as in release 3.0. The shift models
+leave it free, so that a chip can time its scan shift through the macro.
+``scan_en`` must then meet setup and hold at ``clk`` and ``reg_clk`` like
+any data input, and its hold at SS reaches about 240 ps after the clock
+pin. ``make compact-check-views`` checks all six timing and layout views,
+with the results listed below on the final layout of commit ec83853.
+
+================================ ===============================================
+Check                            Result
+================================ ===============================================
+LEF outline and pins             190.404 x 136.62 um, 797 pins and 826 pin
+                                 rectangles identical to the DEF's
+LEF obstructions                 the whole outline on M1 to M9 and on the six
+                                 threshold implant layers
+Functional models, SS and FF     639 inputs, of which 636 with setup and hold,
+                                 the resets with setup only, ``scan_en`` with
+                                 none; 154 of 154 outputs with an arc
+Shift models, SS and FF          ``scan_en`` with setup and hold from both
+                                 clocks, nine scan outputs with
+                                 clock-to-output arcs, each chain's input and
+                                 output on one clock, every scan output faster
+                                 in the FF model than in the SS model
+Netlist                          795 ports, 39,451 instances and 41,446 nets,
+                                 equal to the DEF's
+================================ ===============================================

@@ -6,7 +6,7 @@
 sddmm_engine: Release Notes
 =============================
 
-Six releases of the sddmm_engine hard macro build from this checkout, each
+Seven releases of the sddmm_engine hard macro build from this checkout, each
 with its own sign-off configuration and layout picture, as listed below.
 
 ======= ================================================== ========================================= ==============================
@@ -28,10 +28,12 @@ Release Content                                            Sign-off configuratio
         modes (``metal/``, ``eco/fill_error.patch``)
 3.0     a derivative with a 256-line cache on a die of its ``signoff/sddmm_engine_256_lines.toml``   ``doc/layout_256_lines.png``
         own, at 943 ps (``lines/``)
+4.0     release 3.0 on a compact die of 26,013 um2, 18%    ``signoff/sddmm_engine_256_compact.toml`` ``doc/layout_256_compact.png``
+        smaller, own pins and grid (``compact/``)
 ======= ================================================== ========================================= ==============================
 
-Release 3.0 is signed off, with SIGNOFF PASS and every project check
-passing (section 7). Releases 1.0 to 2.2 are not. All five end in SIGNOFF
+Releases 3.0 and 4.0 are signed off, with SIGNOFF PASS and every project
+check passing (sections 7 and 8). Releases 1.0 to 2.2 are not. All five end in SIGNOFF
 OPEN with the mutant check open on their rows in ``signoff/pending``.
 Release 2.1 also leaves its constrained check open on the chain inputs
 behind the spare flops, which 2.2 closes. Every project check passes on 1.0
@@ -1147,3 +1149,93 @@ Register skew at SS / FF         61 ps / 41 ps against 64 ps
   ECO step's sizing takes back.
 - ``scan_en`` has no arc in the functional timing models, as in the
   releases.
+
+8 Release 4.0
+=============
+
+Release 4.0 is release 3.0 on a die of 26,013 um2, 17.8% below release
+3.0's 31,655.8 um2, for an accelerator that places 32 engines ("Design
+Specification of the compact derivative"). Its function, RTL, testbench,
+macros and 943 ps clock are release 3.0's, read byte for byte from release
+3.0's patched copy (``make compact-sources``). It is built by
+``compact/compact.mk`` with the settings of ``flow/compact_256.tcl`` and the
+sign-off configuration ``signoff/sddmm_engine_256_compact.toml``. It starts
+at 66.2% utilization instead of the specification's 54%, which is the
+purpose of the release, and has its own LEF and pins, so it is not a drop-in
+replacement for release 3.0 (integration notes, section 14).
+
+8.1 Outline
+-----------
+
+Seven trial outlines were taken to global route at 26,844 um2 (506 rows)
+and 26,013 um2 (498 rows), and the best arrangement of each size through
+detailed route ("Release 4.0: trial outlines of the compact derivative").
+The released row of banks is kept, the source row pins spread 64 um from the
+north-east corner, where the pin placer puts them over the channel between
+banks 2 and 3, and the skid buffer stands at the top of the band under
+bank 3. The 498-row outline is the smallest at 1.4:1 whose final
+utilization stays under the flow's 70% cap, and its full pass routed clean
+at 69.6%. The starting utilization is fixed at 66.2% from it, and the
+floorplan check holds the layout to that start, the die goal of at most
+26,900 um2, the 70% cap and the new pin spans (cases of a die of
+26,914 um2, a start of about 69% and a source pin over bank 1 fail it).
+
+8.2 Power grid
+--------------
+
+With release 3.0's grid the drop was 2.81% and 2.77%, at the tag macros,
+on both outlines. The tag macros get M5 straps of their own at 2.7 um and
+the M9 straps stand at 12 um, which brings it to 1.68% and 1.64% (commit
+ec83853, "Release 4.0: power grid of the compact derivative").
+
+8.3 Views
+---------
+
+``make compact-views`` writes the views of release 3.0's kind, and ``make
+compact-shift-models`` adds Liberty models of the shift mode at SS and FF,
+in which ``scan_en`` has setup and hold arcs. ``make compact-check-views``
+checks them against the final DEF, with nine fault cases, five of them on
+the shift models.
+
+8.4 Sign-off
+------------
+
+The figures of release 4.0 are listed below, from the layout of commit
+ec83853 (``signoff run --record``, ``make compact-own-checks``).
+
+================================ ============================================
+Figure                           Value
+================================ ============================================
+Sign-off                         SIGNOFF PASS, 28 passed
+Setup at SS, func / shift        +58.9 ps / +282.3 ps
+Hold at FF / SS, both modes      +8.6 ps / +30.9 ps
+Global route overflow            39 gcell edges over the derated capacity
+Route violations, DRC, LVS       0, pass, pass
+Die, utilization                 26,013.0 um2 (goal at most 26,900), 66.2%
+                                 at the floorplan, 69.6% final
+Cells                            39,444 placed with 673 spares, 29,688
+                                 synthesized (sign-off's count)
+IR drop VDD / VSS                1.68% / 1.64% (estimate)
+Cell power at full load, TT      14.495 mW (cells; 50.9 mW with the SRAM
+                                 estimates)
+Idle / partial at TT             6.1% / 30.8% (SS 9.1% / 32.6%, FF 5.9% / 30.8%)
+SLVT share                       7.0%
+Mutants                          26 of 30, control 19 of 20
+Coverage                         100% of lines, 99.77% of branches
+Sustained rate on hits           8.000 cycles per edge
+Register skew at SS / FF         59 ps / 39 ps against 64 ps
+================================ ============================================
+
+8.5 Open
+--------
+
+- SRAM timing, power and IR figures are estimates, because the macros'
+  views are typical only.
+- The final layout uses 69.6% of the core, so a later fix may add at most
+  about 100 um2 of cells under the flow's cap.
+- Global route leaves 39 gcell edges over the derated capacity at the bank
+  read wires under bank 2, against one in release 3.0. Detailed routing
+  clears them, with no violation.
+- The four mutant survivors are release 3.0's and are not proved
+  equivalent.
+

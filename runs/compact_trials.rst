@@ -23,18 +23,17 @@ the real capacity. Setup is at SS and hold at FF after repair at global
 route. The start counts standard cells, scan flops, taps, spares and macros
 at the floorplan. The final estimate adds release 3.0's growth of 900 um2.
 
-====================== ======== ======== ======== ======= ======= ======= ======= ===========
-Trial                  Die um2  Overflow Setup ps Hold ps src\_* axi\_*  Start   Final est.
-                                                          ps      ps
-====================== ======== ======== ======== ======= ======= ======= ======= ===========
-skid_band_26900        26,844   47       +59.2    +8.7    +133.0  +94.4   64.2%   67.6%
-skid_channel_26900     26,844   46       +39.5    +10.4   +125.3  +72.3   64.2%   67.6%
-pins_wide_26900        26,844   24       +51.4    +7.9    +105.6  +99.2   64.2%   67.6%
-pins_wide_strip_26900  26,844   26       +43.4    +8.6    +138.3  +82.6   64.2%   67.6%
-skid_band_26000        26,013   27       +40.6    +9.2    +66.0   +57.5   66.2%   69.7%
-skid_channel_26000     26,013   46       +39.7    +7.1    +113.5  +97.6   66.2%   69.7%
-pins_wide_26000        26,013   23       +42.3    +7.2    +121.7  +85.9   66.2%   69.7%
-====================== ======== ======== ======== ======= ======= ======= ======= ===========
+====================== ======== ======== ======== ======= ========== ========== ======= ==========
+Trial                  Die um2  Overflow Setup ps Hold ps src\_* ps  axi\_* ps  Start   Final est.
+====================== ======== ======== ======== ======= ========== ========== ======= ==========
+skid_band_26900        26,844   47       +59.2    +8.7    +133.0     +94.4      64.2%   67.6%
+skid_channel_26900     26,844   46       +39.5    +10.4   +125.3     +72.3      64.2%   67.6%
+pins_wide_26900        26,844   24       +51.4    +7.9    +105.6     +99.2      64.2%   67.6%
+pins_wide_strip_26900  26,844   26       +43.4    +8.6    +138.3     +82.6      64.2%   67.6%
+skid_band_26000        26,013   27       +40.6    +9.2    +66.0      +57.5      66.2%   69.7%
+skid_channel_26000     26,013   46       +39.7    +7.1    +113.5     +97.6      66.2%   69.7%
+pins_wide_26000        26,013   23       +42.3    +7.2    +121.7     +85.9      66.2%   69.7%
+====================== ======== ======== ======== ======= ========== ========== ======= ==========
 
 2 Congestion
 ============

@@ -78,3 +78,7 @@ lines_skew_attempt1,final,51.0,0.0,6.8,4,,,,derivative with gated branches balan
 lines_skew_attempt2,final,65.7,0.0,6.9,3,,,,attempt 1 with branch first-buffer sizes and ECO leaf sizing (working copy); register skew 61.4 ps; reg_clk leaves sized by mistake
 lines_skew_attempt3,signoff,76.4,0.0,6.2,1,0,39812,6041,7dd6166 (layout unchanged at d9da2f9); signoff run --record: SIGNOFF PASS with 28 passed; register skew 61.3 ps at SS and 40.7 ps at FF against 64; own checks pass
 release_3_0_clean,signoff,76.4,0.0,6.2,1,0,39812,6041,clean make signoff of 8228d2e (91 min 53 s; exit 0): 1.0 to 2.2 OPEN as listed and byte-identical; 3.0 SIGNOFF PASS with 28 passed and every own check passing; release 3.0 declared
+compact_trial_pins_wide_26900,groute,51.4,0.0,7.9,24,,,,trial outline of 506 rows (26844 um2) with the source row pins over 64 um; skid buffer at the band top under bank 3; working tree after 33c9f09
+compact_trial_pins_wide_26000,groute,42.3,0.0,7.2,23,,,,trial outline of 498 rows (26013 um2) with the source row pins over 64 um; chosen
+compact_first_pass,signoff,58.7,0.0,10.3,23,0,,5975,498-row outline with the released grid (working tree after 9509f0b); signoff run --record: SIGNOFF PASS with 28 passed; IR 2.81/2.77%; own checks pass (skew 60 ps)
+compact_grid,signoff,58.9,0.0,8.6,39,0,39444,5977,ec83853: tag macros' own M5 straps at 2.7 um and M9 straps at 12 um; signoff run --record: SIGNOFF PASS with 28 passed; IR 1.68/1.64%; own checks pass (skew 59 ps at SS)
