@@ -2,9 +2,9 @@
 .. compact_first_pass.rst        compact derivative's full passes and checks
 .. ============================================================================
 
-=================================================
+==================================================
 Release 4.0: full passes of the compact derivative
-=================================================
+==================================================
 
 1 Runs
 ======
