@@ -1162,7 +1162,9 @@ macros and 943 ps clock are release 3.0's, read byte for byte from release
 sign-off configuration ``signoff/sddmm_engine_256_compact.toml``. It starts
 at 66.2% utilization instead of the specification's 54%, which is the
 purpose of the release, and has its own LEF and pins, so it is not a drop-in
-replacement for release 3.0 (integration notes, section 14).
+replacement for release 3.0 (integration notes, section 14). Release 4.0 is
+declared at commit d0490a8, whose clean ``make signoff`` gave SIGNOFF PASS
+for it and rebuilt releases 1.0 to 3.0 byte for byte (section 8.4).
 
 8.1 Outline
 -----------
@@ -1201,12 +1203,15 @@ the shift models.
 ------------
 
 The figures of release 4.0 are listed below, from the layout of commit
-ec83853 (``signoff run --record``, ``make compact-own-checks``).
+ec83853 (``signoff run --record``, ``make compact-own-checks``), which the
+clean run of commit d0490a8 rebuilt byte for byte. That run exited 0 in
+86 min 10 s with every earlier release's verdict as before ("Sign-off of
+every release and release 4.0 from one clean checkout").
 
 ================================ ============================================
 Figure                           Value
 ================================ ============================================
-Sign-off                         SIGNOFF PASS, 28 passed
+Sign-off                         SIGNOFF PASS, 28 passed (clean run too)
 Setup at SS, func / shift        +58.9 ps / +282.3 ps
 Hold at FF / SS, both modes      +8.6 ps / +30.9 ps
 Global route overflow            39 gcell edges over the derated capacity

@@ -82,3 +82,4 @@ compact_trial_pins_wide_26900,groute,51.4,0.0,7.9,24,,,,trial outline of 506 row
 compact_trial_pins_wide_26000,groute,42.3,0.0,7.2,23,,,,trial outline of 498 rows (26013 um2) with the source row pins over 64 um; chosen
 compact_first_pass,signoff,58.7,0.0,10.3,23,0,,5975,498-row outline with the released grid (working tree after 9509f0b); signoff run --record: SIGNOFF PASS with 28 passed; IR 2.81/2.77%; own checks pass (skew 60 ps)
 compact_grid,signoff,58.9,0.0,8.6,39,0,39444,5977,ec83853: tag macros' own M5 straps at 2.7 um and M9 straps at 12 um; signoff run --record: SIGNOFF PASS with 28 passed; IR 1.68/1.64%; own checks pass (skew 59 ps at SS)
+release_4_0_clean,signoff,58.9,0.0,8.6,39,0,39444,5977,clean make signoff of d0490a8 (86 min 10 s; exit 0): 1.0 to 2.2 OPEN as listed; 1.0 to 3.0 byte-identical to 8228d2e; 3.0 and 4.0 SIGNOFF PASS with 28 passed and every own check passing; release 4.0 declared

@@ -50,14 +50,14 @@ ratios are judged at TT, with SS and FF in brackets.
 
 The die goals are 20,000 to 21,000 um2 (1.x), 31,000 to 32,300 um2 (3.0)
 and at most 26,900 um2 (4.0). The clean `make signoff` of commit `d0490a8`
-is recorded in "Sign-off of every release and release 4.0 from one clean
-checkout".
+rebuilt every release, 1.0 to 3.0 byte for byte, and exited 0 in 86 min 10 s
+("Sign-off of every release and release 4.0 from one clean checkout").
 
 ## Status
 
-Release 4.0 is **signed off** pending the clean run: its recorded sign-off
-gives SIGNOFF PASS and every project check passes. Release 3.0 is signed off
-at commit `8228d2e`. Releases 1.0 to 2.2 are **not signed off**. Each ends
+Release 4.0 is **signed off** at commit `d0490a8`: its sign-off gives
+SIGNOFF PASS and every project check passes. Release 3.0 is signed off at
+commit `8228d2e`. Releases 1.0 to 2.2 are **not signed off**. Each ends
 in SIGNOFF OPEN, and each miss stands in `signoff/pending` with its figure.
 Open items:
 
