@@ -55,7 +55,7 @@ The flow caps final utilization at 70%. Release 3.0 grew by about 900 um2
 from its floorplan to its final layout, so a core below about 25,300 um2 has
 no room for repair. The outline of 498 rows and 3,486 sites is the smallest
 in whole rows and sites at 1.4:1 above that bound. Its final layout uses
-17,625 um2, 69.6% of the core.
+17,626 um2, 69.6% of the core.
 
 2.2 Starting utilization
 ------------------------
