@@ -21,6 +21,7 @@ WINDOWS = [("full", "workload", "full"), ("partial", "partial", "partial"), ("id
 STANDARD_GROUPS = ["Sequential", "Combinational", "Clock", "Pad"]
 DUT_SCOPE = ["activity_dump", "bench", "dut"]
 MIN_ANNOTATED = 0.95
+WINDOW_TOLERANCE_NS = 0.05
 BUILD_JOBS = 4
 # SRAM enable pins and the clock pin that samples each
 SRAM_ENABLES = {"ce_in": "clk", "wen_in": "wclk", "ren_in": "rclk"}
@@ -385,6 +386,52 @@ def report_power(args, sessions, work):
 
 
 # ------------------------------------------------------------------------------
+# Reference run
+# ------------------------------------------------------------------------------
+
+def parse_shares(items):
+    shares = {}
+    for item in items:
+        corner, _, share = item.partition("=")
+        try:
+            shares[corner] = float(share)
+        except ValueError:
+            shares[corner] = 0
+        if not corner or not shares[corner] > 0:
+            raise CheckError(f"--full-share {item} is not CORNER=SHARE")
+    return shares
+
+
+def read_reference(path, shares):
+    with open(path) as handle:
+        try:
+            reference = json.load(handle)
+        except ValueError as error:
+            raise CheckError(f"{path} is not JSON ({error})")
+    full = {}
+    for corner in shares:
+        try:
+            full[corner] = float(reference["power"][corner]["full"]["standard_mw"])
+        except (KeyError, TypeError, ValueError):
+            raise CheckError(f"{path}: no full-load cell power at {corner}")
+        if not full[corner] > 0:
+            raise CheckError(f"{path}: no full-load cell power at {corner}")
+    return reference, full
+
+
+def compare_windows(path, reference, windows):
+    for name, _, _ in WINDOWS:
+        try:
+            theirs = [float(reference["windows"][name][edge]) for edge in ("start_ns", "end_ns")]
+        except (KeyError, TypeError, ValueError):
+            raise CheckError(f"{path}: no {name} window")
+        ours = [windows[name]["start_ns"], windows[name]["end_ns"]]
+        if max(abs(their - our) for their, our in zip(theirs, ours)) > WINDOW_TOLERANCE_NS:
+            raise CheckError(f"the {name} window differs from the reference's, {theirs[0]:.3f} to {theirs[1]:.3f} ns "
+                             f"there and {ours[0]:.3f} to {ours[1]:.3f} ns here ({path})")
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -431,6 +478,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--windows", help="windows.json of an earlier run, whose dumps are judged again")
+    parser.add_argument("--reference", help="results.json of an earlier run, whose full-load power sets the bars")
+    parser.add_argument("--full-share", nargs="*", metavar="CORNER=SHARE",
+                        help="bar as a share of the reference's full-load cell power, reported at each corner named")
     args = parser.parse_args()
 
     # The judged corner is read first, so that its figures do not depend on
@@ -438,10 +488,17 @@ def main():
     args.corners = [args.corner] + [corner for corner in args.corners if corner != args.corner]
     results = os.path.join(args.out, "results.json")
     sessions = []
+    reference = None
     try:
         os.makedirs(args.out, exist_ok=True)
         if os.path.exists(results):
             os.remove(results)
+        if bool(args.reference) != bool(args.full_share):
+            raise CheckError("--reference and --full-share go together")
+        if args.reference:
+            shares = parse_shares(args.full_share)
+            reference, reference_full = read_reference(args.reference, shares)
+            args.corners += [corner for corner in shares if corner not in args.corners]
         with open(args.design) as handle:
             clock = json.load(handle)["clocks"][0]
         if args.windows:
@@ -451,6 +508,8 @@ def main():
             if not args.sim:
                 raise CheckError("no simulator given")
             windows = simulate(args, args.out)
+        if reference:
+            compare_windows(args.reference, reference, windows)
         macros = sram_instances(args.netlist, args.config)
         sessions = start_sessions(args, windows, args.out)
         # Smallest dump first, so that a damaged one stops the check early
@@ -486,6 +545,15 @@ def main():
         print(f"{state}  {name} {100 * ratio:.1f}% of full load at {args.corner} (at most {100 * limit:.0f}%)")
         if ratio > limit:
             faults.append(f"{name} {100 * ratio:.1f}% of full load, over {100 * limit:.0f}%")
+    if reference:
+        bars = {corner: share * reference_full[corner] for corner, share in shares.items()}
+        for corner, bar in bars.items():
+            load = figures[corner]["full"]["standard_mw"]
+            state = "pass" if load <= bar else "FAIL"
+            print(f"{state}  full load {load:.3f} mW at {corner}, at most {100 * shares[corner]:g}% of "
+                  f"{reference_full[corner]:.3f} mW ({bar:.3f})")
+            if load > bar:
+                faults.append(f"full load at {corner} over its bar, {load:.3f} mW against {bar:.3f} mW")
     for name, _, _ in WINDOWS:
         if abs(usage[name]["edges"] - usage[name]["cycles"]) > 1:
             faults.append(f"the {name} dump holds {usage[name]['edges']} rising edges of {clock['port']} "
@@ -499,6 +567,11 @@ def main():
     where = f"{args.label}, {args.corner}, " + ("extracted parasitics" if args.spef else "no parasitics")
     summary = (f"idle {100 * ratios[args.corner]['idle']:.1f}%, partial {100 * ratios[args.corner]['partial']:.1f}% "
                f"of {full:.3f} mW full-load cell power ({where})")
+    if reference:
+        source = " ".join(word for word in (reference.get("layout"), reference.get("commit")) if word)
+        summary += ("; full load at most " + ", ".join(f"{100 * share:g}% at {corner} ({bars[corner]:.3f} mW)"
+                                                       for corner, share in shares.items())
+                    + f" of {source or 'the reference'} ({args.reference})")
     if others:
         summary += f"; not judged: {'; '.join(others)}"
     verdict = "FAIL" if faults else "PASS"
@@ -506,7 +579,12 @@ def main():
     record = {"label": args.label, "layout": args.layout, "commit": args.commit, "netlist": args.netlist,
               "spef": args.spef or "", "corner": args.corner, "corners": args.corners,
               "period_ns": clock["period_ns"], "limits": limits, "windows": windows, "power": figures,
-              "ratios": ratios, "sram": usage, "verdict": verdict, "faults": faults}
+              "ratios": ratios, "sram": usage}
+    if reference:
+        record["reference"] = {"results": args.reference, "layout": reference.get("layout", ""),
+                               "commit": reference.get("commit", ""), "shares": shares,
+                               "full_mw": reference_full, "bars_mw": bars}
+    record.update(verdict=verdict, faults=faults)
     with open(results, "w") as handle:
         json.dump(record, handle, indent=2)
 

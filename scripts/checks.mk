@@ -11,7 +11,7 @@ CHECK_CONFIG  := flow/config.tcl
 SRAM_MODELS   := $(wildcard rtl/models/*.sv)
 
 .PHONY: own-checks check-scan check-xprop check-power check-utilization check-clocks check-vt check-faults \
-        power-table
+        check-power-reference-faults power-table
 
 # ------------------------------------------------------------------------------
 # Layout under check
@@ -48,6 +48,12 @@ IDLE_POWER_MAX    := 0.12
 PARTIAL_POWER_MAX := 0.40
 POWER_CORNER      := TT
 POWER_CORNERS     := TT SS FF
+
+# Full-load cell power against the results.json of an earlier run of
+# check-power on the same windows, at most SHARE of its figure at each
+# CORNER=SHARE of POWER_FULL_SHARE
+POWER_REFERENCE   ?=
+POWER_FULL_SHARE  ?=
 
 # Clock tree targets at every corner of CLOCK_CORNERS, in ps
 CLOCK_CORNERS       := SS FF
@@ -86,7 +92,8 @@ CHECK_XPROP = $(PYTHON) scripts/check_xprop.py --design $(CHECK_DESIGN) --config
 CHECK_POWER = $(PYTHON) scripts/check_power.py --design $(CHECK_DESIGN) --config $(CHECK_CONFIG) \
               --models $(SRAM_MODELS) --wrapper tests/power/activity_dump.sv --sim "$(SIM)" \
               --tcl scripts/power_report.tcl --corner $(POWER_CORNER) --corners $(POWER_CORNERS) \
-              --idle-max $(IDLE_POWER_MAX) --partial-max $(PARTIAL_POWER_MAX)
+              --idle-max $(IDLE_POWER_MAX) --partial-max $(PARTIAL_POWER_MAX)$(if $(POWER_REFERENCE), \
+              --reference $(POWER_REFERENCE) --full-share $(POWER_FULL_SHARE))
 CHECK_CLOCKS = $(PYTHON) scripts/check_clocks.py --tcl scripts/clock_report.tcl --skew-max $(CLOCK_SKEW_MAX) \
               --lead-max $(CLOCK_LEAD_MAX) --port-skew-max $(CLOCK_PORT_SKEW_MAX) \
               $(if $(CLOCK_MACRO_OFFSET_MAX),--macro-offset-max $(CLOCK_MACRO_OFFSET_MAX)) \
@@ -209,6 +216,7 @@ check-faults:
 	$(call case_fault,power_sram_enable_lost.sed,$(CHECK_POWER) --netlist $(CHECK_NETLIST) \
 	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --corners $(POWER_CORNER) --windows $(FAULTS)/no_enable.json \
 	    --out $(FAULTS)/power_no_enable)
+	$(if $(POWER_REFERENCE),@$(MAKE) --no-print-directory check-power-reference-faults)
 	@awk -f tests/cases/utilization_core_narrow.awk $(CHECK_FIRST) > $(FAULTS)/floorplan.def
 	$(call case_fault,utilization_core_narrow.awk,$(CHECK_UTIL) --floorplan $(FAULTS)/floorplan.def \
 	    --final $(CHECK_DEF))
@@ -227,3 +235,32 @@ check-faults:
 	$(call expect_fault,clocks_missing,CLOCKS FAIL: cannot run,$(CHECK_CLOCKS) --corners $(CLOCK_CORNERS) \
 	    --def $(missing).def --out $(missing))
 	$(call expect_fault,vt_missing,VT FAIL: cannot run,$(CHECK_VT) --def $(missing).def)
+
+# ------------------------------------------------------------------------------
+# Full-load bar faults
+# ------------------------------------------------------------------------------
+
+# The reference of each corner case is this build's own power results with
+# one corner's full-load figure lowered, judged with every share at 1, so
+# that the bar is crossed at that corner alone. The dumps of check-power are
+# judged again, and the corner cases run side by side.
+POWER_REFERENCE_CASES := power_reference_tt.awk power_reference_ss.awk power_reference_ff.awk
+power_reference_faults = $(POWER_REFERENCE_CASES:%.awk=fault-%)
+power_reference_args   = --netlist $(CHECK_NETLIST) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+                         --windows $(CHECKS)/power/windows.json --full-share $(addsuffix =1.00,$(POWER_CORNERS))
+
+.PHONY: $(power_reference_faults)
+
+$(power_reference_faults): fault-%:
+	@mkdir -p $(FAULTS)
+	@awk -f tests/cases/$*.awk $(CHECKS)/power/results.json > $(FAULTS)/$*.json
+	$(call case_fault,$*.awk,$(CHECK_POWER) $(power_reference_args) --reference $(FAULTS)/$*.json --out $(FAULTS)/$*)
+
+check-power-reference-faults:
+	@mkdir -p $(FAULTS)
+	$(call expect_fault,power_reference_missing,POWER FAIL: cannot run,$(CHECK_POWER) $(power_reference_args) \
+	    --reference $(missing).json --out $(missing))
+	@awk -f tests/cases/power_reference_window.awk $(CHECKS)/power/results.json > $(FAULTS)/power_reference_window.json
+	$(call case_fault,power_reference_window.awk,$(CHECK_POWER) $(power_reference_args) \
+	    --reference $(FAULTS)/power_reference_window.json --out $(FAULTS)/power_reference_window)
+	@$(MAKE) --no-print-directory -j $(words $(power_reference_faults)) $(power_reference_faults)
