@@ -53,10 +53,12 @@ floorplan_inputs = $(SYNTH_NETLIST) $(SDC_FILES) flow/config.tcl flow/setup.tcl 
 place_inputs     = $(FLOORPLAN_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/place.tcl \
                    flow/clock_root.tcl flow/scan_stitch.tcl
 cts_inputs       = $(PLACE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/cts.tcl flow/clock_balance.tcl \
+                   flow/power_recovery.tcl \
                    $(call after_scripts,cts)
 groute_inputs    = $(CTS_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/groute.tcl
 route_inputs     = $(GROUTE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/route.tcl
 eco_inputs       = $(ROUTE_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/eco.tcl flow/clock_balance.tcl \
+                   flow/power_recovery.tcl \
                    $(call after_scripts,eco)
 final_inputs     = $(ECO_ODB) $(SDC_FILES) flow/config.tcl flow/setup.tcl flow/final.tcl
 gds_inputs       = $(FINAL_DEF) flow/config.tcl flow/stream_gds.py
@@ -86,6 +88,8 @@ endef
 # (UTILIZATION=0.40), never from a default. It joins the floorplan's stamp.
 UTILIZATION ?=
 
+PLACED_FROM ?=
+
 # A speed grade runs this flow in a folder of its own, with its clock period
 # (SDDMM_CLK_PERIOD_PS), its settings (FLOW_SETTINGS) and the released DEF
 # whose outline and pins it keeps (FLOW_OUTLINE_DEF) in the environment.
@@ -97,9 +101,11 @@ $(FLOW)/%/inputs.sha256: flow-force
 	   sha256sum $($*_inputs) tools/tools.mk $(FLOW_SETTINGS); } > $@.$$$$.new; \
 	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
+ifeq ($(PLACED_FROM),)
 $(FLOW)/synth/inputs.sha256: | $(DESIGN_JSON)
 $(FLOW)/floorplan/inputs.sha256: $(SYNTH_NETLIST)
 $(FLOW)/place/inputs.sha256: $(FLOORPLAN_ODB)
+endif
 $(FLOW)/cts/inputs.sha256: $(PLACE_ODB)
 $(FLOW)/groute/inputs.sha256: $(CTS_ODB)
 $(FLOW)/route/inputs.sha256: $(GROUTE_ODB)
@@ -114,6 +120,7 @@ flow-force:
 # Steps
 # ------------------------------------------------------------------------------
 
+ifeq ($(PLACED_FROM),)
 $(SYNTH_NETLIST): export SYNTH_TOP = $(RTL_TOP)
 $(SYNTH_NETLIST): export SYNTH_FILES = $(RTL_FILES)
 $(SYNTH_NETLIST): export SYNTH_INCLUDES = $(RTL_INC)
@@ -137,6 +144,25 @@ $(PLACE_ODB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(FLOW)/place/inputs.sha256
 	@echo "placement: log in $(FLOW)/place/place.log"
 	@$(call run_layout,place,$(FLOW)) || { rm -f $(PLACE_ODB); tail -20 $(FLOW)/place/place.log; exit 1; }
 	@grep -h '^scan\|^flavours\|^placed' $(FLOW)/place/place.log
+
+else
+# A derivative that keeps another layout's placement (PLACED_FROM names that
+# layout's flow folder) takes its synthesis, floorplan and placement whole,
+# and runs its own steps from the clock tree on. The copy is redone when the
+# placed database's content changes.
+PLACED_FILES = synth/$(DESIGN).v floorplan/$(DESIGN).odb floorplan/$(DESIGN).def floorplan/$(DESIGN).v \
+               place/$(DESIGN).odb place/$(DESIGN).def place/$(DESIGN).v
+
+$(FLOW)/placed_from.sha256: flow-force
+	@mkdir -p $(@D)
+	@cd $(PLACED_FROM) && sha256sum $(PLACED_FILES) > $(CURDIR)/$@.$$$$.new; \
+	    if cmp -s $(CURDIR)/$@.$$$$.new $(CURDIR)/$@; then rm $(CURDIR)/$@.$$$$.new; else mv $(CURDIR)/$@.$$$$.new $(CURDIR)/$@; fi
+
+$(SYNTH_NETLIST) $(FLOORPLAN_ODB) $(FLOORPLAN_DEF) $(PLACE_ODB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(FLOW)/placed_from.sha256
+	@echo "placement: taken from $(PLACED_FROM)"
+	@for step in synth floorplan place; do rm -rf $(FLOW)/$$step && cp -a $(PLACED_FROM)/$$step $(FLOW)/$$step; done
+	@cd $(FLOW) && sha256sum -c --quiet $(CURDIR)/$<
+endif
 
 # From the clock tree on, each step reads the database of the one before it
 # and saves its own database and DEF. $(1) step, $(2) what it is called in
