@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/clock_balance.tcl
+source flow/power_recovery.tcl
 
 read_db [stage_file place odb]
 set_wire_values
@@ -82,6 +83,12 @@ puts "SRAM clock pins off the tree: [llength [concat {*}[dict values $sram_clock
 set_wire_rc -clock -layer $clock_layer
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buf -max_skew $clock_max_skew
+
+# Where the settings name them, nets that need no tree of their own (the
+# spare clusters' clock nets) lose the buffers that the builder put on them.
+if {[info exists clock_unbuffered_nets]} {
+    puts "clock nets unbuffered: [unbuffer_clock_nets $clock_unbuffered_nets] buffers removed"
+}
 
 # ------------------------------------------------------------------------------
 # SRAMs onto the tree
@@ -353,8 +360,15 @@ if {[info exists gate_lead_min]} {
 # Each leaf buffer whose registers still arrive leaf_size_min (ps) or more
 # off the clock's mean takes the size that brings them nearest to it. A size
 # moves a leaf by a few picoseconds, where a gate's change moves it by a
-# buffer's delay.
-if {[info exists leaf_sizes]} {
+# buffer's delay. With a leaf span in the settings, every clock buffer
+# takes the smallest size that keeps the registers' spread within it instead.
+if {[info exists leaf_span]} {
+    set resized [size_leaves_within $leaf_rule_sizes $leaf_span $clock_slew_max $leaf_passes]
+    puts "spare feeds: [size_spare_feeds $spare_feed_sizes $clock_slew_max]"
+    detailed_placement
+    estimate_parasitics -placement
+    puts "leaf buffers: $resized"
+} elseif {[info exists leaf_sizes]} {
     set resized [size_leaves $leaf_sizes $leaf_size_min]
     detailed_placement
     estimate_parasitics -placement
@@ -374,6 +388,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists recovery_units]} {
+    puts "recovery: [recover_power $recovery_units $spare_control_boxes $recovery_margin $recovery_flavors]"
+    repair_design
+    puts "control strip: [hold_strip $spare_control_boxes 1] cells held"
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/clock_balance.tcl
+source flow/power_recovery.tcl
 
 read_db [stage_file route odb]
 set_wire_values
@@ -42,13 +43,21 @@ global_route -start_incremental
 
 # Leaf buffers off the clock's mean after extraction take another size, where
 # the settings ask for it, because the estimates that placed the tree miss
-# the long clock wires by 10 ps and more.
-if {[info exists leaf_trim_min]} {
+# the long clock wires by 10 ps and more. With a leaf span, the smallest
+# size that keeps the registers' spread within it.
+if {[info exists leaf_span]} {
+    puts "eco clock leaves: [size_leaves_within $leaf_rule_sizes $leaf_span $clock_slew_max $leaf_passes]"
+    puts "eco spare feeds: [size_spare_feeds $spare_feed_sizes $clock_slew_max]"
+} elseif {[info exists leaf_trim_min]} {
     puts "eco clock leaves: [size_leaves $leaf_sizes $leaf_trim_min]"
 }
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists recovery_units]} {
+    puts "eco recovery: [recover_power $recovery_units $spare_control_boxes $recovery_eco_margin $recovery_flavors]"
+    repair_design
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
@@ -74,6 +83,11 @@ puts "eco nets rerouted: $touched"
 
 set violations $flow_dir/eco/violations.rpt
 detailed_route -output_drc $violations -droute_end_iter $route_iterations -verbose 1
+
+# The control strip's cells, held since the clock step, are free again.
+if {[info exists recovery_units]} {
+    puts "eco control strip: [hold_strip $spare_control_boxes 0] cells freed"
+}
 
 # ------------------------------------------------------------------------------
 # Checks
