@@ -30,6 +30,7 @@ include lines/views.mk
 include compact/compact.mk
 include compact/views.mk
 include compact/ir.mk
+include compact/power.mk
 include scripts/leakage.mk
 include tests/unit/control/unit.mk
 include tests/unit/datapath/unit.mk
@@ -79,8 +80,9 @@ test-releases:
 # ------------------------------------------------------------------------------
 
 # Release 1.0, the 1.1 ECO on its layout, the 833 ps grade, release 2.1,
-# the 2.2 metal ECO on 2.1's layout, the 3.0 derivative and its 4.0 compact
-# outline, each with the command and the own checks, then the grade's
+# the 2.2 metal ECO on 2.1's layout, the 3.0 derivative, its 4.0 compact
+# outline and the 4.1 power recovery on 4.0's placement, each with the
+# command and the own checks, then the grade's
 # survivor proofs and each release's views against those it replaces. Once
 # 1.0's layout and views, 2.1's layout and views and the 2.2 layout stand,
 # which later parts read, the lanes run side by side. The derivatives read
@@ -88,7 +90,7 @@ test-releases:
 # others give.
 SIGNOFF_LANE_1 := signoff-base signoff-eco signoff-metal metal-compare
 SIGNOFF_LANE_2 := signoff-grade grade-survivor-proofs signoff-spare spare-compare
-SIGNOFF_LANE_3 := signoff-lines signoff-compact
+SIGNOFF_LANE_3 := signoff-lines signoff-compact signoff-compact-power
 
 .PHONY: signoff-lane-1 signoff-lane-2 signoff-lane-3 signoff-layouts
 

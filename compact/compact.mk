@@ -149,10 +149,11 @@ compact-paths:
 # whose function checks the derivative's part runs, then the compact flow
 # through global placement with the equivalence of the placed netlist, the
 # floorplan check with its fault cases and the early sign-off on the placed
-# layout.
+# layout, which release 4.1 takes whole with release 4.0's settings.
 compact-ci: $(COMPACT_DESIGN)
 	@$(MAKE) --no-print-directory compact-sources compact-sources-faults
 	@$(COMPACT_MAKE) -j 1 place equiv check-floorplan check-floorplan-faults ci-early
+	@$(MAKE) --no-print-directory compact-power-ci
 
 # The sign-off command and the own checks on the final layout, then every
 # own check's fault cases, then the hand-off views' check. Each runs

@@ -70,6 +70,32 @@ if {[llength $half]} {
     lappend groups "Half register" [list -from $half]
 }
 
+# Registers and macros of the control strip, where the spare cells' reach
+# is shortest, given as boxes from the core's lower left (um)
+if {[info exists spare_control_boxes]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set strip {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {(![$master isSequential] && ![$master isBlock]) || [string match ICG* [$master getName]]
+            || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {double(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $dbu}]
+        set y [expr {double(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $dbu}]
+        foreach {x1 y1 x2 y2} $spare_control_boxes {
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                lappend strip [sta::find_instance [$inst getName]]
+                break
+            }
+        }
+    }
+    lappend groups "Into the control strip" [list -to $strip] "Out of the control strip" [list -from $strip]
+}
+
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
