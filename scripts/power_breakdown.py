@@ -88,13 +88,17 @@ def print_tables(labels, tables):
         header += f" {'change':>8s}"
     print(header)
     totals = [dict.fromkeys(KINDS, 0.0) for _ in labels]
-    for name in order(names):
-        line = f"{name:{width}s}"
-        sums = []
-        for index, (table, _) in enumerate(classes_by_label):
-            row = table.get(name, dict.fromkeys(KINDS, 0.0))
+    for index, (table, _) in enumerate(classes_by_label):
+        for row in table.values():
             for kind in KINDS:
                 totals[index][kind] += row[kind]
+    for name in order(names):
+        if all(sum(table.get(name, {}).values()) < 0.0005 for table, _ in classes_by_label):
+            continue
+        line = f"{name:{width}s}"
+        sums = []
+        for table, _ in classes_by_label:
+            row = table.get(name, dict.fromkeys(KINDS, 0.0))
             sums.append(sum(row.values()))
             line += f" {row['internal']:12.3f} {row['switching']:8.3f} {row['leakage']:7.3f} {sums[-1]:8.3f}"
         if len(labels) == 2:
