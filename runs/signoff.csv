@@ -147,6 +147,45 @@ sddmm_engine_256_compact,setup_slack_ns,0.058949
 sddmm_engine_256_compact,synth_cells,29688
 sddmm_engine_256_compact,timed_endpoints,33374
 sddmm_engine_256_compact,wire_length_um,324863
+sddmm_engine_256_compact-power,bench_cycles,22878
+sddmm_engine_256_compact-power,bench_cycles_per_edge,8
+sddmm_engine_256_compact-power,bench_entry_release_rounds,6
+sddmm_engine_256_compact-power,bench_fill_collision_cycles_covered,8
+sddmm_engine_256_compact-power,bench_fill_collision_cycles_delayed,4
+sddmm_engine_256_compact-power,bench_flush_misses,256
+sddmm_engine_256_compact-power,bench_full_end_ns,20445.7
+sddmm_engine_256_compact-power,bench_full_start_ns,3305.69
+sddmm_engine_256_compact-power,bench_idle_end_ns,3854.51
+sddmm_engine_256_compact-power,bench_idle_start_ns,1968.51
+sddmm_engine_256_compact-power,bench_line_reset_compute_cycles,8
+sddmm_engine_256_compact-power,bench_line_reset_register_cycles,8
+sddmm_engine_256_compact-power,bench_merge_after_allocate_back_to_back,16
+sddmm_engine_256_compact-power,bench_merge_after_allocate_sets,16
+sddmm_engine_256_compact-power,bench_partial_cycles_per_edge,32
+sddmm_engine_256_compact-power,bench_partial_end_ns,10083
+sddmm_engine_256_compact-power,bench_partial_start_ns,2357.97
+sddmm_engine_256_compact-power,bench_second_pass_cycles_per_edge,8.069
+sddmm_engine_256_compact-power,bench_second_pass_hits,481
+sddmm_engine_256_compact-power,bench_set_conflict_back_to_back_bursts,18
+sddmm_engine_256_compact-power,bench_set_conflict_back_to_back_runs,6
+sddmm_engine_256_compact-power,bench_set_conflict_bursts,59
+sddmm_engine_256_compact-power,bench_set_halves_groups,8
+sddmm_engine_256_compact-power,bench_set_halves_groups_back_to_back,8
+sddmm_engine_256_compact-power,bench_ways_busy_waits,3
+sddmm_engine_256_compact-power,cell_area_um2,5909.32
+sddmm_engine_256_compact-power,cell_power_mw,13.0703
+sddmm_engine_256_compact-power,core_area_um2,25311.3
+sddmm_engine_256_compact-power,die_area_um2,26013
+sddmm_engine_256_compact-power,excepted_endpoints,1368
+sddmm_engine_256_compact-power,exceptions,14
+sddmm_engine_256_compact-power,hold_slack_ns,0.007355
+sddmm_engine_256_compact-power,max_delays_ns,0.943
+sddmm_engine_256_compact-power,period_ns,0.943
+sddmm_engine_256_compact-power,power_mw,50.6665
+sddmm_engine_256_compact-power,setup_slack_ns,0.021415
+sddmm_engine_256_compact-power,synth_cells,29688
+sddmm_engine_256_compact-power,timed_endpoints,33374
+sddmm_engine_256_compact-power,wire_length_um,326526
 sddmm_engine_256_lines,bench_cycles,22878
 sddmm_engine_256_lines,bench_cycles_per_edge,8
 sddmm_engine_256_lines,bench_entry_release_rounds,6
