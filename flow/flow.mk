@@ -149,7 +149,8 @@ else
 # A derivative that keeps another layout's placement (PLACED_FROM names that
 # layout's flow folder) takes its synthesis, floorplan and placement whole,
 # and runs its own steps from the clock tree on. The copy is redone when the
-# placed database's content changes.
+# placed database's content changes, and takes the time of copying, so that
+# it stands newer than its stamp.
 PLACED_FILES = synth/$(DESIGN).v floorplan/$(DESIGN).odb floorplan/$(DESIGN).def floorplan/$(DESIGN).v \
                place/$(DESIGN).odb place/$(DESIGN).def place/$(DESIGN).v
 
@@ -160,7 +161,7 @@ $(FLOW)/placed_from.sha256: flow-force
 
 $(SYNTH_NETLIST) $(FLOORPLAN_ODB) $(FLOORPLAN_DEF) $(PLACE_ODB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(FLOW)/placed_from.sha256
 	@echo "placement: taken from $(PLACED_FROM)"
-	@for step in synth floorplan place; do rm -rf $(FLOW)/$$step && cp -a $(PLACED_FROM)/$$step $(FLOW)/$$step; done
+	@for step in synth floorplan place; do rm -rf $(FLOW)/$$step && cp -R $(PLACED_FROM)/$$step $(FLOW)/$$step; done
 	@cd $(FLOW) && sha256sum -c --quiet $(CURDIR)/$<
 endif
 
