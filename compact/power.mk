@@ -192,8 +192,9 @@ signoff-compact-power: $(COMPACT_DESIGN) $(POWER_SETTINGS) $(COMPACT)/checks/pow
 	    compact_power_ideal.status compact_power_views.status compact_power_breakdown.status)" \
 	    = "$$(printf '0\n0\n0\n0\n0\n0')"
 
-# Release 4.1's power datasheet, beside release 4.0's figures
+# Release 4.1's power datasheet, with release 4.0's full-load figures beside
 compact-power41-table:
 	$(PYTHON) scripts/power_table.py --results $(POWER)/checks/power/results.json --out doc/power_256_compact_power.rst \
 	    --title "sddmm_engine release 4.1: Power" --check compact-power-check-power --table-target compact-power41-table \
-	    --sram fakeram7_256x256=6.00 fakeregfile_64x64=1.50 fakeram7_64x28=1.00 --sram-period 0.943
+	    --sram fakeram7_256x256=6.00 fakeregfile_64x64=1.50 fakeram7_64x28=1.00 --sram-period 0.943 \
+	    --reference $(COMPACT)/checks/power/results.json --reference-label "release 4.0"

@@ -96,7 +96,8 @@ def sram_estimate(results):
 # Document
 # ------------------------------------------------------------------------------
 
-def document(results, name="power.rst", title="sddmm_engine: Power", check="check-power", table_target="power-table"):
+def document(results, name="power.rst", title="sddmm_engine: Power", check="check-power", table_target="power-table",
+             reference=None, reference_label=""):
     layout = results["layout"] or "layout"
     commit = results["commit"]
     if not commit:
@@ -220,7 +221,40 @@ def document(results, name="power.rst", title="sddmm_engine: Power", check="chec
         row.append("met" if results["ratios"][judged][name] <= limit else "not met")
         rows.append(row)
     text += table(["Ratio", "Run", "At most"] + corners + [f"Limit at {judged}"], rows)
+    if reference:
+        text += reference_section(results, reference, reference_label, source)
     return "\n".join(text).rstrip() + "\n"
+
+
+def reference_section(results, reference, label, source):
+    """Full-load power beside an earlier layout's, measured by the same check
+    on the same windows, with the bars of the results where it set any."""
+    power = results["power"]
+    other = reference["power"]
+    for name, _ in WINDOWS:
+        for edge in ("start_ns", "end_ns"):
+            if abs(results["windows"][name][edge] - reference["windows"][name][edge]) > 0.05:
+                raise TableError(f"the reference's {name} window differs from the results'")
+    bars = results.get("reference", {}).get("bars_mw", {})
+    other_source = f"the {reference['layout'] or 'layout'} of commit {reference['commit']}"
+    heading = "6 Against " + label
+    text = [heading, "=" * len(heading), ""]
+    text += paragraph(
+        f"Full-load standard-cell power on {source} is listed below beside that of {label} on "
+        f"{other_source}, measured by the same check on the same windows and activity. The bars are those "
+        f"of the power check, and the SRAM estimates of section 3 are in neither figure.")
+    rows = []
+    for corner in results["corners"]:
+        now, before = power[corner]["full"], other[corner]["full"]
+        bar = bars.get(corner)
+        rows.append([corner, milliwatts(now["internal_mw"]), milliwatts(now["switching_mw"]),
+                     milliwatts(now["leakage_mw"]), milliwatts(now["standard_mw"]), milliwatts(before["standard_mw"]),
+                     f"{100 * (now['standard_mw'] / before['standard_mw'] - 1):+.1f}%",
+                     milliwatts(bar) if bar is not None else "none",
+                     ("met" if now["standard_mw"] <= bar else "not met") if bar is not None else ""])
+    text += table(["Corner", "Internal (mW)", "Switching (mW)", "Leakage (mW)", "Total (mW)",
+                   f"{label[:1].upper() + label[1:]} (mW)", "Change", "Bar (mW)", "Bar"], rows)
+    return text
 
 
 # ------------------------------------------------------------------------------
@@ -237,6 +271,8 @@ def main():
     parser.add_argument("--sram", nargs="*", metavar="CELL=MW",
                         help="the specification's power of each SRAM cell when accessed in every cycle")
     parser.add_argument("--sram-period", type=float, help="the period of those figures in ns")
+    parser.add_argument("--reference", help="results.json of an earlier layout's power check, set beside")
+    parser.add_argument("--reference-label", default="the reference", help="what the reference is called")
     args = parser.parse_args()
 
     global SRAM_FIGURE_PERIOD_NS
@@ -252,7 +288,12 @@ def main():
     try:
         with open(args.results) as handle:
             results = json.load(handle)
-        text = document(results, os.path.basename(args.out), args.title, args.check, args.table_target)
+        reference = None
+        if args.reference:
+            with open(args.reference) as handle:
+                reference = json.load(handle)
+        text = document(results, os.path.basename(args.out), args.title, args.check, args.table_target,
+                        reference, args.reference_label)
     except (OSError, KeyError, ValueError, TypeError, TableError) as error:
         print(f"power table not written: {error}")
         return 1
