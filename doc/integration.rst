@@ -999,3 +999,67 @@ Shift models, SS and FF          ``scan_en`` with setup and hold from both
 Netlist                          795 ports, 39,451 instances and 41,446 nets,
                                  equal to the DEF's
 ================================ ===============================================
+
+15 Release 4.1, the power recovery
+==================================
+
+Release 4.1 is release 4.0 with 9.0% less standard-cell power at full load
+("sddmm_engine release 4.1: Design Specification of the power recovery").
+It keeps 4.0's function, ports, registers, resets, scan chains, die, pins,
+power grid and supply pins, so it drops into 4.0's place. Only the clock
+tree, the cell sizes and flavours and the routing differ, and with them the
+netlist, the timing models, the SPEF and the GDS.
+
+15.1 What changes in the views
+------------------------------
+
+``make compact-power-views`` and ``make compact-power-check-views`` build
+and check the views of section 14.4 from 4.1's final database into
+``build/compact_power/flow/views/``, with the shift models. The LEF
+abstract equals 4.0's in every pin shape and obstruction (``make
+compact-power-lef``: 797 pins, 826 pin rectangles, 15 obstruction shapes),
+so the top's floorplan, routing and supply straps stay as they are. The
+timing models, netlist and SPEF must be taken again, and the top's timing
+and equivalence run again on them. The scan chains keep their lengths, order
+and inversion, but the test patterns must be generated from the 4.1 netlist.
+
+15.2 Clocks
+-----------
+
+The clock tree is smaller and about 10 ps later at SS. The figures of the
+final layout of release 4.1 are listed below beside 4.0's, from the clock
+check with extracted parasitics.
+
+======================================= ===================== =====================
+Figure (``clk``)                        Release 4.1           Release 4.0
+======================================= ===================== =====================
+Mean arrival of port registers at SS    279.3 ps              269.6 ps
+Mean arrival of port registers at FF    154.9 ps              156.4 ps
+Arrival range at SS                     241.5 to 312.9 ps     233.4 to 301.5 ps
+Register skew at SS / FF (bound 64 ps)  62.0 / 38.5 ps        59.1 / 38.6 ps
+Port register offset at SS / FF         +8.4 / +9.7 ps        -7.7 / +7.7 ps
+Clock pin slew at TT (bar 60 ps)        46.8 ps               41.0 ps
+======================================= ===================== =====================
+
+A top that balanced its clock to 4.0's views must take the new latency from
+4.1's models. The spare clusters' flops now hang on their gates without a
+buffer, so their clock pins arrive about 26 ps before the mean at SS, within
+the port budget; they are idle until an ECO uses them.
+
+15.3 Power
+----------
+
+The power of one copy is listed below, in the full-load window of the
+workload run at TT, from the project's power check and the recorded
+sign-off of release 4.1. The SRAM figures are the estimates of section 13.3.
+
+================================== ====================== ======================
+Figure                             Release 4.1            Release 4.0
+================================== ====================== ======================
+Cells at full load, TT             13.186 mW              14.495 mW
+Cells at full load, SS / FF        10.842 / 17.109 mW     12.010 / 18.905 mW
+Cells and SRAMs at full load, TT   50.7 mW (sign-off)     52.0 mW (sign-off)
+32 copies at full load             1.62 W                 1.66 W
+Idle / partial of full load, TT    5.2% / 30.3%           6.1% / 30.8%
+Static drop, VDD / VSS             1.76% / 1.72%          1.68% / 1.64%
+================================== ====================== ======================

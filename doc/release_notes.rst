@@ -6,31 +6,34 @@
 sddmm_engine: Release Notes
 =============================
 
-Seven releases of the sddmm_engine hard macro build from this checkout, each
+Eight releases of the sddmm_engine hard macro build from this checkout, each
 with its own sign-off configuration and layout picture, as listed below.
 
-======= ================================================== ========================================= ==============================
-Release Content                                            Sign-off configuration                    Picture
-======= ================================================== ========================================= ==============================
-1.0     the specification's design, layout of commit       ``signoff/sddmm_engine.toml``             ``doc/layout.png``
+======= ================================================== ================================================= =======================================
+Release Content                                            Sign-off configuration                            Picture
+======= ================================================== ================================================= =======================================
+1.0     the specification's design, layout of commit       ``signoff/sddmm_engine.toml``                     ``doc/layout.png``
         9ba1ce3
-1.1     the BUSY_CYCLES counter as a functional ECO on the ``signoff/sddmm_engine_eco.toml``         ``doc/layout_eco.png``
+1.1     the BUSY_CYCLES counter as a functional ECO on the ``signoff/sddmm_engine_eco.toml``                 ``doc/layout_eco.png``
         routed layout of 1.0 (``eco/``)
-2.0     a faster grade of 1.1 at 1.2 GHz (833 ps) on the   ``signoff/sddmm_engine_1200.toml``        ``doc/layout_1200.png``
+2.0     a faster grade of 1.1 at 1.2 GHz (833 ps) on the   ``signoff/sddmm_engine_1200.toml``                ``doc/layout_1200.png``
         same die and pins, with its own RTL rewrites,
         synthesis and layout (``grade/``)
-2.1     a base-layer revision of 2.0 with 87 spare cell    ``signoff/sddmm_engine_1200_spare.toml``  ``doc/layout_1200_spare.png``
+2.1     a base-layer revision of 2.0 with 87 spare cell    ``signoff/sddmm_engine_1200_spare.toml``          ``doc/layout_1200_spare.png``
         clusters for metal-only fixes and a leakage
         recovery stage (``grade/spare.mk``)
-2.2     a metal-only ECO on the routed layout of 2.1, with ``signoff/sddmm_engine_1200_metal.toml``  ``doc/layout_1200_metal.png``
+2.2     a metal-only ECO on the routed layout of 2.1, with ``signoff/sddmm_engine_1200_metal.toml``          ``doc/layout_1200_metal.png``
         a sticky STATUS[3] FILL_ERROR flag built from
         spare cells and every spare flop clocked in both
         modes (``metal/``, ``eco/fill_error.patch``)
-3.0     a derivative with a 256-line cache on a die of its ``signoff/sddmm_engine_256_lines.toml``   ``doc/layout_256_lines.png``
+3.0     a derivative with a 256-line cache on a die of its ``signoff/sddmm_engine_256_lines.toml``           ``doc/layout_256_lines.png``
         own, at 943 ps (``lines/``)
-4.0     release 3.0 on a compact die of 26,013 um2, 18%    ``signoff/sddmm_engine_256_compact.toml`` ``doc/layout_256_compact.png``
+4.0     release 3.0 on a compact die of 26,013 um2, 18%    ``signoff/sddmm_engine_256_compact.toml``         ``doc/layout_256_compact.png``
         smaller, own pins and grid (``compact/``)
-======= ================================================== ========================================= ==============================
+4.1     release 4.0 with its full-load cell power cut by   ``signoff/sddmm_engine_256_compact_power.toml``   ``doc/layout_256_compact_power.png``
+        9.0%, a drop-in on 4.0's placement
+        (``compact/power.mk``)
+======= ================================================== ================================================= =======================================
 
 Releases 3.0 and 4.0 are signed off, with SIGNOFF PASS and every project
 check passing (sections 7 and 8). Releases 1.0 to 2.2 are not. All five end in SIGNOFF
@@ -1244,3 +1247,90 @@ Register skew at SS / FF         59 ps / 39 ps against 64 ps
 - The four mutant survivors are release 3.0's and are not proved
   equivalent.
 
+9 Release 4.1
+=============
+
+Release 4.1 is release 4.0 with less standard-cell power at full load, for
+an accelerator whose power budget follows its 32 engines at full load
+("sddmm_engine release 4.1: Design Specification of the power recovery").
+It takes 4.0's sources, synthesis, floorplan and placement whole and
+changes the clock step and the ECO step alone, so its LEF equals 4.0's and
+it drops into 4.0's place (integration notes, section 15). It is built by
+``compact/power.mk`` with the settings of ``flow/compact_256.tcl`` followed
+by ``flow/compact_256_power.tcl``, and signed off by
+``signoff/sddmm_engine_256_compact_power.toml``. It saves 9.0% at TT where
+10% was set, so its sign-off ends in SIGNOFF OPEN with the power goal and
+the project's power check on their rows in ``signoff/pending``.
+
+9.1 Breakdown and measures
+--------------------------
+
+Release 4.0's 14.495 mW at TT lay 6.8 mW in the clock network, of which
+1.29 mW clocked the idle spare clusters, 4.64 mW in the lanes' and tree's
+logic and 2.56 mW in the flops' data activity ("Release 4.1: breakdown of
+release 4.0's full-load power"). The tree builder's buffers come off the
+spare clusters' own clock nets, every clock buffer takes the smallest size
+that keeps the registers' clock spread within 4.0's 24.5 ps, branches that
+feed only spares take the smallest buffer that keeps the slew, and the
+datapath's cells take smaller or slower twins while their paths keep 30 ps
+(clock step) and 15 ps (ECO step). The control strip's logic is held
+through the flow's repairs, so the miss path and the strip keep 64 ps with
+ideal clocks. Seven runs led there ("Release 4.1: full-load power
+recovery"), three of them different attempts at the last 1%.
+
+9.2 Sign-off
+------------
+
+The figures of release 4.1 are listed below beside 4.0's, from the layout
+of commit 75b23db (``signoff run --record``, ``make
+compact-power-own-checks``, ``make compact-power-ideal``).
+
+================================ ============================= =============================
+Figure                           Release 4.1                   Release 4.0
+================================ ============================= =============================
+Sign-off                         OPEN, 27 passed, goals open   PASS, 28 passed
+Cell power at full load, TT      13.186 mW (-9.0%; bar         14.495 mW
+                                 13.045 mW)
+Cell power at full load, SS / FF 10.842 / 17.109 mW            12.010 / 18.905 mW
+Sign-off's cell power in the     13.070 mW (goal at most       14.386 mW
+full-load window                 12.947 mW)
+Split at TT: internal,           7.675 / 5.474 / 0.038 mW;     8.812 / 5.638 / 0.045 mW;
+switching, leakage; clock        2.664 mW                      3.923 mW
+Idle / partial at TT             5.2% / 30.3% (SS 7.9% /       6.1% / 30.8% (SS 9.1% /
+                                 31.9%, FF 5.0% / 30.1%)       32.6%, FF 5.9% / 30.8%)
+Setup at SS, func / shift        +21.4 / +299.0 ps             +58.9 / +282.3 ps
+Setup at FF, func / shift        +219.6 / +625.8 ps            +233.4 / +617.6 ps
+Hold at SS / FF, both modes      +19.3 / +7.4 ps               +30.9 / +8.6 ps
+Register skew at SS / FF         62 / 39 ps against 64 ps      59 / 39 ps
+Clock pin slew at TT             46.8 ps (bar 60 ps)           41.0 ps
+Ideal-clock slack, miss path /   95.2 / 82.6 ps (at least      83.3 / 77.6 ps
+control strip                    64 ps)
+Cells, cell area                 39,572 placed, 5,909.3 um2    39,444 placed, 5,976.7 um2
+Utilization, start / final       66.2% / 69.4%                 66.2% / 69.6%
+IR drop VDD / VSS                1.76% / 1.72% (estimate)      1.68% / 1.64%
+SLVT share                       5.7%                          7.0%
+Mutants, coverage                26 of 30, control 19 of 20;   the same
+                                 100% / 99.77%
+Sustained rate on hits           8.000 cycles per edge         8.000
+DRC, LVS, route violations       pass, pass, 0                 pass, pass, 0
+LEF                              equal to 4.0's                own
+================================ ============================= =============================
+
+The split at TT and the clock figure are the power check's, and the miss
+path and control strip figures of release 4.0 come from the same path
+groups on its final layout (``make compact-paths PATH_STAGE=final
+PATH_IDEAL=1``).
+
+9.3 Open
+--------
+
+- Full-load cell power is 9.0% below release 4.0's at TT (13.186 against
+  the bar of 13.045 mW), and 9.1% in sign-off's window (13.070 against
+  12.947 mW). Both stand in ``signoff/pending`` with the three attempts
+  and their causes.
+- The saving left lies in the flops' clock pins and data activity, which
+  only the RTL can reduce, and in the spare clusters' own cells (0.46 mW),
+  which only a change to the floorplan's spares can reduce.
+- Register skew is 62 ps at SS against 64 ps, so a later ECO has 2 ps of
+  clock margin.
+- SRAM timing, power and IR figures are estimates, as in release 4.0.
