@@ -36,7 +36,9 @@ Release Content                                            Sign-off configuratio
 ======= ================================================== ================================================= =======================================
 
 Releases 3.0 and 4.0 are signed off, with SIGNOFF PASS and every project
-check passing (sections 7 and 8). Releases 1.0 to 2.2 are not. All five end in SIGNOFF
+check passing (sections 7 and 8). Release 4.1 is not: it ends in SIGNOFF
+OPEN with its full-load power goal open, 9.0% below release 4.0 where 10%
+was set (section 9). Releases 1.0 to 2.2 are not. All five end in SIGNOFF
 OPEN with the mutant check open on their rows in ``signoff/pending``.
 Release 2.1 also leaves its constrained check open on the chain inputs
 behind the spare flops, which 2.2 closes. Every project check passes on 1.0
@@ -1260,7 +1262,8 @@ it drops into 4.0's place (integration notes, section 15). It is built by
 by ``flow/compact_256_power.tcl``, and signed off by
 ``signoff/sddmm_engine_256_compact_power.toml``. It saves 9.0% at TT where
 10% was set, so its sign-off ends in SIGNOFF OPEN with the power goal and
-the project's power check on their rows in ``signoff/pending``.
+the project's power check on their rows in ``signoff/pending``. Release 4.1
+is declared at commit 30070dc (section 9.3).
 
 9.1 Breakdown and measures
 --------------------------
@@ -1321,7 +1324,18 @@ path and control strip figures of release 4.0 come from the same path
 groups on its final layout (``make compact-paths PATH_STAGE=final
 PATH_IDEAL=1``).
 
-9.3 Open
+9.3 Clean sign-off and declaration
+----------------------------------
+
+One ``make signoff`` from a clean clone of commit 30070dc exited 0 in
+95 min 5 s. Release 4.1 gave SIGNOFF OPEN with 27 passed and the power goal
+open, and every own check passed but the listed power check, with 48 fault
+cases detected. Releases 1.0 to 4.0 gave their earlier verdicts, and every
+earlier layout is byte-identical to the clean run of commit d0490a8, while
+4.1's equals the layout of 75b23db ("Sign-off of every release and release
+4.1 from one clean checkout"). Release 4.1 is declared at commit 30070dc.
+
+9.4 Open
 --------
 
 - Full-load cell power is 9.0% below release 4.0's at TT (13.186 against

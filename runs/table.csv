@@ -83,3 +83,12 @@ compact_trial_pins_wide_26000,groute,42.3,0.0,7.2,23,,,,trial outline of 498 row
 compact_first_pass,signoff,58.7,0.0,10.3,23,0,,5975,498-row outline with the released grid (working tree after 9509f0b); signoff run --record: SIGNOFF PASS with 28 passed; IR 2.81/2.77%; own checks pass (skew 60 ps)
 compact_grid,signoff,58.9,0.0,8.6,39,0,39444,5977,ec83853: tag macros' own M5 straps at 2.7 um and M9 straps at 12 um; signoff run --record: SIGNOFF PASS with 28 passed; IR 1.68/1.64%; own checks pass (skew 59 ps at SS)
 release_4_0_clean,signoff,58.9,0.0,8.6,39,0,39444,5977,clean make signoff of d0490a8 (86 min 10 s; exit 0): 1.0 to 2.2 OPEN as listed; 1.0 to 3.0 byte-identical to 8228d2e; 3.0 and 4.0 SIGNOFF PASS with 28 passed and every own check passing; release 4.0 declared
+compact_power_run1,final,13.6,0.0,10.6,22,0,,,"release 4.1 run 1 (working tree after 423f23a): spare clusters' clock nets unbuffered, leaves at the smallest size inside the gated registers' range, datapath recovery; 13.849 mW at TT (-4.5%)"
+compact_power_run2,final,12.8,0.0,10.4,23,0,,,"release 4.1 run 2: every register-driving buffer within -14 to +8 ps of the mean, spare feeds; 13.426 mW (-7.4%), skew 63 ps at SS"
+compact_power_run3,final,17.3,0.0,10.7,25,0,,,"release 4.1 run 3: every clock buffer from the root down; 13.148 mW (-9.3%), skew 61 ps"
+compact_power_run4,final,11.0,0.0,9.7,18,0,,,"release 4.1 run 4: RVT twins ahead of LVT, ECO margin 15 ps; 13.105 mW (-9.6%), skew over 64 ps (fails)"
+compact_power_run5,final,11.3,0.0,7.8,20,0,,,"release 4.1 run 5: spread bound of 24.5 ps over registers and SRAM clock pins; 13.138 mW (-9.4%), skew 62 ps; control strip 44.4 ps with ideal clocks (fails)"
+compact_power_run6,final,-40.2,-60.9,7.9,20,0,,,"release 4.1 run 6: control strip paths made faster with ideal clocks in the ECO step; dropped"
+compact_power_run7,final,11.7,0.0,6.7,15,0,39572,5909,"release 4.1 run 7 = layout of 75b23db: control strip held through the flow's repairs; 13.186 mW (-9.0%), skew 62 ps, strip 82.6 ps and miss path 95.2 ps with ideal clocks"
+compact_power_signoff,signoff,21.4,0.0,7.4,15,0,39572,5909,"75b23db: signoff run --record: 27 passed, goals open (cell_power_mw 13.070 against 12.947 mW); IR 1.76/1.72%; own checks pass but power (open, listed); 31 fault cases detected"
+release_4_1_clean,signoff,21.4,0.0,7.4,15,0,39572,5909,"clean make signoff of 30070dc (95 min 5 s; exit 0): 1.0 to 2.2 OPEN as listed, 3.0 and 4.0 PASS, 4.1 OPEN (goals: cell power 13.070 against 12.947 mW); 1.0 to 4.0 byte-identical to d0490a8, 4.1 to 75b23db; release 4.1 declared"

@@ -58,19 +58,25 @@ window (90% of 4.0's 14.386 mW there); 4.1 gives 13.070 mW.
 
 ## Status
 
-Release 4.0 is **signed off** at commit `d0490a8`: its sign-off gives
-SIGNOFF PASS and every project check passes. Release 3.0 is signed off at
-commit `8228d2e`. Releases 1.0 to 2.2 are **not signed off**. Each ends
-in SIGNOFF OPEN, and each miss stands in `signoff/pending` with its figure.
-Open items:
+Release 4.1 is declared at commit `30070dc` and is **not signed off**. Its
+full-load cell power is 9.0% below release 4.0's at TT (13.186 against the
+bar of 13.045 mW; sign-off reads 13.070 against its goal of 12.947 mW)
+where 10% was set, so its sign-off ends in SIGNOFF OPEN with only that goal
+open; every other check passes. Release 4.0 is **signed off** at commit
+`d0490a8` and release 3.0 at `8228d2e`. Releases 1.0 to 2.2 are **not
+signed off** and end in SIGNOFF OPEN. Each miss stands in `signoff/pending`
+with its figure. The clean `make signoff` of `30070dc` rebuilt every
+release, 1.0 to 4.0 byte for byte, and exited 0 in 95 min 5 s ("Sign-off of
+every release and release 4.1 from one clean checkout"). Open items:
 
+- Release 4.1 missed the 10% by 0.14 mW in three different attempts ("Release 4.1: full-load power recovery"). The rest lies in the flops' clock pins and data activity, which only the RTL can reduce, and in the spare clusters' own cells, and its register skew is 62 ps against 64 ps.
 - The full mutant draw catches 25 of 30 in 1.0, 1.1 and 2.2 and 24 of 30 in 2.0 and 2.1, against 26 needed ("Mutant survivors of the frozen RTL").
 - Register skew of releases 2.0, 2.1 and 2.2 is 60 or 61 ps at SS against the derived 53 ps ("Closure of the 833 ps grade (2.0)", section 4).
 - The equivalence job on the routed 2.2 netlist ends without an answer, although sign-off's equiv and rtl checks pass.
 - Release 2.1 leaves 68 chain inputs behind the spare flops untimed, a design miss in `func` that 2.2 closes and a fault of the sign-off command in `shift`.
 - SRAM timing, power and IR figures are estimates, because the macros' views are typical only.
 - The four mutant survivors of 3.0 and 4.0 change no valid output in lockstep through all twelve bench runs, but are not proved equivalent.
-- Release 4.0 ends at 69.6% against the flow's 70% cap, so a later fix may add at most about 100 um2 of cells, and its global route leaves 39 gcell edges over the derated capacity, which detailed routing clears.
+- Releases 4.0 and 4.1 end at 69.6% and 69.4% against the flow's 70% cap, so a later fix may add at most about 100 um2 of cells, and 4.0's global route leaves 39 gcell edges over the derated capacity (4.1's 15), which detailed routing clears.
 - The planned size of about 50,000 placed cells was corrected to about 34,000 at eight lanes ("Lane count from the cell count").
 
 ## Test command
@@ -121,15 +127,8 @@ The documents in `doc/` are listed below.
 | Power | power datasheets of 1.0, the 833 ps grade, 2.1, 2.2, 3.0, 4.0 and 4.1 (generated) |
 | Release Notes | every release with its commits, verdicts, figures and open items |
 
-`runs/` holds the run table and a record of each run that decided something,
-such as "Lane count from the cell count", "Mutant survivors of the frozen
-RTL", "BUSY_CYCLES ECO of release 1.1", "Closure of the 833 ps grade (2.0)",
-"Release 2.1: spare cells and leakage recovery", "Release 2.2: metal-only ECO
-on release 2.1", "Sign-off of releases 1.0 to 2.2 from a clean checkout",
-"Release 3.0: first synthesis", "Release 3.0: floorplan and trial routes",
-"Release 3.0: first full pass", "Release 3.0: register skew of the 256-line
-derivative", "Release 3.0: mutant survivors in lockstep runs", "Release
-4.0: trial outlines of the compact derivative", "Release 4.0: power grid of
-the compact derivative", "Sign-off of every release and release 4.0 from
-one clean checkout", "Release 4.1: breakdown of release 4.0's full-load
-power" and "Release 4.1: full-load power recovery".
+`runs/` holds the run table, the recorded sign-off figures and a record of
+each run that decided something, named by title in the documents above,
+from "Lane count from the cell count" to "Release 4.1: full-load power
+recovery" and "Sign-off of every release and release 4.1 from one clean
+checkout".
