@@ -46,6 +46,10 @@ Release Sign-off                         Own checks                        Fault
 The rows whose reason starts with "tool:" were tried again, as every
 sign-off runs them, with the same results as in the last clean run.
 
+CI (``bash .ci/run`` on a fresh clone with an empty home and an emptied
+environment) exited 0 in 564 s on commit 30070dc, beside the clean run, and
+in 471 s on commit f55f6a7, which adds this record and the declaration.
+
 2 Layouts
 =========
 
