@@ -338,7 +338,7 @@ Register write against a running  ENABLE and FLUSH take effect within two
 engine                            ``clk`` cycles of the write reaching ``clk``.
                                   A FEATURE_BASE write with a miss held is
                                   dropped. A counter write clears the counter.
-Score order                       Free. Scores of one edge ID are never repeated.
+Score order                       Free. Every edge taken is scored exactly once.
 ================================= ==================================================
 
 8 Resets

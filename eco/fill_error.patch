@@ -59,7 +59,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +                                  A write to FILL_ERRORS also clears
 +                                  STATUS.FILL_ERROR, even against a failed
 +                                  burst counted in the same cycle.
- Score order                       Free. Scores of one edge ID are never repeated.
+ Score order                       Free. Every edge taken is scored exactly once.
  ================================= ==================================================
  
 @@ -406,6 +418,9 @@
