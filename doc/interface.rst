@@ -18,8 +18,9 @@ over an AXI4 read port into a two-way, 128-line cache. Scores leave on a
 configuration and the event counters.
 
 Everything in this document is seen at the ports. Latency through the engine
-is not specified, and neither is the order of the scores. The sustained rate
-on cache hits is one edge every 8 cycles of ``clk`` (section 7.1).
+is not specified beyond its shortest value (section 7.1), and neither is the
+order of the scores. The sustained rate on cache hits is one edge every 8
+cycles of ``clk`` (section 7.1).
 
 2 Ports
 =======
@@ -283,8 +284,8 @@ run n+2 is taken only after every edge of run n has read the whole row.
 With every edge a hit and no back-pressure on the score stream, the engine
 scores one edge every 8 cycles, provided that each run holds at least two
 edges. A run of one edge costs 9 cycles, because the next run must wait one
-cycle for its row register. The shortest time from taking an edge to
-offering its score is 39 cycles.
+cycle for its row register. An edge taken at rising edge n of ``clk`` can
+have its score transferred at rising edge n+37 at the earliest.
 
 The engine holds up to 17 edges that hit ahead of the score stream: eight in
 score slots, one in the score register and the rest in the hit queue and the

@@ -439,8 +439,10 @@ The following are not checked by this testbench.
   left to the crossing check of sign-off.
 - Counter wrap at 2^32, and an event in the exact cycle of a counter clear
   (only bounds are checked).
-- The latency and order of scores, which are free, and REPLAYED on edges
-  other than the first after a reset or flush and those with FILL_ERROR.
+- The latency of scores, including its shortest value (Interface
+  Specification, section 7.1), and their order, which is free.
+- REPLAYED on edges other than the first after a reset or flush and those
+  with FILL_ERROR.
 - Resets shorter than 40 ns, and resets during scan. Scan shift runs in a
   script of its own; ``scan_en`` is 0 in every run.
 - Beats of one ID out of address order, ``axi_rlast`` in the wrong place and
