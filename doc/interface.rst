@@ -75,7 +75,8 @@ transfer takes place on a rising edge of ``clk`` at which valid and ready are
 both 1. A sender must hold valid and the data until the transfer. The engine
 never makes an output valid depend on a ready in the same cycle, and its
 ready outputs do not depend on the valid inputs in the same cycle. Every
-port output is driven from a register, except that ``edge_ready``,
+port output is driven from a register, except that ``reg_ack`` falls as soon
+as ``reg_rst_n`` is asserted, and ``edge_ready``,
 ``src_ready``, ``score_valid``, ``axi_arvalid`` and ``axi_rready`` are also
 forced low by the compute reset as soon as it is asserted.
 
@@ -86,7 +87,8 @@ forced low by the compute reset as soon as it is asserted.
 --------
 
 An edge is one 64-bit word. The stream carries the edges of a layer sorted
-by source. A run is a sequence of edges with equal sources.
+by source. A run is a sequence of edges with equal sources. Edge IDs need not
+be unique.
 
 ========== ======= ==========================================
 Bits       Field   Meaning
@@ -123,9 +125,9 @@ Bits       Field      Meaning
 
 When FILL_ERROR is 1 the score field is the quiet NaN 0x7FC00000. REPLAYED is
 1 for an edge that missed or merged with an outstanding miss. The first edge
-to a destination after reset or after a flush always has REPLAYED set. For
-other edges the flag depends on timing, and a checker must accept either
-value.
+to a destination after reset or after a flush always has REPLAYED set. An
+edge that hit has REPLAYED 0. Whether an edge hits or merges can depend on
+timing.
 
 3.4 Destination rows in memory
 ------------------------------
@@ -215,12 +217,14 @@ engine lowers ``reg_ack``. The host may raise ``reg_req`` again only after it
 has seen ``reg_ack`` low. The request fields must stay stable while
 ``reg_req`` is 1. ``reg_addr`` is a word index.
 
-A write takes effect in the ``clk`` domain before ``reg_ack`` rises. With a host
-that answers within the cycle, an access takes 7 ``reg_clk`` cycles from one
-request to the next: ``reg_ack`` rises on the third ``reg_clk`` edge after the
-edge that samples ``reg_req``, falls on the edge that samples ``reg_req`` low,
-and the next request is taken three edges later. The bridge works for
-``clk`` periods up to 40 ns.
+A write takes effect in the ``clk`` domain before ``reg_ack`` rises. A read
+returns the value at the ``clk`` edge at which the access is performed,
+between the ``reg_clk`` edge that samples ``reg_req`` and the rise of
+``reg_ack``. With a host that answers within the cycle, an access takes 7
+``reg_clk`` cycles from one request to the next: ``reg_ack`` rises on the
+third ``reg_clk`` edge after the edge that samples ``reg_req``, falls on the
+edge that samples ``reg_req`` low, and the next request is taken three edges
+later. The bridge works for ``clk`` periods up to 40 ns.
 
 6.2 Register map
 ----------------
@@ -306,6 +310,10 @@ The first edge after a flush starts a new run and takes the next source row,
 even if its source equals the last one before the flush. Rows already taken
 stay. A flush with no traffic finishes within a few ``clk`` cycles.
 
+FLUSH must be written only after the last edge of the current run has been
+taken, because the edges after a flush take the next source row. A write of 1
+during a flush may start one more flush after it.
+
 7.3 Requests that meet
 ----------------------
 
@@ -360,7 +368,7 @@ rst_n      clk        Clears every cache line, miss entry, queue, row register
                       within three ``reg_clk`` cycles and stays low until
                       ``clk`` has left reset.
 reg_rst_n  reg_clk    Resets the ``reg_clk`` half of the register bridge.
-                      ``reg_ack`` is low during the reset. Registers in the
+                      ``reg_ack`` falls at the assertion. Registers in the
                       ``clk`` domain keep their values.
 ========== ========== ========================================================
 
@@ -415,13 +423,17 @@ reg_rst_n  40 ns       Four ``reg_clk`` periods: two synchronizer stages, one cy
                        clear the handshake state and one of margin.
 ========== =========== ==================================================================
 
+The same 40 ns serve at every ``clk`` period up to 40 ns.
+
 Both resets may be asserted together, from any state, for the same minimum
-length. At power-up both resets must be asserted, and ``rst_n`` must not be
-released before ``reg_rst_n`` has been asserted for its minimum length.
-Before its first reset the ``reg_clk`` half of the bridge holds an unknown
-request, which the ``clk`` side would otherwise take as an access. An access in the first cycle after either reset ends is accepted: a
-stream transfer in the first ``clk`` cycle in which ready is 1, and a
-register request at any time after ``reg_rst_n`` is released.
+length. Where both overlap, an access in flight is not repeated, and a write
+of it is cleared. At power-up both resets must be asserted, and ``rst_n``
+must not be released before ``reg_rst_n`` has been asserted for its minimum
+length. Before its first reset the ``reg_clk`` half of the bridge holds an
+unknown request, which the ``clk`` side would otherwise take as an access. An
+access in the first cycle after either reset ends is accepted: a stream
+transfer in the first ``clk`` cycle in which ready is 1, and a register
+request at any time after ``reg_rst_n`` is released.
 
 9 Scan
 ======
