@@ -391,8 +391,10 @@ reset, so that a write lands in the freshly reset registers. ``reg_ack`` is
 withdrawn within three ``reg_clk`` cycles of ``rst_n`` falling. It rises again
 after the repeated access if ``reg_req`` is still 1. If the host has already
 lowered ``reg_req``, the repeated access is still performed before the bridge
-takes the next request. An access whose handshake had closed before the
-compute reset is not repeated, and a write of it is cleared by the reset.
+takes the next request. An access whose handshake closes after ``rst_n`` has
+fallen is also performed again. One that closed at the last rising edge of
+``reg_clk`` before ``rst_n`` fell may or may not be performed again. One that
+closed earlier is not repeated, and a write of it is cleared by the reset.
 
 A register reset alone leaves the ``clk`` domain running. An access in flight
 may or may not be performed. After the release the bridge waits until the
