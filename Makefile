@@ -7,6 +7,9 @@ DESIGN  := sddmm_engine
 SIGNOFF := signoff/$(DESIGN).toml
 PYTHON  ?= python3
 
+# Release 1.0 builds from the repaired copy of its sources (repairs/).
+DESIGN_JSON ?= $(BUILD)/base/design.json
+
 .PHONY: all test ci ci-signoff ci-early model-test unit clean signoff
 
 all: final eco-final grade-final spare-final metal-final lines-final
@@ -20,6 +23,7 @@ include tb/tb.mk
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
+include repairs/repairs.mk
 include grade/grade.mk
 include grade/survivors.mk
 include grade/spare.mk
@@ -46,10 +50,10 @@ include tests/unit/lines/survivors.mk
 model-test:
 	$(PYTHON) -m pytest -q model
 
-unit: unit-datapath unit-interface unit-control
+unit: base-unit unit-control
 
 # Function: lock, design, bench and mutants as sign-off runs them.
-ci-signoff:
+ci-signoff: $(BASE_DESIGN)
 	signoff run $(SIGNOFF) -j 8 --out $(BUILD)/signoff/function --only lock,design,bench,mutants,coverage
 
 # Constraints and taps of the placed design.

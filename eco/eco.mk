@@ -40,7 +40,7 @@ eco-views: $(ECO_VIEWS)
 
 $(ECO)/source.sha256: flow-force
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCES) $(ECO_PATCH) scripts/eco_design.py > $@.$$$$.new; \
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCH) $(REPAIR_PATCH) scripts/eco_design.py > $@.$$$$.new; \
 	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_DESIGN): $(ECO)/source.sha256
@@ -48,6 +48,7 @@ $(ECO_DESIGN): $(ECO)/source.sha256
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@tar -cf - $(ECO_SOURCES) | tar -xf - -C $(ECO_SRC)
 	@patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	@patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(REPAIR_PATCH)
 	@$(PYTHON) scripts/eco_design.py --copy $(ECO_SRC) --out $@
 
 # ------------------------------------------------------------------------------

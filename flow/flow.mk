@@ -5,7 +5,7 @@
 DESIGN_JSON ?= design.json
 FLOW        := $(BUILD)/flow
 
-design_info = $(shell $(PYTHON) scripts/design_info.py $(DESIGN_JSON) $(1))
+design_info = $(shell test -f $(DESIGN_JSON) && $(PYTHON) scripts/design_info.py $(DESIGN_JSON) $(1))
 RTL_TOP     = $(call design_info,top)
 RTL_FILES   = $(call design_info,files)
 RTL_INC     = $(call design_info,inc)

@@ -22,7 +22,7 @@ grade-source: $(GRADE_DESIGN)
 # The 1.1 patched copy, then the grade's RTL rewrites over it
 $(GRADE)/source.sha256: flow-force
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCES) $(ECO_PATCH) $(GRADE_PATCH) scripts/eco_design.py > $@.$$$$.new; \
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCH) $(GRADE_PATCH) $(REPAIR_PATCH) scripts/eco_design.py > $@.$$$$.new; \
 	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(GRADE_DESIGN): $(GRADE)/source.sha256
@@ -31,6 +31,7 @@ $(GRADE_DESIGN): $(GRADE)/source.sha256
 	@tar -cf - $(ECO_SOURCES) | tar -xf - -C $(GRADE_SRC)
 	@patch -d $(GRADE_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
 	@if [ -s $(GRADE_PATCH) ]; then patch -d $(GRADE_SRC) -p1 --quiet --no-backup-if-mismatch < $(GRADE_PATCH); fi
+	@patch -d $(GRADE_SRC) -p1 --quiet --no-backup-if-mismatch < $(REPAIR_PATCH)
 	@$(PYTHON) scripts/eco_design.py --copy $(GRADE_SRC) --out $@ --period clk=$(GRADE_PERIOD_PS)e-3
 
 # ------------------------------------------------------------------------------

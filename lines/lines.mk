@@ -26,7 +26,7 @@ lines-source: $(LINES_DESIGN)
 # specification's period, which the copy's design.json keeps.
 $(LINES)/source.sha256: flow-force
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCES) $(ECO_PATCH) $(GRADE_PATCH) $(METAL_PATCH) $(LINES_PATCH) scripts/eco_design.py \
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCH) $(GRADE_PATCH) $(METAL_PATCH) $(LINES_PATCH) $(REPAIR_PATCH) scripts/eco_design.py \
 	    > $@.$$$$.new; if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(LINES_DESIGN): $(LINES)/source.sha256
@@ -37,6 +37,7 @@ $(LINES_DESIGN): $(LINES)/source.sha256
 	    patch -d $(LINES_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	@patch -d $(LINES_SRC) -p1 --quiet --no-backup-if-mismatch --remove-empty-files < $(LINES_PATCH)
+	@patch -d $(LINES_SRC) -p1 --quiet --no-backup-if-mismatch < $(REPAIR_PATCH)
 	@$(PYTHON) scripts/eco_design.py --copy $(LINES_SRC) --out $@
 
 # The patch is written from a working copy of the sources beside an

@@ -39,7 +39,7 @@ metal-views: $(METAL_VIEWS)
 # FILL_ERROR patch over it
 $(METAL)/source.sha256: flow-force
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCES) $(ECO_PATCH) $(GRADE_PATCH) $(METAL_PATCH) scripts/eco_design.py > $@.$$$$.new; \
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCH) $(GRADE_PATCH) $(METAL_PATCH) $(REPAIR_PATCH) scripts/eco_design.py > $@.$$$$.new; \
 	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(METAL_DESIGN): $(METAL)/source.sha256
@@ -49,6 +49,7 @@ $(METAL_DESIGN): $(METAL)/source.sha256
 	@patch -d $(METAL_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
 	@patch -d $(METAL_SRC) -p1 --quiet --no-backup-if-mismatch < $(GRADE_PATCH)
 	@patch -d $(METAL_SRC) -p1 --quiet --no-backup-if-mismatch < $(METAL_PATCH)
+	@patch -d $(METAL_SRC) -p1 --quiet --no-backup-if-mismatch < $(REPAIR_PATCH)
 	@$(PYTHON) scripts/eco_design.py --copy $(METAL_SRC) --out $@ --period clk=$(GRADE_PERIOD_PS)e-3
 
 # ------------------------------------------------------------------------------

@@ -6,7 +6,7 @@
 # given on make's command line.
 CHECKS        := $(BUILD)/checks
 CHECK_FLOW    := $(BUILD)/flow
-CHECK_DESIGN  := design.json
+CHECK_DESIGN  := $(DESIGN_JSON)
 CHECK_CONFIG  := flow/config.tcl
 SRAM_MODELS   := $(wildcard rtl/models/*.sv)
 

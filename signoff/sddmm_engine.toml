@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 include = "signoff/sddmm_engine.limits.toml"
-design  = "design.json"
+design  = "build/base/design.json"
 
 [files]
 synth = "build/flow/synth/sddmm_engine.v"

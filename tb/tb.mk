@@ -15,8 +15,11 @@ TB_SOURCES := tb/tb_pkg.sv tb/tb_axi_memory.sv tb/tb_port_checks.sv tb/tb_sddmm_
 # simulator gets the behavioural one of the unit tests.
 TB_CELLS   ?= tests/unit/icg_cell.sv
 
-TB_DESIGN   = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-TB_PERIOD   = $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+# The design's files are known once its copy exists, so a prerequisite list
+# read before that holds none of them.
+DESIGN_JSON ?= design.json
+TB_DESIGN   = $(shell test -f $(DESIGN_JSON) && $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+TB_PERIOD   = $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])")
 TB_FILES    = $(TB_DESIGN) $(wildcard rtl/models/*.sv) $(TB_CELLS) $(filter %.sv,$(TB_SOURCES))
 
 .PHONY: cases bench bench-four-state
@@ -32,7 +35,7 @@ cases:
 # Build
 # ------------------------------------------------------------------------------
 
-$(TB_BUILD)/files.f: $(TB_SOURCES) $(TB_DESIGN) $(TB_CELLS) design.json
+$(TB_BUILD)/files.f: $(TB_SOURCES) $(TB_DESIGN) $(TB_CELLS) $(DESIGN_JSON)
 	mkdir -p $(TB_BUILD)
 	printf '%s\n' $(TB_FILES) > $@
 
@@ -49,7 +52,7 @@ $(TB_BUILD)/bench: $(TB_BUILD)/files.f
 # Every run of design.json as sign-off runs it: from the project's root, with
 # the first clock's period added last. $(1) is the command before the plusargs.
 define tb_run_all
-	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
+	@$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))" \
 	  > $(TB_BUILD)/runs.txt
 	@failed=0; total_start=$$(date +%s.%N); \
 	while read -r plusargs; do \

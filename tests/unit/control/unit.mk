@@ -6,7 +6,7 @@
 
 UNIT_CONTROL_DIR   := tests/unit/control
 UNIT_CONTROL_BUILD := $(BUILD)/unit/control
-UNIT_CONTROL_RTL    = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+UNIT_CONTROL_RTL    = $(shell test -f $(DESIGN_JSON) && $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 UNIT_CONTROL_FILES  = $(UNIT_CONTROL_RTL) $(wildcard rtl/models/*.sv) \
                       tests/unit/icg_cell.sv $(UNIT_CONTROL_DIR)/engine_smoke_tb.sv
 
@@ -30,7 +30,7 @@ unit-control: $(UNIT_CONTROL_BUILD)/verilator/smoke
 	done
 	@echo "unit-control passed"
 
-$(UNIT_CONTROL_BUILD)/verilator/smoke: $(UNIT_CONTROL_FILES) design.json
+$(UNIT_CONTROL_BUILD)/verilator/smoke: $(UNIT_CONTROL_FILES) $(DESIGN_JSON)
 	mkdir -p $(UNIT_CONTROL_BUILD)
 	printf '%s\n' $(UNIT_CONTROL_FILES) > $(UNIT_CONTROL_BUILD)/files.f
 	verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
