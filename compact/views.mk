@@ -35,16 +35,16 @@ $(COMPACT_SHIFT_OUT)/inputs.sha256: flow-force $(COMPACT_FLOW)/final/$(DESIGN).o
 	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # Each corner's model comes from a session that holds only that corner and
-# reads a copy of the shift constraints without driving cells. The copy also
-# leaves scan_en free, because a port held by case analysis gets no arc, and
-# the chip must time scan_en into the scan flops and clock gates as data.
+# reads a copy of the shift constraints without driving cells. The shift
+# constraints leave scan_en free, so the model has its arcs into the scan
+# flops and clock gates, which the chip must time as data.
 $(COMPACT_SHIFT_MODELS) &: export FLOW_BUILD = $(COMPACT_FLOW)
 $(COMPACT_SHIFT_MODELS) &: export FLOW_SETTINGS = $(COMPACT_SETTINGS)
 $(COMPACT_SHIFT_MODELS) &: $(COMPACT_SHIFT_OUT)/inputs.sha256
 	@echo "shift models: logs in $(COMPACT_SHIFT_OUT)"
 	@mkdir -p $(COMPACT_SHIFT_OUT)/constraints
 	@grep -v '^set_driving_cell' constraints/common.sdc > $(COMPACT_SHIFT_OUT)/constraints/common.sdc
-	@sed '/^set_case_analysis .*scan_en/d' constraints/shift.sdc > $(COMPACT_SHIFT_OUT)/constraints/shift.sdc
+	@cp constraints/shift.sdc $(COMPACT_SHIFT_OUT)/constraints/shift.sdc
 	@! grep -n 'set_driving_cell\|set_case_analysis.*scan_en' $(COMPACT_SHIFT_OUT)/constraints/*.sdc \
 	    || { echo "shift models: the copied constraints still hold the lines above"; exit 1; }
 	@for corner in ss ff; do \

@@ -26,8 +26,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Every scan flop takes its scan input, and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that one mode times both the shift and the capture
+# cycles at the shift clocks, and scan_en's own paths to the scan flops' SE
+# pins and the clock gates' test enables get setup and hold.
 
 source [file join [file dirname [info script]] common.sdc]
 
