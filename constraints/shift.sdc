@@ -64,6 +64,10 @@ set_output_delay {*}$reg_clk_ref -min 0    $reg_outputs
 # Chain 8
 set_input_delay  {*}$reg_clk_ref -max $budget [get_ports {scan_in[8]}]
 set_input_delay  {*}$reg_clk_ref -min 0       [get_ports {scan_in[8]}]
+
+# scan_en also against reg_clk, for the flops of chain 8
+set_input_delay  {*}$reg_clk_ref -max $budget -add_delay [get_ports scan_en]
+set_input_delay  {*}$reg_clk_ref -min 0       -add_delay [get_ports scan_en]
 set_output_delay {*}$reg_clk_ref -max $budget [get_ports {scan_out[8]}]
 set_output_delay {*}$reg_clk_ref -min 0       [get_ports {scan_out[8]}]
 
@@ -89,3 +93,9 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# scan_en's arrival at one clock, taken into the other clock's flops, is the
+# same change as its arrival at that clock, not a crossing. Without these the
+# bound above would time chain 8's scan enables against clk.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]

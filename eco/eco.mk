@@ -9,8 +9,9 @@ ECO_DESIGN   := $(ECO)/design.json
 ECO_PATCH    := eco/busy_cycles.patch
 ECO_SIGNOFF  := signoff/$(DESIGN)_eco.toml
 
-# The patch applies to a copy of these, which stay as released.
-ECO_SOURCES   = design.json doc/interface.rst $(sort $(shell find rtl tb model tests -type f))
+# The patch applies to a copy of these, which stay as released. The repairs'
+# bench runs from the project's root on every copy, and stays out of them.
+ECO_SOURCES   = design.json doc/interface.rst $(sort $(shell find rtl tb model tests -type f -not -path 'tests/unit/repairs/*'))
 
 ECO_SYNTH     := $(ECO_FLOW)/synth/$(DESIGN).v
 ECO_CHAINS    := $(ECO_FLOW)/chains/chains.tcl

@@ -264,3 +264,25 @@ check-power-reference-faults:
 	$(call case_fault,power_reference_window.awk,$(CHECK_POWER) $(power_reference_args) \
 	    --reference $(FAULTS)/power_reference_window.json --out $(FAULTS)/power_reference_window)
 	@$(MAKE) --no-print-directory -j $(words $(power_reference_faults)) $(power_reference_faults)
+
+# ------------------------------------------------------------------------------
+# scan_en in shift mode
+# ------------------------------------------------------------------------------
+
+# The shift constraints must time scan_en into every SE pin, setup and hold,
+# on the placed layout. The fault case holds scan_en by case analysis.
+.PHONY: check-scan-enable check-scan-enable-fault
+SCAN_ENABLE_STAGE ?= place
+CHECK_SCAN_ENABLE  = FLOW_BUILD=$(CHECK_FLOW) SCAN_ENABLE_STAGE=$(SCAN_ENABLE_STAGE) $(call run_timing_check,scripts/scan_enable.tcl)
+
+check-scan-enable:
+	@mkdir -p $(CHECKS)
+	@SHIFT_SDC=constraints/shift.sdc $(CHECK_SCAN_ENABLE) > $(CHECKS)/scan_enable.log 2>&1; status=$$?; \
+	    grep -m1 '^SCAN_EN' $(CHECKS)/scan_enable.log || echo "SCAN_EN FAIL: cannot run: no verdict, $(CHECKS)/scan_enable.log"; \
+	    grep -q '^SCAN_EN PASS' $(CHECKS)/scan_enable.log && [ $$status -eq 0 ]
+
+check-scan-enable-fault:
+	@mkdir -p $(FAULTS)/scan_enable
+	@cp constraints/common.sdc $(FAULTS)/scan_enable/
+	@sed -f tests/cases/shift_scan_en_held.sed constraints/shift.sdc > $(FAULTS)/scan_enable/shift.sdc
+	$(call case_fault,shift_scan_en_held.sed,SHIFT_SDC=$(FAULTS)/scan_enable/shift.sdc $(CHECK_SCAN_ENABLE))
