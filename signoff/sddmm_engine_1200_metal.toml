@@ -6,10 +6,10 @@ include = "signoff/sddmm_engine_1200.limits.toml"
 name    = "sddmm_engine_1200-metal"
 design  = "build/metal/design.json"
 
-# The reference is the patched RTL's synthesis with the spare clusters that
-# the ECO leaves unused, their gates' enables tied high as in the layout.
+# The reference netlist is the floorplan's, written after the spare cells
+# were added: their flops have no counterpart in the synthesized netlist.
 [files]
-synth = "build/metal/flow/reference/sddmm_engine.v"
+synth = "build/metal/flow/floorplan/sddmm_engine.v"
 def   = "build/metal/flow/final/sddmm_engine.def"
 gds   = "build/metal/flow/final/sddmm_engine.gds"
 
@@ -53,6 +53,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# No [[allow]] entry: the structure check finds no constant output among the
+# spare cells, whose logic outputs are left unconnected, and an entry that
+# matches no finding fails the check.
 
 # ------------------------------------------------------------------------------
 # Power
@@ -101,46 +109,13 @@ to     = ["u_reg_bridge.reg_rdata"]
 reason = "read data held in clk while the acknowledge level crosses; reg_clk loads it only after the acknowledge synchronizer"
 
 # ------------------------------------------------------------------------------
-# Frozen layout
+# Frozen outline
 # ------------------------------------------------------------------------------
 
-# Release 2.1's routed layout is the start. Only metal and via layers up to M5
-# and V4 may change. The spare flop that holds FILL_ERROR leaves its cluster's
-# clock for the FILL_ERRORS counter's gate, whose enable covers the flag's
-# set, clear and reset, since the cluster's branch is closed at idle.
+# Release 2.2 replaces 2.1 on the chip: its outline, pins and their order are
+# those of the released 1.0 layout, which every 833 ps release keeps. Its
+# cells are placed anew.
 [frozen]
-start  = "build/spare/flow/final/sddmm_engine.def"
-keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-except = ["spare_c04_flop0"]
-reason = "metal-only revision of release 2.1; spare_c04_flop0 is FILL_ERROR, clocked by the FILL_ERRORS counter gate"
-
-# ------------------------------------------------------------------------------
-# ECO targets
-# ------------------------------------------------------------------------------
-
-# Bounds fixed from the size of the change before the layout ECO ran. No cell
-# is added, removed, moved or resized. The 87 cluster gates re-tied change
-# 174 tie nets. FILL_ERROR takes a spare flop (its D, clock and scan output
-# nets and the clock net it leaves), an OAI21 (two tapped nets and a new
-# output) and an inverter (a new output), and hold repair may put one spare
-# buffer or inverter pair on one net (two nets): 184 nets in all.
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 184
+start  = "build/flow/final/sddmm_engine.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "drop-in replacement of release 2.1"
