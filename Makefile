@@ -42,6 +42,7 @@ include tests/unit/interface/unit.mk
 include tests/unit/control/lookup_lockstep.mk
 include tests/unit/interface/ports_lockstep.mk
 include tests/unit/lines/survivors.mk
+include tests/unit/repairs/repairs.mk
 
 # ------------------------------------------------------------------------------
 # Tests
