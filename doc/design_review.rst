@@ -12,14 +12,14 @@ sddmm_engine: Design Review Findings
 The plan was reviewed before design work by reviewers who saw only the
 statement of work and the plan. A second review of the plan later worked four
 more cases through it. The plan of the 833 ps grade had a review of its own
-(section 4), and its RTL rewrites were worked through, before they were
-taken, by reviewers who saw only the statement of work, the plans and the
-RTL (section 5). The plans of releases 2.1, 2.2 and 3.0 were reviewed in
-the same way (sections 6 to 8). Each finding below gives the failing case, its
-severity, the fix and the test or run that covers it. Run names are the
-testbench's plusargs ("Verification"). Every cover named in sections 2 to 7
-has run and passes, except where ``signoff/pending`` lists a
-miss.
+(section 4), and its RTL rewrites were worked through, before they were taken,
+by reviewers who saw only the statement of work, the plans and the RTL
+(section 5). The plans of releases 2.1, 2.2, 3.0, 4.0 and 4.1 were reviewed in
+the same way (sections 6 to 10). Section 11 lists faults found at the ports
+after release. Each finding below gives the failing case, its severity, the
+fix and the test or run that covers it. Run names are the testbench's plusargs
+("Verification"). Every cover named in sections 2 to 7 has run and passes,
+except where ``signoff/pending`` lists a miss.
 
 2 First review
 ==============
@@ -385,3 +385,39 @@ The review also found these sound: release 4.0's sources and placement
 taken whole, the LEF held equal to 4.0's (``make compact-power-lef``, with a
 moved pin seen to fail), and the power breakdown's classes adding up to the
 power check's figure.
+
+11 Faults found at the ports
+============================
+
+Three faults of the RTL and one gap in the shift constraints were found at
+the ports after release 4.1 had been declared. Each shows in every release,
+so every release was built again from its sources with the repairs, which
+the build applies last to each release's copy of the frozen RTL. Release 2.2
+has a layout of its own since then, because its metal-only changes named
+nets of release 2.1's synthesis. The findings are listed below.
+
+======= ========== ================================================ ============================================== ==============================================
+ID      Severity   Failing case                                     Fix                                            Covered by
+======= ========== ================================================ ============================================== ==============================================
+RP-01   serious    A write acknowledged after ``rst_n`` fell, and   When ``compute_ready`` falls, an access that   ``reset_write`` of the repairs' bench on every
+                   closed before the ``reg_clk`` side saw the       closed at one of the last three ``reg_clk``    release's copy, seen to fail on each copy
+                   compute reset, is lost: the reset clears it and  edges is armed again as an orphan and          without the repair; ``reg_bridge_tb``
+                   the bridge does not perform it again             performed after the reset. The Interface
+                                                                    Specification, section 8.2, gives the edge
+                                                                    before the reset as one at which a closed
+                                                                    access may be repeated
+RP-02   serious    A FLUSH write performed in the cycle in which a  The flag that keeps a flush from firing twice  ``flush_rewrite`` of the repairs' bench, seen
+                   flush ends keeps CTRL.FLUSH at 1 while the       lasts one cycle, so the write starts one more  to fail without the repair
+                   finished flag holds itself, so no flush fires    flush, which ends once the engine has drained
+                   again and the engine takes no edge until a
+                   compute reset
+RP-03   moderate   A run of one edge after a longer run costs 10    A row register is released in the cycle in     ``run_of_one`` of the repairs' bench (25
+                   cycles on hits, not 9, because the row register  which the last word of its last edge is        cycles for a pair of runs of two and one
+                   of the run after next is released one cycle      issued, which its source half still reads in   edges, 26 without the repair), and every
+                   after that edge's last word                      time                                           score of every bench run
+RP-04   moderate   Neither sign-off mode times ``scan_en``: the     Shift mode leaves ``scan_en`` free and gives   Sign-off's slack check in shift mode at SS and
+                   functional mode holds it at 0 and the shift      it an arrival at each clock, so its paths to   FF on every layout; ``make
+                   mode at 1, so its paths to the scan flops and    every SE pin get setup and hold against their  check-scan-enable`` in CI, with the case
+                   clock gates are judged only by the layout        own clock                                      ``shift_scan_en_held`` seen to fail
+                   flow's own view
+======= ========== ================================================ ============================================== ==============================================
