@@ -66,7 +66,8 @@ ci-early: $(PLACE_DEF)
 # The test command of the README. The derivatives' parts share no build
 # with the releases', so the three run side by side, each in order. The
 # compact part reads the 256-line derivative's sources, which make builds
-# once for both.
+# once for both. The repairs' bench reads every release's copy, so it runs
+# once all three are done.
 RELEASE_TESTS := model-test ci-signoff place equiv check-scan-enable check-scan-enable-fault check-floorplan \
                  check-floorplan-faults ci-early eco-ci grade-ci \
                  spare-ci metal-ci
@@ -75,6 +76,7 @@ RELEASE_TESTS := model-test ci-signoff place equiv check-scan-enable check-scan-
 
 test:
 	@$(MAKE) --no-print-directory -j 3 test-parts
+	@$(MAKE) --no-print-directory -j 1 unit-repairs unit-repairs-faults
 
 test-parts: test-releases lines-ci compact-ci
 

@@ -575,3 +575,42 @@ netlist, which holds the spares, because the spare flops hold their state in
 every functional cycle and have no counterpart in the synthesized netlist.
 The placed netlist is proved equal to the RTL with ``scan_en`` at 0.
 
+
+11 Repairs
+==========
+
+The repairs' bench ``tests/unit/repairs/repairs_tb.sv`` drives the whole
+engine at its ports, like the testbench, and runs one test for each fault
+found at the ports (Design Review Findings, section 11). ``make
+unit-repairs`` runs the three tests on the copy of every release (1.0, 1.1,
+2.0 and 2.1, 2.2, and 3.0 to 4.1), with the repairs, in the two-state and the
+four-state simulator, at the copy's ``clk`` period. ``make
+unit-repairs-faults`` runs them on the same copies without the repairs, where
+each test must fail with its fault's message. Both run in CI. The tests are
+listed below with the figures of both targets at commit 1150de6.
+
+============== ==================================================== ============================ ==================================
+Test           What it does                                         Without the repairs          With the repairs
+============== ==================================================== ============================ ==================================
+reset_write    Writes FEATURE_BASE_LO while ``rst_n`` falls at 12   36 of 72 writes read 0       none lost. Writes closed at the
+               offsets after the acknowledge's ``reg_clk`` edge,                                 edge before the fall were repeated
+               with ``reg_req`` lowered at the acknowledge or held                               and those closed earlier cleared
+               one or two edges past the fall, then reads it back
+               once the ``clk`` domain has left reset
+flush_rewrite  Writes CTRL = 0x2 twice while four hits wait for     FLUSH stuck at 3 of 57       FLUSH reads 0 at the first read
+               ``score_ready``, which rises at 57 points a quarter  points (5 at 833 ps)         (75 cycles, 85 at 833 ps), and
+               cycle apart across the second write                                               every edge is scored once
+run_of_one     Streams runs of one and two edges alternately, all   26 cycles a pair             25 cycles a pair (8.333 a score),
+               hits, with no back-pressure, and times the scores                                 and runs of one alone at most 9
+============== ==================================================== ============================ ==================================
+
+``reg_bridge_tb`` judges a write over a compute reset by the ``reg_clk`` edge
+at which ``reg_ack`` fell against the fall of ``rst_n``, as the Interface
+Specification, section 8.2, gives it, and fails on the bridge without the
+repair.
+
+``make check-scan-enable``, in CI, reads the shift constraints on the placed
+layout of release 1.0 and requires a timed path from ``scan_en`` to every SE
+pin, for setup and for hold (7,342 of 7,342). Its case
+``shift_scan_en_held`` holds ``scan_en`` by case analysis and must fail. The
+slack of those paths is sign-off's, in the shift mode of every release.
