@@ -64,12 +64,12 @@ set_output_delay {*}$reg_clk_ref -min 0    $reg_outputs
 # Chain 8
 set_input_delay  {*}$reg_clk_ref -max $budget [get_ports {scan_in[8]}]
 set_input_delay  {*}$reg_clk_ref -min 0       [get_ports {scan_in[8]}]
-
-# scan_en also against reg_clk, for the flops of chain 8
-set_input_delay  {*}$reg_clk_ref -max $budget -add_delay [get_ports scan_en]
-set_input_delay  {*}$reg_clk_ref -min 0       -add_delay [get_ports scan_en]
 set_output_delay {*}$reg_clk_ref -max $budget [get_ports {scan_out[8]}]
 set_output_delay {*}$reg_clk_ref -min 0       [get_ports {scan_out[8]}]
+
+# scan_en also against reg_clk, for the scan enables of chain 8
+set_input_delay  {*}$reg_clk_ref -max $budget -add_delay [get_ports scan_en]
+set_input_delay  {*}$reg_clk_ref -min 0       -add_delay [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets
@@ -94,8 +94,16 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
-# scan_en's arrival at one clock, taken into the other clock's flops, is the
-# same change as its arrival at that clock, not a crossing. Without these the
-# bound above would time chain 8's scan enables against clk.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# Only scan_en drives the SE pins, and each clock's SE pins take it against
+# their own clock. Its arrival at the other clock is the same change seen
+# again, not a crossing, and the bound above could not hold its budget.
+set reg_clk_enables [get_pins -of_objects [all_registers -clock reg_clk] -filter "lib_pin_name == SE"]
+set reg_clk_names   [lmap pin $reg_clk_enables {get_full_name $pin}]
+set clk_enables     {}
+foreach pin [get_pins -hierarchical -filter "lib_pin_name == SE"] {
+    if {[get_full_name $pin] ni $reg_clk_names} {
+        lappend clk_enables $pin
+    }
+}
+set_false_path -from [get_clocks clk] -to $reg_clk_enables
+set_false_path -from [get_clocks reg_clk] -to $clk_enables

@@ -213,7 +213,7 @@ ECO_CHECKS      := CHECK_FLOW=$(ECO_FLOW) CHECKS=$(ECO)/checks CHECK_DESIGN=$(EC
 # The own checks read the ECO's layout, its patched bench and the released
 # floorplan, which the ECO keeps.
 signoff-eco: $(ECO_GDS) $(ECO_VIEWS)
-	-signoff run $(ECO_SIGNOFF) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES); echo $$? > $(ECO_SIGNOFF_OUT).exit
+	-signoff run $(ECO_SIGNOFF) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD); echo $$? > $(ECO_SIGNOFF_OUT).exit
 	-$(MAKE) --no-print-directory own-checks $(ECO_CHECKS); echo $$? > $(ECO_SIGNOFF_OUT).checks
 	@test "$$(cat $(ECO_SIGNOFF_OUT).exit) $$(cat $(ECO_SIGNOFF_OUT).checks)" = "0 0"
 

@@ -308,11 +308,15 @@ picture: $(FLOW)/final/layout.png
 SIGNOFF_OUT   ?= $(BUILD)/signoff_full
 SIGNOFF_CORES ?= 8
 
+# make signoff SIGNOFF_RECORD=--record renews runs/signoff.csv from the run,
+# after a change that moves the recorded figures.
+SIGNOFF_RECORD ?=
+
 .PHONY: cts groute route eco final views layout-views picture signoff-base
 
 # The sign-off command and the own checks both run, and either failing fails
 # it. The command's exit code waits in a file, so that make -n only lists it.
 signoff-base: $(FINAL_GDS) $(VIEWS)
-	-signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES); echo $$? > $(SIGNOFF_OUT).exit
+	-signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD); echo $$? > $(SIGNOFF_OUT).exit
 	-$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_OUT).checks
 	@test "$$(cat $(SIGNOFF_OUT).exit) $$(cat $(SIGNOFF_OUT).checks)" = "0 0"

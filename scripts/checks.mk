@@ -269,8 +269,10 @@ check-power-reference-faults:
 # scan_en in shift mode
 # ------------------------------------------------------------------------------
 
-# The shift constraints must time scan_en into every SE pin, setup and hold,
-# on the placed layout. The fault case holds scan_en by case analysis.
+# The shift constraints must time scan_en into every SE pin against the
+# pin's own clock, setup and hold, on the placed layout, and leave no path
+# from its arrival at the other clock. One fault case holds scan_en by case
+# analysis, the other drops the false paths of the other clock's arrival.
 .PHONY: check-scan-enable check-scan-enable-fault
 SCAN_ENABLE_STAGE ?= place
 CHECK_SCAN_ENABLE  = FLOW_BUILD=$(CHECK_FLOW) SCAN_ENABLE_STAGE=$(SCAN_ENABLE_STAGE) $(call run_timing_check,scripts/scan_enable.tcl)
@@ -286,3 +288,6 @@ check-scan-enable-fault:
 	@cp constraints/common.sdc $(FAULTS)/scan_enable/
 	@sed -f tests/cases/shift_scan_en_held.sed constraints/shift.sdc > $(FAULTS)/scan_enable/shift.sdc
 	$(call case_fault,shift_scan_en_held.sed,SHIFT_SDC=$(FAULTS)/scan_enable/shift.sdc $(CHECK_SCAN_ENABLE))
+	@sed -f tests/cases/shift_scan_en_crossing.sed constraints/shift.sdc > $(FAULTS)/scan_enable/shift.sdc
+	@! cmp -s constraints/shift.sdc $(FAULTS)/scan_enable/shift.sdc || { echo "shift_scan_en_crossing: changes nothing"; exit 1; }
+	$(call case_fault,shift_scan_en_crossing.sed,SHIFT_SDC=$(FAULTS)/scan_enable/shift.sdc $(CHECK_SCAN_ENABLE))

@@ -4,7 +4,8 @@
 
 # Run from the project's root with FLOW_BUILD, SCAN_ENABLE_STAGE (a stage
 # folder of the flow) and SHIFT_SDC set. Prints one verdict line. Slack is
-# sign-off's to judge; this holds the constraints to timing every pin.
+# sign-off's to judge; this holds the constraints to timing every pin
+# against its own clock.
 
 source flow/setup.tcl
 
@@ -22,7 +23,7 @@ if {[catch {
 
 # Test enable pins
 set pins {}
-foreach pin [get_pins -hierarchical */SE] {
+foreach pin [get_pins -hierarchical -filter "lib_pin_name == SE"] {
     if {[get_property $pin direction] eq "input"} {
         lappend pins $pin
     }
@@ -31,18 +32,29 @@ if {![llength $pins]} {
     verdict "SCAN_EN FAIL: cannot run: no SE pins in [stage_file $::env(SCAN_ENABLE_STAGE) odb]"
 }
 
-# Pins reached by a timed path from scan_en
+# Pins reached from scan_en against their own clock, and paths that reach a
+# pin from scan_en's arrival at the other clock, which must be false
 proc reached {delay} {
     set ends [find_timing_paths -from [get_ports scan_en] -to $::pins -path_delay $delay \
-        -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-    return [llength $ends]
+        -group_path_count 1000000 -endpoint_path_count 4]
+    set own {}
+    set crossing 0
+    foreach end $ends {
+        if {[get_name [get_property $end startpoint_clock]] eq [get_name [get_property $end endpoint_clock]]} {
+            dict set own [get_full_name [get_property $end endpoint]] 1
+        } else {
+            incr crossing
+        }
+    }
+    return [list [dict size $own] $crossing]
 }
-set setup [reached max]
-set hold [reached min]
+lassign [reached max] setup setup_crossing
+lassign [reached min] hold hold_crossing
 
-set figures [format "%d of %d SE pins timed from scan_en for setup, %d for hold (%s, shift mode)" \
-    $setup [llength $pins] $hold $::env(SCAN_ENABLE_STAGE)]
-if {$setup != [llength $pins] || $hold != [llength $pins]} {
+set figures [format "%d of %d SE pins timed from scan_en against their own clock for setup, %d for hold,\
+ %d paths from its arrival at the other clock (%s, shift mode)" \
+    $setup [llength $pins] $hold [expr {$setup_crossing + $hold_crossing}] $::env(SCAN_ENABLE_STAGE)]
+if {$setup != [llength $pins] || $hold != [llength $pins] || $setup_crossing || $hold_crossing} {
     verdict "SCAN_EN FAIL: $figures"
 }
 verdict "SCAN_EN PASS: $figures"
