@@ -164,7 +164,8 @@ signoff-grade: $(GRADE_DESIGN) $(FLOORPLAN_DEF)
 # The grade's views against those of the releases: the LEF line by line
 # against 1.0's and 1.1's, and the Liberty arcs that moved by 1 ps or more at
 # each corner against 1.1's.
-grade-compare: $(GRADE_DESIGN) $(FLOORPLAN_DEF) $(VIEWS) $(ECO_VIEWS)
+grade-compare: $(GRADE_DESIGN) $(ECO_DESIGN) $(FLOORPLAN_DEF) $(VIEWS)
+	@$(ECO_MAKE) layout-views
 	@$(GRADE_MAKE) layout-views
 	@$(PYTHON) scripts/compare_views.py --lef $(FLOW)/views/$(DESIGN).lef $(GRADE_FLOW)/views/$(DESIGN).lef \
 	    > $(GRADE)/views_compare_1_0.txt || { cat $(GRADE)/views_compare_1_0.txt; exit 1; }
