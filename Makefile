@@ -68,7 +68,7 @@ ci-early: $(PLACE_DEF)
 # compact part reads the 256-line derivative's sources, which make builds
 # once for both. The repairs' bench reads every release's copy, so it runs
 # once all three are done.
-RELEASE_TESTS := model-test ci-signoff place equiv check-scan-enable check-scan-enable-fault check-floorplan \
+RELEASE_TESTS := model-test ci-signoff place equiv check-enables check-enables-faults check-floorplan \
                  check-floorplan-faults ci-early eco-ci grade-ci \
                  spare-ci metal-ci
 

@@ -609,8 +609,12 @@ at which ``reg_ack`` fell against the fall of ``rst_n``, as the Interface
 Specification, section 8.2, gives it, and fails on the bridge without the
 repair.
 
-``make check-scan-enable``, in CI, reads the shift constraints on the placed
-layout of release 1.0 and requires a timed path from ``scan_en`` to every SE
-pin, for setup and for hold (7,342 of 7,342). Its case
-``shift_scan_en_held`` holds ``scan_en`` by case analysis and must fail. The
-slack of those paths is sign-off's, in the shift mode of every release.
+``make check-enables`` reads the shift constraints on a layout and requires
+a timed path from ``scan_en`` to every SE pin against the pin's own clock,
+for setup and for hold, and no path from its arrival at the other clock. It
+runs in CI on the placed layout of release 1.0 (7,342 of 7,342 pins) and as
+an own check on every release's final layout. Its cases
+``shift_scan_en_held``, which holds ``scan_en`` by case analysis, and
+``shift_scan_en_crossing``, which drops the false paths of the other clock's
+arrival, must fail. The slack of those paths is sign-off's, in the shift mode
+of every release.

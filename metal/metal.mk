@@ -63,7 +63,7 @@ $(METAL_SETTINGS): flow-force
 # the spare flops are clocked in both modes. They sit behind gates that the
 # layout's timer passes no edge through, so the clock check leaves them out
 # and sign-off's clock check times them.
-METAL_CHECKS := scan xprop power utilization clocks vt spares recovery leakage equiv
+METAL_CHECKS := scan xprop power utilization clocks vt enables spares recovery leakage equiv
 METAL_ENV  = SDDMM_CLK_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_SETTINGS=$(METAL_SETTINGS) \
              FLOW_OUTLINE_DEF=$(FLOORPLAN_DEF)
 METAL_VARS = FLOW=$(METAL_FLOW) DESIGN_JSON=$(METAL_DESIGN) SIGNOFF=$(METAL_SIGNOFF) \

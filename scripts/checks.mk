@@ -132,7 +132,7 @@ check-vt:
 # of the layout's sign-off configuration, is open rather than failed, and a
 # listed check that passes must lose its row. The key starts with "own", so
 # that the sign-off command takes the row for one of the project's own.
-OWN_CHECKS      := scan xprop power utilization clocks vt
+OWN_CHECKS      := scan xprop power utilization clocks vt enables
 OWN_CHECKS_NAME ?= sddmm_engine
 
 own-checks:
@@ -235,6 +235,9 @@ check-faults:
 	$(call expect_fault,clocks_missing,CLOCKS FAIL: cannot run,$(CHECK_CLOCKS) --corners $(CLOCK_CORNERS) \
 	    --def $(missing).def --out $(missing))
 	$(call expect_fault,vt_missing,VT FAIL: cannot run,$(CHECK_VT) --def $(missing).def)
+	@$(MAKE) --no-print-directory check-enables-faults
+	$(call expect_fault,enables_missing,ENABLES FAIL: cannot run,FLOW_BUILD=$(missing) SCAN_ENABLE_STAGE=final \
+	    SHIFT_SDC=constraints/shift.sdc $(call run_timing_check,scripts/scan_enable.tcl))
 
 # ------------------------------------------------------------------------------
 # Full-load bar faults
@@ -270,24 +273,26 @@ check-power-reference-faults:
 # ------------------------------------------------------------------------------
 
 # The shift constraints must time scan_en into every SE pin against the
-# pin's own clock, setup and hold, on the placed layout, and leave no path
-# from its arrival at the other clock. One fault case holds scan_en by case
-# analysis, the other drops the false paths of the other clock's arrival.
-.PHONY: check-scan-enable check-scan-enable-fault
-SCAN_ENABLE_STAGE ?= place
-CHECK_SCAN_ENABLE  = FLOW_BUILD=$(CHECK_FLOW) SCAN_ENABLE_STAGE=$(SCAN_ENABLE_STAGE) $(call run_timing_check,scripts/scan_enable.tcl)
+# pin's own clock, setup and hold, and leave no path from its arrival at the
+# other clock, on the final layout or, before it, the placed one. One fault
+# case holds scan_en by case analysis, the other drops the false paths of
+# the other clock's arrival.
+.PHONY: check-enables check-enables-faults
+CHECK_ENABLES = FLOW_BUILD=$(CHECK_FLOW) SCAN_ENABLE_STAGE=$(if $(routed),final,place) \
+                $(call run_timing_check,scripts/scan_enable.tcl)
 
-check-scan-enable:
+check-enables:
 	@mkdir -p $(CHECKS)
-	@SHIFT_SDC=constraints/shift.sdc $(CHECK_SCAN_ENABLE) > $(CHECKS)/scan_enable.log 2>&1; status=$$?; \
-	    grep -m1 '^SCAN_EN' $(CHECKS)/scan_enable.log || echo "SCAN_EN FAIL: cannot run: no verdict, $(CHECKS)/scan_enable.log"; \
-	    grep -q '^SCAN_EN PASS' $(CHECKS)/scan_enable.log && [ $$status -eq 0 ]
+	@SHIFT_SDC=constraints/shift.sdc $(CHECK_ENABLES) > $(CHECKS)/enables.log 2>&1; status=$$?; \
+	    { grep -m1 '^ENABLES' $(CHECKS)/enables.log || echo "ENABLES FAIL: cannot run: no verdict, $(CHECKS)/enables.log"; } \
+	    > $(CHECKS)/enables.txt; cat $(CHECKS)/enables.txt; \
+	    grep -q '^ENABLES PASS' $(CHECKS)/enables.txt && [ $$status -eq 0 ]
 
-check-scan-enable-fault:
-	@mkdir -p $(FAULTS)/scan_enable
-	@cp constraints/common.sdc $(FAULTS)/scan_enable/
-	@sed -f tests/cases/shift_scan_en_held.sed constraints/shift.sdc > $(FAULTS)/scan_enable/shift.sdc
-	$(call case_fault,shift_scan_en_held.sed,SHIFT_SDC=$(FAULTS)/scan_enable/shift.sdc $(CHECK_SCAN_ENABLE))
-	@sed -f tests/cases/shift_scan_en_crossing.sed constraints/shift.sdc > $(FAULTS)/scan_enable/shift.sdc
-	@! cmp -s constraints/shift.sdc $(FAULTS)/scan_enable/shift.sdc || { echo "shift_scan_en_crossing: changes nothing"; exit 1; }
-	$(call case_fault,shift_scan_en_crossing.sed,SHIFT_SDC=$(FAULTS)/scan_enable/shift.sdc $(CHECK_SCAN_ENABLE))
+check-enables-faults:
+	@mkdir -p $(FAULTS)/enables
+	@cp constraints/common.sdc $(FAULTS)/enables/
+	@sed -f tests/cases/shift_scan_en_held.sed constraints/shift.sdc > $(FAULTS)/enables/shift.sdc
+	$(call case_fault,shift_scan_en_held.sed,SHIFT_SDC=$(FAULTS)/enables/shift.sdc $(CHECK_ENABLES))
+	@sed -f tests/cases/shift_scan_en_crossing.sed constraints/shift.sdc > $(FAULTS)/enables/shift.sdc
+	@! cmp -s constraints/shift.sdc $(FAULTS)/enables/shift.sdc || { echo "shift_scan_en_crossing: changes nothing"; exit 1; }
+	$(call case_fault,shift_scan_en_crossing.sed,SHIFT_SDC=$(FAULTS)/enables/shift.sdc $(CHECK_ENABLES))

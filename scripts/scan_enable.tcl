@@ -11,14 +11,14 @@ source flow/setup.tcl
 
 proc verdict {text} {
     puts $text
-    exit [expr {![string match "SCAN_EN PASS*" $text]}]
+    exit [expr {![string match "ENABLES PASS*" $text]}]
 }
 
 if {[catch {
     read_db [stage_file $::env(SCAN_ENABLE_STAGE) odb]
     read_sdc $::env(SHIFT_SDC)
 } error]} {
-    verdict "SCAN_EN FAIL: cannot run: $error"
+    verdict "ENABLES FAIL: cannot run: $error"
 }
 
 # Test enable pins
@@ -29,7 +29,7 @@ foreach pin [get_pins -hierarchical -filter "lib_pin_name == SE"] {
     }
 }
 if {![llength $pins]} {
-    verdict "SCAN_EN FAIL: cannot run: no SE pins in [stage_file $::env(SCAN_ENABLE_STAGE) odb]"
+    verdict "ENABLES FAIL: cannot run: no SE pins in [stage_file $::env(SCAN_ENABLE_STAGE) odb]"
 }
 
 # Pins reached from scan_en against their own clock, and paths that reach a
@@ -54,7 +54,10 @@ lassign [reached min] hold hold_crossing
 set figures [format "%d of %d SE pins timed from scan_en against their own clock for setup, %d for hold,\
  %d paths from its arrival at the other clock (%s, shift mode)" \
     $setup [llength $pins] $hold [expr {$setup_crossing + $hold_crossing}] $::env(SCAN_ENABLE_STAGE)]
-if {$setup != [llength $pins] || $hold != [llength $pins] || $setup_crossing || $hold_crossing} {
-    verdict "SCAN_EN FAIL: $figures"
+if {$setup_crossing || $hold_crossing} {
+    verdict "ENABLES FAIL: paths from scan_en's arrival at the other clock remain; $figures"
 }
-verdict "SCAN_EN PASS: $figures"
+if {$setup != [llength $pins] || $hold != [llength $pins]} {
+    verdict "ENABLES FAIL: SE pins left untimed against their own clock; $figures"
+}
+verdict "ENABLES PASS: $figures"
