@@ -70,10 +70,13 @@ eco-views: eco-layout-views
 # Checks and sign-off
 # ------------------------------------------------------------------------------
 
-# CI's part: the lock, the patched design and its bench, and the patched
-# unit bench of the registers.
-eco-ci: eco-unit
+# CI's part: the lock, the patched design and its bench, the patched unit
+# bench of the registers, then the flow through placement with the
+# equivalence of the placed netlist, the floorplan check and the early
+# sign-off.
+eco-ci: eco-unit $(FLOORPLAN_DEF)
 	signoff run $(ECO_SIGNOFF) -j 8 --out $(BUILD)/signoff/eco_function --only lock,design,bench
+	@$(ECO_MAKE) place equiv check-floorplan ci-early
 
 eco-unit: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tests/unit/interface/unit.mk unit-interface \

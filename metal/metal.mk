@@ -157,10 +157,13 @@ metal-compare: $(METAL_DESIGN) $(METAL_SETTINGS) $(GRADE_DESIGN) $(FLOORPLAN_DEF
 # CI
 # ------------------------------------------------------------------------------
 
-# The lock, the patched design and its bench, and the patched unit bench of
-# the registers
-metal-ci: metal-unit
+# CI's part: the lock, the patched design and its bench, the patched unit
+# bench of the registers, then the flow through placement with the
+# equivalence of the placed netlist, the floorplan check, the early sign-off
+# and the spare check with its fault cases on the placed layout.
+metal-ci: metal-unit $(METAL_SETTINGS) $(FLOORPLAN_DEF)
 	signoff run $(METAL_SIGNOFF) -j 8 --out $(BUILD)/signoff/metal_function --only lock,design,bench
+	@$(METAL_MAKE) place equiv check-floorplan ci-early check-spares check-spares-faults
 
 metal-unit: $(METAL_DESIGN)
 	$(MAKE) --no-print-directory -C $(METAL_SRC) -f $(CURDIR)/tests/unit/interface/unit.mk unit-interface \
