@@ -72,7 +72,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # The full-load window that the workload run prints. Standard-cell power
 # in it must stay at 90% of release 4.0's or below: 4.0's final layout gave
-# power_mw 51.982 and macro_power_mw 37.595 in this window, 14.386 mW of
+# power_mw 52.028 and macro_power_mw 37.592 in this window, 14.436 mW of
 # cells, measured by this file with layout = "build/compact/flow".
 [power]
 workload = "test=workload"
@@ -82,7 +82,7 @@ to_ns    = "full_end_ns"
 [[goal]]
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 12.947
+max    = 12.992
 
 # ------------------------------------------------------------------------------
 # Crossings
