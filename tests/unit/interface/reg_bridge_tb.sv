@@ -250,6 +250,57 @@ module reg_bridge_tb;
   end
 
   // ============================================================================
+  // One access for each request
+  // ============================================================================
+
+  // Every rise of the request level is performed once on the clk side. A
+  // compute reset may repeat an access (Interface Specification, section 8.2)
+  // and a register reset may drop one, so a level that either reset reaches
+  // is counted apart and only bounded.
+  int level_accesses = 0;
+  bit level_open     = 1'b0;
+  bit level_reset    = 1'b0;
+  int levels_checked = 0;
+  int levels_reset   = 0;
+  int reset_level_accesses_max = 0;
+
+  always @(posedge clk) begin
+    if (access_valid && compute_rst_n) begin
+      level_accesses++;
+    end
+  end
+
+  always @(negedge rst_n or negedge reg_rst_n) begin
+    level_reset = 1'b1;
+  end
+
+  task automatic close_level();
+    if (!level_open) begin
+      return;
+    end
+    checks++;
+    if (level_reset) begin
+      levels_reset++;
+      reset_level_accesses_max = (level_accesses > reset_level_accesses_max) ? level_accesses : reset_level_accesses_max;
+      if (level_accesses > 2) begin
+        fail($sformatf("a request reached by a reset performed %0d accesses on the clk side, more than 2", level_accesses));
+      end
+    end else begin
+      levels_checked++;
+      if (level_accesses != 1) begin
+        fail($sformatf("a request performed %0d accesses on the clk side, expected 1", level_accesses));
+      end
+    end
+  endtask
+
+  always @(posedge u_bridge.request_level) begin
+    close_level();
+    level_open     = reset_released_once;
+    level_accesses = 0;
+    level_reset    = !(rst_n && compute_rst_n && reg_rst_n && register_rst_n && compute_ready);
+  end
+
+  // ============================================================================
   // Host
   // ============================================================================
 
@@ -703,6 +754,8 @@ module reg_bridge_tb;
     first_access_after_compute_reset(1'b1);
 
     $display("reg_bridge_tb: %0d accesses open at a compute reset, %0d acknowledges withdrawn, %0d orphans", open_count, withdrawn_count, orphan_count);
+    close_level();
+    $display("reg_bridge_tb: %0d requests held to one access, %0d reached by a reset (at most %0d accesses)", levels_checked, levels_reset, reset_level_accesses_max);
     $display("reg_bridge_tb: %0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
       $display("BENCH PASS");

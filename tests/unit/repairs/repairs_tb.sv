@@ -1,5 +1,5 @@
 // ==============================================================================
-// repairs_tb.sv    register write at reset, flush rewrite and run rates
+// repairs_tb.sv    write at reset, flush rewrite, run rates, counter clears
 // ==============================================================================
 
 `timescale 1ns/1ps
@@ -180,6 +180,8 @@ module repairs_tb;
   longint      scored_cycle [int];
   int          edges_taken = 0;
   int          scores_seen = 0;
+  real         taken_at_ns [$];
+  real         scored_at_ns [$];
 
   function automatic int add_edge(input int source, input int destination, input int replayed);
     int id;
@@ -193,6 +195,7 @@ module repairs_tb;
   always @(posedge clk) begin
     if (edge_valid && edge_ready) begin
       taken_cycle[int'(edge_data[23:0])] = cycle;
+      taken_at_ns.push_back($realtime);
       edges_taken++;
       void'(edge_queue.pop_front());
     end
@@ -304,6 +307,7 @@ module repairs_tb;
           note_failure($sformatf("edge %0d: score %h, expected %h", id, score, score_of[id]));
         end
         scored_cycle[id] = cycle;
+        scored_at_ns.push_back($realtime);
         scores_seen++;
       end
     end
@@ -415,6 +419,8 @@ module repairs_tb;
     scores_seen = 0;
     taken_cycle.delete();
     scored_cycle.delete();
+    taken_at_ns.delete();
+    scored_at_ns.delete();
   endtask
 
   task automatic configure();
@@ -799,6 +805,121 @@ module repairs_tb;
   endtask
 
   // ============================================================================
+  // Counter clear against running events
+  // ============================================================================
+
+  localparam logic [5:0] ADDR_EDGES  = 6'h08;
+  localparam logic [5:0] ADDR_SCORES = 6'h09;
+  localparam int         CLEAR_EDGES = 48;
+
+  int clear_destinations [$] = '{50, 51, 52, 53, 54, 55, 56, 57};
+  int clear_trials = 0;
+  int clear_short  = 0;
+  int clear_over   = 0;
+
+  // transfers after a time, or at it when inclusive
+  function automatic int count_from(ref real times [$], input real from_ns, input bit inclusive);
+    count_from = 0;
+    foreach (times[index]) begin
+      if (times[index] > from_ns || (inclusive && times[index] == from_ns)) begin
+        count_from++;
+      end
+    end
+  endfunction
+
+  // The clear is performed at a clk edge after the reg_clk edge that samples
+  // the request and before reg_ack rises (Interface Specification, section
+  // 6.1), and the counter then holds the events of the edges after it
+  // (section 6.2). It must therefore read at least the events from the
+  // reg_ack edge on and at most those after the sampling edge. hold keeps
+  // reg_req high that many reg_clk edges past reg_ack.
+  task automatic clear_trial(input logic [5:0] address, input string name, input int hold);
+    int          ids [$];
+    int          destinations [$];
+    real         sampled_ns;
+    real         acked_ns;
+    int          lowest;
+    int          highest;
+    int          taken_before;
+    logic [31:0] value;
+
+    // one run of hits, so that edges and scores come at the steady rate
+    for (int count = 0; count < CLEAR_EDGES; count++) begin
+      destinations.push_back(clear_destinations[count % clear_destinations.size()]);
+    end
+    score_ready  = 1'b1;
+    taken_before = edges_taken;
+    add_run(next_source, destinations, REPLAYED_CLEAR, ids);
+    next_source++;
+    while (edges_taken < taken_before + 12) begin
+      @(posedge clk);
+    end
+
+    host_edge();
+    sampled_ns = $realtime - SAMPLE_NS + REG_PERIOD_NS;
+    #(DRIVE_NS - SAMPLE_NS);
+    reg_we    = 1'b1;
+    reg_addr  = address;
+    reg_wdata = 32'hFFFF_FFFF;
+    reg_req   = 1'b1;
+    host_wait_ack(1'b1, $sformatf("clear of %s", name));
+    acked_ns = $realtime - SAMPLE_NS;
+    repeat (hold) begin
+      host_edge();
+    end
+    #(DRIVE_NS - SAMPLE_NS);
+    reg_req = 1'b0;
+    host_wait_ack(1'b0, $sformatf("end of the clear of %s", name));
+    if (edge_queue.size() == 0) begin
+      stop_failed($sformatf("the edges of the %s clear ran out before its handshake closed", name));
+    end
+
+    wait_scored(50 * CLEAR_EDGES + 1000, "edges of a counter clear");
+    repeat (4) @(posedge clk);
+    register_read(address, value);
+    if (address == ADDR_EDGES) begin
+      lowest  = count_from(taken_at_ns, acked_ns, 1'b1);
+      highest = count_from(taken_at_ns, sampled_ns, 1'b0);
+    end else begin
+      lowest  = count_from(scored_at_ns, acked_ns, 1'b1);
+      highest = count_from(scored_at_ns, sampled_ns, 1'b0);
+    end
+    clear_trials++;
+    if (value < lowest) begin
+      clear_short++;
+    end else if (value > highest) begin
+      clear_over++;
+    end
+    $display("counter_clear: %s, reg_req held %0d edges past reg_ack: reads %0d, %0d to %0d allowed", name, hold,
+             value, lowest, highest);
+  endtask
+
+  task automatic test_counter_clear();
+    int ids [$];
+
+    // every destination cached
+    score_ready = 1'b1;
+    add_run(next_source, clear_destinations, REPLAYED_SET, ids);
+    next_source++;
+    wait_scored(2000, "misses before the clears");
+
+    for (int hold = 0; hold < 4; hold++) begin
+      clear_trial(ADDR_EDGES, "EDGES", hold);
+      clear_trial(ADDR_SCORES, "SCORES", hold);
+    end
+    $display("FIGURE counter_clear_short %0d", clear_short);
+    $display("FIGURE counter_clear_over %0d", clear_over);
+    if (clear_short > 0) begin
+      note_failure($sformatf("a counter clear lost events taken after its reg_ack rose, %0d of %0d clears", clear_short,
+                             clear_trials));
+    end
+    if (clear_over > 0) begin
+      note_failure($sformatf("a counter clear kept events from before its request was sampled, %0d of %0d clears",
+                             clear_over, clear_trials));
+    end
+  endtask
+
+  // ============================================================================
   // Run control
   // ============================================================================
 
@@ -821,6 +942,7 @@ module repairs_tb;
       "reset_write":   test_reset_write();
       "flush_rewrite": test_flush_rewrite();
       "run_of_one":    test_run_of_one();
+      "counter_clear": test_counter_clear();
       default:         stop_failed($sformatf("unknown test %s", test_name));
     endcase
 
