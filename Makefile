@@ -76,7 +76,7 @@ RELEASE_TESTS := model-test ci-signoff place equiv check-enables check-enables-f
 
 test:
 	@$(MAKE) --no-print-directory -j 3 test-parts
-	@$(MAKE) --no-print-directory -j 1 unit-repairs unit-repairs-faults
+	@$(MAKE) --no-print-directory -j 1 unit-repairs unit-repairs-faults unit-repairs-survivors
 
 test-parts: test-releases lines-ci compact-ci
 

@@ -581,13 +581,15 @@ The placed netlist is proved equal to the RTL with ``scan_en`` at 0.
 
 The repairs' bench ``tests/unit/repairs/repairs_tb.sv`` drives the whole
 engine at its ports, like the testbench, and runs one test for each fault
-found at the ports (Design Review Findings, section 11). ``make
-unit-repairs`` runs the three tests on the copy of every release (1.0, 1.1,
-2.0 and 2.1, 2.2, and 3.0 to 4.1), with the repairs, in the two-state and the
-four-state simulator, at the copy's ``clk`` period. ``make
-unit-repairs-faults`` runs them on the same copies without the repairs, where
-each test must fail with its fault's message. Both run in CI. The tests are
-listed below with the figures of both targets at commit 1150de6.
+found at the ports (Design Review Findings, section 11) and one for a
+survivor of the repaired RTL's mutant check. ``make unit-repairs`` runs the
+four tests on the copy of every release (1.0, 1.1, 2.0 and 2.1, 2.2, and 3.0
+to 4.1), with the repairs, in the two-state and the four-state simulator, at
+the copy's ``clk`` period. ``make unit-repairs-faults`` runs the three tests
+of the faults on the same copies without the repairs, where each must fail
+with its fault's message. Both run in CI. The tests are listed below with
+the figures of both targets at commit 1150de6, and those of
+``counter_clear`` from its first runs.
 
 ============== ==================================================== ============================ ==================================
 Test           What it does                                         Without the repairs          With the repairs
@@ -602,12 +604,37 @@ flush_rewrite  Writes CTRL = 0x2 twice while four hits wait for     FLUSH stuck 
                cycle apart across the second write                                               every edge is scored once
 run_of_one     Streams runs of one and two edges alternately, all   26 cycles a pair             25 cycles a pair (8.333 a score),
                hits, with no back-pressure, and times the scores                                 and runs of one alone at most 9
+counter_clear  Clears EDGES and SCORES four times each while a run  not run, as no repair        every count within its bounds
+               of 48 hits streams, with ``reg_req`` held 0 to 3     concerns it                  (EDGES 34 of 31 to 35, SCORES 47
+               edges past ``reg_ack``, then reads the counter                                    of 43 to 47 at 943 ps)
+               against the events after the sampling edge and
+               those from the ``reg_ack`` edge on
 ============== ==================================================== ============================ ==================================
 
 ``reg_bridge_tb`` judges a write over a compute reset by the ``reg_clk`` edge
 at which ``reg_ack`` fell against the fall of ``rst_n``, as the Interface
 Specification, section 8.2, gives it, and fails on the bridge without the
 repair.
+
+Sign-off's mutant check of release 1.0's repaired copy left survivor 17,
+which drops ``~ack_level`` from ``access_valid`` in ``reg_bridge``. The
+``clk`` side then performs a request in every cycle in which its
+synchronized level is high, which the testbench does not see. A repeated
+counter clear loses the events that follow the first one, up to a cycle
+after ``reg_ack`` rose, so ``counter_clear`` fails on it in all 8 clears,
+with counts 1 to 6 events below their bounds. ``make
+unit-repairs-survivors``, in CI, applies
+``tests/cases/bridge_access_repeated.sed`` to a copy of release 1.0's
+repaired sources and requires ``counter_clear`` to fail with the message on
+the case's first line. The counts bound the clear's cycle as the Interface
+Specification, sections 6.1 and 6.2, place it, between the ``reg_clk`` edge
+that samples the request and the rise of ``reg_ack``.
+
+``reg_bridge_tb`` also counts the accesses of every rise of the request
+level. One that no reset reaches must be performed exactly once on the
+``clk`` side, and one that a reset reaches at most twice, since section 8.2
+repeats an access once. The mutant fails this in every run, with 42 accesses
+for a request at 943 ps.
 
 ``make check-enables`` reads the shift constraints on a layout and requires
 a timed path from ``scan_en`` to every SE pin against the pin's own clock,

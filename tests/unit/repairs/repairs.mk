@@ -1,14 +1,15 @@
 # ==============================================================================
-# repairs.mk        repairs bench on every copy, repaired and unrepaired
+# repairs.mk        repairs bench on repaired, unrepaired and mutated copies
 # ==============================================================================
 
 # SIM and FOUR_STATE_SIM come from tools/tools.mk.
 
-REPAIRS_DIR    := tests/unit/repairs
-REPAIRS_BUILD  := $(BUILD)/repairs_bench
-REPAIRS_COPIES := base eco grade metal lines
-REPAIRS_TESTS  := reset_write flush_rewrite run_of_one
-REPAIRS_BENCH  := $(REPAIRS_DIR)/repairs_tb.sv tests/unit/icg_cell.sv
+REPAIRS_DIR         := tests/unit/repairs
+REPAIRS_BUILD       := $(BUILD)/repairs_bench
+REPAIRS_COPIES      := base eco grade metal lines
+REPAIRS_FAULT_TESTS := reset_write flush_rewrite run_of_one
+REPAIRS_TESTS       := $(REPAIRS_FAULT_TESTS) counter_clear
+REPAIRS_BENCH       := $(REPAIRS_DIR)/repairs_tb.sv tests/unit/icg_cell.sv
 
 # Each release's copy as its own rule builds it, with the repair applied last
 REPAIRS_DESIGN_base  = $(BASE_DESIGN)
@@ -27,12 +28,13 @@ REPAIRS_PATCHES_lines = $(ECO_PATCH) $(GRADE_PATCH) $(METAL_PATCH) $(LINES_PATCH
 REPAIRS_PERIOD_grade  = --period clk=$(GRADE_PERIOD_PS)e-3
 REPAIRS_PERIOD_metal  = --period clk=$(GRADE_PERIOD_PS)e-3
 
-# An unrepaired run must fail with its fault's message.
+# An unrepaired run must fail with its fault's message. counter_clear
+# covers no repaired fault, so it runs on the repaired copies alone.
 REPAIRS_FAULT_reset_write   := FEATURE_BASE_LO reads 0 after a write open at a compute reset
 REPAIRS_FAULT_flush_rewrite := CTRL.FLUSH still 1
 REPAIRS_FAULT_run_of_one    := alternating runs of one and two edges take
 
-.PHONY: unit-repairs unit-repairs-faults
+.PHONY: unit-repairs unit-repairs-faults unit-repairs-survivors
 
 # ------------------------------------------------------------------------------
 # Unrepaired copies
@@ -130,6 +132,53 @@ unit-repairs: $(BASE_DESIGN) $(ECO_DESIGN) $(GRADE_DESIGN) $(METAL_DESIGN) $(LIN
 
 unit-repairs-faults: $(foreach copy,$(REPAIRS_COPIES),$(REPAIRS_BUILD)/unrepaired/$(copy)/bench)
 	@failed=0; \
-	$(foreach copy,$(REPAIRS_COPIES),$(foreach test,$(REPAIRS_TESTS),$(call repairs_fault_run,$(copy),$(test));)) \
+	$(foreach copy,$(REPAIRS_COPIES),$(foreach test,$(REPAIRS_FAULT_TESTS),$(call repairs_fault_run,$(copy),$(test));)) \
 	echo "unit-repairs-faults: $(words $(REPAIRS_COPIES)) unrepaired copies, $$failed runs not failing as they must"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Mutant survivors
+# ------------------------------------------------------------------------------
+
+# Each case of tests/cases mutates one file of release 1.0's repaired copy as
+# a survivor of its mutant check did, and the test named here must fail on it
+# with the message of the case's first line.
+REPAIRS_SURVIVORS := bridge_access_repeated
+
+REPAIRS_SURVIVOR_FILE_bridge_access_repeated := rtl/reg_bridge.sv
+REPAIRS_SURVIVOR_TEST_bridge_access_repeated := counter_clear
+
+# $(1) case. The copy stops where the case no longer changes exactly one line.
+define repairs_survivor_copy
+$(REPAIRS_BUILD)/survivors/$(1)/design.json: $(BASE_DESIGN) tests/cases/$(1).sed
+	@echo "$(1): mutated copy in $$(@D)/src"
+	@rm -rf $$@ $$(@D)/src && mkdir -p $$(@D) && cp -r $$(BASE_SRC) $$(@D)/src
+	@sed -f tests/cases/$(1).sed $$(BASE_SRC)/$(REPAIRS_SURVIVOR_FILE_$(1)) > $$(@D)/src/$(REPAIRS_SURVIVOR_FILE_$(1))
+	@changed=$$$$(diff $$(BASE_SRC)/$(REPAIRS_SURVIVOR_FILE_$(1)) $$(@D)/src/$(REPAIRS_SURVIVOR_FILE_$(1)) | grep -c '^>'); \
+	    if [ $$$$changed -ne 1 ]; then \
+	        echo "$(1): the case changes $$$$changed lines of $(REPAIRS_SURVIVOR_FILE_$(1)), not 1"; exit 1; \
+	    fi
+	@$$(PYTHON) scripts/eco_design.py --copy $$(@D)/src --out $$@
+endef
+
+$(foreach case,$(REPAIRS_SURVIVORS),\
+  $(eval $(call repairs_survivor_copy,$(case)))\
+  $(eval $(call repairs_bench_build,$(REPAIRS_BUILD)/survivors/$(case),$(REPAIRS_BUILD)/survivors/$(case)/design.json)))
+
+# $(1) case
+define repairs_survivor_run
+expect=$$(sed -n '1s/^# expect: //p' tests/cases/$(1).sed); \
+$(call repairs_run,$(REPAIRS_BUILD)/survivors/$(1),$(REPAIRS_BUILD)/survivors/$(1)/design.json,$(REPAIRS_SURVIVOR_TEST_$(1)),,\
+  $(REPAIRS_BUILD)/survivors/$(1)/bench); \
+if [ -z "$$expect" ]; then result="no '# expect:' line"; failed=$$((failed + 1)); \
+elif grep -q '^BENCH PASS' $$log; then result="passed with the mutation"; failed=$$((failed + 1)); \
+elif grep -qF -- "BENCH FAIL: $$expect" $$log; then result=detected; \
+else result="no '$$expect'"; failed=$$((failed + 1)); fi; \
+printf '%-24s %-14s %s %5.2f s  %s  %s\n' $(1) $(REPAIRS_SURVIVOR_TEST_$(1)) "$$result" $$seconds "$$verdict" "$$figures"
+endef
+
+unit-repairs-survivors: $(foreach case,$(REPAIRS_SURVIVORS),$(REPAIRS_BUILD)/survivors/$(case)/bench)
+	@failed=0; \
+	$(foreach case,$(REPAIRS_SURVIVORS),$(call repairs_survivor_run,$(case));) \
+	echo "unit-repairs-survivors: $$failed of $(words $(REPAIRS_SURVIVORS)) mutated copies not failing as they must"; \
 	test $$failed -eq 0
