@@ -87,29 +87,29 @@ test-releases:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Release 1.0 and the 1.1 ECO on its layout, the 833 ps grade and release
-# 2.1, release 2.2, and the 3.0 derivative with its 4.0 compact outline and
-# the 4.1 power recovery on 4.0's placement, each with the command and the
-# own checks, and the grade's survivor proofs and each release's views
-# against those it replaces. Once 1.0's floorplan stands, whose outline and
-# pins the 833 ps layouts take, the four lanes run side by side. The
-# derivatives read no other layout, so their lane starts at once. The views
-# of 2.2 against 2.1's come last, since they read two lanes. Each part runs
-# whatever the others give.
-SIGNOFF_LANE_1 := signoff-base signoff-eco
-SIGNOFF_LANE_2 := signoff-grade grade-survivor-proofs signoff-spare spare-compare
+# Release 1.0 and release 2.2, the 833 ps grade, release 2.1 and release
+# 1.1, and the 3.0 derivative with its 4.0 compact outline and the 4.1
+# power recovery on 4.0's placement, each with the command and the own
+# checks, and the grade's survivor proofs and each release's views against
+# those it replaces. Once 1.0's floorplan stands, whose outline and pins the
+# other layouts of 1.x and 2.x take, the three lanes run side by side; a
+# fourth would run four sign-off sessions at once, which the machine's 47 GB
+# do not hold. The derivatives read no other layout, so their lane starts at
+# once. The views of 2.2 against 2.1's come last, since they read two lanes.
+# Each part runs whatever the others give.
+SIGNOFF_LANE_1 := signoff-base signoff-metal
+SIGNOFF_LANE_2 := signoff-grade grade-survivor-proofs signoff-spare spare-compare signoff-eco
 SIGNOFF_LANE_3 := signoff-lines signoff-compact signoff-compact-power
-SIGNOFF_LANE_4 := signoff-metal
 SIGNOFF_LAST   := metal-compare
 
-.PHONY: signoff-lane-1 signoff-lane-2 signoff-lane-3 signoff-lane-4 signoff-layouts
+.PHONY: signoff-lane-1 signoff-lane-2 signoff-lane-3 signoff-layouts
 
 signoff-layouts: $(FLOORPLAN_DEF)
 
-signoff-lane-1: $(FINAL_GDS) $(VIEWS) $(ECO_DESIGN)
-signoff-lane-2 signoff-lane-4: signoff-layouts
+signoff-lane-1: $(FINAL_GDS) $(VIEWS)
+signoff-lane-2: signoff-layouts $(ECO_DESIGN)
 
-signoff-lane-1 signoff-lane-2 signoff-lane-3 signoff-lane-4:
+signoff-lane-1 signoff-lane-2 signoff-lane-3:
 	@for part in $(SIGNOFF_LANE_$(subst signoff-lane-,,$@)); do \
 	    $(MAKE) -j 1 --no-print-directory $$part > $(BUILD)/signoff_$$part.log 2>&1; \
 	    echo "$$part $$?" >> $(BUILD)/signoff_parts.status; \
@@ -117,14 +117,14 @@ signoff-lane-1 signoff-lane-2 signoff-lane-3 signoff-lane-4:
 
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff_parts.status
-	-@$(MAKE) --no-print-directory -j 4 signoff-lane-1 signoff-lane-2 signoff-lane-3 signoff-lane-4
+	-@$(MAKE) --no-print-directory -j 3 signoff-lane-1 signoff-lane-2 signoff-lane-3
 	@for part in $(SIGNOFF_LAST); do \
 	    $(MAKE) -j 1 --no-print-directory $$part > $(BUILD)/signoff_$$part.log 2>&1; \
 	    echo "$$part $$?" >> $(BUILD)/signoff_parts.status; \
 	done
 	@cat $(BUILD)/signoff_parts.status
 	@test $$(wc -l < $(BUILD)/signoff_parts.status) -eq $(words $(SIGNOFF_LANE_1) $(SIGNOFF_LANE_2) $(SIGNOFF_LANE_3) \
-	    $(SIGNOFF_LANE_4) $(SIGNOFF_LAST))
+	    $(SIGNOFF_LAST))
 	@! grep -qv ' 0$$' $(BUILD)/signoff_parts.status
 
 views: eco-views grade-views spare-views
