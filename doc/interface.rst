@@ -287,8 +287,9 @@ run n+2 is taken only after every edge of run n has read the whole row.
 
 With every edge a hit and no back-pressure on the score stream, the engine
 scores one edge every 8 cycles, provided that each run holds at least two
-edges. A run of one edge costs 9 cycles, because the next run must wait one
-cycle for its row register. An edge taken at rising edge n of ``clk`` can
+edges. A run of one edge costs at most 9 cycles, because the first edge of
+run n+2 follows the last edge of run n by at least 17 cycles, while run n's
+row register is loaded again. An edge taken at rising edge n of ``clk`` can
 have its score transferred at rising edge n+37 at the earliest.
 
 The engine holds up to 17 edges that hit ahead of the score stream: eight in
