@@ -535,14 +535,15 @@ Mutants, full draw              24 of 30 caught on 1.0 and 25 of 30 on 1.1,
                                 lockstep simulation of each against the
                                 unchanged engine, under the bench's runs and
                                 two extra sequences, found no difference at a
-                                valid output. Sign-off's proofs of 8 and 16
-                                found outputs that differ, and the others
-                                were not decided. Its proofs and its analysis
-                                of SRAM pins stop at fixed CPU limits (20 s
-                                and 14 s) that ``patience`` does not raise,
-                                and the rows are marked as a fault of the
-                                command (Mutant survivors of the frozen RTL,
-                                sections 2 and 3). Survivor 17, on 1.0 alone,
+                                valid output. Sign-off's proofs and its
+                                analysis of idle SRAM pins stop at fixed CPU
+                                limits (20 s and 14 s) that ``patience`` does
+                                not raise, and the analyses of 8 and 16,
+                                which change only SRAM pins while the chip
+                                enable is low, stop there unfinished, so the
+                                rows are marked as a fault of the command
+                                (Mutant survivors of the frozen RTL, sections
+                                2 and 3). Survivor 17, on 1.0 alone,
                                 is in the repaired register bridge. The
                                 locked testbench misses it, and the register
                                 bridge bench and the repairs' bench catch it
