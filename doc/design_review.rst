@@ -416,8 +416,8 @@ RP-03   moderate   A run of one edge after a longer run costs 10    A row regist
                    of the run after next is released one cycle      issued, which its source half still reads in   edges, 26 without the repair), and every
                    after that edge's last word                      time                                           score of every bench run
 RP-04   moderate   Neither sign-off mode times ``scan_en``: the     Shift mode leaves ``scan_en`` free and gives   Sign-off's slack check in shift mode at SS and
-                   functional mode holds it at 0 and the shift      it an arrival at each clock, so its paths to   FF on every layout; ``make
-                   mode at 1, so its paths to the scan flops and    every SE pin get setup and hold against their  check-scan-enable`` in CI, with the case
-                   clock gates are judged only by the layout        own clock                                      ``shift_scan_en_held`` seen to fail
-                   flow's own view
+                   functional mode holds it at 0 and the shift      it an arrival at each clock, so its paths to   FF on every layout; the own check ``make
+                   mode at 1, so its paths to the scan flops and    every SE pin get setup and hold against their  check-enables`` on every layout and in CI,
+                   clock gates are judged only by the layout        own clock                                      with the cases ``shift_scan_en_held`` and
+                   flow's own view                                                                                 ``shift_scan_en_crossing`` seen to fail
 ======= ========== ================================================ ============================================== ==============================================

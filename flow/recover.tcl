@@ -150,8 +150,8 @@ proc on_clock {inst} {
 }
 
 # The scan enable tree, buffers and inverters from scan_en to the test
-# enables, is timed in neither mode, since both hold scan_en constant. In
-# test it switches at the 10 ns shift clock, so it goes to RVT whole.
+# enables, switches only at the 10 ns shift clock and is timed only in the
+# shift mode, which the shift check below judges, so it goes to RVT whole.
 set enable_tree {}
 set queue [list [[$block findBTerm scan_en] getNet]]
 while {[llength $queue]} {
