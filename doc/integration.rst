@@ -16,12 +16,13 @@ AXI4 read master, and no signal passes from one copy to another. The block
 is timed alone at 943 ps at SS (0.63 V, 100 C) with 5% OCV, with hold also
 at FF, in the functional and scan shift modes.
 
-What is seen at the ports and registers is specified in the interface
-specification, which these notes cite rather than repeat. Figures that
+What is seen at the ports and registers is specified in the Interface
+Specification, which these notes cite rather than repeat. Figures that
 follow the layout stand in one table per topic. Unless a table says
-otherwise, they come from the final layout of commit 9ba1ce3 and its full
-sign-off run, and they are refreshed with each final layout. The other
-figures are fixed by the specification and the constraints.
+otherwise, they come from the layouts of commit 9354957, the project's own
+checks on them and the sign-off of that commit's clean ``make signoff``, and
+they are refreshed with each final layout. The other figures are fixed by
+the specifications and the constraints.
 
 2 Outline and pins
 ==================
@@ -42,15 +43,15 @@ The outline of the last layout is listed below.
 ================================ ==========================
 Figure                           Value
 ================================ ==========================
-Outline                          168.966 x 121.23 um
-Area                             20,484 um2
-Core                             166.806 x 119.07 um
+Outline                          169.02 x 121.23 um
+Area                             20,490 um2
+Core                             166.86 x 119.07 um
 ================================ ==========================
 
 2.2 Signal pins
 ---------------
 
-Pins stand on the edges given in the design specification, section 6.3,
+Pins stand on the edges given in the Design Specification, section 6.3,
 on M5 on the north and south edges and on M4 on the east and west edges.
 Each pin is a shape of 0.024 x 0.084 um that touches the outline. The pins
 are centred on the kit's M4 and M5 tracks (0.048 um pitch, 0.012 um offset)
@@ -64,15 +65,16 @@ edge from the lower left corner.
 ============================== ===== ====== ===== ========================
 Pins                           Count Edge   Layer Position (um)
 ============================== ===== ====== ===== ========================
-AXI read                       309   north  M5    x = 17.87 to 67.50
-Source rows                    258   north  M5    x = 112.04 to 154.19
-Edge stream                    66    west   M4    y = 13.55 to 33.23
-Score stream                   66    east   M4    y = 4.33 to 17.48
-Register port (reg_*)          75    south  M5    x = 22.48 to 43.31
-clk and rst_n                  2     south  M5    x = 67.60 to 67.69
-scan_in[0] to scan_in[8]       9     south  M5    x = 0.78 to 1.55
-scan_en                        1     south  M5    x = 8.36
-scan_out[0] to scan_out[8]     9     south  M5    x = 73.93 to 79.60
+AXI read                       309   north  M5    x = 17.87 to 78.06
+Source rows                    258   north  M5    x = 112.52 to 153.90
+Edge stream                    66    west   M4    y = 13.07 to 29.96
+Score stream                   66    east   M4    y = 7.88 to 25.07
+Register port (reg_*)          75    south  M5    x = 21.32 to 44.36
+clk and rst_n                  2     south  M5    x = 67.69 to 67.79
+scan_in[0] to scan_in[6]       7     south  M5    x = 0.78 to 1.36
+scan_in[7] and scan_in[8]      2     south  M5    x = 168.11 to 168.20
+scan_en                        1     south  M5    x = 101.77
+scan_out[0] to scan_out[8]     9     south  M5    x = 83.72 to 85.55
 ============================== ===== ====== ===== ========================
 
 Signals inside the block use M1 to M7, and its supply mesh uses M8 and M9.
@@ -84,7 +86,7 @@ from outside the outline.
 ------------
 
 The burst length, size and type are constant and are tied at the top
-(interface specification, section 4). Each copy issues at most eight bursts
+(Interface Specification, section 4). Each copy issues at most eight bursts
 at a time with IDs 0 to 7, so the interconnect must tell the copies apart by
 port, not by ID. ``rst_n`` is the port's ARESETn.
 
@@ -127,8 +129,8 @@ block's M9 straps of each copy.
 ================================== =====================================
 Figure                             Value
 ================================== =====================================
-Power of one copy at full load     33.2 mW, 1.62 W per mm2 of outline
-Power of 32 copies at full load    1.06 W
+Power of one copy at full load     33.4 mW, 1.63 W per mm2 of outline
+Power of 32 copies at full load    1.07 W
 VDD drop in the block              2.16% (15.1 mV), at the tag macro
 VSS drop in the block              2.08% (14.6 mV), at the tag macro
 VDD drop left to the top           0.84% (5.9 mV)
@@ -166,6 +168,7 @@ Score stream                 clk       45% (424 ps)
 Register port                reg_clk   5 ns
 Scan chains 0 to 7           clk       40% (377 ps, and 4 ns in shift)
 Scan chain 8                 reg_clk   4 ns
+scan_en, in shift            both      4 ns against each clock (section 7)
 ============================ ========= =========================================
 
 ``rst_n`` and ``reg_rst_n`` have no share. Each is bounded inside the block
@@ -178,7 +181,7 @@ The clock figures of the last layout are listed below. Mean arrival is the
 mean clock latency from the clock pin to the registers, as sign-off reports
 it. The arrival range comes from the project's clock check on the same
 layout. Port register spread is the largest distance of a register on a port
-path from the mean, as sign-off reports it. The design specification,
+path from the mean, as sign-off reports it. The Design Specification,
 section 5.1, bounds it at 5% of the period (47 ps for ``clk``). The clock
 tree path is what the Liberty models hold, without derates, for a clock pin
 with no input slew. The minimum period includes the 28 ps setup uncertainty
@@ -187,15 +190,15 @@ and the 5% derate of the block's constraints.
 ======================================= ===================== ==================
 Figure                                  clk                   reg_clk
 ======================================= ===================== ==================
-Mean arrival at SS                      257.8 ps              62.4 ps
-Mean arrival at TT                      189.0 ps              45.5 ps
-Mean arrival at FF                      150.9 ps              36.1 ps
-Arrival range at SS                     223.5 to 298.4 ps     55.4 to 69.8 ps
-Port register spread at SS              11.2 ps               1.0 ps
-Port register spread at FF              7.2 ps                1.1 ps
-Clock tree path in the SS model         218.4 to 264.0 ps     42.4 to 47.2 ps
-Clock tree path in the FF model         129.4 to 154.4 ps     26.3 to 29.5 ps
-Minimum period in the SS model          900.9 ps              656.6 ps
+Mean arrival at SS                      255.7 ps              58.0 ps
+Mean arrival at TT                      186.6 ps              42.7 ps
+Mean arrival at FF                      148.6 ps              34.2 ps
+Arrival range at SS                     219.1 to 292.3 ps     51.6 to 64.9 ps
+Port register spread at SS              11.6 ps               0.5 ps
+Port register spread at FF              7.8 ps                0.7 ps
+Clock tree path in the SS model         214.6 to 259.1 ps     41.7 to 45.9 ps
+Clock tree path in the FF model         127.4 to 154.4 ps     26.2 to 28.9 ps
+Minimum period in the SS model          884.5 ps              513.6 ps
 ======================================= ===================== ==================
 
 5 Resets
@@ -203,7 +206,7 @@ Minimum period in the SS model          900.9 ps              656.6 ps
 
 Both resets are asserted asynchronously and released inside the block, each
 through two flops of its own clock. Their effects, minimum lengths and
-release timing are specified in the interface specification, section 8. The
+release timing are specified in the Interface Specification, section 8. The
 top must meet the rules below.
 
 - At power-up both resets are asserted, and ``rst_n`` is released no earlier
@@ -222,7 +225,7 @@ rely on copies starting in the same cycle.
 6 Programming
 =============
 
-The registers are specified in the interface specification, section 6, and
+The registers are specified in the Interface Specification, section 6, and
 normal operation and the flush in section 7. After reset, software sets a
 copy up as follows.
 
@@ -238,6 +241,9 @@ every score has left, so the score stream must keep draining.
 1. Once the layer's last edge has been taken (for example when EDGES,
    cleared at the start of the layer, reaches the layer's edge count), write
    CTRL with FLUSH at 1 and ENABLE at 0, and read CTRL until FLUSH reads 0.
+   CTRL is not written again until then, because a write of FLUSH at 1
+   during a flush may start one more flush after it (Interface
+   Specification, section 7.2).
 2. If the next layer reads another feature table, write FEATURE_BASE and
    read it back. No miss is held after the flush, so the write is taken. A
    write while MISS_HELD is 1 is acknowledged and dropped. The flush has
@@ -252,10 +258,22 @@ keeps the rows it has taken.
 7 Scan
 ======
 
-Shift runs with ``scan_en`` at 1 and both clocks at 10 ns (interface
-specification, section 9). The clock gates are open while ``scan_en`` is 1.
+Shift runs with ``scan_en`` at 1 and both clocks at 10 ns (Interface
+Specification, section 9). The clock gates are open while ``scan_en`` is 1.
 The ASAP7 scan flops have only an inverted output, so a chain may invert data
 between flops. The reset synchronizer flops are on no chain.
+
+The shift constraints leave ``scan_en`` free, with an input delay against
+each clock of 0 to 4 ns (40% of the period) from that clock's mean register
+clock arrival. The SE pins of each clock's registers and clock gates take it
+against their own clock, and false paths cut its arrival at one clock into
+the other clock's SE pins. At the top, ``scan_en`` must therefore meet setup
+and hold at the SE pins of both clocks within that budget. Sign-off times
+these paths at SS and FF, but its crossing check takes the cut paths for
+unbounded crossings and stays open on them, a fault of the sign-off
+command. The project's enable check stands in and finds every SE pin timed
+against its own clock and no path from the other clock's arrival (7,342
+pins on release 1.0, 7,375 on release 1.1).
 
 The nine chains of the last layout are listed below, as the project's scan
 check traced them in the routed netlist and shifted a pattern through each.
@@ -265,7 +283,7 @@ Chain     Clock     Flops      Data from scan_in to scan_out
 ========= ========= ========== ===================================
 0 to 6    clk       893 each   inverted
 7         clk       894        not inverted
-8         reg_clk   76         not inverted
+8         reg_clk   79         inverted
 ========= ========= ========== ===================================
 
 8 Views
@@ -313,87 +331,70 @@ derate, so the top's 5% derate applies to them. The models leave out the
 bounded crossing between ``clk`` and ``reg_clk``, so arcs between the two
 clocks are tighter in the model than in the layout. No port path passes
 through an SRAM, so the SRAMs enter the models only through the minimum
-period. That period is set by a lane multiplier path of standard cells. The
-worst path into or out of an SRAM, timed on the SRAMs' typical views with
-sign-off's 10% derate, has 116 ps more slack at SS, so the period does not
-rest on those views. Scan shift has no model. It is timed flat, from the
-netlist, the parasitics and the shift constraints.
+period. Scan shift has no model in this release (release 4.0 adds one,
+section 14.4). It is timed flat, from the netlist, the parasitics and the
+shift constraints.
 
 The kit has one set of extraction rules, so both SPEF files hold the same
 extraction. Each SDC file holds a mode's constraints as sign-off reads them,
 in ps, with the block's port drivers and loads. The port delays name the
 register whose clock arrives at the SS mean as their reference pin, so the
-files serve flat timing of the block and not the top's ports.
+files serve flat timing of the block and not the top's ports. The shift file
+holds the ``scan_en`` delays and false paths of section 7.
 
 8.2 Checks
 ----------
 
-The views were checked after ``make views`` on the final database of commit
-9ba1ce3, with OpenROAD reading the LEF, Liberty and SDC files and KLayout
-reading the GDS. The results are listed below. Clock to output is that of
-``axi_arvalid`` into 5 fF with the clock propagated, from the model at each
-corner and from flat timing of the routed block (final DEF and SPEF) at the
-same corner with the 5% derate.
+The views of the layout of commit 9354957 were checked as listed below,
+with the LEF and netlists read as text, the GDS read by KLayout and the
+constraints read by sign-off on the routed netlist.
 
 ================================ ===============================================
 Check                            Result
 ================================ ===============================================
-Abstract                         168.966 x 121.23 um, 797 pins, read back
-Routing to the abstract's pins   four nets of a test top on M4 and M5, routed
-                                 with no violation
-Clock to output at SS            model 491.1 to 555.6 ps, flat 466.7 to 582.7 ps
-Clock to output at FF            model 271.4 to 303.9 ps, flat 257.9 to 318.6 ps
-Model with 0.95 and 1.05 derates within 1 ps of flat for four outputs at both
-                                 corners
+Abstract                         169.02 x 121.23 um, 797 pins
 Netlist without physical cells   no TAPCELL, FILLER or DECAP instance
-Physical netlist                 3,078 taps, 241,906 fillers, no decaps
+Physical netlist                 3,078 taps, 239,035 fillers, no decaps
 GDS                              one top cell, sddmm_engine, 6 SRAM instances
                                  of 3 empty cells, 797 pin labels
-Functional constraints           read on the netlist, check_setup clean
-Shift constraints                read on the netlist, 12,350 endpoints behind
-                                 clock gates unclocked
+Functional constraints           no input, output, clock pin or endpoint left
+                                 unconstrained
+Shift constraints                all 7,242 clock pins on the tree, every SE pin
+                                 timed from ``scan_en`` (section 7)
 ================================ ===============================================
 
-OpenSTA passes no clock edge through a clock gate whose enable is held at 1,
-so in shift it leaves the registers behind the gates unclocked. Sign-off
-timed shift with all 7,239 clock pins on the tree. The merged GDS of a top
-and LVS of the physical netlist at a top were not tried.
+The models were not compared with flat timing on these views, and no top
+was routed, merged or checked by LVS with them.
 
 9 Release 1.1
 =============
 
 Release 1.1 adds the BUSY_CYCLES counter at register index 0x0E (the
-patched interface specification, section 6.2, which ``make eco-source``
-writes to ``build/eco/src/doc/interface.rst``). It is a functional ECO on
-the routed 1.0 layout, and ``make views`` builds its views into
-``build/eco/flow/views/`` with the same names as those of 1.0. The outline,
-the pins and the LEF abstract are those of 1.0 byte for byte, so the top's
-floorplan and routing to the block stay as they are. The chip team must take
-the items below again.
+patched Interface Specification, section 6.2, which ``make eco-source``
+writes to ``build/eco/src/doc/interface.rst``). It is a layout of its own,
+made with release 1.0's flow and settings on 1.0's outline, pins and pin
+order, and ``make eco-views`` builds its views into ``build/eco/flow/views/``
+with the same names as those of 1.0. Its LEF abstract equals 1.0's byte for
+byte, so the top's floorplan and routing to the block stay as they are.
+Every other view is new. The chip team must take the items below again.
 
 ============================= ==================================================
 Item                          What changed in 1.1
 ============================= ==================================================
-GDS                           the new counter's 289 cells and the wires of 572
-                              nets, inside the same outline
-Netlists                      new counter, its clock gate and buffer, rebuilt
-                              read path, 55 gates of the old one removed
-Liberty, SS and FF            ``clk`` clock tree path +8.9 ps and minimum period
-                              +8.8 ps at SS, ``reg_rdata`` clock to output up
-                              to +7.4 ps (release notes, section 4.2)
-SPEF                          new extraction of the ECO layout
+GDS, netlists, SPEF           a new synthesis, placement, clock tree and route
+                              with the counter, inside the same outline and pins
+Liberty, SS and FF            every arc; minimum period of ``clk`` 900.0 ps at
+                              SS and 543.5 ps at FF (Release Notes, section 5.1)
 SDC, both modes               same constraints, with another reference register
                               at the mean clock arrival
-Scan chains                   chain 0 holds 925 flops (32 more), the others as
-                              in 1.0, so shift patterns change
+Scan chains                   8 chains of 897 or 898 flops on ``clk`` and one
+                              of 79 on ``reg_clk``, so shift patterns change
 Software                      BUSY_CYCLES can be read and cleared at 0x0E
-Power                         full-load and partial-load power rise by the new
-                              counter (release notes, section 4.3)
+Power                         section 10.3
 ============================= ==================================================
 
-The clock tree, the placement of every 1.0 cell, the supply grid and the
-IR drop (2.16% VDD, 2.08% VSS) are unchanged. The ECO's own sign-off and
-figures are given in the release notes.
+Its mean clock arrival at SS is 250.4 ps for ``clk`` and 57.2 ps for
+``reg_clk``, and its static drop is 2.16% on VDD and 2.08% on VSS.
 
 10 Release 2.0, the 833 ps grade
 ================================
@@ -438,23 +439,29 @@ register spread is bounded at 5% of the period (41 ps).
 ======================================= ===================== ==================
 Figure                                  clk                   reg_clk
 ======================================= ===================== ==================
-Mean arrival at SS                      257.6 ps              59.4 ps
-Mean arrival at TT                      188.5 ps              43.5 ps
-Mean arrival at FF                      150.3 ps              34.6 ps
-Arrival range at SS                     223.6 to 295.0 ps     52.7 to 67.1 ps
-Port register spread at SS              9.3 ps                0.9 ps
-Port register spread at FF              6.1 ps                0.9 ps
-Longest clock tree path, SS model       313.7 ps              99.6 ps
-Longest clock tree path, FF model       195.1 ps
-Minimum period in the SS model          795.0 ps              499.7 ps
-Minimum period in the FF model          516.6 ps              255.5 ps
+Mean arrival at SS                      256.9 ps              59.1 ps
+Mean arrival at TT                      188.2 ps              43.2 ps
+Mean arrival at FF                      150.0 ps              34.6 ps
+Arrival range at SS                     220.1 to 294.6 ps     52.5 to 66.9 ps
+Port register spread at SS              8.5 ps                0.9 ps
+Port register spread at FF              7.6 ps                0.9 ps
+Longest clock tree path, SS model       318.0 ps              101.0 ps
+Longest clock tree path, FF model       196.2 ps              69.0 ps
+Minimum period in the SS model          784.5 ps              519.9 ps
+Minimum period in the FF model          515.8 ps              264.6 ps
 ======================================= ===================== ==================
+
+The project's clock check bounds the register skew of ``clk`` at 53 ps at
+SS for the grade (Design Specification, section 8.2). It is not met on the
+layouts of releases 2.0, 2.1 and 2.2 (59, 57 and 59 ps), and each stands
+open in sign-off's pending list. Setup and hold are met on every path at
+every corner.
 
 10.3 Power and IR drop
 ----------------------
 
 Dynamic power rises with the clock, and the grade uses more LVT and SLVT
-cells (12.3% SLVT), which leak more. The figures are listed below, from the
+cells (10.8% SLVT), which leak more. The figures are listed below, from the
 grade's power check and sign-off on its final layout. The full power
 datasheet of the grade is "sddmm_engine 833 ps grade: Power". SRAM figures
 are estimates, because the macros' views are typical only.
@@ -462,22 +469,20 @@ are estimates, because the macros' views are typical only.
 ================================= ===================== ====================
 Figure                            Release 2.0           Release 1.1
 ================================= ===================== ====================
-Cell power at full load, TT       14.585 mW             12.613 mW
-Idle / full load, TT              9.0%                  9.0%
-Partial / full load, TT           33.9%                 34.6%
-Idle / full load, SS              12.3%                 11.1%
-Power of one copy, full load      37.65 mW (1.84 W/mm2) 33.2 mW (1.0)
-Power of 32 copies, full load     1.20 W                1.06 W (1.0)
+Cell power at full load, TT       14.686 mW             12.660 mW
+Idle / full load, TT              9.1%                  8.5%
+Partial / full load, TT           34.4%                 33.4%
+Idle / full load, SS              12.2%                 10.7%
+Power of one copy, full load      37.74 mW (1.84 W/mm2) 33.22 mW (1.62 W/mm2)
+Power of 32 copies, full load     1.21 W                1.06 W
 Static IR drop, VDD and VSS       2.43%, 2.34%          2.16%, 2.08%
 Drop left to the top, VDD and VSS 0.57%, 0.66%          0.84%, 0.92%
 SRAM power, each cycle            3.40, 1.70, 1.14 mW   3.0, 1.5, 1.0 mW
 ================================= ===================== ====================
 
 The SRAM figures are accesses in every cycle of the bank, replay and tag
-macros. The power of one copy and the IR drop are sign-off's, with the
-SRAMs at their typical views as in section 3.2, and the drop is that of the block
-with each rail fed at its seven M9 straps. The top's grid may add only the
-drop left to it, which is less than for release 1.1.
+macros. The power of one copy and the IR drop are sign-off's, analysed as in
+section 3.2, so the top's grid may add less drop than for release 1.1.
 
 10.4 What changes
 -----------------
@@ -489,11 +494,11 @@ Item                          What changed in 2.0
 ============================= ==================================================
 GDS, netlists, SPEF           a new synthesis, placement, clock tree and route
                               inside the same outline and pins
-Liberty, SS and FF            every arc, at 833 ps (release notes, section 3.2)
+Liberty, SS and FF            every arc, at 833 ps (Release Notes, section 4.2)
 SDC, both modes               the period of 833 ps and the reset and crossing
                               bounds of one period
 Scan chains                   8 chains of 897 or 898 flops on ``clk`` and one
-                              of 76 on ``reg_clk``, so shift patterns change
+                              of 79 on ``reg_clk``, so shift patterns change
 Port budgets                  the same shares of 833 ps (section 10.1)
 Power, IR drop                section 10.3
 Software                      none: the registers and their behaviour are 1.1's
@@ -515,122 +520,108 @@ items that change are listed below.
 Item                          What changed in 2.1
 ============================= ==================================================
 GDS, netlists, SPEF           a new placement, clock tree and route with 87
-                              spare clusters (1,227 cells), and 3,639 cells at
+                              spare clusters (1,227 cells), and 4,296 cells at
                               a higher threshold
-Liberty, SS and FF            every arc moved by a few picoseconds; the
-                              minimum period of ``clk`` is 817.9 ps at SS and
-                              509.5 ps at FF (795.0 and 516.6 ps in 2.0);
-                              ``scan_in[2]`` has no arc in the functional views
-SDC, both modes               unchanged
+Liberty, SS and FF            every arc; minimum period of ``clk`` 818.0 ps at
+                              SS and 513.1 ps at FF; no arc on ``scan_in[2]``
+SDC, both modes               same constraints, another reference register
 Scan chains                   8 chains of 919 or 920 flops on ``clk``, each
-                              with about 22 spare flops, and one of 76 on
+                              with about 22 spare flops, and one of 79 on
                               ``reg_clk``, so shift patterns change
 Power, IR drop                listed below
 Software                      none
 ============================= ==================================================
 
-The Liberty models of release 2.1 have no timing arcs on ``scan_in[2]``,
-so the top gets no setup or hold check on that port from them. Its chain
-starts at a spare flop, whose cluster gate has its functional enable tied
-low, so the flop has no clock in the functional mode. In shift the gate is
-open, but the sign-off timer still leaves the flop without a clock
-("Release 2.1: spare cells and leakage recovery", section 2.1). This is a
-limitation of release 2.1. Release 2.2 removes it by tying each cluster
-gate's enable high, so that every spare flop is clocked in both modes.
+The chain of ``scan_in[2]`` starts at a spare flop, whose cluster gate has
+its functional enable tied low, so the top gets no setup or hold check on
+that port from the models of release 2.1. Release 2.2 ties the enables high.
 
 The clock and power figures of release 2.1 are listed below, from its
-sign-off, its clock and power checks and its Liberty models.
+sign-off and its power check.
 
 ================================= ===================== ====================
 Figure                            Release 2.1           Release 2.0
 ================================= ===================== ====================
-``clk`` mean arrival at SS / FF   270.4 / 157.7 ps      257.6 / 150.3 ps
-Port register spread at SS / FF   15.1 / 10.3 ps        9.3 / 6.1 ps
-Cell power at full load, TT       15.026 mW             14.585 mW
-Idle / full load, TT              8.7%                  9.0%
-Idle / full load, SS              10.4%                 12.3%
-Cell leakage at full load, SS     0.190 mW              0.407 mW
-Power of one copy, full load      38.07 mW (1.86 W/mm2) 37.65 mW (1.84 W/mm2)
-Power of 32 copies, full load     1.22 W                1.20 W
-Static IR drop, VDD and VSS       2.44%, 2.34%          2.43%, 2.34%
-Drop left to the top, VDD and VSS 0.56%, 0.66%          0.57%, 0.66%
+``clk`` mean arrival at SS / FF   259.9 / 152.5 ps      256.9 / 150.0 ps
+Port register spread at SS / FF   8.5 / 7.1 ps          8.5 / 7.6 ps
+Cell power at full load, TT       14.927 mW             14.686 mW
+Idle / full load, TT              8.9%                  9.1%
+Idle / full load, SS              10.6%                 12.2%
+Cell leakage at full load, SS     0.200 mW              0.382 mW
+Power of one copy, full load      37.97 mW (1.85 W/mm2) 37.74 mW (1.84 W/mm2)
+Power of 32 copies, full load     1.22 W                1.21 W
+Static IR drop, VDD and VSS       2.43%, 2.34%          2.43%, 2.34%
+Drop left to the top, VDD and VSS 0.57%, 0.66%          0.57%, 0.66%
 ================================= ===================== ====================
 
 The power datasheet of release 2.1 is "sddmm_engine release 2.1: Power",
 with the SRAM figures of section 10.3 as estimates. A metal-only fix that
-uses the spares (release notes, section 2.1) changes the netlist and SPEF
+uses the spares (Release Notes, section 3.1) changes the netlist and SPEF
 and may change the scan chains, but not the LEF or the base layers.
 
-12 Release 2.2, metal-only ECO
-==============================
+12 Release 2.2, FILL_ERROR and clocked spares
+=============================================
 
 Release 2.2 replaces 2.1 on the chip without a change to the top's
-floorplan or routing to the block. It keeps every cell of 2.1 and re-cuts
-only the masks M1 to M5 and V1 to V4, and its LEF abstract is byte for byte
-2.1's. The port budgets, reset bounds and constraints are 2.0's (section
-10.1). ``make metal-views`` writes its views to ``build/metal/flow/views/``
-with the same names as before. The chip team must take the items below
-again.
+floorplan or routing to the block. It is a layout of its own, made with
+release 2.1's flow and settings on the FILL_ERROR sources and on 1.0's
+outline, pins and pin order, with each spare cluster's flop gate enable tied
+high, so that every spare flop is clocked in both modes. Its LEF abstract
+equals 2.1's byte for byte. Every other view is new, and its base layers
+differ from 2.1's. The port budgets, reset bounds and constraints are 2.0's
+(section 10.1). ``make metal-views`` writes its views to
+``build/metal/flow/views/``. The chip team must take the items below again.
 
 ============================= ==================================================
 Item                          What changed in 2.2
 ============================= ==================================================
-GDS                           the wires and vias of 183 nets on M1 to M5, inside
-                              the same outline; base layers and M6 to M9 as 2.1
-Netlists                      four spare cells of cluster 4 wired as STATUS[3],
-                              and the enables of the 87 spare cluster gates on
-                              TIEHI; no cell added, removed or resized
-SPEF                          new extraction of the ECO layout
-Liberty, SS and FF            setup and hold arcs on ``scan_in[2]``, which 2.1
-                              lacked; the shortest ``clk`` tree path 9.65 ps
-                              shorter at SS; the minimum period unchanged
-                              (release notes, section 1.5)
+GDS, netlists, SPEF           a new synthesis, placement, clock tree and route
+                              with the FILL_ERROR flag and 87 spare clusters
+                              (1,227 cells), inside the same outline and pins
+Liberty, SS and FF            every arc, with setup and hold on ``scan_in[2]``;
+                              minimum period of ``clk`` 817.9 ps at SS and
+                              498.1 ps at FF (Release Notes, section 2.3)
 SDC, both modes               same constraints and values; the port delays
                               name another reference register, the one whose
                               clock now arrives at the mean
-Scan chains                   the same 8 chains of 919 or 920 flops on ``clk``
-                              and one of 76 on ``reg_clk``, in the same order.
-                              The spare flops now capture in capture cycles,
-                              so the test patterns must be generated again
-                              from the 2.2 netlist
-Software                      STATUS[3] FILL_ERROR (interface specification,
+Scan chains                   8 chains of 919 or 920 flops on ``clk``, each
+                              with about 22 spare flops, and one of 79 on
+                              ``reg_clk``, in an order of their own. The spare
+                              flops now capture in capture cycles, so the test
+                              patterns must be generated again from the 2.2
+                              netlist
+Software                      STATUS[3] FILL_ERROR (Interface Specification,
                               section 6); earlier releases read 0 there
 Power                         clock power at full and partial load (below)
 ============================= ==================================================
 
 A driver can poll STATUS alone to notice a failed fill. FILL_ERROR is set
 with the FILL_ERRORS count and cleared by a write to FILL_ERRORS, so it
-equals (FILL_ERRORS != 0) at every read until the counter wraps. The
-interface specification now also states that ``score_data`` keeps the last
-score while ``score_valid`` is 0, which the hardware of earlier releases
-already does.
+equals (FILL_ERRORS != 0) at every read until the counter wraps.
 
-The die, core, signal pins, pin order, supply pins, clock tree cells and
-places, supply grid and the placement of every cell are 2.1's. The clock
-and power figures of release 2.2 are listed below, from its sign-off, its
-power check and the reports of its clock check with the spare flops left
-out ("Release 2.2: metal-only ECO on release 2.1", section 7).
+The clock and power figures of release 2.2 are listed below, from its
+sign-off and its power check.
 
 ================================= ===================== ====================
 Figure                            Release 2.2           Release 2.1
 ================================= ===================== ====================
-``clk`` mean arrival at SS / FF   270.5 / 157.7 ps      270.4 / 157.7 ps
-Port register spread at SS / FF   15.0 / 10.3 ps        15.1 / 10.3 ps
-Cell power at full load, TT       16.412 mW             15.026 mW
-Idle / full load, TT              8.0%                  8.7%
-Idle / full load, SS              9.5%                  10.4%
-Cell leakage at full load, SS     0.186 mW              0.190 mW
-Power of one copy, full load      39.19 mW (1.91 W/mm2) 38.07 mW (1.86 W/mm2)
-Power of 32 copies, full load     1.25 W                1.22 W
-Static IR drop, VDD and VSS       2.43%, 2.34%          2.44%, 2.34%
-Drop left to the top, VDD and VSS 0.57%, 0.66%          0.56%, 0.66%
+``clk`` mean arrival at SS / FF   257.6 / 150.3 ps      259.9 / 152.5 ps
+Port register spread at SS / FF   11.3 / 7.0 ps         8.5 / 7.1 ps
+Cell power at full load, TT       16.615 mW             14.927 mW
+Idle / full load, TT              7.8%                  8.9%
+Idle / full load, SS              9.8%                  10.6%
+Cell leakage at full load, SS     0.261 mW              0.200 mW
+Power of one copy, full load      39.38 mW (1.92 W/mm2) 37.97 mW (1.85 W/mm2)
+Power of 32 copies, full load     1.26 W                1.22 W
+Static IR drop, VDD and VSS       2.43%, 2.34%          2.43%, 2.34%
+Drop left to the top, VDD and VSS 0.57%, 0.66%          0.57%, 0.66%
 ================================= ===================== ====================
 
-The power datasheet of release 2.2 is "sddmm_engine release 2.2: Power",
-with the SRAM figures of section 10.3 as estimates. Full-load power rises
-by about 1.1 mW in sign-off because the spare flops and their cluster gates
-now switch with the miss and lanes branches. The spare cells left for a
-later metal-only fix are 1,223 of 1,227 (release notes, section 1.4).
+The power datasheet of release 2.2 is "sddmm_engine release 2.2: Power".
+Full-load power rises by about 1.4 mW in sign-off, 1.0 mW of it clock power
+in the power check, because the spare flops and their cluster gates now
+switch with the miss and lanes branches. No spare cell is used, so all
+1,227 are left for a later metal-only fix.
 
 13 Release 3.0, the 256-line derivative
 =======================================
@@ -653,12 +644,12 @@ The rules of section 2.1 apply, so a copy may be mirrored but not turned by
 ================================ ======================== ========================
 Figure                           Release 3.0              Releases 1.0 to 2.2
 ================================ ======================== ========================
-Outline                          210.114 x 150.660 um     168.966 x 121.23 um
-Area                             31,655.8 um2             20,484 um2
-Core                             207.954 x 148.500 um     166.806 x 119.07 um
+Outline                          209.952 x 150.660 um     169.020 x 121.230 um
+Area                             31,631.4 um2             20,490.3 um2
+Core                             207.792 x 148.500 um     166.860 x 119.070 um
 ================================ ======================== ========================
 
-The signal pins keep the sides of the design specification, section 6.3,
+The signal pins keep the sides of the Design Specification, section 6.3,
 and the shape, layers, tracks and spacing of section 2.2 (M5 on the north
 and south edges, M4 on the east and west edges). Every group has moved, as
 listed below in distances along the edge from the lower left corner.
@@ -666,21 +657,23 @@ listed below in distances along the edge from the lower left corner.
 ========================== ===== ===== ===== ==================== ====================
 Pins                       Count Edge  Layer Release 3.0 (um)     Releases (um)
 ========================== ===== ===== ===== ==================== ====================
-AXI read (``axi_*``)       309   north M5    x = 34.38 to 63.95   x = 17.87 to 67.50
-Source rows (``src_*``)    258   north M5    x = 166.19 to 207.66 x = 112.04 to 154.19
-Edge stream (``edge_*``)   66    west  M4    y = 29.68 to 44.27   y = 13.55 to 33.23
-Score stream (``score_*``) 66    east  M4    y = 14.70 to 30.54   y = 4.33 to 17.48
-Register port (``reg_*``)  75    south M5    x = 25.16 to 46.09   x = 22.48 to 43.31
-clk and rst_n              2     south M5    x = 84.11 to 84.20   x = 67.60 to 67.69
-scan_in[0] to scan_in[2]   3     south M5    x = 0.78 to 0.97     x = 0.78 to 1.55,
-                                                                  all nine
-scan_in[3] to scan_in[8]   6     south M5    x = 208.43 to 209.29
-scan_en                    1     south M5    x = 115.88           x = 8.36
-scan_out[0] to scan_out[8] 9     south M5    x = 93.80 to 94.96   x = 73.93 to 79.60
+AXI read (``axi_*``)       309   north M5    x = 34.38 to 63.95   x = 17.87 to 78.06
+Source rows (``src_*``)    258   north M5    x = 166.00 to 207.56 x = 112.52 to 153.90
+Edge stream (``edge_*``)   66    west  M4    y = 29.58 to 43.79   y = 13.07 to 29.96
+Score stream (``score_*``) 66    east  M4    y = 19.69 to 35.05   y = 7.88 to 25.07
+Register port (``reg_*``)  75    south M5    x = 23.92 to 45.42   x = 21.32 to 44.36
+clk and rst_n              2     south M5    x = 84.01 to 84.11   x = 67.69 to 67.79
+scan_in[0] to scan_in[4]   5     south M5    x = 0.78 to 1.16     x = 0.78 to 1.36
+                                                                  (scan_in[0] to [6])
+scan_in[5] to scan_in[8]   4     south M5    x = 208.62 to 209.10 x = 168.11 to 168.20
+                                                                  (scan_in[7], [8])
+scan_en                    1     south M5    x = 115.40           x = 101.77
+scan_out[0] to scan_out[8] 9     south M5    x = 92.36 to 93.52   x = 83.72 to 85.55
 ========================== ===== ===== ===== ==================== ====================
 
 The source row pins now fill the north-east 44 um of the north edge, and
-the scan inputs are split between the two southern corners.
+the scan inputs are split between the two southern corners, as in the
+releases.
 
 13.2 Supply pins and IR drop
 ----------------------------
@@ -700,18 +693,18 @@ VDD       9        1.6 um     8.88 + 24 k to 10.48 + 24 k  1.071 to 149.589
 
 The static drop was analysed by sign-off as in section 3.2, with each rail
 fed at its M9 straps and the SRAMs at the estimated powers of section 13.3.
-The figures, from the recorded sign-off of the layout of commit d9da2f9, are
-listed below.
+The figures, from the sign-off of the layout of commit 9354957, are listed
+below.
 
 ================================== ==================================================
 Figure                             Value
 ================================== ==================================================
-Power of one copy at full load     51.3 mW, 1.62 W per mm2
-Power of 32 copies at full load    1.64 W
-VDD drop in the block              2.81%
-VSS drop in the block              2.77%
-VDD drop left to the top           0.19%
-VSS drop left to the top           0.23%
+Power of one copy at full load     51.1 mW, 1.61 W per mm2
+Power of 32 copies at full load    1.63 W
+VDD drop in the block              2.79%
+VSS drop in the block              2.76%
+VDD drop left to the top           0.21%
+VSS drop left to the top           0.24%
 ================================== ==================================================
 
 13.3 Macros
@@ -719,7 +712,7 @@ VSS drop left to the top           0.23%
 
 The seven SRAM macros are listed below with the power of an access in every
 cycle of 943 ps, which the power datasheet "sddmm_engine release 3.0:
-Power" (section 3) and the IR analysis take from the design specification
+Power" (section 3) and the IR analysis take from the Design Specification
 of the derivative (section 2). These powers are estimates, because the kit's
 SRAM views are typical only.
 
@@ -737,11 +730,11 @@ fakeregfile_64x64  1     ``u_replay_queue.u_replay.u_macro``  8.36 x 28.0  1.50
 ----------------------------
 
 The clocks, modes and resets are those of sections 4.1 and 5, and each
-reset's minimum length is 40 ns (interface specification, section 8.3).
-The clock figures of the final layout of commit d9da2f9 are listed below,
-from the project's clock check with extracted parasitics and from the
-Liberty models. Register skew, without the setup uncertainty, is bounded at
-64 ps by the derivative's design specification (section 4), and the port
+reset's minimum length is 40 ns (Interface Specification, section 8.3).
+The clock figures of the layout of commit 9354957 are listed below, from
+the project's clock check with extracted parasitics and from the Liberty
+models. Register skew, without the setup uncertainty, is bounded at 64 ps
+by the derivative's Design Specification (section 4), and the port
 registers at 5% of the period (47 ps) from the mean arrival. The tag macro
 rows give each macro's clock pin against the mean of the miss entries'
 registers. The 142 spare flops are left out, because the timer passes no
@@ -750,18 +743,18 @@ clock edge through their cluster gates, whose enables are tied high.
 ======================================= ===================== ==================
 Figure                                  clk                   reg_clk
 ======================================= ===================== ==================
-Mean arrival at SS                      276.0 ps              85.0 ps
-Mean arrival at FF                      160.7 ps              51.0 ps
-Arrival range at SS                     239.5 to 309.9 ps     75.8 to 94.1 ps
-Arrival range at FF                     137.9 to 182.8 ps     46.0 to 56.2 ps
-Register skew at SS (bound 64 ps)       61.3 ps               6.8 ps
-Register skew at FF                     40.7 ps               4.4 ps
-Port register offset at SS              +6.6 ps               -1.7 ps
-Port register offset at FF              +8.8 ps               +1.0 ps
-Tag macros at SS (bound 64 ps)          +33.9 and +34.2 ps
-Tag macros at FF                        +20.1 and +20.7 ps
-Minimum period in the SS model          875.5 ps              663.8 ps
-Minimum period in the FF model          565.2 ps              341.2 ps
+Mean arrival at SS                      267.6 ps              72.4 ps
+Mean arrival at FF                      156.3 ps              40.8 ps
+Arrival range at SS                     228.5 to 301.7 ps     64.6 to 80.2 ps
+Arrival range at FF                     133.7 to 179.3 ps     36.3 to 45.2 ps
+Register skew at SS (bound 64 ps)       62.0 ps               6.8 ps
+Register skew at FF                     40.6 ps               4.6 ps
+Port register offset at SS              +7.7 ps               -1.4 ps
+Port register offset at FF              +9.4 ps               -1.2 ps
+Tag macros at SS (bound 64 ps)          +32.8 and +34.0 ps
+Tag macros at FF                        +17.8 and +19.3 ps
+Minimum period in the SS model          882.9 ps              576.0 ps
+Minimum period in the FF model          552.8 ps              286.7 ps
 ======================================= ===================== ==================
 
 The nine chains keep the ports and clocks of section 7, with the lengths
@@ -773,7 +766,7 @@ Chain     Clock     Flops      Data from scan_in to scan_out
 ========= ========= ========== ===================================
 0 to 6    clk       956 each   not inverted
 7         clk       957        inverted
-8         reg_clk   76         not inverted
+8         reg_clk   79         inverted
 ========= ========= ========== ===================================
 
 13.5 Cache at the ports and registers
@@ -781,7 +774,7 @@ Chain     Clock     Flops      Data from scan_in to scan_out
 
 The register map and the programming of section 6 are those of release 2.2,
 with BUSY_CYCLES at 0x0E and STATUS[3] FILL_ERROR. The cache behind the AXI
-port is given in the derivative's copy of the interface specification,
+port is given in the derivative's copy of the Interface Specification,
 section 7.1, which ``make lines-source`` writes. It differs from the
 releases' as listed below.
 
@@ -800,16 +793,17 @@ Valid bits cleared by a flush    256                        128
 A layer whose destinations fall at most two to a set fetches each row once
 between flushes, up to 256 rows. A third destination of one set replaces
 one of the other two under the released LRU rule, so a set shared by three
-rows and visited by k sources in turn can cost up to 3k bursts (design
-specification of the derivative, section 1). The bench figures recorded by
-the sign-off of the layout of commit d9da2f9 show this. After 256 destinations two to a set were fetched once, 481
-further edges to them all hit with no burst, at 8.069 cycles per edge.
-After a flush of the full cache, the same rows cost 256 bursts, one each.
+rows and visited by k sources in turn can cost up to 3k bursts (Design
+Specification of the derivative, section 1). The bench of the sign-off of
+commit 9354957 shows this. After 256 destinations two to a set were fetched
+once, 481 further edges to them all hit with no burst, at 8.064 cycles per
+edge. After a flush of the full cache, the same rows cost 256 bursts, one
+each.
 
 A flush clears all 256 valid bits together, in the ``clk`` cycle in which it
 completes, as the releases clear their 128. It still waits for every score
 to leave and every miss entry to be freed, and one with no traffic finishes
-within a few ``clk`` cycles (interface specification, section 7.2).
+within a few ``clk`` cycles (Interface Specification, section 7.2).
 
 13.6 Views
 ----------
@@ -826,15 +820,13 @@ It requires setup and hold arcs on every data and scan input in both
 Liberty models and a clock-to-output arc on every output. The resets have
 setup arcs only, because they are asserted asynchronously and the
 functional constraints cut their hold. ``scan_en`` has no arc, because the
-models hold it at 0 (section 8.1). Release 2.1's models lacked the arcs of
-``scan_in[2]`` (section 11), whereas the derivative's have setup and hold on
-all nine scan inputs. The results on the final layout of commit d9da2f9 are
-listed below.
+models hold it at 0 (section 8.1). The results on the layout of commit
+9354957 are listed below.
 
 ================================ ===============================================
 Check                            Result
 ================================ ===============================================
-LEF outline and pins             210.114 x 150.66 um, 797 pins and 813 pin
+LEF outline and pins             209.952 x 150.66 um, 797 pins and 813 pin
                                  rectangles identical to the DEF's
 LEF obstructions                 the whole outline on M1 to M9 and on the six
                                  threshold implant layers
@@ -842,7 +834,7 @@ Liberty inputs, SS and FF        639, of which 636 with setup and hold,
                                  ``rst_n`` and ``reg_rst_n`` with setup only,
                                  ``scan_en`` with none
 Liberty outputs, SS and FF       154 of 154 with a clock-to-output arc
-Netlist                          795 ports, 39,819 instances and 41,604 nets,
+Netlist                          795 ports, 39,902 instances and 41,697 nets,
                                  equal to the DEF's
 ================================ ===============================================
 
@@ -861,16 +853,16 @@ connections must be made for it.
 ---------------------
 
 The rules of section 2.1 apply. The outline is listed below against that of
-release 3.0. The cells start at 66.2% of the core instead of the
+release 3.0. The cells start at 66.1% of the core instead of the
 specification's 54%, because the die was shrunk around release 3.0's cells
 and macros to save area on each of the accelerator's 32 copies.
 
 ================================ ======================== ========================
 Figure                           Release 4.0              Release 3.0
 ================================ ======================== ========================
-Outline                          190.404 x 136.620 um     210.114 x 150.660 um
-Area                             26,013.0 um2             31,655.8 um2
-Core                             188.244 x 134.460 um     207.954 x 148.500 um
+Outline                          190.404 x 136.620 um     209.952 x 150.660 um
+Area                             26,013.0 um2             31,631.4 um2
+Core                             188.244 x 134.460 um     207.792 x 148.500 um
 ================================ ======================== ========================
 
 The signal pins keep the sides, layers, shapes and order of section 13.1.
@@ -881,15 +873,15 @@ below.
 Pins                       Count Edge  Layer Release 4.0 (um)     Release 3.0 (um)
 ========================== ===== ===== ===== ==================== ====================
 AXI read (``axi_*``)       309   north M5    x = 34.38 to 63.95   x = 34.38 to 63.95
-Source rows (``src_*``)    258   north M5    x = 126.44 to 152.94 x = 166.19 to 207.66
-Edge stream (``edge_*``)   66    west  M4    y = 14.70 to 41.10   y = 29.68 to 44.27
-Score stream (``score_*``) 66    east  M4    y = 12.49 to 27.47   y = 14.70 to 30.54
-Register port (``reg_*``)  75    south M5    x = 21.23 to 41.39   x = 25.16 to 46.09
-clk and rst_n              2     south M5    x = 76.24 to 76.81   x = 84.11 to 84.20
-scan_in[0] to scan_in[8]   9     south M5    x = 0.78 to 1.55     x = 0.78 to 0.97 and
-                                                                  208.43 to 209.29
-scan_en                    1     south M5    x = 98.22            x = 115.88
-scan_out[0] to scan_out[8] 9     south M5    x = 76.33 to 77.29   x = 93.80 to 94.96
+Source rows (``src_*``)    258   north M5    x = 126.44 to 153.23 x = 166.00 to 207.56
+Edge stream (``edge_*``)   66    west  M4    y = 14.32 to 37.93   y = 29.58 to 43.79
+Score stream (``score_*``) 66    east  M4    y = 10.67 to 29.68   y = 19.69 to 35.05
+Register port (``reg_*``)  75    south M5    x = 14.60 to 37.26   x = 23.92 to 45.42
+clk and rst_n              2     south M5    x = 76.24 to 76.33   x = 84.01 to 84.11
+scan_in[0] to scan_in[8]   9     south M5    x = 0.78 to 1.55     x = 0.78 to 1.16 and
+                                                                  208.62 to 209.10
+scan_en                    1     south M5    x = 99.56            x = 115.40
+scan_out[0] to scan_out[8] 9     south M5    x = 79.60 to 80.75   x = 92.36 to 93.52
 ========================== ===== ===== ===== ==================== ====================
 
 The source row pins stand over the channel between banks 2 and 3, where
@@ -912,14 +904,16 @@ VDD       15       1.6 um     8.88 + 12 k to 10.48 + 12 k, 1.071 to 135.549
                               k from 0 to 14
 ========= ======== ========== ============================ ==================
 
+The last VSS strap (k = 15) reaches y = 135.88 um.
+
 The static drop, analysed by sign-off with each rail fed at its M9 straps
 and the SRAMs at the estimated powers of section 13.3, is listed below from
-the recorded sign-off of the layout of commit ec83853.
+the sign-off of the layout of commit 9354957.
 
 ================================== ==================================================
 Figure                             Value
 ================================== ==================================================
-Power of one copy at full load     50.9 mW, 1.96 W per mm2
+Power of one copy at full load     51.0 mW, 1.96 W per mm2
 Power of 32 copies at full load    1.63 W
 VDD drop in the block              1.68%
 VSS drop in the block              1.64%
@@ -934,24 +928,25 @@ Power".
 14.3 Clocks and scan
 --------------------
 
-The clock figures of the final layout of commit ec83853 are listed below,
-from the project's clock check with extracted parasitics. The register skew
+The clock figures of the layout of commit 9354957 are listed below, from
+the project's clock check with extracted parasitics. The register skew
 bound stays 64 ps, because the miss path leaves 85 ps with ideal clocks on
-this floorplan (design specification of the compact derivative, section 4).
+this floorplan (Design Specification of the compact derivative, section 4).
+The 94 clock pins behind spare gates tied open are left out.
 
 ======================================= ===================== ==================
 Figure                                  clk                   reg_clk
 ======================================= ===================== ==================
-Mean arrival of port registers at SS    269.6 ps              90.2 ps
-Mean arrival of port registers at FF    156.4 ps              54.8 ps
-Arrival range at SS                     233.4 to 301.5 ps     80.8 to 99.2 ps
-Arrival range at FF                     134.5 to 177.1 ps     48.5 to 60.6 ps
-Register skew at SS (bound 64 ps)       59.1 ps               7.0 ps
-Register skew at FF                     38.6 ps               4.9 ps
-Port register offset at SS              -7.7 ps               -1.7 ps
-Port register offset at FF              +7.7 ps               -2.2 ps
-Tag macros at SS (bound 64 ps)          +24 ps each
-Tag macros at FF                        +13 ps each
+Mean arrival of port registers at SS    258.3 ps              93.6 ps
+Mean arrival of port registers at FF    150.6 ps              57.2 ps
+Arrival range at SS                     221.6 to 293.2 ps     83.1 to 103.2 ps
+Arrival range at FF                     129.5 to 170.0 ps     50.6 to 62.7 ps
+Register skew at SS (bound 64 ps)       57.3 ps               7.8 ps
+Register skew at FF                     34.2 ps               5.0 ps
+Port register offset at SS              -6.8 ps               -2.7 ps
+Port register offset at FF              -7.1 ps               -2.3 ps
+Tag macros at SS (bound 64 ps)          +14.6 and +15.4 ps
+Tag macros at FF                        +7.0 and +7.9 ps
 ======================================= ===================== ==================
 
 The nine chains keep the ports and clocks of section 7, with the lengths
@@ -963,7 +958,7 @@ Chain     Clock     Flops      Data from scan_in to scan_out
 ========= ========= ========== ===================================
 0 to 6    clk       950 each   not inverted
 7         clk       951        inverted
-8         reg_clk   76         not inverted
+8         reg_clk   79         inverted
 ========= ========= ========== ===================================
 
 14.4 Views
@@ -975,11 +970,12 @@ compact-shift-models`` adds Liberty models of the shift mode at SS and FF
 (``sddmm_engine_ss_shift.lib`` and ``sddmm_engine_ff_shift.lib``), each
 written in a session that holds only its corner. The functional models hold
 ``scan_en`` at 0 and give it no arc, as in release 3.0. The shift models
-leave it free, so that a chip can time its scan shift through the macro.
-``scan_en`` must then meet setup and hold at ``clk`` and ``reg_clk`` like
-any data input, and its hold at SS reaches about 240 ps after the clock
-pin. ``make compact-check-views`` checks all six timing and layout views,
-with the results listed below on the final layout of commit ec83853.
+are written from the shift constraints as they stand (section 7), so that a
+chip can time its scan shift through the macro. ``scan_en`` has setup and
+hold arcs from both clocks there, and its hold at SS reaches about 200 ps
+after the ``clk`` pin. ``make compact-check-views`` checks all six timing
+and layout views, with the results listed below on the layout of commit
+9354957.
 
 ================================ ===============================================
 Check                            Result
@@ -996,15 +992,16 @@ Shift models, SS and FF          ``scan_en`` with setup and hold from both
                                  clock-to-output arcs, each chain's input and
                                  output on one clock, every scan output faster
                                  in the FF model than in the SS model
-Netlist                          795 ports, 39,451 instances and 41,446 nets,
+Netlist                          795 ports, 39,267 instances and 41,272 nets,
                                  equal to the DEF's
 ================================ ===============================================
 
 15 Release 4.1, the power recovery
 ==================================
 
-Release 4.1 is release 4.0 with 9.0% less standard-cell power at full load
-("sddmm_engine release 4.1: Design Specification of the power recovery").
+Release 4.1 is release 4.0 with less standard-cell power at full load, with
+a goal of 90% of 4.0's ("sddmm_engine release 4.1: Design Specification of
+the power recovery").
 It keeps 4.0's function, ports, registers, resets, scan chains, die, pins,
 power grid and supply pins, so it drops into 4.0's place. Only the clock
 tree, the cell sizes and flavours and the routing differ, and with them the
@@ -1026,19 +1023,20 @@ and inversion, but the test patterns must be generated from the 4.1 netlist.
 15.2 Clocks
 -----------
 
-The clock tree is smaller and about 10 ps later at SS. The figures of the
-final layout of release 4.1 are listed below beside 4.0's, from the clock
-check with extracted parasitics.
+The figures are listed below, from the clock check with extracted
+parasitics and sign-off's clock slew. Release 4.1's come from its layout of
+commit 30070dc, built before the repairs, as its checks on the layout of
+commit 9354957 have not ended.
 
 ======================================= ===================== =====================
 Figure (``clk``)                        Release 4.1           Release 4.0
 ======================================= ===================== =====================
-Mean arrival of port registers at SS    279.3 ps              269.6 ps
-Mean arrival of port registers at FF    154.9 ps              156.4 ps
-Arrival range at SS                     241.5 to 312.9 ps     233.4 to 301.5 ps
-Register skew at SS / FF (bound 64 ps)  62.0 / 38.5 ps        59.1 / 38.6 ps
-Port register offset at SS / FF         +8.4 / +9.7 ps        -7.7 / +7.7 ps
-Clock pin slew at TT (bar 60 ps)        46.8 ps               41.0 ps
+Mean arrival of port registers at SS    279.3 ps              258.3 ps
+Mean arrival of port registers at FF    154.9 ps              150.6 ps
+Arrival range at SS                     241.5 to 312.9 ps     221.6 to 293.2 ps
+Register skew at SS / FF (bound 64 ps)  62.0 / 38.5 ps        57.3 / 34.2 ps
+Port register offset at SS / FF         +8.4 / +9.7 ps        -6.8 / -7.1 ps
+Clock pin slew at TT (bar 60 ps)        46.8 ps               38.4 ps
 ======================================= ===================== =====================
 
 A top that balanced its clock to 4.0's views must take the new latency from
@@ -1050,16 +1048,18 @@ the port budget; they are idle until an ECO uses them.
 ----------
 
 The power of one copy is listed below, in the full-load window of the
-workload run at TT, from the project's power check and the recorded
-sign-off of release 4.1. The SRAM figures are the estimates of section 13.3.
+workload run at TT, from the project's power check and sign-off on the
+layouts named in section 15.2. Release 4.0's power of cells and SRAMs is
+that of sign-off with the configuration of release 4.1. The SRAM figures
+are the estimates of section 13.3.
 
 ================================== ====================== ======================
 Figure                             Release 4.1            Release 4.0
 ================================== ====================== ======================
-Cells at full load, TT             13.186 mW              14.495 mW
-Cells at full load, SS / FF        10.842 / 17.109 mW     12.010 / 18.905 mW
+Cells at full load, TT             13.186 mW              14.548 mW
+Cells at full load, SS / FF        10.842 / 17.109 mW     12.014 / 18.978 mW
 Cells and SRAMs at full load, TT   50.7 mW (sign-off)     52.0 mW (sign-off)
 32 copies at full load             1.62 W                 1.66 W
-Idle / partial of full load, TT    5.2% / 30.3%           6.1% / 30.8%
+Idle / partial of full load, TT    5.2% / 30.3%           6.0% / 30.6%
 Static drop, VDD / VSS             1.76% / 1.72%          1.68% / 1.64%
 ================================== ====================== ======================
