@@ -101,6 +101,8 @@ compact-power-lef:
 compact-power-lef-faults:
 	@mkdir -p $(POWER)/faults
 	@sed -f $(POWER_LEF_CASE) $(POWER_FLOW)/views/$(DESIGN).lef > $(POWER)/faults/pin_moved.lef
+	@! cmp -s $(POWER_FLOW)/views/$(DESIGN).lef $(POWER)/faults/pin_moved.lef \
+	    || { echo "power_lef_pin_moved: the case changes nothing in the LEF"; exit 1; }
 	@expect=$$(sed -n '1s/^# expect: //p' $(POWER_LEF_CASE)); \
 	    $(POWER_COMPARE_LEF) --lef $(POWER)/faults/pin_moved.lef > $(POWER)/faults/lef.txt 2>&1; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "power_lef_pin_moved: the check gave exit $$status"; exit 1; fi; \
