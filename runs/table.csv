@@ -92,3 +92,11 @@ compact_power_run6,final,-40.2,-60.9,7.9,20,0,,,"release 4.1 run 6: control stri
 compact_power_run7,final,11.7,0.0,6.7,15,0,39572,5909,"release 4.1 run 7 = layout of 75b23db: control strip held through the flow's repairs; 13.186 mW (-9.0%), skew 62 ps, strip 82.6 ps and miss path 95.2 ps with ideal clocks"
 compact_power_signoff,signoff,21.4,0.0,7.4,15,0,39572,5909,"75b23db: signoff run --record: 27 passed, goals open (cell_power_mw 13.070 against 12.947 mW); IR 1.76/1.72%; own checks pass but power (open, listed); 31 fault cases detected"
 release_4_1_clean,signoff,21.4,0.0,7.4,15,0,39572,5909,"clean make signoff of 30070dc (95 min 5 s; exit 0): 1.0 to 2.2 OPEN as listed, 3.0 and 4.0 PASS, 4.1 OPEN (goals: cell power 13.070 against 12.947 mW); 1.0 to 4.0 byte-identical to d0490a8, 4.1 to 75b23db; release 4.1 declared"
+repairs_1_0,final,58.5,0.0,7.7,2,0,34399,5393,"clean make signoff of 57d5df9: release 1.0; sign-off OPEN, setup SS func 64.8 ps, shift 254.2 ps"
+repairs_1_1,final,43.0,0.0,7.6,7,0,34029,5365,"clean make signoff of 57d5df9: release 1.1, a layout of its own; sign-off OPEN, setup SS func 44.9 ps, shift 308.5 ps"
+repairs_2_0,final,48.5,0.0,7.9,7,0,34583,5407,"clean make signoff of 57d5df9: release 2.0; sign-off OPEN, setup SS func 54.2 ps, shift 169.9 ps"
+repairs_2_1,final,-74.5,-9781.1,6.8,11,0,36339,5644,"clean make signoff of 57d5df9: release 2.1; flow setup is scan_en into RVT test enables in the flow's own view; sign-off OPEN, setup SS func 17.9 ps, shift 193.6 ps"
+repairs_2_2,final,-27.8,-646.1,8.2,6,0,38450,5874,"clean make signoff of 57d5df9: release 2.2, a layout of its own; flow setup as 2.1's; sign-off OPEN, setup SS func 18.5 ps, shift 219.3 ps"
+repairs_3_0,final,60.1,0.0,7.3,2,0,39895,6042,"clean make signoff of 57d5df9: release 3.0; sign-off OPEN, setup SS func 67.4 ps, shift 265.2 ps"
+repairs_4_0,final,50.1,0.0,8.7,20,0,39260,5971,"clean make signoff of 57d5df9: release 4.0; sign-off OPEN, setup SS func 56.2 ps, shift 258.4 ps"
+repairs_4_1,final,7.3,0.0,8.1,18,0,39300,5888,"clean make signoff of 57d5df9: release 4.1; sign-off OPEN, setup SS func 18.5 ps, shift 259.7 ps"
