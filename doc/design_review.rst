@@ -357,10 +357,10 @@ into that specification and the test or run that covers each.
 ID      Severity   Failing case                                     Fix                                            Covered by
 ======= ========== ================================================ ============================================== ==============================================
 PR-01   serious    A goal on sign-off's ``power_mw`` at 4.0's       The configuration sets the power window to the Sign-off's goals check of release 4.1
-                   figure less 10% of its cell part reads the mean  full-load window that the workload run prints  (``cell_power_mw``, 13.070 against
-                   over the whole workload run with the SRAMs'      and puts the goal on ``power_mw -              12.947 mW, listed in ``signoff/pending``)
+                   figure less 10% of its cell part reads the mean  full-load window that the workload run prints  (``cell_power_mw``, 13.140 against
+                   over the whole workload run with the SRAMs'      and puts the goal on ``power_mw -              12.992 mW, listed in ``signoff/pending``)
                    estimates, so a release that meets the window's  macro_power_mw`` at 90% of 4.0's same figure   and the specification, section 5
-                   figure can fail it, or pass with less saving     in that window (14.386 mW, so 12.947 mW)
+                   figure can fail it, or pass with less saving     in that window (14.436 mW, so 12.992 mW)
 PR-02   serious    4.0 sizes every leaf towards the clock's mean up The leaf rule becomes the smallest size that   The clock check on 4.1's final layout (62 ps
                    to BUFx24 at the clock step and again in the     keeps every register and SRAM clock pin        at SS, 64 ps bound) and the power check on
                    ECO step, so a saving judged at global route is  within a span of 24.5 ps, at both steps, and   it, in "Release 4.1: full-load power
@@ -371,11 +371,11 @@ PR-03   moderate   Placement settings could change while CI adds    Release 4.1 
                    netlist could land without its proof, floorplan  placement differs from 4.0's                   CI log of ``make compact-ci``
                    check and early sign-off
 PR-04   moderate   A bar of 13.05 mW passes a 9.98% saving, and SS  The bar is 90% of 4.0's figure from the same   The power check's cases
-                   and FF were only reported, so no corner could    check (13.045 mW), and SS and FF fail above    ``power_reference_tt``, ``_ss`` and ``_ff``,
+                   and FF were only reported, so no corner could    check (13.093 mW), and SS and FF fail above    ``power_reference_tt``, ``_ss`` and ``_ff``,
                    fail its bar                                     4.0's own figures                              each seen to fail, in ``make
                                                                                                                    compact-power-check-faults``
 PR-05   serious    The skew bound and the spares' reach rest on     The recovery leaves the control strip's paths  ``make compact-power-ideal`` on 4.1's final
-                   the miss path's and the control strip's slack    alone and holds their logic through the flow's layout (82.6 ps on the strip, 95.2 ps on the
+                   the miss path's and the control strip's slack    alone and holds their logic through the flow's layout (77.2 ps on the strip, 81.2 ps on the
                    with ideal clocks. Downsizing to a small margin  repairs, so both keep 64 ps with ideal clocks  miss path), with the case
                    could take the miss path to about 40 ps while                                                   ``power_ideal_miss_low`` seen to fail, and
                    the clock check still passes                                                                    the spares' reach check

@@ -19,7 +19,7 @@ at FF, in the functional and scan shift modes.
 What is seen at the ports and registers is specified in the Interface
 Specification, which these notes cite rather than repeat. Figures that
 follow the layout stand in one table per topic. Unless a table says
-otherwise, they come from the layouts of commit 9354957, the project's own
+otherwise, they come from the layouts of commit 57d5df9, the project's own
 checks on them and the sign-off of that commit's clean ``make signoff``, and
 they are refreshed with each final layout. The other figures are fixed by
 the specifications and the constraints.
@@ -345,7 +345,7 @@ holds the ``scan_en`` delays and false paths of section 7.
 8.2 Checks
 ----------
 
-The views of the layout of commit 9354957 were checked as listed below,
+The views of the layout of commit 57d5df9 were checked as listed below,
 with the LEF and netlists read as text, the GDS read by KLayout and the
 constraints read by sign-off on the routed netlist.
 
@@ -693,7 +693,7 @@ VDD       9        1.6 um     8.88 + 24 k to 10.48 + 24 k  1.071 to 149.589
 
 The static drop was analysed by sign-off as in section 3.2, with each rail
 fed at its M9 straps and the SRAMs at the estimated powers of section 13.3.
-The figures, from the sign-off of the layout of commit 9354957, are listed
+The figures, from the sign-off of the layout of commit 57d5df9, are listed
 below.
 
 ================================== ==================================================
@@ -731,7 +731,7 @@ fakeregfile_64x64  1     ``u_replay_queue.u_replay.u_macro``  8.36 x 28.0  1.50
 
 The clocks, modes and resets are those of sections 4.1 and 5, and each
 reset's minimum length is 40 ns (Interface Specification, section 8.3).
-The clock figures of the layout of commit 9354957 are listed below, from
+The clock figures of the layout of commit 57d5df9 are listed below, from
 the project's clock check with extracted parasitics and from the Liberty
 models. Register skew, without the setup uncertainty, is bounded at 64 ps
 by the derivative's Design Specification (section 4), and the port
@@ -795,7 +795,7 @@ between flushes, up to 256 rows. A third destination of one set replaces
 one of the other two under the released LRU rule, so a set shared by three
 rows and visited by k sources in turn can cost up to 3k bursts (Design
 Specification of the derivative, section 1). The bench of the sign-off of
-commit 9354957 shows this. After 256 destinations two to a set were fetched
+commit 57d5df9 shows this. After 256 destinations two to a set were fetched
 once, 481 further edges to them all hit with no burst, at 8.064 cycles per
 edge. After a flush of the full cache, the same rows cost 256 bursts, one
 each.
@@ -821,7 +821,7 @@ Liberty models and a clock-to-output arc on every output. The resets have
 setup arcs only, because they are asserted asynchronously and the
 functional constraints cut their hold. ``scan_en`` has no arc, because the
 models hold it at 0 (section 8.1). The results on the layout of commit
-9354957 are listed below.
+57d5df9 are listed below.
 
 ================================ ===============================================
 Check                            Result
@@ -908,7 +908,7 @@ The last VSS strap (k = 15) reaches y = 135.88 um.
 
 The static drop, analysed by sign-off with each rail fed at its M9 straps
 and the SRAMs at the estimated powers of section 13.3, is listed below from
-the sign-off of the layout of commit 9354957.
+the sign-off of the layout of commit 57d5df9.
 
 ================================== ==================================================
 Figure                             Value
@@ -928,7 +928,7 @@ Power".
 14.3 Clocks and scan
 --------------------
 
-The clock figures of the layout of commit 9354957 are listed below, from
+The clock figures of the layout of commit 57d5df9 are listed below, from
 the project's clock check with extracted parasitics. The register skew
 bound stays 64 ps, because the miss path leaves 85 ps with ideal clocks on
 this floorplan (Design Specification of the compact derivative, section 4).
@@ -975,7 +975,7 @@ chip can time its scan shift through the macro. ``scan_en`` has setup and
 hold arcs from both clocks there, and its hold at SS reaches about 200 ps
 after the ``clk`` pin. ``make compact-check-views`` checks all six timing
 and layout views, with the results listed below on the layout of commit
-9354957.
+57d5df9.
 
 ================================ ===============================================
 Check                            Result
@@ -1024,25 +1024,23 @@ and inversion, but the test patterns must be generated from the 4.1 netlist.
 -----------
 
 The figures are listed below, from the clock check with extracted
-parasitics and sign-off's clock slew. Release 4.1's come from its layout of
-commit 30070dc, built before the repairs, as its checks on the layout of
-commit 9354957 have not ended.
+parasitics and sign-off's clock slew, on the layouts of commit 57d5df9.
 
 ======================================= ===================== =====================
 Figure (``clk``)                        Release 4.1           Release 4.0
 ======================================= ===================== =====================
-Mean arrival of port registers at SS    279.3 ps              258.3 ps
-Mean arrival of port registers at FF    154.9 ps              150.6 ps
-Arrival range at SS                     241.5 to 312.9 ps     221.6 to 293.2 ps
-Register skew at SS / FF (bound 64 ps)  62.0 / 38.5 ps        57.3 / 34.2 ps
-Port register offset at SS / FF         +8.4 / +9.7 ps        -6.8 / -7.1 ps
-Clock pin slew at TT (bar 60 ps)        46.8 ps               38.4 ps
+Mean arrival of port registers at SS    269.3 ps              258.3 ps
+Mean arrival of port registers at FF    148.0 ps              150.6 ps
+Arrival range at SS                     228.5 to 302.1 ps     221.6 to 293.2 ps
+Register skew at SS / FF (bound 64 ps)  62.5 / 36.5 ps        57.3 / 34.2 ps
+Port register offset at SS / FF         -9.6 / -9.6 ps        -6.8 / -7.1 ps
+Clock pin slew at TT (bar 60 ps)        42.4 ps               38.4 ps
 ======================================= ===================== =====================
 
 A top that balanced its clock to 4.0's views must take the new latency from
 4.1's models. The spare clusters' flops now hang on their gates without a
-buffer, so their clock pins arrive about 26 ps before the mean at SS, within
-the port budget; they are idle until an ECO uses them.
+buffer, so their clock pins arrive before the mean at SS, within the port
+budget; they are idle until an ECO uses them.
 
 15.3 Power
 ----------
@@ -1056,10 +1054,10 @@ are the estimates of section 13.3.
 ================================== ====================== ======================
 Figure                             Release 4.1            Release 4.0
 ================================== ====================== ======================
-Cells at full load, TT             13.186 mW              14.548 mW
-Cells at full load, SS / FF        10.842 / 17.109 mW     12.014 / 18.978 mW
+Cells at full load, TT             13.257 mW              14.548 mW
+Cells at full load, SS / FF        10.840 / 17.203 mW     12.014 / 18.978 mW
 Cells and SRAMs at full load, TT   50.7 mW (sign-off)     52.0 mW (sign-off)
 32 copies at full load             1.62 W                 1.66 W
-Idle / partial of full load, TT    5.2% / 30.3%           6.0% / 30.6%
+Idle / partial of full load, TT    5.1% / 30.1%           6.0% / 30.6%
 Static drop, VDD / VSS             1.76% / 1.72%          1.68% / 1.64%
 ================================== ====================== ======================

@@ -26,8 +26,8 @@ measured by the same power check on the same windows, and no more than
 2 Where the power goes
 ======================
 
-Release 4.0 draws 14.495 mW of cell power at TT in the full-load window of
-the workload run ("Release 4.1: breakdown of release 4.0's full-load
+Release 4.0's layout before the repairs drew 14.495 mW of cell power at TT
+in the full-load window of the workload run ("Release 4.1: breakdown of release 4.0's full-load
 power"). The clock network takes 6.8 mW of it: 2.57 mW in tree buffers and
 their nets, 2.74 mW at the 7,595 flops' clock pins, and 1.29 mW in the
 spare clusters' clocking, although no spare is in use. The lanes' and
@@ -94,7 +94,7 @@ propagated slack, and with release 4.1's clock arrivals it took the counter
 paths of the register block from 86.4 to 44.4 ps with ideal clocks. The
 logic of those paths (14,766 cells) is therefore held from the clock step,
 where it leaves 82.8 ps, to the end of the ECO step. On the final layout
-the control strip keeps 82.6 ps and the miss path 95.2 ps with ideal
+the control strip keeps 77.2 ps and the miss path 81.2 ps with ideal
 clocks, so the skew bound and the reach radius stand without being derived
 again.
 
@@ -119,14 +119,14 @@ The configuration ``signoff/sddmm_engine_256_compact_power.toml`` sets the
 window to the full-load window that the workload run prints
 (``full_start_ns`` to ``full_end_ns``) and puts a goal on
 ``power_mw - macro_power_mw``. The same file run on release 4.0's final
-layout (``layout = "build/compact/flow"``) gave ``power_mw`` 51.982 mW and
-``macro_power_mw`` 37.595 mW, 14.386 mW of cells, so the goal is at most
-0.9 x 14.386 = 12.947 mW.
+layout (``layout = "build/compact/flow"``) gave ``power_mw`` 52.028 mW and
+``macro_power_mw`` 37.592 mW, 14.436 mW of cells, so the goal is at most
+0.9 x 14.436 = 12.992 mW.
 
 The project's power check measures both releases with the same script,
 windows and activity. It fails above 90% of release 4.0's full-load figure
-at TT (0.9 x 14.495 = 13.045 mW) and above 4.0's figure at SS (12.010 mW)
-and FF (18.905 mW), each bar with a fault case. Glitch power is in neither
+at TT (0.9 x 14.548 = 13.093 mW) and above 4.0's figure at SS (12.014 mW)
+and FF (18.978 mW), each bar with a fault case. Glitch power is in neither
 figure, since the activity comes from a simulation without cell delays, and
 no saving is claimed from it.
 
@@ -152,8 +152,8 @@ The targets of release 4.1 are listed below.
 =========================== ===================================================
 Target                      Value
 =========================== ===================================================
-Full-load cell power        at most 13.045 mW at TT, 12.010 mW at SS and
-                            18.905 mW at FF (power check); at most 12.947 mW
+Full-load cell power        at most 13.093 mW at TT, 12.014 mW at SS and
+                            18.978 mW at FF (power check); at most 12.992 mW
                             (sign-off goal)
 Sign-off                    SIGNOFF PASS in both modes at every corner
 Register skew               at most 64 ps at SS and FF

@@ -34,7 +34,7 @@ Release Content                                            Sign-off configuratio
 
 Every release builds from a copy of its sources with its own patches and
 then the repairs (``repairs/rtl.patch``), applied last (section 1). None is
-signed off at present. In the clean ``make signoff`` of commit 9354957, the
+signed off at present. In the clean ``make signoff`` of commit 57d5df9, the
 source of every verdict in these notes, every release ends in SIGNOFF OPEN,
 at least on the 'tool:' row of sign-off's crossing check in shift mode,
 where ``scan_en`` is timed against each clock (section 1.3). Releases 1.0 to
@@ -42,8 +42,8 @@ where ``scan_en`` is timed against each clock (section 1.3). Releases 1.0 to
 the clock check, and 2.1 the constrained check on the chain inputs behind
 its spare flops. Release 4.1 also leaves its full-load power goal open. Each
 release's open items are listed in its own section, and section 1.5 gives
-the figures of all eight. The pictures were drawn from the layouts built
-before the repairs.
+the figures of all eight. The pictures are drawn from the layouts of that
+run.
 
 1 Repairs of every release
 ==========================
@@ -134,7 +134,7 @@ every SE pin takes it against its own clock. Two false paths, named by pin,
 cut its arrival at one clock into the other clock's SE pins
 (``constraints/shift.sdc``). Sign-off times ``scan_en`` to every SE pin in
 shift mode at SS and FF (7,342 pins on release 1.0 in the clean run of
-commit 9354957), and the shift timing views (the ``_shift.sdc`` files and
+commit 57d5df9), and the shift timing views (the ``_shift.sdc`` files and
 the compact shift models) carry it.
 
 Sign-off's crossing check takes the cut paths for crossings and asks for a
@@ -198,7 +198,7 @@ and 4.1) and compares 2.2's views with 2.1's last.
 -----------
 
 The figures of every release are listed below, from the clean ``make
-signoff`` of commit 9354957. The verdict column is that run's sign-off
+signoff`` of commit 57d5df9. The verdict column is that run's sign-off
 verdict with its count of passed checks. Setup, hold and placed cells are
 its sign-off figures, and register skew, power, ratios and utilization its
 own checks ``clocks``, ``power`` and ``utilization``.
@@ -207,21 +207,24 @@ own checks ``clocks``, ``power`` and ``utilization``.
 Release Sign-off verdict  Setup SS          Hold FF Register       Full-load cell Idle / partial Mutants  Placed  Utilization
         and checks passed func / shift              skew SS        power TT                               cells   start / final
 ======= ================= ================= ======= ============== ============== ============== ======== ======= =============
-1.0     OPEN, 25 passed   +64.8 / +254.2 ps +8.0 ps 55 ps          12.825 mW      9.7 / 34.4%    24 of 30 34,399  54.0 / 57.5%
+1.0     OPEN, 26 passed   +64.8 / +254.2 ps +8.0 ps 55 ps          12.825 mW      9.7 / 34.4%    24 of 30 34,399  54.0 / 57.5%
 1.1     OPEN, 27 passed   +44.9 / +308.5 ps +7.7 ps 59 ps          12.660 mW      8.5 / 33.4%    25 of 30 34,029  54.1 / 57.4%
-2.0     OPEN, 26 passed   +54.2 / +169.9 ps +7.6 ps 59 ps, over 53 14.686 mW      9.1 / 34.4%    24 of 30 34,583  54.4 / 57.6%
+2.0     OPEN, 27 passed   +54.2 / +169.9 ps +7.6 ps 59 ps, over 53 14.686 mW      9.1 / 34.4%    24 of 30 34,583  54.4 / 57.6%
 2.1     OPEN, 27 passed   +17.9 / +193.6 ps +6.7 ps 57 ps, over 53 14.927 mW      8.9 / 34.6%    24 of 30 36,339  55.3 / 58.8%
-2.2     OPEN, 26 passed   +18.5 / +219.3 ps +7.8 ps 59 ps, over 53 16.615 mW      7.8 / 32.3%    25 of 30 38,450  55.4 / 59.9%
-3.0     OPEN, 26 passed   +67.4 / +265.2 ps +7.0 ps 62 ps          14.692 mW      5.2 / 30.3%    26 of 30 39,895  54.5 / 57.4%
+2.2     OPEN, 27 passed   +18.5 / +219.3 ps +7.8 ps 59 ps, over 53 16.615 mW      7.8 / 32.3%    25 of 30 38,450  55.4 / 59.9%
+3.0     OPEN, 27 passed   +67.4 / +265.2 ps +7.0 ps 62 ps          14.692 mW      5.2 / 30.3%    26 of 30 39,895  54.5 / 57.4%
 4.0     OPEN, 27 passed   +56.2 / +258.4 ps +8.4 ps 57 ps          14.548 mW      6.0 / 30.6%    26 of 30 39,260  66.1 / 69.6%
-4.1     pending           pending           pending pending        pending        pending        pending  pending pending
+4.1     OPEN, 26 passed   +18.5 / +259.7 ps +7.2 ps 62 ps          13.257 mW      5.1 / 30.1%    26 of 30 39,300  66.1 / 69.3%
 ======= ================= ================= ======= ============== ============== ============== ======== ======= =============
 
-Release 4.1's row is pending, because its sign-off and own checks in that
-run have not ended. The limits are a slack of at least 0 ps, 26 of 30
+Release 4.1's full-load cell power is 8.9% below 4.0's where 10% was set
+(bar 13.093 mW), and its sign-off goal reads 13.140 against 12.992 mW, both
+listed; SS (10.840 mW) and FF (17.203 mW) pass their bars. The limits are a slack of at least 0 ps, 26 of 30
 mutants caught, a register skew of at most 90 ps on 1.x, 53 ps on 2.x and
 64 ps on 3.0 to 4.1, and at most 12% idle and 40% partial of the full-load
-cell power at TT. Every other own check passes on every release. The SRAM
+cell power at TT. Every other own check passes on every release, and the
+clean run exited 2 only on release 4.1's LEF fault case, which still named
+the old place of a pin and was detected once it named the new one. The SRAM
 timing and power figures are estimates, because the macros' views are
 typical only.
 
@@ -283,7 +286,7 @@ SS and FF.
 2.4 Open
 --------
 
-The items below stay open in the clean run of commit 9354957, each on its
+The items below stay open in the clean run of commit 57d5df9, each on its
 row in ``signoff/pending``.
 
 =============================== ==============================================
@@ -354,7 +357,7 @@ in the lanes, the adder tree, the source buffer or the bank reads, and takes
 the scan enable tree to RVT whole, since it switches only at the shift
 clock. The control units, the clock tree, the clock gates and the spares
 keep the flavours that the flow gives them. Shift timing is checked after
-the stage. In the clean run of commit 9354957 the stage makes 4,296 swaps,
+the stage. In the clean run of commit 57d5df9 the stage makes 4,296 swaps,
 535 of them in the scan enable tree, and the standard cells leak 0.200 mW at
 SS full load against the limit of 0.35 mW (own checks ``recovery`` and
 ``leakage``).
@@ -371,7 +374,7 @@ table that moved against 2.0's.
 3.4 Open
 --------
 
-The items below stay open in the clean run of commit 9354957, each on its
+The items below stay open in the clean run of commit 57d5df9, each on its
 row in ``signoff/pending``.
 
 =============================== ==============================================
@@ -436,7 +439,7 @@ csr                               event counters count while their gate is open,
 
 Synthesis at 833 ps reads all three threshold flavours and gives LVT and
 SLVT cells to the cones that the paths name, so the library order is
-unchanged. In the clean run of commit 9354957 the final layout holds 3,740
+unchanged. In the clean run of commit 57d5df9 the final layout holds 3,740
 SLVT cells of 34,583 (10.8%, release 1.1 4.6%, own check ``vt``). The
 constraints are those of 1.x with the compute period of 833 ps in both
 modes, so the reset and crossing bounds in ``shift`` are 833 ps too.
@@ -452,7 +455,7 @@ SS and FF.
 4.3 Open
 --------
 
-The items below stay open in the clean run of commit 9354957. The mutants,
+The items below stay open in the clean run of commit 57d5df9. The mutants,
 the register skew and the crossing check stand in ``signoff/pending``.
 
 =============================== ==============================================
@@ -523,7 +526,7 @@ says what each holds and leaves out, and the power datasheet
 --------
 
 The block is not signed off. The items below stay open in the clean run of
-commit 9354957 for releases 1.0 and 1.1, each on its row in
+commit 57d5df9 for releases 1.0 and 1.1, each on its row in
 ``signoff/pending``.
 
 =============================== ==============================================
@@ -616,7 +619,7 @@ check as expected.
   numbering whole.
 - ``make lines-survivors`` runs the four mutant survivors (13, 15, 17, 20)
   in lockstep with the unmutated derivative through all twelve bench runs,
-  in ``make signoff``. In the clean run of commit 9354957 none changes a
+  in ``make signoff``. In the clean run of commit 57d5df9 none changes a
   valid output. Their other differences are in ``score_data`` while
   ``rst_n`` is low, as between two unmutated engines. A caught control
   mutant shows 32 valid-output differences.
@@ -678,7 +681,7 @@ With release 3.0's grid the drop at the tag macros was about 2.8% on both
 outlines ("Release 4.0: power grid of the compact derivative"). The tag
 macros get M5 straps of their own at 2.7 um and the M9 straps stand at
 12 um, which brings the drop to 1.68% on VDD and 1.64% on VSS in the clean
-run of commit 9354957.
+run of commit 57d5df9.
 
 8.3 Views
 ---------
@@ -695,7 +698,7 @@ the shift models.
 - SRAM timing, power and IR figures are estimates, because the macros'
   views are typical only.
 - The final layout uses 69.6% of the core in the clean run of commit
-  9354957, so a later fix may add at most about 100 um2 of cells under the
+  57d5df9, so a later fix may add at most about 100 um2 of cells under the
   flow's cap.
 - The four mutant survivors are release 3.0's and are not proved
   equivalent.
