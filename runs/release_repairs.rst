@@ -104,3 +104,14 @@ Register skew SS                61 / 55 ps            59 / 57 ps            62 /
 The sign-off counts fall because the crossing check in shift now fails on
 its 'tool:' row, and the record check is not applicable in a run that
 records. The shift slack now includes ``scan_en``'s paths.
+
+5 CI
+====
+
+``.ci/run`` on a fresh clone of commit ce7498b, with an empty home and an
+emptied environment, exited 0 in 689 s. It ran the repairs' bench on the
+five copies (0 runs failed), on the five copies without the repairs (every
+test failed as it must) and on release 1.0's bridge survivor (caught), the
+``scan_en`` check on 1.0's placed layout with both fault cases detected,
+and releases 1.1 and 2.2 through placement, equivalence and the early
+sign-off, whose crossing item in shift stands open on its 'tool:' rows.
