@@ -312,8 +312,9 @@ even if its source equals the last one before the flush. Rows already taken
 stay. A flush with no traffic finishes within a few ``clk`` cycles.
 
 FLUSH must be written only after the last edge of the current run has been
-taken, because the edges after a flush take the next source row. A write of 1
-during a flush may start one more flush after it.
+taken, and no edge may be offered from then until FLUSH reads 0, because the
+edges after a flush take the next source row. A write of 1 during a flush may
+start one more flush after it.
 
 7.3 Requests that meet
 ----------------------
@@ -429,8 +430,9 @@ reg_rst_n  40 ns       Four ``reg_clk`` periods: two synchronizer stages, one cy
 The same 40 ns serve at every ``clk`` period up to 40 ns.
 
 Both resets may be asserted together, from any state, for the same minimum
-length. Where both overlap, an access in flight is not repeated, and a write
-of it is cleared. At power-up both resets must be asserted, and ``rst_n``
+length. An access in flight when both are asserted together is not repeated,
+and a write of it is cleared. Where they overlap otherwise, the access may or
+may not be performed. At power-up both resets must be asserted, and ``rst_n``
 must not be released before ``reg_rst_n`` has been asserted for its minimum
 length. Before its first reset the ``reg_clk`` half of the bridge holds an
 unknown request, which the ``clk`` side would otherwise take as an access. An
