@@ -19,12 +19,12 @@ a compact die of 26,013 um2 that starts at 66.1% utilization) with its
 full-load cell power cut by 8.9%. It takes 4.0's placement and pins whole,
 so its LEF equals 4.0's, and changes only the clock tree and cell sizes.
 
-Every release, 1.0 to 4.1, was built again with the repairs of three RTL
-faults and of the shift constraints ("Design Review Findings", section 11).
+Every release, 1.0 to 4.1, carries the repairs of three RTL faults and of
+the shift constraints ("Design Review Findings", section 11).
 The frozen RTL in `rtl/` stays as released, and each release builds from a
 copy of its sources with `repairs/rtl.patch` applied last. Releases 1.1 and
-2.2, which were ECOs on the routed layouts of 1.0 and 2.1, are now layouts
-of their own on the same outline and pins. Their ECO scripts (`eco/chains.tcl`,
+2.2 are layouts of their own on the outlines and pins of 1.0 and 2.1. The ECO scripts that make them from
+1.0's and 2.1's routed layouts (`eco/chains.tcl`,
 `eco/netlist.tcl`, `eco/patch.tcl`, `eco/repair.tcl`, and `metal/patch.tcl`,
 `metal/route.tcl`, `metal/final.tcl`, `metal/settings.tcl`,
 `metal/splice_def.py`, `metal/reference.py`) stay in the tree outside the
@@ -70,12 +70,12 @@ window (90% of 4.0's 14.436 mW there); 4.1 gives 13.140 mW.
 
 No release is signed off. Every release ends in SIGNOFF OPEN with its misses
 listed in `signoff/pending`, and the clean `make signoff` of `57d5df9`
-ran every part in 100 min 54 s. It exited 2 only because release 4.1's LEF fault case still named a pin's place in the old layout, so it changed nothing and was not detected; the case now names the pin's new place, and on the same build it is detected ("Repairs of every release: layouts and sign-off"). The repairs are
+ran every part in 100 min 54 s. It exited 2 on one part alone: release 4.1's LEF fault case named a pin's place that the layout no longer has, so it changed nothing and was not detected; the case as committed names the pin's place and is detected on the same build ("Repairs of every release: layouts and sign-off"). The repairs are
 closed on every release: the repairs' bench passes on every release's copy
 and each of its tests fails on the copy without the repairs (`make
 unit-repairs`, `make unit-repairs-faults`, in CI). Open items:
 
-- Sign-off's crossing check in shift mode fails on every release: `scan_en` is now timed against each clock and its arrival at the other clock is cut, which the check takes for crossings without a bound; no bound can hold them within the port budget. It stands as a 'tool:' row, and the own check `enables` stands in ("Shift-mode timing of scan_en"). Before the repairs, releases 3.0 and 4.0 were signed off with `scan_en` held in shift and untimed.
+- Sign-off's crossing check in shift mode fails on every release: `scan_en` is timed against each clock and its arrival at the other clock is cut, which the check takes for crossings without a bound; no bound can hold them within the port budget. It stands as a 'tool:' row, and the own check `enables` stands in ("Shift-mode timing of scan_en").
 - Release 4.1's full-load cell power is 8.9% below the repaired 4.0's at TT (13.257 against the bar of 13.093 mW; sign-off reads 13.140 against its goal of 12.992 mW) where 10% was set. Its measures are those of "Release 4.1: full-load power recovery", taken again on 4.0's repaired placement; the rest lies in the flops' clock pins and data activity and in the spare clusters' own cells.
 - The full mutant draw catches 24 of 30 in 1.0, 2.0 and 2.1 and 25 of 30 in 1.1 and 2.2, against 26 needed ("Mutant survivors of the frozen RTL"). Survivor 17 of 1.0, in the repaired bridge, is caught by the project's benches (`make unit-repairs-survivors`).
 - Register skew of releases 2.0, 2.1 and 2.2 is 59, 57 and 59 ps at SS against the derived 53 ps ("Closure of the 833 ps grade (2.0)", section 4).
