@@ -62,3 +62,9 @@ and ``shift_scan_en_crossing`` fail as they must. Making ``clk`` and
 ``reg_clk`` one clock in shift mode, which would remove the crossings, gave
 hold of -81.1 ps at FF on the register bridge's crossings, whose hold the
 two-clock constraints cut, and was not taken.
+
+The item was tried again with signoff 1.6d, on release 1.0's final layout of
+the clean run of commit 57d5df9 (``signoff run signoff/sddmm_engine.toml
+--only constrained``, its own output folder, 617 s): the same item fails, with
+79 SE pins of ``reg_clk`` from ``clk`` and 7,263 of ``clk`` from ``reg_clk``;
+the other 18 items of the check pass.
